@@ -1,0 +1,26 @@
+// Core reset synchronizer, asserted asynchronously and released on the clock.
+module epu_reset_sync (
+  input  clk,
+  input  rst_n,
+  input  scan_mode,
+  output rst_sync_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  // These two flops are the only asynchronously reset registers, and they stay off the scan chains.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan shift takes the reset straight from the pin
+  assign rst_sync_n = scan_mode ? rst_n : stage2;
+
+endmodule
