@@ -1,0 +1,615 @@
+Ilex-EPU interface
+==================
+
+Ilex-EPU computes one TFHE external product at a time. A ciphertext of two
+polynomials enters on the east edge, the key's half-spectra enter on the west
+edge, and the two result polynomials leave on the east edge. A 32-bit AHB-Lite
+slave on the north edge carries configuration, status and the twiddle and twist
+table loads. Everything runs on ``core_clk`` except the AHB-Lite slave, which
+runs on ``fab_clk``. The two clocks are asynchronous and the registers of the
+core domain are reached through a request/acknowledge crossing.
+
+The number formats, the rounding points and the exact definition of each
+result bit are given in the Ilex-EPU specification (section Arithmetic). This
+note covers what is seen at the ports and registers.
+
+Ports
+-----
+
+Every functional input lands in a register beside its pin and every functional
+output leaves a register beside its pin. ``key_ready``, ``ct_tready`` and
+``res_tvalid`` then pass one AND gate with the synchronized core reset, so they
+fall as soon as ``core_rst_n`` is asserted. Budgets count from the mean clock
+arrival at the port registers. The environment is a ``BUFx4_ASAP7_75t_L``
+driver and 10 fF on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 12 32
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - budget in ``func``
+     - meaning
+   * - ``core_clk``
+     - in
+     - south
+     -
+     - 680 ps period
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - south
+     - none
+     -
+     - core reset, active low, asserted asynchronously, released through the reset synchronizer
+   * - ``key_valid``, ``key_data[127:0]``, ``key_last``
+     - in
+     - west
+     - ``core_clk``
+     - input 440 ps
+     - key stream
+   * - ``key_ready``
+     - out
+     - west
+     - ``core_clk``
+     - output 440 ps
+     - key stream
+   * - ``ct_tvalid``, ``ct_tdata[127:0]``, ``ct_tlast``
+     - in
+     - east
+     - ``core_clk``
+     - input 300 ps
+     - ciphertext stream (AXI4-Stream)
+   * - ``ct_tready``
+     - out
+     - east
+     - ``core_clk``
+     - output 340 ps
+     - ciphertext stream
+   * - ``res_tvalid``, ``res_tdata[127:0]``, ``res_tlast``
+     - out
+     - east
+     - ``core_clk``
+     - output 340 ps
+     - result stream (AXI4-Stream)
+   * - ``res_tready``
+     - in
+     - east
+     - ``core_clk``
+     - input 300 ps
+     - result stream
+   * - ``fab_clk``
+     - in
+     - north
+     -
+     - 1,250 ps period
+     - fabric clock
+   * - ``ahb_hresetn``
+     - in
+     - north
+     - ``fab_clk``
+     - input 690 ps
+     - fabric reset (HRESETn), active low, asserted and released synchronously to ``fab_clk``
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - north
+     - ``fab_clk``
+     - input 690 ps
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - north
+     - ``fab_clk``
+     - output 690 ps
+     - AHB-Lite slave outputs (``ahb_hresp`` is the one-bit HRESP)
+   * - ``irq``
+     - out
+     - north
+     - ``fab_clk``
+     - output 690 ps
+     - interrupt, active high level
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - north
+     - ``fab_clk``
+     - 50% of 10 ns in ``shift``
+     - scan chain of the fabric domain
+   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - south
+     - ``core_clk``
+     - 50% of 10 ns in ``shift``
+     - scan enable, reset synchronizer bypass, core chains
+
+``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored. In ``shift`` mode
+(``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 100 MHz and every port
+has 50% of the period as its budget. In ``func`` mode ``scan_en`` and
+``scan_mode`` must be 0.
+
+Streams
+-------
+
+All three streams transfer a beat on a rising ``core_clk`` edge at which valid
+and ready are both high. The engine may hold its ready or valid low for any
+number of cycles, and the source and sink may do the same.
+
+Ciphertext
+~~~~~~~~~~
+
+A ciphertext is 1,024 beats. The first 512 beats carry polynomial 0 (the mask)
+and the next 512 beats carry polynomial 1 (the body). Beat ``b`` carries
+coefficients ``2m`` and ``2m+1`` of polynomial ``p = b / 512``, with
+``m = b mod 512``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``ct_tdata``
+     - content
+   * - 63:0
+     - coefficient ``2m`` of polynomial ``p``, 64-bit torus value
+   * - 127:64
+     - coefficient ``2m+1`` of polynomial ``p``
+
+``ct_tlast`` must be 1 on beat 1,023 and 0 on every other beat. Ciphertexts
+follow each other with no gap required. The engine counts beats, so a
+ciphertext always ends after 1,024 beats whatever ``ct_tlast`` says.
+
+Each coefficient is decomposed into two signed base-2^12 digits, which form
+four digit polynomials. Each digit polynomial is paired with one key term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - digit polynomial
+     - key term ``j``
+     - ciphertext polynomial
+     - level
+     - digit weight
+   * - D0
+     - 0
+     - 0 (mask)
+     - 1
+     - 2^52
+   * - D1
+     - 1
+     - 0 (mask)
+     - 2
+     - 2^40
+   * - D2
+     - 2
+     - 1 (body)
+     - 1
+     - 2^52
+   * - D3
+     - 3
+     - 1 (body)
+     - 2
+     - 2^40
+
+Key
+~~~
+
+The key of one product is 4,096 beats of two key words each. A key word is one
+complex point ``{im[31:0], re[31:0]}`` with the real part in bits 31:0. It is a
+point of the half-spectrum of key polynomial ``K[j][p]`` (term ``j``, output
+polynomial ``p``), for the 32-bit half ``h`` (0 low, 1 high) of its
+coefficients, in the format of the Ilex-EPU specification.
+
+The spectra are in storage order. The bin at storage position ``m`` (0 to 511)
+is frequency index ``bitrev9(m)`` of the 512-point transform, the 9-bit bit
+reversal of ``m``. The forward transform leaves the digit spectra in this order
+in the banks, so the key precomputation must emit its bins in the same order.
+
+For each storage position ``m``, then output polynomial ``p`` (0, 1), then half
+``h`` (0, 1), two beats carry the four terms. Beat index
+``8m + 4p + 2h + t`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``t``
+     - ``key_data[63:0]`` (word 0)
+     - ``key_data[127:64]`` (word 1)
+   * - 0
+     - term 0
+     - term 1
+   * - 1
+     - term 2
+     - term 3
+
+``key_last`` must be 1 on beat 4,095 and 0 on every other beat. ``key_ready``
+is high only while the engine multiplies, so the key of product ``P`` is taken
+only after the ciphertext of product ``P`` has been transformed. At one lane
+``key_ready`` is high every second cycle.
+
+Result
+~~~~~~
+
+A result is 1,024 beats in the ciphertext's format and order: beat ``b`` carries
+coefficients ``2m`` (bits 63:0) and ``2m+1`` (bits 127:64) of output polynomial
+``p = b / 512``, with ``m = b mod 512``. ``res_tlast`` is 1 on beat 1,023 only.
+Output polynomial ``p`` is the sum over ``j`` of ``Dj`` times ``K[j][p]``,
+negacyclic modulo ``X^1024 + 1`` and modulo 2^64, within the error bound of the
+Ilex-EPU specification. Results leave in the order of their ciphertexts.
+
+Wrong markers
+~~~~~~~~~~~~~
+
+A marker on the wrong beat, or a missing marker on the last beat, sets
+``STATUS.CT_LAST_ERR`` for ``ct_tlast`` or ``STATUS.KEY_LAST_ERR`` for
+``key_last``, and raises ``irq`` if that bit is enabled. Nothing else changes.
+The beats are still framed by their count, so the product goes on and its
+result is delivered, computed from the beats as counted.
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[15:0]``. Only 32-bit accesses (``ahb_hsize`` = 2)
+to the offsets below are legal. Any other access ends with a two-cycle ERROR
+response and has no effect. Transfers of type NONSEQ and SEQ are taken alike,
+and IDLE and BUSY transfers get a zero-wait OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - offset
+     - name
+     - access
+     - domain
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - fabric
+     - 0x4550_5500 + ``LANES`` (0x4550_5502 at two lanes)
+   * - 0x004
+     - CTRL
+     - RW
+     - fabric
+     - bit 0 RUN
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - core
+     - bit 0 IDLE (RO), bit 1 CT_LAST_ERR, bit 2 KEY_LAST_ERR, bit 3 DONE (W1C)
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - fabric
+     - bits 3:1 enable STATUS bits 3:1 onto ``irq``
+   * - 0x010
+     - PRODUCT_COUNT
+     - RO
+     - core
+     - products completed since the core reset, 32 bits, wraps
+   * - 0x020
+     - TABLE_DATA0
+     - RW
+     - fabric
+     - bits 23:0 real part of entry A
+   * - 0x024
+     - TABLE_DATA1
+     - RW
+     - fabric
+     - bits 23:0 imaginary part of entry A
+   * - 0x028
+     - TABLE_DATA2
+     - RW
+     - fabric
+     - bits 23:0 real part of entry B
+   * - 0x02C
+     - TABLE_DATA3
+     - RW
+     - fabric
+     - bits 23:0 imaginary part of entry B
+   * - 0x030
+     - TABLE_CMD
+     - WO
+     - core
+     - bits 7:0 INDEX, bit 8 TABLE (0 twiddle, 1 twist), bit 9 WRITE (1 write, 0 read)
+
+Unused bits read as 0 and writes to them are ignored. A write to ID or
+PRODUCT_COUNT is ignored and a read of TABLE_CMD returns 0, both with OKAY.
+TABLE_DATA0 to TABLE_DATA3 keep 24 bits and read back sign-extended from bit 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - reset value
+     - cleared by
+   * - CTRL.RUN
+     - 0
+     - ``ahb_hresetn``
+   * - IRQ_ENABLE
+     - 0
+     - ``ahb_hresetn``
+   * - TABLE_DATA0 to TABLE_DATA3
+     - 0
+     - ``ahb_hresetn``
+   * - STATUS bits 3:1
+     - 0
+     - ``core_rst_n``
+   * - STATUS.IDLE
+     - 1 once the engine is out of reset
+     - ``core_rst_n``
+   * - PRODUCT_COUNT
+     - 0
+     - ``core_rst_n``
+
+The fields in detail:
+
+- CTRL.RUN lets the engine accept new ciphertexts. It is sampled at product
+  boundaries, so clearing it stops ``ct_tready`` after the ciphertext in
+  progress and never cuts a product short. It reaches the core through a
+  two-flop synchronizer and takes effect within four ``core_clk`` cycles after
+  the write ends.
+- STATUS.IDLE is 1 when no product is in progress. A product is in progress
+  from its first accepted ciphertext beat until its last result beat has been
+  accepted.
+- STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker.
+  STATUS.DONE is set when a product's last result beat is accepted. The three
+  bits stay set until a write with a 1 in that bit position clears them. A 0
+  leaves the bit as it is.
+- PRODUCT_COUNT counts the products whose last result beat has been accepted.
+
+Access timing
+~~~~~~~~~~~~~
+
+Every access has at least one wait state, because the address phase and the
+write data are registered at the pins and the read data leaves a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - data phase in ``fab_clk`` cycles
+     - response
+   * - fabric register (ID, CTRL, IRQ_ENABLE, TABLE_DATA0 to 3)
+     - 2
+     - OKAY
+   * - illegal size or unmapped offset
+     - 3
+     - ERROR
+   * - core register (STATUS, PRODUCT_COUNT, TABLE_CMD)
+     - 13 to 20 at the ``func`` clocks
+     - OKAY or ERROR
+
+A fabric register write takes effect at the end of its data phase, so the next
+transfer reads the new value. A core-side access passes the crossing, a
+four-phase request/acknowledge handshake with held data and two-flop
+synchronizers both ways, and ``ahb_hreadyout`` stays low until the handshake has
+returned to idle. Its effect in the core is complete when its response ends.
+The count of wait states depends on the phase of the two clocks, so a
+testbench must accept any count in the stated range.
+
+Tables
+------
+
+Each lane holds its own copy of the twiddle table (256 entries of ``W^n``) and
+the twist table (256 entries of the pair ``psi^n`` and ``psi^n W^n``). The host
+loads both before the first product. The factors are Q2.22 fixed point, with
+24-bit real and imaginary parts, and their values are given in the Ilex-EPU
+specification. The tables keep their contents through either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - entry ``n`` (0 to 255)
+     - entry A (TABLE_DATA0, TABLE_DATA1)
+     - entry B (TABLE_DATA2, TABLE_DATA3)
+   * - twiddle (TABLE = 0)
+     - ``W^n``
+     - ``W^n``
+     - unused, reads back as 0
+   * - twist (TABLE = 1)
+     - ``psi^n`` and ``psi^n W^n``
+     - ``psi^n``
+     - ``psi^n W^n``
+
+To write an entry, the host writes TABLE_DATA0 to TABLE_DATA3 and then writes
+TABLE_CMD with WRITE = 1, TABLE and INDEX. The staged data is written into the
+entry of every lane. To read an entry, the host writes TABLE_CMD with
+WRITE = 0. Lane 0's entry is copied into TABLE_DATA0 to TABLE_DATA3 before the
+response ends, and the host then reads them. The staging registers are not
+changed by a write command.
+
+Tables may be accessed only while no product is in progress. The rule is
+checked in the core domain when the command is carried out. A write to
+TABLE_CMD while STATUS.IDLE is 0 ends in ERROR, whether it carries a read or a
+write command. No table and no staging register changes, and the command can be
+repeated once IDLE is 1. The host loads tables in this
+order:
+
+1. Write CTRL with RUN = 0.
+2. Read STATUS until IDLE is 1.
+3. Write the entries, each as TABLE_DATA0 to TABLE_DATA3 and TABLE_CMD.
+4. Write CTRL with RUN = 1.
+
+A ciphertext that arrives while the RUN clear is still crossing can start a
+product just after the host has read IDLE = 1. The following TABLE_CMD then
+ends in ERROR and changes nothing, so a host that repeats failed commands after
+waiting for IDLE needs no other precaution.
+
+Interrupt
+---------
+
+``irq`` is the OR of STATUS bits 3:1, each ANDed with its IRQ_ENABLE bit. The
+status bits reach the fabric domain through two-flop synchronizers and ``irq``
+leaves a register. ``irq`` rises within four ``fab_clk`` cycles after the core
+sets an enabled bit. When a write clears the last enabled bit that is set,
+``irq`` is already low in the cycle in which the write's response ends. A
+write to IRQ_ENABLE changes ``irq`` one cycle after its response ends.
+
+Throughput
+----------
+
+Consecutive products overlap. The next ciphertext is decomposed while the
+current product's inverse transforms run, and the current result is streamed
+while the next product's forward transforms run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - interval between products in steady state
+     - single product
+   * - 1
+     - about 25,600 cycles
+     -
+   * - 2
+     - 12,800 cycles
+     - about 14,900 cycles
+   * - 3
+     - about 10,600 cycles
+     -
+
+The figures are ``core_clk`` cycles with every stream ready. The requirement
+for two lanes is 16,000 cycles or fewer per external product.
+
+Resets
+------
+
+The two domains are reset separately. ``core_rst_n`` resets the engine and the
+core half of the crossing. ``ahb_hresetn`` resets the AHB-Lite registers and
+the fabric half of the crossing. Either reset alone leaves no handshake half
+done, and no port accepts or offers a transfer while the logic behind it is in
+reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- Every product in progress is lost, including a partly received ciphertext or
+  key and a partly sent result. ``ct_tready``, ``key_ready`` and ``res_tvalid``
+  fall while ``core_rst_n`` is low.
+- The key cache and the rotation controller must be reset by the same
+  ``core_rst_n``, so that both streams restart at a product boundary.
+- STATUS bits 3:1 and PRODUCT_COUNT are cleared, so ``irq`` falls within four
+  ``fab_clk`` cycles unless a fabric register keeps it up.
+- The fabric registers, including CTRL.RUN and the tables, are unchanged. If
+  RUN is 1, the engine accepts a new ciphertext as soon as it is out of reset.
+- A core-side access gets ERROR while the fabric domain sees the core in reset,
+  and never stalls.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+- CTRL, IRQ_ENABLE and TABLE_DATA0 to TABLE_DATA3 are cleared and ``irq``
+  falls at the first ``fab_clk`` edge of the reset.
+- The engine keeps running. Products in progress complete and their results
+  leave. Because RUN is cleared, no new ciphertext is accepted until the host
+  sets RUN again.
+- STATUS, PRODUCT_COUNT and the tables are unchanged.
+- While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is 1 from the first edge of
+  the reset and no transfer is taken.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - low for at least
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 8 ``fab_clk`` cycles
+   * - ``ahb_hresetn``
+     - 8 ``fab_clk`` cycles and 8 ``core_clk`` cycles
+
+Both clocks must run during either reset. The lengths follow from what each
+reset must clear:
+
+- The core registers take their synchronous reset once the reset synchronizer
+  output is low (it falls at once) and their clock gates have opened, which
+  takes two ``core_clk`` edges. The synchronizer holds the reset two edges
+  after ``core_rst_n`` rises, so every core register sees at least two reset
+  edges.
+- The fabric half of the crossing sees the core reset through a two-flop
+  synchronizer within three ``fab_clk`` edges and drops its request at the
+  next, four ``fab_clk`` cycles after ``core_rst_n`` falls. The request must be
+  low before the core half leaves reset, or the core half would take the old
+  request again and repeat a write. Eight ``fab_clk`` cycles give twice that.
+- The core half of the crossing sees the fabric reset through a two-flop
+  synchronizer within three ``core_clk`` edges and drops its acknowledge at the
+  next. The fabric half's request has been low since the first ``fab_clk``
+  edge of the reset and reaches the core half within three ``core_clk`` edges.
+  Both must be done before the fabric half leaves reset, which needs four
+  ``core_clk`` cycles and one ``fab_clk`` cycle. Eight cycles of each clock
+  give twice that.
+- The fabric registers need one ``fab_clk`` edge.
+
+The crossing itself needs no more than four cycles of either clock. The 16
+``core_clk`` cycles of the core reset leave margin for the neighbours that share
+``core_rst_n`` and for the engine's pipelines, which are flushed by the
+synchronous reset in the same edges.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``ahb_hresetn`` is used directly as the synchronous reset of the fabric
+  domain. A transfer whose address phase is in the first ``fab_clk`` cycle after
+  ``ahb_hresetn`` rises is taken, whatever register it addresses.
+- After ``core_rst_n`` rises, the fabric domain sees the core out of reset within
+  three ``fab_clk`` edges. A core-side access whose first data-phase cycle ends
+  before then gets ERROR, and any later one is carried out. The core half may
+  still be in its two reset synchronizer cycles when the request arrives, in
+  which case the request simply waits.
+- ``ct_tready``, ``key_ready`` and ``res_tvalid`` stay low until the reset
+  synchronizer has released the engine, two ``core_clk`` edges after
+  ``core_rst_n`` rises.
+
+Requests that meet
+------------------
+
+The table below lists every case in which two requests can meet on one address
+or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - TABLE_CMD while a product is in progress (STATUS.IDLE = 0)
+     - ERROR. No table and no staging register changes. The decision is taken in
+       the core domain when the command is carried out.
+   * - a ciphertext arrives while a TABLE_CMD is being carried out with IDLE = 1
+     - The command completes. A table access takes at most three ``core_clk``
+       cycles and no transform reads a table before the ciphertext has been
+       decomposed, so the order is free.
+   * - a core-side access while the core is in reset
+     - ERROR with no wait for the core, never a stall.
+   * - ``core_rst_n`` falls during a core-side access
+     - ERROR if the fabric domain sees the reset before the handshake has
+       returned to idle, which is always the case when ``core_rst_n`` falls three
+       or more ``fab_clk`` cycles before the response would have ended. An access
+       that ends sooner gives the core's answer. A write that ends in ERROR
+       may or may not have been carried out, so the host repeats it after the
+       reset.
+   * - ``ahb_hresetn`` falls during a core-side access
+     - The AHB transfer is abandoned with the master. If the request has already
+       reached the core, the command is still carried out there and its answer
+       is discarded. The crossing is idle when ``ahb_hresetn`` rises.
+   * - CTRL.RUN cleared during a product
+     - The product completes and its result leaves. No further ciphertext is
+       accepted after it.
+   * - a STATUS write clears a bit in the same cycle in which the core sets it
+     - The set wins and the bit stays 1, so no event is lost.
+   * - two STATUS events of the same kind before the host clears the bit
+     - The bit is set once. PRODUCT_COUNT counts every product.
+   * - a second product's ciphertext arrives before the first is done
+     - It waits with ``ct_tready`` low until the digit banks are free, which is
+       when the first product's multiplications are done. At most two products
+       are in progress. Results leave in ciphertext order.
+   * - a key beat for the next product arrives during the current product
+     - It waits with ``key_ready`` low until the next product's multiplications
+       start.
+   * - fabric write to TABLE_DATA while a TABLE_CMD read is in flight
+     - Cannot happen, because the AHB-Lite port takes one transfer at a time and
+       ``ahb_hreadyout`` is low until the command's response.
