@@ -11,7 +11,6 @@ module epu_key_ingress #(
   output                key_ready,
   input                 mac_go,
   output                marker_error,
-  output                beats_done,
   output [LANES-1:0]    lane_valid,
   output [64*LANES-1:0] lane_word,
   output [2*LANES-1:0]  lane_term,
@@ -105,22 +104,17 @@ module epu_key_ingress #(
   end
 
   // MARKER CHECK
-  reg marker_error_q;
-  reg beats_done_q;
+  reg  marker_error_q;
   wire last_beat = (accept_count == BEATS - 13'd1);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       marker_error_q <= 1'b0;
-      beats_done_q   <= 1'b0;
-    end else begin
+    else
       marker_error_q <= accepted & (in_last ^ last_beat);
-      beats_done_q   <= accepted & last_beat;
-    end
   end
 
   assign marker_error = marker_error_q;
-  assign beats_done   = beats_done_q;
 
   // SKID BUFFER
   // A beat passes straight through when the buffer is empty. At one lane it is
@@ -204,17 +198,17 @@ module epu_key_ingress #(
         reg  [1:0]  group_q;
 
         if (LANES == 1) begin : g_one
-          assign send  = head_valid;
-          assign word  = word_phase ? head_data[127:64] : head_data[63:0];
-          assign term  = {second_beat, word_phase};
+          assign send       = head_valid;
+          assign word       = word_phase ? head_data[127:64] : head_data[63:0];
+          assign term       = {second_beat, word_phase};
           assign first_term = ~second_beat & ~word_phase;
-          assign last_term = second_beat & word_phase;
+          assign last_term  = second_beat & word_phase;
         end else begin : g_two
-          assign send  = pop;
-          assign word  = head_data[64*lane+63:64*lane];
-          assign term  = {second_beat, lane[0]};
+          assign send       = pop;
+          assign word       = head_data[64*lane+63:64*lane];
+          assign term       = {second_beat, lane[0]};
           assign first_term = ~second_beat;
-          assign last_term = second_beat;
+          assign last_term  = second_beat;
         end
 
         always @(posedge clk) begin
