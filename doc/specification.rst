@@ -1,0 +1,451 @@
+Ilex-EPU specification
+======================
+
+Ilex-EPU computes the external product of TFHE bootstrapping for polynomials of
+1,024 coefficients, GLWE dimension 1 and two decomposition levels of base 2^12.
+It takes a ciphertext of two 64-bit polynomials, rounds every coefficient to two
+signed 12-bit digits, and multiplies the four digit polynomials by a key of eight
+64-bit polynomials. All arithmetic is fixed point. Every 64-bit key coefficient is
+split into two signed 32-bit halves whose spectra are computed ahead of time, and
+the two half-products are recombined in the time domain with exact carries.
+
+Ports, streams and registers are specified in the Ilex-EPU interface.
+
+Function
+--------
+
+Output polynomial ``p`` (0 or 1) is
+
+.. math::
+
+   R_p = \sum_{j=0}^{3} D_j \cdot K[j][p] \bmod (X^{1024} + 1) \bmod 2^{64}
+
+where ``Dj`` are the digit polynomials below and ``K[j][p]`` are the key
+polynomials. The engine computes this within the error bound given under
+Arithmetic, and the model in ``model/epu_model.py`` gives every result bit.
+
+Decomposition
+~~~~~~~~~~~~~
+
+A coefficient ``c`` is rounded half up to its top 24 bits and split into two
+balanced digits:
+
+- ``c' = ((c + 2^39) >> 40) mod 2^24``
+- ``low = c' mod 2^12``. If ``low >= 2048`` then ``d2 = low - 4096`` and the
+  carry is 1, otherwise ``d2 = low`` and the carry is 0.
+- ``high = ((c' >> 12) + carry) mod 2^12``, and ``d1 = high - 4096`` if
+  ``high >= 2048``, otherwise ``d1 = high``.
+
+Both digits lie in [-2048, 2047], and ``d1 * 2^52 + d2 * 2^40`` equals ``c``
+rounded to a multiple of 2^40, modulo 2^64. A coefficient exactly halfway
+between two multiples of 2^40 rounds up, also when it is negative. The four
+digit polynomials, and the key terms that multiply them, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - digit polynomial and key term
+     - ciphertext polynomial
+     - level
+     - weight
+   * - D0, term 0
+     - 0 (mask)
+     - 1
+     - 2^52
+   * - D1, term 1
+     - 0 (mask)
+     - 2
+     - 2^40
+   * - D2, term 2
+     - 1 (body)
+     - 1
+     - 2^52
+   * - D3, term 3
+     - 1 (body)
+     - 2
+     - 2^40
+
+The level weights are part of the key, so the engine itself never multiplies by
+them.
+
+Key halves
+~~~~~~~~~~
+
+Each key coefficient ``K`` is split as ``K = lo + 2^32 * hi (mod 2^64)``, where
+``lo`` is ``K mod 2^32`` read as a signed 32-bit number and ``hi`` is
+``(K - lo) / 2^32 mod 2^32``, also read as signed. The engine transforms both
+half-products separately and forms ``lo + hi * 2^32 mod 2^64`` at the end. Only
+``hi`` modulo 2^32 reaches the result, but the transform sees its full value.
+
+Data flow and schedule
+----------------------
+
+Each product passes through five phases. The figures are for two lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - source and destination
+     - cycles
+   * - decompose
+     - ciphertext stream to digit banks D0 to D3
+     - 1,024
+   * - forward transform
+     - D0 to D3, each through its lane's scratch and back
+     - 2 x 2,176
+   * - MAC
+     - D0 to D3 times key stream, to result banks R0 to R3
+     - 4,096
+   * - inverse transform
+     - R0 to R3, each through its lane's scratch and back
+     - 2 x 2,176
+   * - recombine
+     - R0 to R3 to result stream
+     - 1,024
+
+- A transform takes eight passes of 256 reads and a drain of at most 16 cycles,
+  so 2,176 cycles. Every transform goes to the first free lane that can reach
+  its bank, in the order inverse R0 to R3 of one product, then forward D0 to D3
+  of the next. At two lanes bank ``b`` goes to lane ``b mod 2``.
+- The MAC phase takes one key beat of two words per cycle. Lane 0 takes word 0
+  (terms 0 and 2) and lane 1 word 1 (terms 1 and 3), and the MAC combiner adds
+  the two partial sums and writes the result word. At one lane, lane 0 takes both
+  words and the key stream runs at half rate. At three lanes, lane 2 is idle
+  during MAC.
+- The next ciphertext is decomposed during the inverse transforms, because the
+  digit banks are free once MAC ends. A result is recombined during the next
+  product's forward transforms, because the result banks stay free until the
+  next MAC.
+
+The steady-state interval is the lanes' busy time, ``2 x 2,176 + 4,096 +
+2 x 2,176 = 12,800`` cycles at two lanes. A single product with nothing to
+overlap takes about ``1,024 + 4,352 + 4,096 + 4,352 + 1,024 = 14,848`` cycles.
+At one lane the interval is about 25,600 cycles. At three lanes the fourth
+inverse transform runs beside the next product's first forward transforms, which
+gives about ``3 x 2,176 + 4,096 = 10,624``.
+
+Storage layout and passes
+-------------------------
+
+A bank holds 512 complex points of 2x32 bits. Word ``k`` holds position ``2k``
+in bits 63:0 and position ``2k + 1`` in bits 127:64, and a point is
+``{im[31:0], re[31:0]}``. The lane scratch has the same layout.
+
+The decomposer fills a digit bank in a raw layout. Word ``w`` (0 to 255) holds
+the digits of coefficients ``4w`` to ``4w + 3``, the digit of ``4w + r`` in bits
+``32r + 31`` to ``32r``, sign-extended to 32 bits.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The forward transform is a decimation-in-frequency FFT of 512 points with
+``W = exp(-2 pi i / 512)``, natural order in and bit-reversed order out. It
+works on the folded and twisted polynomial ``z_n = (a_n + i a_{n+512}) psi^n``
+with ``psi = exp(i pi / 1024)``. Pass 1 reads the bank and writes the scratch,
+and later passes alternate, so the spectrum ends in its own bank.
+
+- Pass 1 folds, twists and does the first butterfly (span 256). For ``n`` below
+  256, ``t = z'_{n+256} (1 + i)/sqrt2`` with ``z'_n = a_n + i a_{n+512}``,
+  then position ``n`` gets ``(z'_n + t) psi^n`` and position ``n + 256`` gets
+  ``(z'_n - t) psi^n W^n``. The rotation supplies ``psi^256``, which the tables
+  do not hold. Raw words ``w``, ``w + 64``, ``w + 128`` and ``w + 192`` give the
+  inputs of ``n = 4w`` to ``4w + 3``, and the outputs fill words ``2w``,
+  ``2w + 1``, ``128 + 2w`` and ``129 + 2w``.
+- Passes 2 to 7 are radix-2 butterflies of span ``s`` = 128, 64, 32, 16, 8 and 4.
+  For ``n`` with bit ``log2(s)`` clear, position ``n`` gets ``x_n + x_{n+s}`` and
+  position ``n + s`` gets ``(x_n - x_{n+s}) W^{(n mod s) 256/s}``.
+- Pass 8 is radix 4 on positions ``4q`` to ``4q + 3`` (``x0`` to ``x3``), with
+  ``a0 = x0 + x2``, ``a2 = x0 - x2``, ``a1 = x1 + x3``, ``a3 = -i (x1 - x3)`` and
+  outputs ``a0 + a1``, ``a0 - a1``, ``a2 + a3``, ``a2 - a3``.
+
+The point at storage position ``m`` is then the polynomial evaluated at
+``zeta = exp(i pi (1 - 4f) / 1024)``, with ``f = bitrev9(m)``, the 9-bit bit
+reversal of ``m``. The MAC and the key stream walk storage positions in order.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The inverse is a decimation-in-time FFT with the conjugate factors, bit-reversed
+order in and natural order out, and it undoes the twist and fold in its last pass.
+
+- Pass 1 is radix 4, with ``a0 = x0 + x1``, ``a1 = x0 - x1``, ``a2 = x2 + x3``,
+  ``a3 = x2 - x3`` and outputs ``a0 + a2``, ``a1 + i a3``, ``a0 - a2``,
+  ``a1 - i a3``.
+- Passes 2 to 7 have spans 4, 8, 16, 32, 64 and 128. Position ``n`` gets
+  ``x_n + W^{-(n mod s) 256/s} x_{n+s}`` and position ``n + s`` gets
+  ``x_n - W^{-(n mod s) 256/s} x_{n+s}``.
+- Pass 8, for ``n`` below 256, forms ``u = conj(psi^n) x_n`` and
+  ``v = conj(psi^n W^n) x_{n+256}``. Position ``n`` gets ``u + v`` and position
+  ``n + 256`` gets ``(u - v)(1 - i)/sqrt2``.
+
+Word ``k`` of the bank then holds ``z_{2k}`` and ``z_{2k+1}`` with
+``z_n = c_n + i c_{n+512}``, scaled as given under Arithmetic. Coefficient ``n``
+below 512 is the real part of position ``n``, and coefficient ``n`` from 512
+the imaginary part of position ``n - 512``.
+
+Arithmetic
+----------
+
+The constants below are the ones in ``model/arith.py``, which the RTL must match.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - value of one LSB
+   * - digit as read by pass 1
+     - 32-bit integer, shifted left by 18
+     - 2^-18 digit
+   * - spectrum point and scratch word
+     - 2x32 two's complement
+     - depends on the pass, see below
+   * - digit spectrum after the forward transform
+     - 2x32
+     - 2^-10
+   * - key word
+     - 2x32
+     - 2^10
+   * - twiddle and twist factor
+     - 2x24, Q2.22
+     - 2^-22
+   * - accumulator
+     - 2x48, wraps
+     - 2^16
+   * - result half-spectrum
+     - 2x32
+     - 2^32
+   * - inverse output
+     - 2x32
+     - 2^24
+
+The factor tables hold ``W^n``, ``psi^n`` and ``psi^n W^n`` for ``n`` below 256,
+each component rounded half to even from its float64 value times 2^22. The factor
+``psi^n W^n`` is computed as one exponential, not as a product of two rounded
+factors. The rotator uses the constant 11,863,283 (``0xB504F3``), which is
+``2^24 / sqrt2`` rounded.
+
+Rounding points
+~~~~~~~~~~~~~~~
+
+Every rounding is round half to even (RNE) of an exact integer, by an arithmetic
+right shift. A complex product forms its four real products and their sum and
+difference exactly, and rounds each component once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - operation
+     - shift
+   * - forward rotator, pass 1
+     - ``(x_re - x_im) * 0xB504F3`` and ``(x_re + x_im) * 0xB504F3``
+     - 24
+   * - twist, pass 1
+     - ``(z'_n +- t)`` times ``psi^n`` or ``psi^n W^n``
+     - 22 + 1
+   * - forward butterfly sum, passes 2 to 7
+     - ``x_n + x_{n+s}``
+     - 1
+   * - forward twiddle, passes 2 to 7
+     - ``(x_n - x_{n+s})`` times ``W^k``
+     - 22 + 1
+   * - forward radix 4, pass 8
+     - each of the four outputs
+     - 1
+   * - MAC product
+     - each of the four real products of a term
+     - 16
+   * - accumulator
+     - ``acc + re1 - re2`` and ``acc + im1 + im2``, exact modulo 2^48
+     - none
+   * - write-back
+     - sum of the two lanes' partials, exact, to 32 bits
+     - 16
+   * - inverse radix 4, pass 1
+     - each of the four outputs
+     - 1
+   * - inverse twiddle, passes 2 to 7
+     - ``x_{n+s}`` times ``conj(W^k)``, then sum and difference exactly
+     - 22, then 0
+   * - inverse untwist, pass 8
+     - ``u`` and ``v``, then ``u + v`` exactly
+     - 22, then 0
+   * - inverse rotator, pass 8
+     - ``(d_re + d_im) * 0xB504F3`` and ``(d_im - d_re) * 0xB504F3`` with ``d = u - v``
+     - 24
+   * - recombiner
+     - each half times 2^24, then ``lo + hi * 2^32`` modulo 2^64
+     - none
+
+The per-pass shifts are 1 for all eight forward passes, and 1, 0, 0, 0, 0, 0, 0, 0
+for the inverse passes.
+
+A MAC product is rounded before it enters the accumulator, and every sum after it
+is exact, so the result does not depend on the order or grouping of the terms
+unless the 48-bit accumulator wraps, which the scaling below excludes. Lane 0
+sums terms 0 and 2, lane 1 terms 1 and 3, and the combiner adds both partials.
+At one lane, lane 0 sums terms 0, 1, 2 and 3. Both give the same bits, so the
+result is the same for every lane count.
+
+Key precomputation
+~~~~~~~~~~~~~~~~~~
+
+The key word for half ``h`` of ``K[j][p]`` at storage position ``m`` is, for each
+component,
+
+.. math::
+
+   \mathrm{RNE}\Big(2^{-10} \sum_{n=0}^{1023} k_n \zeta^n\Big),
+   \qquad \zeta = e^{i\pi(1 - 4f)/1024},\ f = \mathrm{bitrev9}(m)
+
+where ``k_n`` are the signed 32-bit halves. The model computes it in float64 by
+folding, twisting and a 512-point FFT. Its error is far below 2^-10 of a key
+LSB, so the rounded words do not depend on it.
+
+Scaling
+~~~~~~~
+
+Each shift is the smallest that keeps every word within its width for any legal
+input, meaning digits in [-2048, 2047] and any 64-bit key. A component never
+exceeds the magnitude of its point, and a radix-2 stage at most doubles the
+largest magnitude, so we track magnitudes.
+
+- A folded digit point has magnitude at most ``2^11.5``. At a digit shift of 18,
+  the pass-1 butterfly gives at most ``2 x 2^29.5 = 2^30.5``. That value feeds a
+  32-bit multiplier input, so 18 is the largest digit shift that fits.
+- Each forward pass doubles the bound and shifts by 1, so every stored point
+  stays within ``2^29.5`` and every butterfly difference, which is a multiplier
+  input, within ``2^30.5``. Pass 8 holds two stages and shifts by 1, which leaves
+  the spectrum within ``2^30.5`` at a scale of 2^10.
+- A stronger bound holds for the finished spectrum. A polynomial with
+  coefficients of at most ``A`` has a spectrum of at most
+  ``A / sin(pi/2048) = 651.9 A``, so a digit spectrum stays within ``2^30.35`` and
+  a key half-spectrum within ``2^40.35``. Key words at ``2^-10`` therefore stay
+  within ``2^30.35``. A key scale of ``2^-9`` would overflow.
+- A term's product is then at most ``2^30.5 x 2^30.35 = 2^60.85``, and four terms
+  at most ``2^62.85``. A product shift of 16 keeps the accumulator within
+  ``2^46.85`` of its ``2^47`` limit. A shift of 15 would overflow it.
+- A write-back shift of 16 keeps result words within ``2^30.85``.
+- A result half has coefficients of at most ``4 x 1024 x 2^11 x 2^31 = 2^54``, so
+  a folded point is at most ``2^54.5``. After ``s`` stages of the inverse, every
+  point is ``2^s`` times a sum of ``2^(9 - s)`` folded points with unit phases,
+  because the bins that a stage has combined form a coset of the frequencies. At
+  the result scale of 2^-32, every stage's output is therefore within
+  ``512 x 2^54.5 x 2^-32 = 2^31.5``. One shift of 1 is needed, and we take it in
+  pass 1, which leaves every later stage within ``2^30.5``.
+- The inverse output holds each result half times ``2^-24``, so the recombiner
+  shifts each half left by 24. The low 24 bits of every result are therefore 0.
+
+The twiddles' own precision is ``2^-23``, and their error grows with the signal,
+so for large signals it exceeds the rounding of the last bit. The extremes case
+drives a digit spectrum and a key word to within 0.1% of their bounds and
+overflows nothing.
+
+Error bound
+~~~~~~~~~~~
+
+The error is measured as the signed distance modulo 2^64 between the engine's
+result and the exact product of the decomposed digits and the key. The
+decomposition's own rounding is part of TFHE and is not counted.
+
+Two roundings set the error, both at the inverse output's resolution of 2^24 per
+half. They are the write-back to 32 bits and the shift in the inverse's first
+pass. The high half's error is multiplied by 2^32 in the recombination, so it
+dominates. We measured the error of 40 products of uniformly random ciphertexts
+and keys (81,920 coefficients) with ``python3 model/measure_error.py --products
+40``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - rms error
+     - 2^58.59
+   * - largest error
+     - 2^60.93
+   * - smallest per-product maximum
+     - 2^60.12
+   * - overflows
+     - 0
+
+Every result coefficient of a random product must lie within ``3 x 2^60`` of the
+exact value. The model tests hold six products to this bound.
+
+We also ran two other placements of the inverse's scaling. A write-back shift of
+17 with no inverse shift gave an rms error of 2^58.86. A shift in the last inverse
+pass instead of the first gave 2^57.99 but can overflow pass 1, so it is not
+legal.
+
+Note that the bound holds for random keys only. When every bin's product is the
+same up to sign, as for a monomial times a monomial, the write-back errors are
+equal in every bin and add up in one coefficient. That coefficient can then be off
+by up to 128 output LSBs, or 2^31, in each half, which the high half turns into
+up to 2^63. A result within a small fraction of 2^64 for every key would need
+wider spectrum words than the specification's 2x32. The monomial test therefore
+uses a key with a zero high half.
+
+Verification
+~~~~~~~~~~~~
+
+``python3 model/test_model.py`` runs the model's tests, and
+``python3 model/gen_cases.py`` writes the test cases in ``tests/cases``. Every
+check also runs once on a wrong model and must fail there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - checks
+     - fails on
+   * - random products
+     - six products within ``3 x 2^60``, no overflow
+     - a model without the rotator
+   * - lane count
+     - one and two lanes give identical bits
+     -
+   * - monomial
+     - ``2047 X^256`` times ``X^256`` lands on ``X^512``, for one half and
+       through the whole product
+     - a model without the rotator
+   * - decomposition
+     - digit ranges, rebuilding, and ties rounding up
+     - a decomposer that rounds half down
+   * - extremes
+     - no overflow at the bounds
+     - a forward pass without its shift
+   * - key stream
+     - beat and word order of the key words
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - products
+     - contents
+   * - ``workload``
+     - 4
+     - random ciphertexts and keys
+   * - ``monomial``
+     - 1
+     - D0 = ``2047 X^256`` and key term 0 ``B X^256`` with a zero high half
+   * - ``extremes``
+     - 1
+     - digits at -2048 and 2047, key halves at their limits aligned on one bin,
+       and ties in the decomposition
+
+Floorplan
+---------
+
+The floorplan follows.
+
+Clocking
+--------
+
+Clocking follows.
