@@ -8,6 +8,7 @@ module epu_cdc_handshake #(
   input                       fab_rst_n,
   input                       start,           // pulse, loads request
   input  [REQUEST_WIDTH-1:0]  request,
+  output                      busy,
   output                      done,            // pulse, handshake back to idle
   output                      failed,          // with done: core reset seen
   output [RESPONSE_WIDTH-1:0] response,
@@ -121,6 +122,7 @@ module epu_cdc_handshake #(
       fabric_answer <= core_answer;
   end
 
+  assign busy     = fabric_state != FABRIC_IDLE;
   assign done     = fabric_done;
   assign failed   = fabric_failed;
   assign response = fabric_answer;
