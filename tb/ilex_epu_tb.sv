@@ -1,0 +1,1555 @@
+`timescale 1ns/1ps
+
+module ilex_epu_tb;
+
+  // STREAM AND RESET FIGURES
+  localparam int CT_BEATS = 1024;
+  localparam int KEY_BEATS = 4096;
+  localparam int RES_BEATS = 1024;
+  localparam int MAX_PRODUCTS = 4;             // products in one vector file
+  localparam int MAX_SLOTS = 16;               // products fed in one run
+  localparam int CORE_RESET_CORE_CYCLES = 16;  // core_rst_n low at least this long
+  localparam int CORE_RESET_FAB_CYCLES = 8;
+  localparam int FAB_RESET_FAB_CYCLES = 8;     // ahb_hresetn low at least this long
+  localparam int FAB_RESET_CORE_CYCLES = 8;
+  localparam real FAB_PERIOD = 1.25;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h00C;
+  localparam logic [15:0] REG_PRODUCT_COUNT = 16'h010;
+  localparam logic [15:0] REG_TABLE_DATA0 = 16'h020;
+  localparam logic [15:0] REG_TABLE_DATA1 = 16'h024;
+  localparam logic [15:0] REG_TABLE_DATA2 = 16'h028;
+  localparam logic [15:0] REG_TABLE_DATA3 = 16'h02C;
+  localparam logic [15:0] REG_TABLE_CMD = 16'h030;
+
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_CT_LAST_ERR = 1;
+  localparam int STATUS_KEY_LAST_ERR = 2;
+  localparam int STATUS_DONE = 3;
+
+  localparam int CMD_TWIST = 8;
+  localparam int CMD_WRITE = 9;
+
+  // AHB outcomes
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORTED = 2;
+  localparam int RESP_STALLED = 3;
+  localparam int AHB_WAIT_LIMIT = 200;         // fab_clk cycles of wait states taken as a stall
+
+  // marker placements
+  localparam int MARK_NORMAL = 0;
+  localparam int MARK_EXTRA = 1;
+  localparam int MARK_MISSING = 2;
+
+  // PORTS
+  logic core_clk;
+  logic core_rst_n;
+  logic fab_clk;
+  logic ahb_hresetn;
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+  logic key_valid;
+  wire key_ready;
+  logic [127:0] key_data;
+  logic key_last;
+  logic ct_tvalid;
+  wire ct_tready;
+  logic [127:0] ct_tdata;
+  logic ct_tlast;
+  wire res_tvalid;
+  logic res_tready;
+  wire [127:0] res_tdata;
+  wire res_tlast;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  // The only slave on this bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  ilex_epu dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fab_clk(fab_clk),
+    .ahb_hresetn(ahb_hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .irq(irq),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_data(key_data),
+    .key_last(key_last),
+    .ct_tvalid(ct_tvalid),
+    .ct_tready(ct_tready),
+    .ct_tdata(ct_tdata),
+    .ct_tlast(ct_tlast),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .res_tdata(res_tdata),
+    .res_tlast(res_tlast),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN OPTIONS
+  string test_name;
+  string cases_dir;
+  int seed;
+  real core_period;
+  real fab_start;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.68;
+    fab_start = 0.211 + 0.097 * (seed % 9);
+  end
+
+  // CLOCKS
+  real fab_shift_request;
+  real fab_shift_applied;
+
+  initial begin
+    core_clk = 1'b0;
+    #0.001;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // A shift request stretches one low phase of fab_clk, which moves its phase against core_clk.
+  initial begin
+    fab_clk = 1'b0;
+    fab_shift_request = 0.0;
+    fab_shift_applied = 0.0;
+    #(fab_start);
+    forever begin
+      #(FAB_PERIOD / 2.0);
+      fab_clk = 1'b1;
+      #(FAB_PERIOD / 2.0 + fab_shift_request - fab_shift_applied);
+      fab_shift_applied = fab_shift_request;
+      fab_clk = 1'b0;
+    end
+  end
+
+  longint cycle;
+  longint fab_cycle;
+
+  initial begin
+    cycle = 0;
+    fab_cycle = 0;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge fab_clk)
+    fab_cycle <= fab_cycle + 1;
+
+  // PSEUDO-RANDOM NUMBERS
+  // Each process keeps its own xorshift state, so a run depends only on its seed.
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] seed_state(input int stream);
+    logic [31:0] x;
+    x = 32'h9E37_79B9 ^ (seed * 32'h0101_0F1B) ^ (stream * 32'h5851_F42D);
+    if (x == 0)
+      x = 32'h1;
+    repeat (4) x = next_random(x);
+    return x;
+  endfunction
+
+  // FAILURES AND END OF RUN
+  int error_count;
+  bit checks_on;       // set once the first reset has acted
+  bit finishing;
+
+  initial begin
+    error_count = 0;
+    checks_on = 1'b0;
+    finishing = 1'b0;
+  end
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
+    if (error_count >= 10)
+      end_run();
+  endtask
+
+  task automatic end_run();
+    finishing = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  // Ends a run that hangs, whatever it waits on.
+  longint run_limit;
+
+  initial
+    run_limit = 400000;
+
+  always @(posedge core_clk)
+    if (cycle > run_limit && !finishing)
+      begin
+        fail($sformatf("watchdog: run exceeded %0d core cycles", run_limit));
+        end_run();
+      end
+
+  // TEST VECTORS
+  logic [127:0] ct_mem [0:MAX_PRODUCTS*CT_BEATS-1];
+  logic [127:0] key_mem [0:MAX_PRODUCTS*KEY_BEATS-1];
+  logic [127:0] res_mem [0:MAX_PRODUCTS*RES_BEATS-1];
+  logic [47:0] twiddle_mem [0:255];
+  logic [95:0] twist_mem [0:255];
+  int case_products;
+
+  localparam logic [127:0] UNLOADED = 128'hDEAD_BEEF_0BAD_F00D_DEAD_BEEF_0BAD_F00D;
+
+  task automatic load_case(input string name);
+    string path;
+    int file;
+    int found;
+
+    path = {cases_dir, "/", name, "/info.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot read ", path});
+      end_run();
+    end
+    found = $fscanf(file, "products %d", case_products);
+    $fclose(file);
+    if (found != 1 || case_products < 1 || case_products > MAX_PRODUCTS) begin
+      fail({"bad product count in ", path});
+      end_run();
+    end
+
+    for (int i = 0; i < MAX_PRODUCTS * KEY_BEATS; i++)
+      key_mem[i] = UNLOADED;
+    for (int i = 0; i < MAX_PRODUCTS * CT_BEATS; i++) begin
+      ct_mem[i] = UNLOADED;
+      res_mem[i] = UNLOADED;
+    end
+    for (int i = 0; i < 256; i++) begin
+      twiddle_mem[i] = UNLOADED[47:0];
+      twist_mem[i] = UNLOADED[95:0];
+    end
+
+    $readmemh({cases_dir, "/", name, "/ct.hex"}, ct_mem);
+    $readmemh({cases_dir, "/", name, "/key.hex"}, key_mem);
+    $readmemh({cases_dir, "/", name, "/res.hex"}, res_mem);
+    $readmemh({cases_dir, "/", name, "/twiddle.hex"}, twiddle_mem);
+    $readmemh({cases_dir, "/", name, "/twist.hex"}, twist_mem);
+
+    if (ct_mem[0] === UNLOADED || ct_mem[case_products * CT_BEATS - 1] === UNLOADED
+        || key_mem[0] === UNLOADED || key_mem[case_products * KEY_BEATS - 1] === UNLOADED
+        || res_mem[0] === UNLOADED || res_mem[case_products * RES_BEATS - 1] === UNLOADED
+        || twiddle_mem[255] === UNLOADED[47:0] || twist_mem[255] === UNLOADED[95:0]) begin
+      fail({"incomplete vectors in ", cases_dir, "/", name});
+      end_run();
+    end
+    $display("case %s: %0d products", name, case_products);
+  endtask
+
+  // STREAM CONTROL
+  // A slot is one product fed to the engine; feed_product maps it to a product of the vector files.
+  int feed_product [0:MAX_SLOTS-1];
+  int ct_marker [0:MAX_SLOTS-1];
+  int key_marker [0:MAX_SLOTS-1];
+  int feed_total;
+  bit streams_on;
+  int ct_stall;        // percent of cycles without a ciphertext beat on offer
+  int key_stall;
+  int res_stall;       // percent of cycles with res_tready low
+  bit res_block;       // holds res_tready low
+  bit scramble;        // random stream inputs, for the start before any reset
+
+  // Restart requests come from the test; each source answers at its next core_clk edge.
+  int restart_serial;
+  int restart_slot;
+
+  int ct_slot;
+  int ct_beat;
+  int key_slot;
+  int key_beat;
+  int res_slot;
+  int res_beat;
+  int done_count;
+  longint start_cycle [0:MAX_SLOTS-1];
+  longint done_cycle [0:MAX_SLOTS-1];
+
+  initial begin
+    for (int i = 0; i < MAX_SLOTS; i++) begin
+      feed_product[i] = 0;
+      ct_marker[i] = MARK_NORMAL;
+      key_marker[i] = MARK_NORMAL;
+      start_cycle[i] = 0;
+      done_cycle[i] = 0;
+    end
+    feed_total = 0;
+    streams_on = 1'b0;
+    ct_stall = 0;
+    key_stall = 0;
+    res_stall = 0;
+    res_block = 1'b0;
+    scramble = 1'b0;
+    restart_serial = 0;
+    restart_slot = 0;
+    done_count = 0;
+  end
+
+  function automatic bit ct_last_for(input int slot, input int beat);
+    case (ct_marker[slot])
+      MARK_EXTRA: return beat == 500 || beat == CT_BEATS - 1;
+      MARK_MISSING: return 1'b0;
+      default: return beat == CT_BEATS - 1;
+    endcase
+  endfunction
+
+  function automatic bit key_last_for(input int slot, input int beat);
+    case (key_marker[slot])
+      MARK_EXTRA: return beat == 100 || beat == KEY_BEATS - 1;
+      MARK_MISSING: return 1'b0;
+      default: return beat == KEY_BEATS - 1;
+    endcase
+  endfunction
+
+  // CIPHERTEXT SOURCE
+  logic [31:0] ct_random;
+  int ct_restart_seen;
+
+  initial begin
+    ct_random = seed_state(1);
+    ct_restart_seen = 0;
+    ct_slot = 0;
+    ct_beat = 0;
+    ct_tvalid = 1'b0;
+    ct_tdata = '0;
+    ct_tlast = 1'b0;
+  end
+
+  always @(posedge core_clk) begin : ct_source
+    int slot;
+    int beat;
+    bit hold;
+    logic [31:0] r;
+
+    slot = ct_slot;
+    beat = ct_beat;
+    hold = ct_tvalid;
+    if (ct_tvalid && ct_tready && core_rst_n) begin
+      if (beat == 0)
+        start_cycle[slot] <= cycle;
+      beat = beat + 1;
+      if (beat == CT_BEATS) begin
+        beat = 0;
+        slot = slot + 1;
+      end
+      hold = 1'b0;
+    end
+    if (ct_restart_seen != restart_serial) begin
+      ct_restart_seen <= restart_serial;
+      slot = restart_slot;
+      beat = 0;
+      hold = 1'b0;
+    end
+
+    r = next_random(ct_random);
+    ct_random <= r;
+    if (!hold) begin
+      if (streams_on && slot < feed_total && (r % 100) >= ct_stall) begin
+        ct_tvalid <= 1'b1;
+        ct_tdata <= ct_mem[feed_product[slot] * CT_BEATS + beat];
+        ct_tlast <= ct_last_for(slot, beat);
+      end else begin
+        ct_tvalid <= 1'b0;
+        ct_tdata <= {4{r}};
+        ct_tlast <= r[7];
+      end
+    end
+    if (scramble) begin
+      ct_tvalid <= r[9];
+      ct_tdata <= {4{r}};
+      ct_tlast <= r[7];
+    end
+    ct_slot <= slot;
+    ct_beat <= beat;
+  end
+
+  // KEY SOURCE
+  logic [31:0] key_random;
+  int key_restart_seen;
+
+  initial begin
+    key_random = seed_state(2);
+    key_restart_seen = 0;
+    key_slot = 0;
+    key_beat = 0;
+    key_valid = 1'b0;
+    key_data = '0;
+    key_last = 1'b0;
+  end
+
+  always @(posedge core_clk) begin : key_source
+    int slot;
+    int beat;
+    bit hold;
+    logic [31:0] r;
+
+    slot = key_slot;
+    beat = key_beat;
+    hold = key_valid;
+    if (key_valid && key_ready && core_rst_n) begin
+      beat = beat + 1;
+      if (beat == KEY_BEATS) begin
+        beat = 0;
+        slot = slot + 1;
+      end
+      hold = 1'b0;
+    end
+    if (key_restart_seen != restart_serial) begin
+      key_restart_seen <= restart_serial;
+      slot = restart_slot;
+      beat = 0;
+      hold = 1'b0;
+    end
+
+    r = next_random(key_random);
+    key_random <= r;
+    if (!hold) begin
+      if (streams_on && slot < feed_total && (r % 100) >= key_stall) begin
+        key_valid <= 1'b1;
+        key_data <= key_mem[feed_product[slot] * KEY_BEATS + beat];
+        key_last <= key_last_for(slot, beat);
+      end else begin
+        key_valid <= 1'b0;
+        key_data <= {4{~r}};
+        key_last <= r[3];
+      end
+    end
+    if (scramble) begin
+      key_valid <= r[9];
+      key_data <= {4{~r}};
+      key_last <= r[3];
+    end
+    key_slot <= slot;
+    key_beat <= beat;
+  end
+
+  // RESULT SINK
+  logic [31:0] res_random;
+  int res_restart_seen;
+
+  initial begin
+    res_random = seed_state(3);
+    res_restart_seen = 0;
+    res_slot = 0;
+    res_beat = 0;
+    res_tready = 1'b0;
+  end
+
+  always @(posedge core_clk) begin : res_sink
+    int slot;
+    int beat;
+    logic [127:0] expected;
+    logic [31:0] r;
+
+    slot = res_slot;
+    beat = res_beat;
+    if (res_tvalid && res_tready && core_rst_n && checks_on) begin
+      if (slot >= feed_total || key_slot <= slot) begin
+        fail("result beat taken with no product outstanding");
+      end else begin
+        expected = res_mem[feed_product[slot] * RES_BEATS + beat];
+        if (res_tdata !== expected)
+          fail($sformatf("slot %0d (product %0d) result beat %0d: got %h, expected %h",
+                         slot, feed_product[slot], beat, res_tdata, expected));
+        if (res_tlast !== (beat == RES_BEATS - 1))
+          fail($sformatf("slot %0d result beat %0d: res_tlast = %b", slot, beat, res_tlast));
+        beat = beat + 1;
+        if (beat == RES_BEATS) begin
+          done_cycle[slot] <= cycle;
+          done_count <= done_count + 1;
+          beat = 0;
+          slot = slot + 1;
+        end
+      end
+    end
+    if (res_restart_seen != restart_serial) begin
+      res_restart_seen <= restart_serial;
+      slot = restart_slot;
+      beat = 0;
+    end
+
+    r = next_random(res_random);
+    res_random <= r;
+    res_tready <= scramble ? r[9] : !res_block && (r % 100) >= res_stall;
+    res_slot <= slot;
+    res_beat <= beat;
+  end
+
+  // STREAM RULES
+  int core_reset_events;
+  int stream_reset_seen;
+  bit res_pending;
+  logic [127:0] res_held_data;
+  logic res_held_last;
+
+  initial begin
+    core_reset_events = 0;
+    stream_reset_seen = 0;
+    res_pending = 1'b0;
+    res_held_data = '0;
+    res_held_last = 1'b0;
+  end
+
+  always @(negedge core_rst_n)
+    core_reset_events = core_reset_events + 1;
+
+  always @(posedge core_clk) begin : stream_rules
+    if (checks_on) begin
+      if ($isunknown({key_ready, ct_tready, res_tvalid}))
+        fail($sformatf("unknown handshake output: key_ready %b ct_tready %b res_tvalid %b",
+                       key_ready, ct_tready, res_tvalid));
+      if (!core_rst_n) begin
+        if (key_valid && key_ready)
+          fail("key beat accepted while core_rst_n is low");
+        if (ct_tvalid && ct_tready)
+          fail("ciphertext beat accepted while core_rst_n is low");
+        if (res_tvalid && res_tready)
+          fail("result beat taken while core_rst_n is low");
+      end
+      if (core_rst_n && res_tvalid === 1'b1) begin
+        if ($isunknown({res_tdata, res_tlast}))
+          fail("unknown res_tdata or res_tlast while res_tvalid is high");
+        if (res_slot >= feed_total || key_slot <= res_slot)
+          fail("res_tvalid high with no product outstanding");
+      end
+      // AXI-Stream: once offered, a beat stays until taken, unchanged
+      if (res_pending && core_rst_n && stream_reset_seen == core_reset_events) begin
+        if (res_tvalid !== 1'b1)
+          fail("res_tvalid withdrawn before res_tready");
+        else if (res_tdata !== res_held_data || res_tlast !== res_held_last)
+          fail("res_tdata or res_tlast changed while res_tready was low");
+      end
+    end
+    stream_reset_seen <= core_reset_events;
+    res_pending <= core_rst_n && res_tvalid === 1'b1 && res_tready !== 1'b1;
+    res_held_data <= res_tdata;
+    res_held_last <= res_tlast;
+  end
+
+  // AHB-LITE RULES
+  bit data_phase;
+  bit error_first;
+  int wait_states;
+
+  initial begin
+    data_phase = 1'b0;
+    error_first = 1'b0;
+    wait_states = 0;
+  end
+
+  always @(posedge fab_clk) begin : ahb_rules
+    if (checks_on) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, irq}))
+        fail($sformatf("unknown AHB output: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, irq));
+      if (!data_phase && ahb_hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail("no transfer in data phase, but the response is not a ready OKAY");
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !error_first)
+        fail("ERROR response without its first cycle");
+      if (error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) && ahb_hresetn)
+        fail("ERROR response not completed in its second cycle");
+      if (data_phase && ahb_hreadyout === 1'b0) begin
+        if (wait_states == AHB_WAIT_LIMIT)
+          fail("AHB transfer stalled");
+      end
+    end
+    error_first <= ahb_hresetn && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+    if (!ahb_hresetn) begin
+      data_phase <= 1'b0;
+      wait_states <= 0;
+    end else if (ahb_hready === 1'b1) begin
+      data_phase <= ahb_hsel && ahb_htrans[1];
+      wait_states <= 0;
+    end else begin
+      wait_states <= wait_states + 1;
+    end
+  end
+
+  // AHB MASTER
+  // The master drives and samples at the falling edge of fab_clk, half a cycle from the edges at which the
+  // engine samples and updates, so that no simulator's event order can shift a transfer by a cycle.
+  real ahb_end_time;   // a transfer starting at this time follows on without waiting for an edge
+  bit fab_reset_sampled;
+
+  initial begin
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    ahb_end_time = -1.0;
+    fab_reset_sampled = 1'b0;
+  end
+
+  always @(posedge fab_clk)
+    fab_reset_sampled <= !ahb_hresetn;
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int response,
+                              input logic [2:0] size = 3'd2, input bit select = 1'b1);
+    int waited;
+    bit ready;
+    logic hresp;
+
+    rdata = '0;
+    if ($realtime != ahb_end_time)
+      @(negedge fab_clk);
+    ahb_hsel = select;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+
+    // address phase, taken at the next rising edge with HREADY high
+    waited = 0;
+    do begin
+      ready = ahb_hready === 1'b1;
+      @(negedge fab_clk);
+      ahb_end_time = $realtime;
+      if (fab_reset_sampled) begin
+        ahb_idle();
+        response = RESP_ABORTED;
+        return;
+      end
+      waited = waited + 1;
+      if (waited > AHB_WAIT_LIMIT) begin
+        ahb_idle();
+        response = RESP_STALLED;
+        return;
+      end
+    end while (!ready);
+
+    ahb_idle();
+    ahb_hwdata = write ? wdata : {fab_cycle[15:0], ~fab_cycle[15:0]};
+    if (!select) begin
+      response = RESP_OKAY;
+      return;
+    end
+
+    // data phase
+    waited = 0;
+    do begin
+      ready = ahb_hreadyout === 1'b1;
+      hresp = ahb_hresp;
+      rdata = ahb_hrdata;
+      @(negedge fab_clk);
+      ahb_end_time = $realtime;
+      if (fab_reset_sampled) begin
+        response = RESP_ABORTED;
+        return;
+      end
+      waited = waited + 1;
+      if (waited > AHB_WAIT_LIMIT) begin
+        response = RESP_STALLED;
+        return;
+      end
+    end while (!ready);
+    response = hresp === 1'b1 ? RESP_ERROR : RESP_OKAY;
+    if (response == RESP_OKAY && !write && $isunknown(rdata))
+      fail($sformatf("unknown read data %h from 0x%03h", rdata, address));
+  endtask
+
+  function automatic string response_name(input int response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      RESP_ABORTED: return "aborted";
+      default: return "stalled";
+    endcase
+  endfunction
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    int response;
+    ahb_transfer(1'b1, address, data, unused, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("write of %h to 0x%03h: %s", data, address, response_name(response)));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    int response;
+    ahb_transfer(1'b0, address, '0, data, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("read of 0x%03h: %s", address, response_name(response)));
+  endtask
+
+  task automatic ahb_check(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of 0x%03h gave %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+    logic [31:0] data;
+    int response;
+    ahb_transfer(write, address, 32'h5A5A_A5A5, data, response, size);
+    if (response != RESP_ERROR)
+      fail($sformatf("%s of 0x%03h with hsize %0d gave %s, expected ERROR",
+                     write ? "write" : "read", address, size, response_name(response)));
+  endtask
+
+  // Core-side registers answer ERROR while the fabric still sees the core in reset.
+  task automatic ahb_read_core(input logic [15:0] address, output logic [31:0] data);
+    int response;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_transfer(1'b0, address, '0, data, response);
+      if (response == RESP_OKAY)
+        return;
+      tries = tries + 1;
+      if (response != RESP_ERROR || tries > 40) begin
+        fail($sformatf("core-side read of 0x%03h: %s after %0d tries", address, response_name(response), tries));
+        return;
+      end
+    end
+  endtask
+
+  // TABLES
+  function automatic logic [31:0] extend24(input logic [23:0] value);
+    return {{8{value[23]}}, value};
+  endfunction
+
+  task automatic table_command(input bit twist, input bit write, input int index);
+    ahb_write(REG_TABLE_CMD, (32'(write) << CMD_WRITE) | (32'(twist) << CMD_TWIST) | 32'(index & 255));
+  endtask
+
+  task automatic write_twiddle(input int index, input logic [47:0] value);
+    ahb_write(REG_TABLE_DATA0, extend24(value[23:0]));
+    ahb_write(REG_TABLE_DATA1, extend24(value[47:24]));
+    table_command(1'b0, 1'b1, index);
+  endtask
+
+  task automatic write_twist(input int index, input logic [95:0] value);
+    ahb_write(REG_TABLE_DATA0, extend24(value[23:0]));
+    ahb_write(REG_TABLE_DATA1, extend24(value[47:24]));
+    ahb_write(REG_TABLE_DATA2, extend24(value[71:48]));
+    ahb_write(REG_TABLE_DATA3, extend24(value[95:72]));
+    table_command(1'b1, 1'b1, index);
+  endtask
+
+  task automatic read_twiddle(input int index, output logic [47:0] value);
+    logic [31:0] re;
+    logic [31:0] im;
+    table_command(1'b0, 1'b0, index);
+    ahb_read(REG_TABLE_DATA0, re);
+    ahb_read(REG_TABLE_DATA1, im);
+    if (re !== extend24(re[23:0]) || im !== extend24(im[23:0]))
+      fail($sformatf("twiddle %0d read back without sign extension: %h %h", index, re, im));
+    value = {im[23:0], re[23:0]};
+  endtask
+
+  task automatic read_twist(input int index, output logic [95:0] value);
+    logic [31:0] word [0:3];
+    table_command(1'b1, 1'b0, index);
+    ahb_read(REG_TABLE_DATA0, word[0]);
+    ahb_read(REG_TABLE_DATA1, word[1]);
+    ahb_read(REG_TABLE_DATA2, word[2]);
+    ahb_read(REG_TABLE_DATA3, word[3]);
+    for (int i = 0; i < 4; i++)
+      if (word[i] !== extend24(word[i][23:0]))
+        fail($sformatf("twist %0d word %0d read back without sign extension: %h", index, i, word[i]));
+    value = {word[3][23:0], word[2][23:0], word[1][23:0], word[0][23:0]};
+  endtask
+
+  task automatic load_tables();
+    longint begin_cycle;
+    begin_cycle = cycle;
+    for (int n = 0; n < 256; n++)
+      write_twiddle(n, twiddle_mem[n]);
+    for (int n = 0; n < 256; n++)
+      write_twist(n, twist_mem[n]);
+    $display("tables loaded in %0d core cycles", cycle - begin_cycle);
+  endtask
+
+  task automatic check_tables(input int count);
+    logic [47:0] twiddle;
+    logic [95:0] twist;
+    logic [31:0] r;
+    int index;
+    r = seed_state(4);
+    for (int i = 0; i < count; i++) begin
+      index = i < 2 ? i * 255 : int'(r % 256);
+      r = next_random(r);
+      read_twiddle(index, twiddle);
+      if (twiddle !== twiddle_mem[index])
+        fail($sformatf("twiddle %0d read back %h, loaded %h", index, twiddle, twiddle_mem[index]));
+      read_twist(index, twist);
+      if (twist !== twist_mem[index])
+        fail($sformatf("twist %0d read back %h, loaded %h", index, twist, twist_mem[index]));
+    end
+  endtask
+
+  // RESETS
+  real core_reset_time;
+  int fab_reset_cycles;
+
+  initial begin
+    core_rst_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  task automatic size_resets();
+    core_reset_time = CORE_RESET_CORE_CYCLES * core_period;
+    if (core_reset_time < CORE_RESET_FAB_CYCLES * FAB_PERIOD)
+      core_reset_time = CORE_RESET_FAB_CYCLES * FAB_PERIOD;
+    fab_reset_cycles = FAB_RESET_FAB_CYCLES;
+    while (fab_reset_cycles * FAB_PERIOD < FAB_RESET_CORE_CYCLES * core_period)
+      fab_reset_cycles = fab_reset_cycles + 1;
+  endtask
+
+  task automatic restart_streams(input int slot);
+    restart_slot = slot;
+    restart_serial = restart_serial + 1;
+  endtask
+
+  // core_rst_n falls offset ns after a core_clk edge and stays low for the minimum length.
+  task automatic core_reset(input real offset, input int next_slot);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    restart_streams(next_slot);
+    #(core_reset_time);
+    core_rst_n = 1'b1;
+  endtask
+
+  // ahb_hresetn changes with the AHB inputs, and the next transfer may start at the release.
+  task automatic fabric_reset();
+    @(negedge fab_clk);
+    ahb_hresetn = 1'b0;
+    ahb_idle();
+    repeat (fab_reset_cycles) @(negedge fab_clk);
+    ahb_hresetn = 1'b1;
+    ahb_end_time = $realtime;
+  endtask
+
+  // Both resets fall together and ahb_hresetn rises last.
+  task automatic both_resets(input int next_slot);
+    @(negedge fab_clk);
+    ahb_hresetn = 1'b0;
+    ahb_idle();
+    core_rst_n = 1'b0;
+    restart_streams(next_slot);
+    fork
+      begin
+        #(core_reset_time);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (fab_reset_cycles) @(negedge fab_clk);
+        while (!core_rst_n)
+          @(negedge fab_clk);
+        ahb_hresetn = 1'b1;
+        ahb_end_time = $realtime;
+      end
+    join
+  endtask
+
+  task automatic power_up();
+    size_resets();
+    #0.1;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (fab_reset_cycles + 2) @(negedge fab_clk);
+    #(core_reset_time);
+    core_rst_n = 1'b1;
+    @(negedge fab_clk);
+    ahb_hresetn = 1'b1;
+    repeat (4) @(posedge core_clk);
+    checks_on = 1'b1;
+  endtask
+
+  // WAITS
+  task automatic wait_ct(input int slot, input int beat);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (ct_slot < slot || (ct_slot == slot && ct_beat < beat)) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 60000) begin
+        fail($sformatf("timeout waiting for ciphertext beat %0d of slot %0d", beat, slot));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_key(input int slot, input int beat);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (key_slot < slot || (key_slot == slot && key_beat < beat)) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 60000) begin
+        fail($sformatf("timeout waiting for key beat %0d of slot %0d", beat, slot));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_res(input int slot, input int beat);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (res_slot < slot || (res_slot == slot && res_beat < beat)) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 60000) begin
+        fail($sformatf("timeout waiting for result beat %0d of slot %0d", beat, slot));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_read_core(REG_STATUS, status);
+      if (status[bit_index] === value)
+        return;
+      tries = tries + 1;
+      if (tries > 40) begin
+        fail($sformatf("STATUS bit %0d did not become %b (STATUS %h)", bit_index, value, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_irq(input bit value);
+    int waited;
+    waited = 0;
+    while (irq !== value) begin
+      @(negedge fab_clk);
+      waited = waited + 1;
+      if (waited > 32) begin
+        fail($sformatf("irq did not become %b", value));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_products(input int count);
+    feed_total = count;
+    streams_on = 1'b1;
+  endtask
+
+  task automatic run_engine();
+    load_tables();
+    ahb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // RUNS
+  task automatic test_workload();
+    longint interval;
+    load_case("workload");
+    run_engine();
+    for (int i = 0; i < 4; i++)
+      feed_product[i] = i % case_products;
+    start_products(4);
+    wait_res(4, 0);
+    interval = (done_cycle[3] - done_cycle[0]) / 3;
+    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd4);
+    wait_status(STATUS_IDLE, 1'b1);
+    ahb_check(REG_STATUS, 32'hF, 32'b1001);
+    $display("FIGURE cycles_per_product %0d", interval);
+    $display("FIGURE latency_cycles %0d", done_cycle[0] - start_cycle[0]);
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] r;
+    r = seed_state(5);
+    ct_stall = 10 + r % 40;
+    key_stall = 10 + (r >> 8) % 40;
+    res_stall = 10 + (r >> 16) % 50;
+    $display("stalls: ciphertext %0d%%, key %0d%%, result %0d%%", ct_stall, key_stall, res_stall);
+    load_case("workload");
+    run_engine();
+    feed_product[0] = seed % case_products;
+    start_products(1);
+    wait_res(1, 0);
+  endtask
+
+  task automatic test_single(input string name);
+    load_case(name);
+    run_engine();
+    feed_product[0] = 0;
+    start_products(1);
+    wait_res(1, 0);
+  endtask
+
+  // An access in the first fabric cycle after core_rst_n rises may see the core still in reset.
+  task automatic access_after_core_reset();
+    logic [31:0] data;
+    int response;
+    ahb_transfer(1'b0, REG_PRODUCT_COUNT, '0, data, response);
+    if (response == RESP_OKAY && data !== 32'd0)
+      fail($sformatf("PRODUCT_COUNT %0d right after a core reset", data));
+    else if (response != RESP_OKAY && response != RESP_ERROR)
+      fail($sformatf("read right after a core reset: %s", response_name(response)));
+    ahb_read_core(REG_PRODUCT_COUNT, data);
+    if (data !== 32'd0)
+      fail($sformatf("PRODUCT_COUNT %0d after a core reset", data));
+    ahb_check(REG_CTRL, 32'h1, 32'h1);
+  endtask
+
+  task automatic test_core_reset();
+    load_case("workload");
+    run_engine();
+    for (int i = 0; i < 6; i++)
+      feed_product[i] = i % case_products;
+    start_products(6);
+
+    // decompose
+    wait_ct(0, 300);
+    core_reset(0.1, 1);
+    access_after_core_reset();
+
+    // forward transforms
+    wait_ct(2, 0);
+    repeat (1500) @(posedge core_clk);
+    core_reset(0.45 * core_period, 2);
+    access_after_core_reset();
+
+    // MAC
+    wait_key(2, 1000);
+    core_reset(0.8 * core_period, 3);
+    access_after_core_reset();
+
+    // inverse transforms
+    wait_key(4, 0);
+    repeat (1500) @(posedge core_clk);
+    core_reset(0.25 * core_period, 4);
+    access_after_core_reset();
+
+    // recombine
+    wait_res(4, 200);
+    core_reset(0.6 * core_period, 5);
+    access_after_core_reset();
+
+    wait_res(6, 0);
+    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd1);
+  endtask
+
+  // The write in the first cycle after ahb_hresetn rises restores CTRL.RUN.
+  task automatic access_after_fabric_reset();
+    logic [31:0] unused;
+    int response;
+    ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("write in the first cycle after ahb_hresetn: %s", response_name(response)));
+    ahb_check(REG_CTRL, 32'h1, 32'h1);
+    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'h0);
+    if (irq !== 1'b0)
+      fail("irq high after a fabric reset");
+  endtask
+
+  task automatic test_fabric_reset();
+    load_case("workload");
+    run_engine();
+    for (int i = 0; i < 2; i++)
+      feed_product[i] = (i + 1) % case_products;
+    start_products(2);
+
+    wait_ct(0, 700);
+    fabric_reset();
+    access_after_fabric_reset();
+
+    wait_key(0, 1500);
+    fabric_reset();
+    access_after_fabric_reset();
+
+    wait_ct(1, 200);
+    fabric_reset();
+    access_after_fabric_reset();
+
+    wait_res(0, 500);
+    fabric_reset();
+    access_after_fabric_reset();
+
+    wait_key(1, 3000);
+    fabric_reset();
+    access_after_fabric_reset();
+
+    wait_res(2, 0);
+    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd2);
+  endtask
+
+  // RESET SWEEP
+  // Each step runs a TABLE_CMD access and starts one reset a given number of cycles into it. An access that
+  // ends OKAY must have acted, one that ends ERROR must not have, and neither may act again later.
+  logic [31:0] sweep_random;
+  int sweep_response;
+
+  task automatic sweep_access(input bit write);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, REG_TABLE_CMD, (32'(write) << CMD_WRITE) | 32'd17, unused, sweep_response);
+  endtask
+
+  task automatic sweep_value(output logic [47:0] value);
+    sweep_random = next_random(sweep_random);
+    value[31:0] = sweep_random;
+    sweep_random = next_random(sweep_random);
+    value[47:32] = sweep_random[15:0];
+  endtask
+
+  task automatic read_staging(output logic [47:0] value);
+    logic [31:0] re;
+    logic [31:0] im;
+    ahb_read(REG_TABLE_DATA0, re);
+    ahb_read(REG_TABLE_DATA1, im);
+    value = {im[23:0], re[23:0]};
+  endtask
+
+  task automatic sweep_step(input bit fabric, input bit write, input int delay, input real offset);
+    logic [47:0] old_value;
+    logic [47:0] new_value;
+    logic [47:0] other_value;
+    logic [47:0] value;
+    logic [31:0] unused;
+    int response;
+    int first_response;
+    bit done;
+    string step;
+
+    step = $sformatf("%s reset %0d cycles into a table %s", fabric ? "fabric" : "core", delay,
+                     write ? "write" : "read");
+    sweep_value(old_value);
+    sweep_value(new_value);
+    sweep_value(other_value);
+    write_twiddle(17, old_value);
+    write_twiddle(18, other_value);
+    ahb_write(REG_TABLE_DATA0, extend24(new_value[23:0]));
+    ahb_write(REG_TABLE_DATA1, extend24(new_value[47:24]));
+
+    fab_shift_request = fab_shift_request + 0.173;
+    @(negedge fab_clk);
+    ahb_end_time = $realtime;
+    fork
+      sweep_access(write);
+      begin
+        if (fabric) begin
+          repeat (delay) @(negedge fab_clk);
+          ahb_hresetn = 1'b0;
+          repeat (fab_reset_cycles) @(negedge fab_clk);
+          ahb_hresetn = 1'b1;
+          ahb_end_time = $realtime;
+        end else begin
+          #(delay * core_period + offset);
+          core_rst_n = 1'b0;
+          #(core_reset_time);
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+    response = sweep_response;
+    if (response == RESP_STALLED)
+      fail({step, ": TABLE_CMD stalled"});
+    if (!fabric && response == RESP_ABORTED)
+      fail({step, ": TABLE_CMD aborted"});
+
+    if (fabric) begin
+      // first cycle after the reset: a read of another entry must return that entry
+      ahb_transfer(1'b1, REG_TABLE_CMD, 32'd18, unused, first_response);
+      if (first_response != RESP_OKAY)
+        fail($sformatf("%s: TABLE_CMD in the first cycle after the reset: %s", step,
+                       response_name(first_response)));
+      read_staging(value);
+      if (value !== other_value)
+        fail($sformatf("%s: first read after the reset gave %h, entry holds %h", step, value, other_value));
+    end else begin
+      read_staging(value);
+      if (write && value !== new_value)
+        fail($sformatf("%s: staging changed to %h", step, value));
+      if (!write && response == RESP_OKAY && value !== old_value)
+        fail($sformatf("%s: ended OKAY but staged %h, entry holds %h", step, value, old_value));
+      if (!write && response == RESP_ERROR && value !== new_value)
+        fail($sformatf("%s: ended ERROR but changed the staging to %h", step, value));
+    end
+
+    // a late replay would write the staged value again
+    ahb_write(REG_TABLE_DATA0, extend24(other_value[23:0]));
+    ahb_write(REG_TABLE_DATA1, extend24(other_value[47:24]));
+    repeat (40) @(posedge fab_clk);
+    done = 1'b0;
+    for (int i = 0; i < 40 && !done; i++) begin
+      ahb_transfer(1'b1, REG_TABLE_CMD, 32'd17, unused, sweep_response);
+      done = sweep_response == RESP_OKAY;
+    end
+    if (!done)
+      fail({step, ": table read refused after the reset"});
+    read_staging(value);
+    if (!write || response == RESP_ERROR) begin
+      if (value !== old_value)
+        fail($sformatf("%s: ended %s, entry 17 holds %h, not the old %h", step, response_name(response),
+                       value, old_value));
+    end else if (response == RESP_OKAY) begin
+      if (value !== new_value)
+        fail($sformatf("%s: ended OKAY, entry 17 holds %h, not the new %h", step, value, new_value));
+    end else if (value !== old_value && value !== new_value) begin
+      fail($sformatf("%s: entry 17 holds %h, neither old %h nor new %h", step, value, old_value, new_value));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    longint begin_fab;
+    int core_steps;
+    int fab_steps;
+    real offset;
+
+    sweep_random = seed_state(6);
+
+    // length of an undisturbed TABLE_CMD access
+    write_twiddle(17, 48'h0);
+    @(negedge fab_clk);
+    ahb_end_time = $realtime;
+    begin_fab = fab_cycle;
+    sweep_access(1'b0);
+    if (sweep_response != RESP_OKAY)
+      fail($sformatf("undisturbed TABLE_CMD: %s", response_name(sweep_response)));
+    fab_steps = int'(fab_cycle - begin_fab) + 1;
+    core_steps = int'((fab_steps * FAB_PERIOD) / core_period) + 2;
+    $display("TABLE_CMD takes %0d fabric cycles; sweeping %0d core and %0d fabric reset steps",
+             fab_steps - 1, core_steps, fab_steps);
+
+    for (int delay = 0; delay < core_steps; delay++)
+      for (int write = 0; write < 2; write++) begin
+        offset = core_period * ((delay * 7 + write * 3) % 10) / 10.0;
+        sweep_step(1'b0, write[0], delay, offset);
+      end
+    for (int delay = 0; delay < fab_steps; delay++)
+      for (int write = 0; write < 2; write++)
+        sweep_step(1'b1, write[0], delay, 0.0);
+  endtask
+
+  task automatic test_both_resets();
+    logic [31:0] r;
+    logic [31:0] unused;
+    int response;
+
+    // random inputs before any reset
+    r = seed_state(7);
+    scramble = 1'b1;
+    repeat (60) begin
+      @(negedge fab_clk);
+      r = next_random(r);
+      ahb_hsel = r[5];
+      ahb_htrans = r[7:6];
+      ahb_hwrite = r[8];
+      ahb_haddr = {9'h0, r[13:9], 2'b00};
+      ahb_hsize = r[18:16];
+      ahb_hwdata = next_random(r);
+    end
+    ahb_idle();
+    scramble = 1'b0;
+
+    // both resets together, at the minimum length
+    both_resets(0);
+    repeat (4) @(posedge core_clk);
+    checks_on = 1'b1;
+
+    load_case("workload");
+    run_engine();
+    feed_product[0] = 3 % case_products;
+    feed_product[1] = 0;
+    start_products(2);
+
+    // both again in mid-traffic
+    wait_key(0, 2500);
+    both_resets(1);
+    ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("write in the first cycle after both resets: %s", response_name(response)));
+    ahb_check(REG_CTRL, 32'h1, 32'h1);
+
+    wait_res(2, 0);
+    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd1);
+  endtask
+
+  task automatic test_result_stall_reset();
+    load_case("workload");
+    run_engine();
+    feed_product[0] = 2 % case_products;
+    start_products(1);
+    wait_res(0, 300);
+    res_block = 1'b1;
+    repeat (60) @(posedge core_clk);
+    core_reset(0.2, 1);
+    repeat (100) @(posedge core_clk);
+    if (res_tvalid !== 1'b0)
+      fail("res_tvalid high after a core reset with res_tready held low");
+    res_block = 1'b0;
+    repeat (300) @(posedge core_clk);
+    wait_status(STATUS_IDLE, 1'b1);
+    ahb_check(REG_STATUS, 32'hF, 32'h1);
+  endtask
+
+  task automatic test_markers();
+    load_case("workload");
+    run_engine();
+    feed_product[0] = 0;
+    feed_product[1] = 1 % case_products;
+    ct_marker[0] = MARK_EXTRA;
+    key_marker[0] = MARK_MISSING;
+    ct_marker[1] = MARK_MISSING;
+    key_marker[1] = MARK_EXTRA;
+    ahb_write(REG_IRQ_ENABLE, 32'h2);
+    start_products(2);
+
+    // an extra ct_tlast
+    wait_ct(1, 0);
+    wait_status(STATUS_CT_LAST_ERR, 1'b1);
+    ahb_check(REG_STATUS, 32'hC, 32'h0);
+    wait_irq(1'b1);
+    ahb_write(REG_STATUS, 32'h0);
+    ahb_check(REG_STATUS, 32'h2, 32'h2);
+    ahb_write(REG_STATUS, 32'h2);
+    ahb_check(REG_STATUS, 32'h2, 32'h0);
+    wait_irq(1'b0);
+
+    // a missing key_last
+    ahb_write(REG_IRQ_ENABLE, 32'h4);
+    wait_key(1, 0);
+    wait_status(STATUS_KEY_LAST_ERR, 1'b1);
+    wait_irq(1'b1);
+    ahb_write(REG_STATUS, 32'hB);
+    ahb_check(REG_STATUS, 32'h4, 32'h4);
+    ahb_write(REG_STATUS, 32'h4);
+    ahb_check(REG_STATUS, 32'h4, 32'h0);
+    wait_irq(1'b0);
+
+    // DONE, unmasked then masked
+    ahb_write(REG_IRQ_ENABLE, 32'h8);
+    wait_res(1, 0);
+    wait_status(STATUS_DONE, 1'b1);
+    wait_irq(1'b1);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    wait_irq(1'b0);
+    ahb_check(REG_STATUS, 32'h8, 32'h8);
+    ahb_write(REG_STATUS, 32'h8);
+    ahb_check(REG_STATUS, 32'h8, 32'h0);
+
+    // a missing ct_tlast and an early key_last, with irq masked
+    wait_ct(2, 0);
+    wait_status(STATUS_CT_LAST_ERR, 1'b1);
+    wait_key(2, 0);
+    wait_status(STATUS_KEY_LAST_ERR, 1'b1);
+    repeat (8) @(posedge fab_clk);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE clear");
+    ahb_write(REG_IRQ_ENABLE, 32'h4);
+    wait_irq(1'b1);
+    ahb_write(REG_STATUS, 32'h6);
+    ahb_check(REG_STATUS, 32'h6, 32'h0);
+    wait_irq(1'b0);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    wait_res(2, 0);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] id;
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [47:0] twiddle;
+    logic [95:0] twist;
+    int response;
+
+    load_case("workload");
+
+    // identity and reset values
+    ahb_read(REG_ID, id);
+    if (id[31:8] !== 24'h455055 || id[7:0] < 1 || id[7:0] > 3)
+      fail($sformatf("ID %h", id));
+    ahb_check(REG_CTRL, 32'h1, 32'h0);
+    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'h0);
+    ahb_check(REG_STATUS, 32'hF, 32'h1);
+    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'h0);
+    if (irq !== 1'b0)
+      fail("irq high after reset");
+
+    // read-write registers
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_check(REG_CTRL, 32'h1, 32'h1);
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_check(REG_CTRL, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'hA);
+    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'hA);
+    ahb_write(REG_IRQ_ENABLE, 32'h4);
+    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'h4);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_write(REG_TABLE_DATA0, 32'h0012_3456);
+    ahb_write(REG_TABLE_DATA1, 32'h0080_0001);
+    ahb_write(REG_TABLE_DATA2, 32'hFFFF_FFFF);
+    ahb_write(REG_TABLE_DATA3, 32'h5A7F_FFFF);
+    ahb_check(REG_TABLE_DATA0, 32'hFFFF_FFFF, 32'h0012_3456);
+    ahb_check(REG_TABLE_DATA1, 32'hFFFF_FFFF, 32'hFF80_0001);
+    ahb_check(REG_TABLE_DATA2, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    ahb_check(REG_TABLE_DATA3, 32'hFFFF_FFFF, 32'h007F_FFFF);
+
+    // a transfer that is not selected
+    ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response, 3'd2, 1'b0);
+    ahb_check(REG_CTRL, 32'h1, 32'h0);
+
+    // unmapped offsets and wrong sizes
+    ahb_expect_error(1'b0, 16'h014, 3'd2);
+    ahb_expect_error(1'b1, 16'h018, 3'd2);
+    ahb_expect_error(1'b0, 16'h01C, 3'd2);
+    ahb_expect_error(1'b1, 16'h034, 3'd2);
+    ahb_expect_error(1'b0, 16'h040, 3'd2);
+    ahb_expect_error(1'b0, 16'h104, 3'd2);
+    ahb_expect_error(1'b1, 16'h804, 3'd2);
+    ahb_expect_error(1'b0, 16'hFFFC, 3'd2);
+    ahb_expect_error(1'b0, 16'h002, 3'd2);
+    ahb_expect_error(1'b0, REG_ID, 3'd0);
+    ahb_expect_error(1'b1, REG_CTRL, 3'd1);
+    ahb_expect_error(1'b1, REG_CTRL, 3'd3);
+    ahb_expect_error(1'b1, REG_TABLE_DATA0, 3'd0);
+    ahb_expect_error(1'b0, REG_STATUS, 3'd1);
+    ahb_check(REG_CTRL, 32'h1, 32'h0);
+    ahb_check(REG_TABLE_DATA0, 32'hFFFF_FFFF, 32'h0012_3456);
+
+    // tables, loaded and read back
+    load_tables();
+    check_tables(12);
+
+    // CTRL.RUN low holds the ciphertext off
+    feed_product[0] = 1 % case_products;
+    start_products(1);
+    repeat (400) @(posedge core_clk);
+    if (ct_slot != 0 || ct_beat != 0)
+      fail("ciphertext accepted with CTRL.RUN clear");
+    ahb_check(REG_STATUS, 32'h1, 32'h1);
+    ahb_write(REG_CTRL, 32'h1);
+
+    // TABLE_CMD while a product is in progress
+    wait_ct(0, 100);
+    wait_status(STATUS_IDLE, 1'b0);
+    write_staging_pattern();
+    ahb_transfer(1'b1, REG_TABLE_CMD, (32'd1 << CMD_WRITE) | (32'd1 << CMD_TWIST) | 32'd7, unused, response);
+    if (response != RESP_ERROR)
+      fail($sformatf("TABLE_CMD write during a product: %s", response_name(response)));
+    ahb_transfer(1'b1, REG_TABLE_CMD, 32'd9, unused, response);
+    if (response != RESP_ERROR)
+      fail($sformatf("TABLE_CMD read during a product: %s", response_name(response)));
+    ahb_check(REG_TABLE_DATA0, 32'hFFFF_FFFF, 32'hFF80_0000);
+    ahb_check(REG_TABLE_DATA3, 32'hFFFF_FFFF, 32'h007F_FFFF);
+    wait_key(0, 2000);
+    ahb_check(REG_STATUS, 32'h1, 32'h0);
+
+    wait_res(1, 0);
+    wait_status(STATUS_IDLE, 1'b1);
+    ahb_check(REG_STATUS, 32'hF, 32'h9);
+    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'h1);
+    ahb_write(REG_STATUS, 32'h8);
+    ahb_check(REG_STATUS, 32'hF, 32'h1);
+    read_twist(7, twist);
+    if (twist !== twist_mem[7])
+      fail($sformatf("twist 7 holds %h after a refused TABLE_CMD, loaded %h", twist, twist_mem[7]));
+    read_twiddle(9, twiddle);
+    if (twiddle !== twiddle_mem[9])
+      fail($sformatf("twiddle 9 holds %h, loaded %h", twiddle, twiddle_mem[9]));
+  endtask
+
+  task automatic write_staging_pattern();
+    ahb_write(REG_TABLE_DATA0, 32'h0080_0000);
+    ahb_write(REG_TABLE_DATA1, 32'h0000_0001);
+    ahb_write(REG_TABLE_DATA2, 32'h00FF_FFFE);
+    ahb_write(REG_TABLE_DATA3, 32'h007F_FFFF);
+  endtask
+
+  // MAIN
+  initial begin
+    #0.01;
+    $display("test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, core_period, FAB_PERIOD);
+    if (test_name != "both_resets")
+      power_up();
+    else
+      size_resets();
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "monomial": test_single("monomial");
+      "extremes": test_single("extremes");
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_sweep": test_reset_sweep();
+      "both_resets": test_both_resets();
+      "result_stall_reset": test_result_stall_reset();
+      "markers": test_markers();
+      "ahb": test_ahb();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (20) @(posedge core_clk);
+    end_run();
+  end
+
+endmodule
