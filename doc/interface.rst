@@ -351,7 +351,7 @@ The fields in detail:
   the write ends.
 - STATUS.IDLE is 1 when no product is in progress. A product is in progress
   from its first accepted ciphertext beat until its last result beat has been
-  accepted.
+  accepted. IDLE follows both events two ``core_clk`` cycles later.
 - STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker.
   STATUS.DONE is set when a product's last result beat is accepted. The three
   bits stay set until a write with a 1 in that bit position clears them. A 0
@@ -377,16 +377,21 @@ write data are registered at the pins and the read data leaves a register.
      - 3
      - ERROR
    * - core register (STATUS, PRODUCT_COUNT, TABLE_CMD)
-     - 13 to 20 at the ``func`` clocks
+     - 13 or 14 at the ``func`` clocks
      - OKAY or ERROR
+   * - core register while the core is in reset
+     - at most 8
+     - ERROR
 
 A fabric register write takes effect at the end of its data phase, so the next
 transfer reads the new value. A core-side access passes the crossing, a
 four-phase request/acknowledge handshake with held data and two-flop
 synchronizers both ways, and ``ahb_hreadyout`` stays low until the handshake has
 returned to idle. Its effect in the core is complete when its response ends.
-The count of wait states depends on the phase of the two clocks, so a
-testbench must accept any count in the stated range.
+The count of wait states depends on the phase of the two clocks, and each
+synchronizer can add a cycle when its input changes near a clock edge, so a
+testbench must not expect an exact count. With other clock periods the count
+scales with them (about 30 to 37 cycles with a 4 ns ``core_clk``).
 
 Tables
 ------
@@ -444,8 +449,9 @@ Interrupt
 status bits reach the fabric domain through two-flop synchronizers and ``irq``
 leaves a register. ``irq`` rises within four ``fab_clk`` cycles after the core
 sets an enabled bit. When a write clears the last enabled bit that is set,
-``irq`` is already low in the cycle in which the write's response ends. A
-write to IRQ_ENABLE changes ``irq`` one cycle after its response ends.
+``irq`` is already low in the cycle in which the write's response ends. After a
+write to IRQ_ENABLE, ``irq`` follows at the second ``fab_clk`` edge after the
+response ends.
 
 Throughput
 ----------
@@ -555,11 +561,11 @@ First access after a reset
 - ``ahb_hresetn`` is used directly as the synchronous reset of the fabric
   domain. A transfer whose address phase is in the first ``fab_clk`` cycle after
   ``ahb_hresetn`` rises is taken, whatever register it addresses.
-- After ``core_rst_n`` rises, the fabric domain sees the core out of reset within
-  three ``fab_clk`` edges. A core-side access whose first data-phase cycle ends
-  before then gets ERROR, and any later one is carried out. The core half may
-  still be in its two reset synchronizer cycles when the request arrives, in
-  which case the request simply waits.
+- After ``core_rst_n`` rises, the core leaves reset at the second ``core_clk``
+  edge, and the fabric domain sees this two ``fab_clk`` edges later. A
+  core-side access whose address phase is sampled at least two ``core_clk``
+  cycles plus two ``fab_clk`` cycles after ``core_rst_n`` rises is carried out.
+  An earlier one may end in ERROR.
 - ``ct_tready``, ``key_ready`` and ``res_tvalid`` stay low until the reset
   synchronizer has released the engine, two ``core_clk`` edges after
   ``core_rst_n`` rises.
@@ -587,9 +593,9 @@ or resource.
      - ERROR with no wait for the core, never a stall.
    * - ``core_rst_n`` falls during a core-side access
      - ERROR if the fabric domain sees the reset before the handshake has
-       returned to idle, which is always the case when ``core_rst_n`` falls three
-       or more ``fab_clk`` cycles before the response would have ended. An access
-       that ends sooner gives the core's answer. A write that ends in ERROR
+       returned to idle, which is always the case when ``core_rst_n`` falls more
+       than four ``fab_clk`` cycles before the access ends. An access that ends
+       sooner may give the core's answer instead. A write that ends in ERROR
        may or may not have been carried out, so the host repeats it after the
        reset.
    * - ``ahb_hresetn`` falls during a core-side access
