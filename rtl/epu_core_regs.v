@@ -104,7 +104,6 @@ module epu_core_regs #(
   reg             table_write;
   reg             table_select;
   reg [7:0]       table_address;
-  reg [95:0]      table_data;
   reg [2:0]       read_pending;
 
   always @(posedge clk) begin
@@ -127,16 +126,12 @@ module epu_core_regs #(
     end
   end
 
-  always @(posedge clk) begin
-    if (table_start && command_write)
-      table_data <= request_table;
-  end
-
   assign tbl_req   = table_request;
   assign tbl_write = table_write;
   assign tbl_sel   = table_select;
   assign tbl_addr  = table_address;
-  assign tbl_wdata = table_data;
+  // The captured request holds the staged entry until the next command.
+  assign tbl_wdata = request_table;
 
   // RESPONSE
   // Lane 0 returns its entry two cycles after the request cycle, which is
