@@ -346,9 +346,8 @@ The fields in detail:
 
 - CTRL.RUN lets the engine accept new ciphertexts. It is sampled at product
   boundaries, so clearing it stops ``ct_tready`` after the ciphertext in
-  progress and never cuts a product short. It reaches the core through a
-  two-flop synchronizer and takes effect within four ``core_clk`` cycles after
-  the write ends.
+  progress and never cuts a product short. It reaches the sequencer through a
+  two-flop synchronizer within three ``core_clk`` cycles after the write ends.
 - STATUS.IDLE is 1 when no product is in progress. A product is in progress
   from its first accepted ciphertext beat until its last result beat has been
   accepted. IDLE follows both events two ``core_clk`` cycles later.
@@ -497,7 +496,7 @@ Core reset alone
 - The key cache and the rotation controller must be reset by the same
   ``core_rst_n``, so that both streams restart at a product boundary.
 - STATUS bits 3:1 and PRODUCT_COUNT are cleared, so ``irq`` falls within four
-  ``fab_clk`` cycles unless a fabric register keeps it up.
+  ``fab_clk`` cycles.
 - The fabric registers, including CTRL.RUN and the tables, are unchanged. If
   RUN is 1, the engine accepts a new ciphertext as soon as it is out of reset.
 - A core-side access gets ERROR while the fabric domain sees the core in reset,
@@ -531,11 +530,11 @@ Minimum lengths
 Both clocks must run during either reset. The lengths follow from what each
 reset must clear:
 
-- The core registers take their synchronous reset once the reset synchronizer
-  output is low (it falls at once) and their clock gates have opened, which
-  takes two ``core_clk`` edges. The synchronizer holds the reset two edges
-  after ``core_rst_n`` rises, so every core register sees at least two reset
-  edges.
+- The core registers take their synchronous reset at the first ``core_clk``
+  edge while the reset synchronizer output is low, because every clock gate is
+  forced open during reset. That output falls at once and stays low until the
+  second edge after ``core_rst_n`` rises, so every core register sees at least
+  two reset edges.
 - The fabric half of the crossing sees the core reset through a two-flop
   synchronizer within three ``fab_clk`` edges and drops its request at the
   next, four ``fab_clk`` cycles after ``core_rst_n`` falls. The request must be
