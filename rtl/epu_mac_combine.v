@@ -20,8 +20,6 @@ module epu_mac_combine (
   output         done
 );
 
-  localparam WRITEBACK_SHIFT = 16;
-
   // INPUT REGISTERS
   // Both lanes finish a group in the same cycle. Lane 1 is absent at one lane,
   // where lane 0 sums all four terms.
@@ -52,35 +50,70 @@ module epu_mac_combine (
   end
 
   // LANE SUM
-  reg        sum_valid;
-  reg [47:0] sum_re;
-  reg [47:0] sum_im;
-  reg [8:0]  sum_bin;
-  reg [1:0]  sum_group;
+  // The 48-bit add is split at bit 24 over two stages, and the second stage
+  // also decides the rounding from the finished low half.
+  reg        low_valid;
+  reg [24:0] low_re;          // with the carry into bit 24
+  reg [24:0] low_im;
+  reg [23:0] upper_re0;
+  reg [23:0] upper_re1;
+  reg [23:0] upper_im0;
+  reg [23:0] upper_im1;
+  reg [8:0]  low_bin;
+  reg [1:0]  low_group;
 
   always @(posedge clk) begin
     if (!rst_n)
-      sum_valid <= 1'b0;
+      low_valid <= 1'b0;
     else
-      sum_valid <= in_valid;
+      low_valid <= in_valid;
   end
 
   always @(posedge clk) begin
     if (in_valid) begin
-      sum_re    <= in_re0 + in_re1;
-      sum_im    <= in_im0 + in_im1;
-      sum_bin   <= in_bin;
-      sum_group <= in_group;
+      low_re    <= {1'b0, in_re0[23:0]} + {1'b0, in_re1[23:0]};
+      low_im    <= {1'b0, in_im0[23:0]} + {1'b0, in_im1[23:0]};
+      upper_re0 <= in_re0[47:24];
+      upper_re1 <= in_re1[47:24];
+      upper_im0 <= in_im0[47:24];
+      upper_im1 <= in_im1[47:24];
+      low_bin   <= in_bin;
+      low_group <= in_group;
     end
   end
 
   // WRITE-BACK ROUNDING
   // Round half to even at bit 16. The scaling keeps the sum within 47 bits, so
   // the carry out of bit 47 is dropped.
-  wire [31:0] kept_re = sum_re[WRITEBACK_SHIFT+31:WRITEBACK_SHIFT];
-  wire [31:0] kept_im = sum_im[WRITEBACK_SHIFT+31:WRITEBACK_SHIFT];
-  wire        up_re = sum_re[WRITEBACK_SHIFT-1] & ((sum_re[WRITEBACK_SHIFT-2:0] != 0) | sum_re[WRITEBACK_SHIFT]);
-  wire        up_im = sum_im[WRITEBACK_SHIFT-1] & ((sum_im[WRITEBACK_SHIFT-2:0] != 0) | sum_im[WRITEBACK_SHIFT]);
+  reg        sum_valid;
+  reg [31:0] kept_re;
+  reg [31:0] kept_im;
+  reg        up_re;
+  reg        up_im;
+  reg [8:0]  sum_bin;
+  reg [1:0]  sum_group;
+
+  wire [23:0] high_re = upper_re0 + upper_re1 + {23'd0, low_re[24]};
+  wire [23:0] high_im = upper_im0 + upper_im1 + {23'd0, low_im[24]};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= low_valid;
+  end
+
+  always @(posedge clk) begin
+    if (low_valid) begin
+      kept_re   <= {high_re, low_re[23:16]};
+      kept_im   <= {high_im, low_im[23:16]};
+      up_re     <= low_re[15] & ((low_re[14:0] != 15'd0) | low_re[16]);
+      up_im     <= low_im[15] & ((low_im[14:0] != 15'd0) | low_im[16]);
+      sum_bin   <= low_bin;
+      sum_group <= low_group;
+    end
+  end
+
   wire [63:0] point = {kept_im + {31'd0, up_im}, kept_re + {31'd0, up_re}};
 
   // RESULT WORDS
