@@ -408,7 +408,7 @@ check also runs once on a wrong model and must fail there.
      - a model without the rotator
    * - lane count
      - one and two lanes give identical bits
-     -
+     - a 36-bit accumulator, which wraps
    * - monomial
      - ``2047 X^256`` times ``X^256`` lands on ``X^512``, for one half and
        through the whole product
@@ -421,7 +421,7 @@ check also runs once on a wrong model and must fail there.
      - a forward pass without its shift
    * - key stream
      - beat and word order of the key words
-     -
+     - two beats swapped
 
 .. list-table::
    :header-rows: 1

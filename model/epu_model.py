@@ -276,6 +276,11 @@ class Datapath:
         imag = rne(point[0] * word[1], shift) + rne(point[1] * word[0], shift)
         return real, imag
 
+    def accumulate(self, value, position):
+        if not fits(value, arith.ACC_BITS):
+            self.overflows.append(("accumulator", position))
+        return signed(value, arith.ACC_BITS)
+
     def lane_terms(self):
         """Terms that each lane accumulates, in the order it receives them."""
         if self.lanes == 1:
@@ -293,10 +298,8 @@ class Datapath:
                         accumulator = [0, 0]
                         for term in terms:
                             real, imag = self.term_product(spectra[term][m], words[poly][half][term][m])
-                            for index, value in enumerate((accumulator[0] + real, accumulator[1] + imag)):
-                                if not fits(value, arith.ACC_BITS):
-                                    self.overflows.append(("accumulator", m))
-                                accumulator[index] = signed(value, arith.ACC_BITS)
+                            accumulator = [self.accumulate(accumulator[0] + real, m),
+                                           self.accumulate(accumulator[1] + imag, m)]
                         partials.append(accumulator)
                     real = sum(p[0] for p in partials)
                     imag = sum(p[1] for p in partials)

@@ -154,6 +154,41 @@ def round_half_down_decompose(coefficient):
     return em.decompose((coefficient - 1) & em.MASK64)
 
 
+class NarrowAccumulator(em.Datapath):
+    """An accumulator of 36 bits, which wraps and so depends on the grouping."""
+
+    def accumulate(self, value, position):
+        return em.signed(value, 36)
+
+
+def lane_mismatches(make_datapath, ciphertext, keys):
+    words = em.key_words(keys)
+    two = make_datapath(2).external_product(ciphertext, words)
+    one = make_datapath(1).external_product(ciphertext, words)
+    return sum(a != b for poly in range(em.POLYS) for a, b in zip(one[poly], two[poly]))
+
+
+def key_order_failures(beats):
+    """Compares key beats against words tagged with their own position."""
+    failures = []
+    if len(beats) != 4096:
+        return ["%d key beats" % len(beats)]
+    for m in range(em.POINTS):
+        for p in range(em.POLYS):
+            for h in range(em.HALVES):
+                for j in range(em.TERMS):
+                    beat = beats[8 * m + 4 * p + 2 * h + (j >= 2)]
+                    word = (beat >> (64 * (j % 2))) & em.MASK64
+                    if word != em.pack_word((m, 8 * p + 4 * h + j)):
+                        failures.append("bin %d poly %d half %d term %d" % (m, p, h, j))
+    return failures
+
+
+def tagged_key_words():
+    return [[[[(m, 8 * p + 4 * h + j) for m in range(em.POINTS)] for j in range(em.TERMS)]
+             for h in range(em.HALVES)] for p in range(em.POLYS)]
+
+
 # TESTS
 
 class RandomProducts(unittest.TestCase):
@@ -166,11 +201,12 @@ class RandomProducts(unittest.TestCase):
         self.assertNotEqual(failures, [])
 
     def test_lane_count_gives_identical_bits(self):
-        ciphertext, keys = random_case(100)
-        words = em.key_words(keys)
-        two = em.Datapath(lanes=2).external_product(ciphertext, words)
-        one = em.Datapath(lanes=1).external_product(ciphertext, words)
-        self.assertEqual(one, two)
+        mismatches = lane_mismatches(lambda lanes: em.Datapath(lanes=lanes), *random_case(100))
+        self.assertEqual(mismatches, 0)
+
+    def test_lane_count_matters_once_the_accumulator_wraps(self):
+        mismatches = lane_mismatches(lambda lanes: NarrowAccumulator(lanes=lanes), *random_case(100))
+        self.assertNotEqual(mismatches, 0)
 
 
 class Monomial(unittest.TestCase):
@@ -212,17 +248,12 @@ class Extremes(unittest.TestCase):
 
 class Streams(unittest.TestCase):
     def test_key_beat_order(self):
-        words = [[[[(m, 8 * p + 4 * h + j) for m in range(em.POINTS)] for j in range(em.TERMS)]
-                  for h in range(em.HALVES)] for p in range(em.POLYS)]
-        beats = em.key_beats(words)
-        self.assertEqual(len(beats), 4096)
-        for m in (0, 1, 300, 511):
-            for p in range(em.POLYS):
-                for h in range(em.HALVES):
-                    for j in range(em.TERMS):
-                        beat = beats[8 * m + 4 * p + 2 * h + (j >= 2)]
-                        word = (beat >> (64 * (j % 2))) & em.MASK64
-                        self.assertEqual(word, em.pack_word((m, 8 * p + 4 * h + j)))
+        self.assertEqual(key_order_failures(em.key_beats(tagged_key_words())), [])
+
+    def test_swapped_halves_are_caught(self):
+        beats = em.key_beats(tagged_key_words())
+        beats[2], beats[3] = beats[3], beats[2]
+        self.assertNotEqual(key_order_failures(beats), [])
 
 
 if __name__ == "__main__":
