@@ -75,7 +75,8 @@ Each key coefficient ``K`` is split as ``K = lo + 2^32 * hi (mod 2^64)``, where
 ``lo`` is ``K mod 2^32`` read as a signed 32-bit number and ``hi`` is
 ``(K - lo) / 2^32 mod 2^32``, also read as signed. The engine transforms both
 half-products separately and forms ``lo + hi * 2^32 mod 2^64`` at the end. Only
-``hi`` modulo 2^32 reaches the result, but the transform sees its full value.
+the high half-product modulo 2^32 reaches the result, but the transforms must
+carry its full value of up to 2^54.
 
 Data flow and schedule
 ----------------------
@@ -310,8 +311,8 @@ LSB, so the rounded words do not depend on it.
 Scaling
 ~~~~~~~
 
-Each shift is the smallest that keeps every word within its width for any legal
-input, meaning digits in [-2048, 2047] and any 64-bit key. A component never
+Every scale is as fine as the word widths allow for any legal input, meaning
+digits in [-2048, 2047] and any 64-bit key. A component never
 exceeds the magnitude of its point, and a radix-2 stage at most doubles the
 largest magnitude, so we track magnitudes.
 
@@ -422,6 +423,10 @@ check also runs once on a wrong model and must fail there.
    * - key stream
      - beat and word order of the key words
      - two beats swapped
+   * - committed cases
+     - every case in ``tests/cases`` replays through the model from its beats
+       to the same result beats and tables
+     - one key bit changed
 
 .. list-table::
    :header-rows: 1

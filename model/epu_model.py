@@ -393,6 +393,37 @@ def key_beats(words):
     return beats
 
 
+def ciphertext_from_beats(beats):
+    ciphertext = [[0] * DEGREE for _ in range(POLYS)]
+    for index, beat in enumerate(beats):
+        poly, m = divmod(index, POINTS)
+        ciphertext[poly][2 * m] = beat & MASK64
+        ciphertext[poly][2 * m + 1] = beat >> 64
+    return ciphertext
+
+
+def unpack_word(value):
+    return (signed(value, 32), signed(value >> 32, 32))
+
+
+def words_from_key_beats(beats):
+    words = [[[[None] * POINTS for _ in range(TERMS)] for _ in range(HALVES)] for _ in range(POLYS)]
+    for index, beat in enumerate(beats):
+        m, rest = divmod(index, 8)
+        poly, rest = divmod(rest, 4)
+        half, second = divmod(rest, 2)
+        words[poly][half][2 * second][m] = unpack_word(beat & MASK64)
+        words[poly][half][2 * second + 1][m] = unpack_word(beat >> 64)
+    return words
+
+
+def stream_product(ct_beats, key_beats, datapath=None):
+    """Result beats of one product from its ciphertext and key beats."""
+    datapath = datapath or Datapath()
+    output = datapath.external_product(ciphertext_from_beats(ct_beats), words_from_key_beats(key_beats))
+    return ciphertext_beats(output)
+
+
 def factor_hex(factor):
     return ((factor[1] & 0xFFFFFF) << 24) | (factor[0] & 0xFFFFFF)
 

@@ -189,6 +189,38 @@ def tagged_key_words():
              for h in range(em.HALVES)] for p in range(em.POLYS)]
 
 
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def case_failures(folder):
+    """Replays a committed case through the model and compares every file."""
+    failures = []
+    with open(os.path.join(folder, "info.txt")) as handle:
+        products = int(handle.readline().split()[1])
+    ct_beats = read_hex(os.path.join(folder, "ct.hex"))
+    key_beats = read_hex(os.path.join(folder, "key.hex"))
+    result_beats = read_hex(os.path.join(folder, "res.hex"))
+    if (len(ct_beats), len(key_beats), len(result_beats)) != (1024 * products, 4096 * products, 1024 * products):
+        return ["%s: wrong number of beats" % folder]
+    for product in range(products):
+        got = em.stream_product(ct_beats[1024 * product:1024 * (product + 1)],
+                                key_beats[4096 * product:4096 * (product + 1)])
+        want = result_beats[1024 * product:1024 * (product + 1)]
+        mismatches = sum(a != b for a, b in zip(got, want))
+        if mismatches:
+            failures.append("%s product %d: %d result beats differ" % (folder, product, mismatches))
+    if read_hex(os.path.join(folder, "twiddle.hex")) != [em.factor_hex(f) for f in em.TWIDDLE]:
+        failures.append("%s: twiddle table differs" % folder)
+    if read_hex(os.path.join(folder, "twist.hex")) != [em.twist_hex(e) for e in em.TWIST]:
+        failures.append("%s: twist table differs" % folder)
+    return failures
+
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
 # TESTS
 
 class RandomProducts(unittest.TestCase):
@@ -244,6 +276,20 @@ class Extremes(unittest.TestCase):
         finally:
             arith.FORWARD_SHIFT[:] = saved
         self.assertNotEqual(overflows, [])
+
+
+class CommittedCases(unittest.TestCase):
+    def test_cases_match_the_model(self):
+        for name in ("workload", "monomial", "extremes"):
+            self.assertEqual(case_failures(os.path.join(CASES, name)), [])
+
+    def test_a_changed_key_word_is_caught(self):
+        folder = os.path.join(CASES, "workload")
+        ct_beats = read_hex(os.path.join(folder, "ct.hex"))[:1024]
+        key_beats = read_hex(os.path.join(folder, "key.hex"))[:4096]
+        key_beats[8 * 37] ^= 1 << 29
+        got = em.stream_product(ct_beats, key_beats)
+        self.assertNotEqual(got, read_hex(os.path.join(folder, "res.hex"))[:1024])
 
 
 class Streams(unittest.TestCase):
