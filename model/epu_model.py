@@ -12,7 +12,7 @@ HALVES = 2
 MASK64 = (1 << 64) - 1
 
 
-# INTEGER HELPERS
+# INTEGER ARITHMETIC
 
 def rne(value, shift):
     if shift <= 0:

@@ -22,12 +22,12 @@ module epu_recombiner (
   localparam [10:0] BEATS = 11'd1024;
   localparam [3:0] DEPTH = 4'd8;
 
-  // READ ISSUE
+  // READ REQUESTS
   // Beat b reads word b mod 256 of polynomial b / 512, taking the real parts
   // in the first 256 beats and the imaginary parts in the next 256.
   reg        active;
-  reg [10:0] issue_count;
-  reg [3:0]  issue_pointer;   // reads issued, modulo 16
+  reg [10:0] request_count;
+  reg [3:0]  request_pointer; // reads requested, modulo 16
   reg [3:0]  read_pointer;    // entries loaded into the port register, one cycle late
   reg        req_q;
   reg        poly_q;
@@ -35,37 +35,37 @@ module epu_recombiner (
   reg        part_q;          // 0 real parts, 1 imaginary parts
   reg        last_q;
 
-  wire [3:0] reserved = issue_pointer - read_pointer;
-  wire       issue = active & (reserved < DEPTH);
-  wire       final_issue = issue & (issue_count == BEATS - 11'd1);
+  wire [3:0] reserved = request_pointer - read_pointer;
+  wire       request = active & (reserved < DEPTH);
+  wire       final_request = request & (request_count == BEATS - 11'd1);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      active        <= 1'b0;
-      issue_count   <= 11'd0;
-      issue_pointer <= 4'd0;
-      req_q         <= 1'b0;
+      active          <= 1'b0;
+      request_count   <= 11'd0;
+      request_pointer <= 4'd0;
+      req_q           <= 1'b0;
     end else begin
       if (start)
         active <= 1'b1;
-      else if (final_issue)
+      else if (final_request)
         active <= 1'b0;
       if (start)
-        issue_count <= 11'd0;
-      else if (issue)
-        issue_count <= issue_count + 11'd1;
-      if (issue)
-        issue_pointer <= issue_pointer + 4'd1;
-      req_q <= issue;
+        request_count <= 11'd0;
+      else if (request)
+        request_count <= request_count + 11'd1;
+      if (request)
+        request_pointer <= request_pointer + 4'd1;
+      req_q <= request;
     end
   end
 
   always @(posedge clk) begin
-    if (issue) begin
-      poly_q <= issue_count[9];
-      part_q <= issue_count[8];
-      addr_q <= issue_count[7:0];
-      last_q <= final_issue;
+    if (request) begin
+      poly_q <= request_count[9];
+      part_q <= request_count[8];
+      addr_q <= request_count[7:0];
+      last_q <= final_request;
     end
   end
 
