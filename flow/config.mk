@@ -1,0 +1,53 @@
+HOOK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(HOOK_DIR)..)
+
+# DESIGN
+export DESIGN_NAME     = ilex_epu
+export DESIGN_NICKNAME = ilex_epu
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_DIR)/constraints/ilex_epu_func.sdc
+
+# LIBRARIES
+# LVT is the base library, SLVT is left to the repair steps for the few paths that need it.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64
+MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform sets this list after the design's own settings, so it is held here with override.
+# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by the project's scripts only.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# FLOORPLAN
+# Core 275.4 x 183.6 um (5,100 sites by 680 rows), outline 3:2.
+# doc/floorplan.rst derives both from the cell and macro area.
+export CORE_AREA = 1.62 1.08 277.02 184.68
+export DIE_AREA  = 0 0 278.64 185.76
+
+export IO_CONSTRAINTS      = $(HOOK_DIR)io.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)floorplan.tcl
+# Rows stop 2 um short of a macro side, which keeps cells off its pin edge.
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(HOOK_DIR)pdn.tcl
+
+# SCAN
+export POST_FLOORPLAN_TCL            = $(HOOK_DIR)scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT       = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
