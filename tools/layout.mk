@@ -1,0 +1,68 @@
+FLOW_HOME      ?= /opt/orfs/flow
+LAYOUT_PNR     ?= /usr/local/bin/laypnr
+LAYOUT_THREADS ?= 8
+LAYOUT_WORK    ?= $(CURDIR)/build/layout
+LAYOUT_VARIANT ?= base
+LAYOUT_NETLIST ?= $(CURDIR)/build/synth/ilex_epu.v
+LAYOUT_SDC     ?= $(CURDIR)/constraints/ilex_epu_func.sdc
+LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/ilex_epu/$(LAYOUT_VARIANT)
+
+# The project's netlist stands in for the flow's own synthesis result, and
+# make is told never to remake it.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) \
+	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# A new netlist or SDC drops the flow's first database, so every stage runs again.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+LAYOUT_STAGES = floorplan place cts grt route finish
+
+.PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) $(addprefix layout-redo-,$(LAYOUT_STAGES)) layout-clean
+$(addprefix layout-,$(LAYOUT_STAGES)): layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) $*
+
+# The hooks are no prerequisites of the flow's stages, so a changed hook
+# needs its stage run again by hand. Later stages follow by date.
+$(addprefix layout-redo-,$(LAYOUT_STAGES)): layout-redo-%: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) clean_$(subst grt,route,$*)
+	$(LAYOUT_MAKE) $*
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK)/results/asap7/ilex_epu/$(LAYOUT_VARIANT) \
+	       $(LAYOUT_WORK)/logs/asap7/ilex_epu/$(LAYOUT_VARIANT) \
+	       $(LAYOUT_WORK)/reports/asap7/ilex_epu/$(LAYOUT_VARIANT) \
+	       $(LAYOUT_WORK)/objects/asap7/ilex_epu/$(LAYOUT_VARIANT)
+
+# DEF AND CHECKS
+# The router's databases are read only by itself, so a DEF is written for
+# the open tools: the floorplan check and the pictures.
+LAYOUT_STAGE ?= 3_place
+LAYOUT_DEF    = $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/$(LAYOUT_STAGE).def
+
+$(LAYOUT_DEF): $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(@D)/write_def.tcl
+	$(LAYOUT_PNR) -exit $(@D)/write_def.tcl
+
+.PHONY: layout-def layout-check layout-picture
+layout-def: $(LAYOUT_DEF)
+
+layout-check: $(LAYOUT_DEF)
+	CHECK_DEF=$(LAYOUT_DEF) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+layout-picture: $(LAYOUT_DEF)
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(basename $(LAYOUT_DEF)).png \
+	LAYOUT_CONGESTION=$(basename $(LAYOUT_DEF))_congestion.png \
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
