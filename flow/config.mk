@@ -48,6 +48,16 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
 
+# CLOCK TREE
+# Timing repair waits for the hook, which reads the constraints again once
+# the tree is built.
+export PRE_CTS_TCL            = $(HOOK_DIR)pre_cts.tcl
+export POST_CTS_TCL           = $(HOOK_DIR)post_cts.tcl
+export CONSTRAINTS_FILE       = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export MIN_CLK_ROUTING_LAYER  = M5
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
