@@ -39,10 +39,10 @@ set_max_delay 680 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # CLOCK CROSSINGS
-# Core to fabric paths end in two-flop synchronizers or in registers that take a payload held stable through the handshake, so one core period bounds them.
+# Core to fabric paths end in two-flop synchronizers or in registers whose payload the handshake holds stable, so one core period bounds them.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# Fabric to core paths end in synchronizers or held payload registers as well, and get the same bound.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# Fabric to core paths end in synchronizers or held payload registers as well. One fabric period bounds them, which leaves ahb_hresetn room after its AHB input budget to reach its core-side synchronizer.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The same holds in the other direction.
