@@ -1,0 +1,61 @@
+TOP := ilex_epu
+LANES ?= 2
+
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/ilex_epu.toml
+SIGNOFF_CORES := 4
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/ilex_epu_func.sdc
+SDC_SHIFT := constraints/ilex_epu_shift.sdc
+SYNTH_DIR := build/synth
+PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+
+.DELETE_ON_ERROR:
+.PHONY: all test synth equiv layout early signoff clean FORCE
+
+all: synth
+
+# CONTENT STAMPS
+# A stage depends on a stamp that is rewritten only when the hash of its inputs changes, so edits that leave
+# the content as it was, and fresh checkouts with new dates, rebuild nothing.
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),LANES=$(LANES)))
+
+include tools/tools.mk
+
+# TESTS
+test:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+	scripts/run_lanes.sh 1
+	scripts/run_lanes.sh 3
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/ilex_epu.v
+
+equiv: $(SYNTH_DIR)/equiv/pass
+
+# LAYOUT
+layout: layout-finish
+
+# SIGN-OFF
+# The early check takes the placed design once the flow has written it, and the synthesized netlist before that.
+early: synth
+	if [ -f "$(PLACED_DEF)" ]; then \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF); \
+	else \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/ilex_epu.v; \
+	fi
+
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf $(SYNTH_DIR)
