@@ -1,0 +1,20 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import sys
+
+parser = argparse.ArgumentParser(description="List the RTL files that design.json names.")
+parser.add_argument("--design", default="design.json")
+parser.add_argument("--root", default=".", help="folder that holds the RTL, such as a patched copy")
+arguments = parser.parse_args()
+
+files = json.loads(pathlib.Path(arguments.design).read_text())["files"]
+missing = 0
+for name in files:
+    path = pathlib.Path(arguments.root) / name
+    if not path.is_file():
+        print(f"missing RTL file {path}", file=sys.stderr)
+        missing += 1
+    print(path)
+sys.exit(1 if missing else 0)
