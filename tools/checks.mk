@@ -1,0 +1,113 @@
+CHECKS_MK       := $(lastword $(MAKEFILE_LIST))
+FLOW_HOME       ?= /opt/orfs/flow
+CHECKS_DIR      ?= $(CURDIR)/build/checks
+CHECKS_THREADS  ?= 4
+CHECKS_KIT      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_MACROS    = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+CHECKS_SYNTH    ?= $(CURDIR)/build/synth/ilex_epu.v
+CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
+CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
+
+.PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-selftest \
+	check-scan check-scan-selftest
+
+checks: check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-selftest check-scan check-scan-selftest
+
+# FOUR-STATE RESET CHECK
+# Every run starts from X. lead runs the clocks with both resets high first, so
+# every clock gate enable is unknown before the reset. stall holds res_tready low
+# through the reset and for that many cycles after it.
+XCHECK_RUNS          = together lead stalled core_first fabric_first data_unknown
+XCHECK_together      = +order=together
+XCHECK_lead          = +order=together +lead=20
+XCHECK_stalled       = +order=together +lead=20 +stall=200
+XCHECK_core_first    = +order=core_first +lead=20 +stall=200
+XCHECK_fabric_first  = +order=fabric_first +lead=20 +stall=200
+XCHECK_data_unknown  = +order=together +lead=20 +data_unknown=1
+
+# $(1) run, $(2) simulator inputs, $(3) log folder
+xcheck_run = $(CHECKS_SIM) $(2) tb/ilex_epu_xcheck.sv --top ilex_epu_xcheck $(XCHECK_$(1)) \
+		> $(3)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(3)/$(1).log; then \
+		echo "four-state $(1): pass"; \
+	else \
+		echo "four-state $(1): FAIL, see $(3)/$(1).log"; grep '^XCHECK unknown\|^XCHECK handshake\|^XCHECK ahb\|^ERROR\|rror:' $(3)/$(1).log | head -5; \
+		failed=$$((failed + 1)); \
+	fi;
+
+check-xrtl:
+	@mkdir -p $(CHECKS_DIR)/xrtl
+	python3 scripts/rtl_files.py > $(CHECKS_DIR)/xrtl/rtl.f
+	@failed=0; \
+	$(foreach run,$(XCHECK_RUNS),$(call xcheck_run,$(run),-f $(CHECKS_DIR)/xrtl/rtl.f tb/models/*.v,$(CHECKS_DIR)/xrtl)) \
+	echo "four-state RTL: $$failed of $(words $(XCHECK_RUNS)) runs failed"; test $$failed -eq 0
+
+# The patched copy must fail, and for the output that the patch breaks.
+XCHECK_FAULT = tests/faults/decomposer_count_reset.patch
+check-xrtl-fault:
+	rm -rf $(CHECKS_DIR)/fault
+	mkdir -p $(CHECKS_DIR)/fault
+	cp -r rtl $(CHECKS_DIR)/fault/rtl
+	patch -p1 -d $(CHECKS_DIR)/fault < $(XCHECK_FAULT)
+	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/fault > $(CHECKS_DIR)/fault/rtl.f
+	@failed=0; \
+	$(call xcheck_run,lead,-f $(CHECKS_DIR)/fault/rtl.f tb/models/*.v,$(CHECKS_DIR)/fault) \
+	if [ $$failed -eq 1 ] && grep -q '^XCHECK unknown ct_tready' $(CHECKS_DIR)/fault/lead.log; then \
+		echo "four-state check fails on $(XCHECK_FAULT) as it must"; \
+	else \
+		echo "four-state check missed $(XCHECK_FAULT)"; exit 1; \
+	fi
+
+check-xnetlist:
+	@mkdir -p $(CHECKS_DIR)/xnetlist
+	python3 scripts/cell_models.py $(CHECKS_SYNTH) --kit $(CHECKS_KIT) --models $(CHECKS_MACROS) \
+		--output $(CHECKS_DIR)/xnetlist/cells.v --list $(CHECKS_DIR)/xnetlist/cells.f
+	@failed=0; \
+	$(foreach run,$(XCHECK_RUNS),$(call xcheck_run,$(run),-nospecify -f $(CHECKS_DIR)/xnetlist/cells.f $(CHECKS_SYNTH),$(CHECKS_DIR)/xnetlist)) \
+	echo "four-state netlist: $$failed of $(words $(XCHECK_RUNS)) runs failed"; test $$failed -eq 0
+
+# SLVT SHARE
+check-vt:
+	python3 scripts/vt_share.py $(CHECKS_SYNTH)
+
+check-vt-selftest:
+	python3 scripts/vt_share.py tests/cases/vt_share/slvt_within.v
+	@for case in slvt_heavy.v slvt_heavy.def; do \
+		if python3 scripts/vt_share.py tests/cases/vt_share/$$case > $(CHECKS_DIR)/vt_$$case.log 2>&1; then \
+			echo "SLVT share check passed tests/cases/vt_share/$$case"; exit 1; \
+		else \
+			echo "SLVT share check fails on tests/cases/vt_share/$$case as it must"; \
+		fi; \
+	done
+
+# SCAN SHIFT
+# SCAN_NETLIST and SCAN_WORK let the self-test reuse the recipe.
+SCAN_NETLIST ?= $(CHECKS_FINAL)
+SCAN_WORK    ?= $(CHECKS_DIR)/scan
+
+check-scan:
+	@mkdir -p $(SCAN_WORK)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --kit $(CHECKS_KIT) --models $(CHECKS_MACROS) \
+		--output $(SCAN_WORK)/chains.args
+	python3 scripts/cell_models.py $(SCAN_NETLIST) --kit $(CHECKS_KIT) --models $(CHECKS_MACROS) \
+		--output $(SCAN_WORK)/cells.v --list $(SCAN_WORK)/cells.f
+	$(CHECKS_SIM) -nospecify -f $(SCAN_WORK)/cells.f $(SCAN_NETLIST) tb/ilex_epu_scan_tb.sv \
+		--top ilex_epu_scan_tb -f $(SCAN_WORK)/chains.args > $(SCAN_WORK)/shift.log 2>&1 \
+		|| { grep 'wrong [1-9]\|SCAN FAIL\|rror' $(SCAN_WORK)/shift.log | head -20; exit 1; }
+	@grep '^SCAN chain' $(SCAN_WORK)/shift.log
+	@grep -q '^SCAN PASS' $(SCAN_WORK)/shift.log && echo "scan shift: pass"
+
+SCAN_SAMPLES = $(CHECKS_DIR)/scan_samples
+check-scan-selftest:
+	rm -rf $(SCAN_SAMPLES)
+	python3 tests/cases/scan/make_netlists.py --output $(SCAN_SAMPLES) > $(SCAN_SAMPLES).list
+	@failed=0; \
+	while read variant expected; do \
+		if $(MAKE) --no-print-directory -f $(CHECKS_MK) check-scan SCAN_NETLIST=$(SCAN_SAMPLES)/$$variant.v \
+			SCAN_WORK=$(SCAN_SAMPLES)/$$variant > $(SCAN_SAMPLES)/$$variant.log 2>&1; then outcome=pass; \
+		else outcome=fail; fi; \
+		if [ $$outcome = $$expected ]; then echo "scan sample $$variant: $$outcome as it must"; \
+		else echo "scan sample $$variant: $$outcome, expected $$expected"; failed=1; fi; \
+		grep 'SCAN FAIL' $(SCAN_SAMPLES)/$$variant.log | head -2; \
+	done < $(SCAN_SAMPLES).list; \
+	test $$failed -eq 0
