@@ -53,3 +53,7 @@ $(SYNTH_DIR)/equiv/pass: $(SYNTH_DIR)/ilex_epu.v $(EQUIV_JOB)
 # LAYOUT
 LAYOUT_THREADS := $(TOOL_THREADS)
 -include tools/layout.mk
+
+# OWN CHECKS
+CHECKS_THREADS := $(TOOL_THREADS)
+-include tools/checks.mk
