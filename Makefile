@@ -9,7 +9,6 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := build/synth
-PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
 .DELETE_ON_ERROR:
 .PHONY: all test synth equiv layout early signoff clean FORCE
@@ -46,16 +45,18 @@ equiv: $(SYNTH_DIR)/equiv/pass
 layout: layout-finish
 
 # SIGN-OFF
-# The early check takes the placed design once the flow has written it, and the synthesized netlist before that.
+# The early check takes the placed design once the flow has placed it, and the synthesized netlist before that.
 early: synth
-	if [ -f "$(PLACED_DEF)" ]; then \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF); \
+	if [ -f "$(LAYOUT_RESULTS)/3_place.odb" ]; then \
+	  $(MAKE) --no-print-directory layout-def LAYOUT_STAGE=3_place && \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/3_place.def; \
 	else \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/ilex_epu.v; \
 	fi
 
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory checks
 
 clean:
 	rm -rf $(SYNTH_DIR)
