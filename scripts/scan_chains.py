@@ -41,6 +41,8 @@ class Design:
                 elif direction == "output":
                     self.loads.setdefault(net, []).append(("port", bit, None))
         for instance in top.instances:
+            if not instance.pins:
+                continue
             directions = self.directions(instance.cell)
             for pin, bits in instance.pins.items():
                 if pin not in directions:
@@ -101,7 +103,8 @@ class Design:
             seen.add(net)
             for kind, target, pin in self.loads.get(net, []):
                 if kind == "port":
-                    found.append(("port", target, inversions))
+                    if target[0] == "scan_out":
+                        found.append(("port", target, inversions))
                 elif SCAN_FLOP.match(target.cell) and pin == "SI":
                     found.append(("flop", target, inversions))
                 elif BUFFER.match(target.cell) or INVERTER.match(target.cell):

@@ -77,11 +77,16 @@ def build(variant):
             cell("SDFHx1_ASAP7_75t_L", name, CLK=flop_clock, D=f"key_data[{data % 128}]", SE="scan_en_buffered",
                  SI=scan_input, QN=output)
             data += 1
+            if chain == 6 and position == 0:
+                cell("INVx1_ASAP7_75t_L", "u_result_bit", A=output, Y="res_tdata[0]")
             previous = output
         port = chain
         if variant == "crossed" and chain in (2, 3):
             port = 5 - chain
-        cell("BUFx2_ASAP7_75t_L", f"u_chain{chain}_out", A=previous, Y=f"scan_out[{port}]")
+        if chain == 7:
+            body.append(f"  assign scan_out[{port}] = {previous};")
+        else:
+            cell("BUFx2_ASAP7_75t_L", f"u_chain{chain}_out", A=previous, Y=f"scan_out[{port}]")
 
     if variant == "loose":
         cell("SDFHx1_ASAP7_75t_L", "u_loose_flop", CLK="core_clock_leaf", D="key_last", SE="scan_en_buffered",
@@ -90,7 +95,7 @@ def build(variant):
     for name in ("ahb_hreadyout", "ahb_hresp", "irq", "key_ready", "ct_tready", "res_tvalid", "res_tlast"):
         body.append(f"  assign {name} = tie_low;")
     body.append("  assign ahb_hrdata = {32{tie_low}};")
-    body.append("  assign res_tdata = {128{tie_low}};")
+    body.append("  assign res_tdata[127:1] = {127{tie_low}};")
     return "\n".join(lines + [f"  wire {name};" for name in wires] + body + ["endmodule", ""])
 
 
