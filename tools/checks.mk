@@ -8,10 +8,11 @@ CHECKS_SYNTH    ?= $(CURDIR)/build/synth/ilex_epu.v
 CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
-.PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-selftest \
+.PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest \
 	check-scan check-scan-selftest
 
-checks: check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-selftest check-scan check-scan-selftest
+checks: check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest check-scan \
+	check-scan-selftest
 
 # FOUR-STATE RESET CHECK
 # Every run starts from X. lead runs the clocks with both resets high first, so
@@ -67,7 +68,12 @@ check-xnetlist:
 	echo "four-state netlist: $$failed of $(words $(XCHECK_RUNS)) runs failed"; test $$failed -eq 0
 
 # SLVT SHARE
+# The limit applies to the final netlist. The synthesized one shows the share
+# before timing repair.
 check-vt:
+	python3 scripts/vt_share.py $(CHECKS_FINAL)
+
+check-vt-synth:
 	python3 scripts/vt_share.py $(CHECKS_SYNTH)
 
 check-vt-selftest:
