@@ -114,6 +114,6 @@ check-scan-selftest:
 		else outcome=fail; fi; \
 		if [ $$outcome = $$expected ]; then echo "scan sample $$variant: $$outcome as it must"; \
 		else echo "scan sample $$variant: $$outcome, expected $$expected"; failed=1; fi; \
-		grep 'SCAN FAIL' $(SCAN_SAMPLES)/$$variant.log | head -2; \
+		grep '^SCAN FAIL\|^ERROR' $(SCAN_SAMPLES)/$$variant.log | head -2; \
 	done < $(SCAN_SAMPLES).list; \
 	test $$failed -eq 0
