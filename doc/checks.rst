@@ -48,11 +48,11 @@ ends the run.
      - what it adds
    * - ``together``
      - both resets asserted before the first clock edge
-   * - ``lead``
+   * - ``gates_unknown``
      - 20 cycles of running clocks with both resets high first, so every clock
        gate enable is X before the reset
    * - ``stalled``
-     - as ``lead``, with ``res_tready`` low through the reset and for 200
+     - as ``gates_unknown``, with ``res_tready`` low through the reset and for 200
        cycles after it (design review case R5)
    * - ``core_first``
      - the core reset ends before the fabric reset starts, ``res_tready`` low

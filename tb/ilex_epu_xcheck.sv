@@ -12,7 +12,7 @@ module ilex_epu_xcheck;
   real core_period = 0.68;
   real fab_period = 1.25;
   real fab_phase = 0.31;      // first rising edge of fab_clk
-  int lead_cycles = 0;        // core_clk cycles with both resets high before they are asserted
+  int free_cycles = 0;        // core_clk cycles with both resets high before they are asserted
   int stall_cycles = 0;       // core_clk cycles after the resets with res_tready still low
   int watch_cycles = 600;
   int data_unknown = 0;       // idle data buses driven to X
@@ -216,13 +216,13 @@ module ilex_epu_xcheck;
 
   // SEQUENCE
   initial begin
-    void'($value$plusargs("lead=%d", lead_cycles));
+    void'($value$plusargs("free_cycles=%d", free_cycles));
     void'($value$plusargs("stall=%d", stall_cycles));
     void'($value$plusargs("watch=%d", watch_cycles));
     void'($value$plusargs("data_unknown=%d", data_unknown));
     void'($value$plusargs("order=%s", order));
-    $display("XCHECK run: order %s, lead %0d, stall %0d, watch %0d, data_unknown %0d",
-             order, lead_cycles, stall_cycles, watch_cycles, data_unknown);
+    $display("XCHECK run: order %s, free cycles %0d, stall %0d, watch %0d, data_unknown %0d",
+             order, free_cycles, stall_cycles, watch_cycles, data_unknown);
 
     if (data_unknown != 0) begin
       key_data = 'x;
@@ -232,7 +232,7 @@ module ilex_epu_xcheck;
     if (stall_cycles > 0)
       res_tready = 1'b0;
 
-    repeat (lead_cycles) @(posedge core_clk);
+    repeat (free_cycles) @(posedge core_clk);
 
     case (order)
       "together": fork
@@ -290,7 +290,7 @@ module ilex_epu_xcheck;
   // WATCHDOG
   initial begin
     #1;
-    #((lead_cycles + stall_cycles + watch_cycles + 200) * core_period);
+    #((free_cycles + stall_cycles + watch_cycles + 200) * core_period);
     $error("XCHECK FAIL watchdog");
     $finish;
   end
