@@ -15,16 +15,16 @@ checks: check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check
 	check-scan-selftest
 
 # FOUR-STATE RESET CHECK
-# Every run starts from X. lead runs the clocks with both resets high first, so
-# every clock gate enable is unknown before the reset. stall holds res_tready low
-# through the reset and for that many cycles after it.
-XCHECK_RUNS          = together lead stalled core_first fabric_first data_unknown
+# Every run starts from X. free_cycles runs the clocks with both resets high
+# first, so every clock gate enable is unknown before the reset. stall holds
+# res_tready low through the reset and for that many cycles after it.
+XCHECK_RUNS          = together gates_unknown stalled core_first fabric_first data_unknown
 XCHECK_together      = +order=together
-XCHECK_lead          = +order=together +lead=20
-XCHECK_stalled       = +order=together +lead=20 +stall=200
-XCHECK_core_first    = +order=core_first +lead=20 +stall=200
-XCHECK_fabric_first  = +order=fabric_first +lead=20 +stall=200
-XCHECK_data_unknown  = +order=together +lead=20 +data_unknown=1
+XCHECK_gates_unknown = +order=together +free_cycles=20
+XCHECK_stalled       = +order=together +free_cycles=20 +stall=200
+XCHECK_core_first    = +order=core_first +free_cycles=20 +stall=200
+XCHECK_fabric_first  = +order=fabric_first +free_cycles=20 +stall=200
+XCHECK_data_unknown  = +order=together +free_cycles=20 +data_unknown=1
 
 # $(1) run, $(2) simulator inputs, $(3) log folder
 xcheck_run = $(CHECKS_SIM) $(2) tb/ilex_epu_xcheck.sv --top ilex_epu_xcheck $(XCHECK_$(1)) \
@@ -52,8 +52,8 @@ check-xrtl-fault:
 	patch -p1 -d $(CHECKS_DIR)/fault < $(XCHECK_FAULT)
 	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/fault > $(CHECKS_DIR)/fault/rtl.f
 	@failed=0; \
-	$(call xcheck_run,lead,-f $(CHECKS_DIR)/fault/rtl.f tb/models/*.v,$(CHECKS_DIR)/fault) \
-	if [ $$failed -eq 1 ] && grep -q '^XCHECK unknown ct_tready' $(CHECKS_DIR)/fault/lead.log; then \
+	$(call xcheck_run,gates_unknown,-f $(CHECKS_DIR)/fault/rtl.f tb/models/*.v,$(CHECKS_DIR)/fault) \
+	if [ $$failed -eq 1 ] && grep -q '^XCHECK unknown ct_tready' $(CHECKS_DIR)/fault/gates_unknown.log; then \
 		echo "four-state check fails on $(XCHECK_FAULT) as it must"; \
 	else \
 		echo "four-state check missed $(XCHECK_FAULT)"; exit 1; \
