@@ -117,7 +117,9 @@ output are ignored. The tracer fails on a chain that:
 - holds a flop on the wrong clock, traced back through buffers and clock gates
   (``fab_clk`` for chain 15, ``core_clk`` for chains 0 to 14), or on an
   inverted clock,
-- holds a flop whose ``SE`` is not driven from ``scan_en``.
+- holds a flop whose ``SE`` is not driven from ``scan_en``,
+- is clocked through a clock gate whose test enable is not driven from
+  ``scan_en``, even if its functional enable happens to hold it open.
 
 It also fails when a scan flop is on no chain, and lists the flops that have no
 scan input. In the trial layout these were the reset synchronizer's two flops
@@ -130,9 +132,11 @@ bench holds ``scan_en`` and ``scan_mode`` at 1 and the resets released, runs
 both clocks at 100 MHz with ``fab_clk`` 2.5 ns behind ``core_clk``, and shifts
 a pseudo-random stream of its own into every chain. From the cycle in which a
 chain has filled, every bit at its scan output is compared, for 64 bits beyond
-the longest chain. A wrong length or polarity shows within a few bits.
+the longest chain. A wrong length or polarity shows within a few bits, and
+``check-scan-selftest`` also gives the bench one chain length that is one flop
+too long, which it must reject.
 
-``tests/cases/scan/make_netlists.py`` writes six small stitched netlists with
+``tests/cases/scan/make_netlists.py`` writes seven small stitched netlists with
 the macro's ports. They use buffers, an inverter and a hold buffer in the scan
 path, a clock gate opened by ``scan_en``, a flop output that also drives a
 data port, and a scan output joined by an assignment.
@@ -160,7 +164,11 @@ data port, and a scan output joined by an assignment.
      - tracer fails
    * - ``gated``
      - chain 4 behind a clock gate that stays closed in shift
-     - shift simulation fails
+     - tracer fails
+   * - ``gate_test_low``
+     - chain 1 behind a clock gate whose test enable is tied low, opened by a
+       functional enable that is high in shift
+     - tracer fails
 
 Running
 -------
@@ -185,7 +193,7 @@ Running
    * - ``check-scan``
      - the final netlist (``CHECKS_FINAL``)
    * - ``check-scan-selftest``
-     - the six sample netlists
+     - the seven sample netlists
    * - ``checks``
      - all of the above
 
@@ -203,7 +211,7 @@ Status
      - pass, both 60% inputs rejected
    * - ``check-scan-selftest``
      - sample netlists
-     - pass, all five faults caught
+     - pass, all six faults and the wrong length caught
    * - ``check-xrtl-fault``
      - patched RTL
      - pass, ``ct_tready`` reported unknown

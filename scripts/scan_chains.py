@@ -112,14 +112,14 @@ class Design:
                     stack.append((output, inversions + (1 if INVERTER.match(target.cell) else 0)))
         return found
 
-    def source(self, net, through_gates):
-        # input port behind buffers, inverters and, if allowed, clock gates
+    def source(self, net, gates=None):
+        # input port behind buffers, inverters and, where gates is a list, clock gates
         inversions = 0
         path = 0
         while True:
-            driver = self.drivers.get(net)
             if net[0].startswith("1'b"):
                 raise TraceError(f"net is tied to {net[0]}")
+            driver = self.drivers.get(net)
             if driver is None:
                 raise TraceError(f"net {name_of(net)} has no driver")
             kind, target, pin = driver
@@ -128,7 +128,10 @@ class Design:
             if BUFFER.match(target.cell) or INVERTER.match(target.cell):
                 inversions += 1 if INVERTER.match(target.cell) else 0
                 net = self.pin_net(target, "A")
-            elif through_gates and CLOCK_GATE.match(target.cell):
+            elif target.cell.startswith("TIE"):
+                raise TraceError(f"net is tied by {target.name} ({target.cell})")
+            elif gates is not None and CLOCK_GATE.match(target.cell):
+                gates.append(target)
                 net = self.pin_net(target, "CLK")
             else:
                 raise TraceError(f"net {name_of(net)} is driven by {target.name} ({target.cell})")
@@ -165,13 +168,26 @@ def trace_chain(design, chain, clock, claimed):
         flops.append(target)
         if FALLING_SCAN_FLOP.match(target.cell):
             raise TraceError(f"chain {chain} holds the falling-edge flop {target.name}")
-        root, clock_inversions = design.source(design.pin_net(target, "CLK"), True)
+        gates = []
+        try:
+            root, clock_inversions = design.source(design.pin_net(target, "CLK"), gates)
+            enable, enable_inversions = design.source(design.pin_net(target, "SE"))
+        except TraceError as error:
+            raise TraceError(f"chain {chain} flop {target.name}: {error}")
         if root != clock or clock_inversions % 2:
             edge = "inverted " if clock_inversions % 2 else ""
             raise TraceError(f"chain {chain} flop {target.name} runs on {edge}{root}, not {clock}")
-        enable, enable_inversions = design.source(design.pin_net(target, "SE"), False)
         if enable != "scan_en" or enable_inversions % 2:
             raise TraceError(f"chain {chain} flop {target.name} takes SE from {enable}")
+
+        # A clock gate must be held open by scan_en, whatever its functional enable does in shift.
+        for gate in gates:
+            try:
+                test, test_inversions = design.source(design.pin_net(gate, "SE"))
+            except TraceError as error:
+                raise TraceError(f"chain {chain} clock gate {gate.name}: {error}")
+            if test != "scan_en" or test_inversions % 2:
+                raise TraceError(f"chain {chain} clock gate {gate.name} takes its test enable from {test}")
         inversions += 1
         net = design.pin_net(target, "QN")
     if not flops:

@@ -22,7 +22,8 @@ VARIANTS = {
     "crossed": ("fail", "chains 2 and 3 leave at each other's scan outputs"),
     "wrong_clock": ("fail", "a flop of the fabric chain runs on core_clk"),
     "loose": ("fail", "a scan flop is on no chain"),
-    "gated": ("fail", "chain 4 is clocked through a gate that stays closed in shift, which only the simulation sees"),
+    "gated": ("fail", "chain 4 is clocked through a gate that stays closed in shift"),
+    "gate_test_low": ("fail", "the clock gate of chain 1 has its test enable tied low and opens only by its function"),
 }
 
 
@@ -45,8 +46,12 @@ def build(variant):
     cell("TIELOx1_ASAP7_75t_L", "u_tie_low", L=wire("tie_low"))
     cell("BUFx4_ASAP7_75t_L", "u_scan_en_buffer", A="scan_en", Y=wire("scan_en_buffered"))
     cell("BUFx12_ASAP7_75t_L", "u_core_clock_buffer", A="core_clk", Y=wire("core_clock_leaf"))
-    cell("ICGx1_ASAP7_75t_L", "u_gate_open", CLK="core_clock_leaf", ENA="tie_low", SE="scan_en_buffered",
-         GCLK=wire("core_clock_gated"))
+    if variant == "gate_test_low":
+        cell("ICGx1_ASAP7_75t_L", "u_gate_open", CLK="core_clock_leaf", ENA="scan_mode", SE="tie_low",
+             GCLK=wire("core_clock_gated"))
+    else:
+        cell("ICGx1_ASAP7_75t_L", "u_gate_open", CLK="core_clock_leaf", ENA="tie_low", SE="scan_en_buffered",
+             GCLK=wire("core_clock_gated"))
     cell("ICGx1_ASAP7_75t_L", "u_gate_shut", CLK="core_clock_leaf", ENA="tie_low",
          SE="tie_low" if variant == "gated" else "scan_en_buffered", GCLK=wire("core_clock_shut"))
 
