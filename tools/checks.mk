@@ -117,3 +117,12 @@ check-scan-selftest:
 		grep '^SCAN FAIL\|^ERROR' $(SCAN_SAMPLES)/$$variant.log | head -2; \
 	done < $(SCAN_SAMPLES).list; \
 	test $$failed -eq 0
+	@# The shift bench alone must reject a chain length that is one flop off.
+	awk -F= '/^\+length7=/ { print $$1 "=" $$2 + 1; next } { print }' $(SCAN_SAMPLES)/good/chains.args \
+		> $(SCAN_SAMPLES)/good/wrong_length.args
+	@if $(CHECKS_SIM) -nospecify -f $(SCAN_SAMPLES)/good/cells.f $(SCAN_SAMPLES)/good.v tb/ilex_epu_scan_tb.sv \
+		--top ilex_epu_scan_tb -f $(SCAN_SAMPLES)/good/wrong_length.args > $(SCAN_SAMPLES)/wrong_length.log 2>&1; \
+	then echo "shift bench passed a wrong chain length"; exit 1; \
+	elif grep -q '^SCAN chain 7 .* wrong [1-9]' $(SCAN_SAMPLES)/wrong_length.log; \
+	then echo "shift bench fails on a wrong chain length as it must"; \
+	else echo "shift bench failed on a wrong chain length for another reason"; exit 1; fi
