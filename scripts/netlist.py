@@ -102,7 +102,6 @@ class _Parser:
         self.tokens = tokens
         self.index = 0
         self.path = path
-        self.text_of_error = None
 
     def fail(self, message):
         position = self.tokens[min(self.index, len(self.tokens) - 1)][2]
@@ -302,7 +301,6 @@ def top_module(modules, name=None):
 
 
 def leaf_counts(modules, top):
-    counts = {}
     memo = {}
 
     def expand(module, trail):
@@ -320,8 +318,7 @@ def leaf_counts(modules, top):
         memo[module.name] = local
         return local
 
-    counts.update(expand(top, frozenset()))
-    return counts
+    return dict(expand(top, frozenset()))
 
 
 MODULE_HEADER = re.compile(r"^\s*module\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;", re.S | re.M)
