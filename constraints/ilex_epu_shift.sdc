@@ -19,7 +19,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for integration are written with views set, and leave the driver out because the timing model
+# would add its delay to every arc.
+if {![info exists ::views] || !$::views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load -pin_load 10 [all_outputs]
 
 # DERATES
