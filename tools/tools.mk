@@ -30,29 +30,37 @@ $(SYNTH_DIR)/ilex_epu.v: $(SYNTH_DIR)/inputs.sha
 # EQUIVALENCE
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the resolved
 # folder with its inputs one level down. Only exit 0 passes, since a real fault can also end as no answer.
+# The routed netlist has live scan outputs, which are taken off both designs, and the scan enable is held at 0.
 EQUIV_TOOL := eqcheck
 REFERENCE_TOOL := $(SYNTH_TOOL) ref
 EQUIV_JOB := tools/equiv.yaml
 EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(LIBERTY_SS))))
 
-$(SYNTH_DIR)/equiv/pass: $(SYNTH_DIR)/ilex_epu.v $(EQUIV_JOB)
-	rm -rf $(SYNTH_DIR)/equiv
-	mkdir -p $(SYNTH_DIR)/equiv/in
-	$(REFERENCE_TOOL) --top ilex_epu -G LANES=$(LANES) $(addprefix --lib ,$(LIBERTY_SS)) \
-	  --findings $(SYNTH_DIR)/equiv/in/ref.findings -o $(SYNTH_DIR)/equiv/in/ref.v $(RTL_FILES) \
-	  > $(SYNTH_DIR)/equiv/reference.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/equiv/reference.log; exit 1; }
-	cp $(SYNTH_DIR)/ilex_epu.v $(SYNTH_DIR)/equiv/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/equiv/in/stages
-	cp -r $(SYNTH_DIR)/hints $(SYNTH_DIR)/equiv/in/hints
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/stages', 'in/hints'|" $(EQUIV_JOB) > $(SYNTH_DIR)/equiv/job.yaml
-	cd "$$(realpath $(SYNTH_DIR)/equiv)" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
-	  || { tail -n 5 run.log; echo "equivalence check of the synthesized netlist failed"; exit 1; }
-	tail -n 1 $(SYNTH_DIR)/equiv/run.log
-	touch $@
+# $(1) folder, $(2) netlist, $(3) outputs to leave uncompared
+define equiv_rule
+$(1)/pass: $(2) $(SYNTH_DIR)/ilex_epu.v $(EQUIV_JOB)
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(REFERENCE_TOOL) --top ilex_epu -G LANES=$(LANES) $(addprefix --lib ,$(LIBERTY_SS)) --all-boxes $(addprefix --remove-port ,$(3)) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
+	python3 tools/drop_outputs.py $(2) $(1)/in/netlist.v ilex_epu $(3)
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/stages', 'in/hints'|" $(EQUIV_JOB) > $(1)/job.yaml
+	cd "$$$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 5 run.log; echo "equivalence check of $(2) failed"; exit 1; }
+	tail -n 1 $(1)/run.log
+	touch $$@
+endef
 
 # LAYOUT
 LAYOUT_THREADS := $(TOOL_THREADS)
 -include tools/layout.mk
+
+LAYOUT_NETLIST_FINAL = $(LAYOUT_RESULTS)/6_final.v
+$(eval $(call equiv_rule,$(SYNTH_DIR)/equiv,$(SYNTH_DIR)/ilex_epu.v,))
+$(eval $(call equiv_rule,$(SYNTH_DIR)/equiv_layout,$(LAYOUT_NETLIST_FINAL),scan_out))
 
 # OWN CHECKS
 CHECKS_THREADS := $(TOOL_THREADS)
