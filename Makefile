@@ -11,7 +11,7 @@ SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := build/synth
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth equiv layout early signoff clean FORCE
+.PHONY: all test synth equiv equiv-layout layout early signoff clean FORCE
 
 all: synth
 
@@ -40,6 +40,8 @@ test:
 synth: $(SYNTH_DIR)/ilex_epu.v
 
 equiv: $(SYNTH_DIR)/equiv/pass
+
+equiv-layout: $(SYNTH_DIR)/equiv_layout/pass
 
 # LAYOUT
 layout: layout-finish
