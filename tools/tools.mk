@@ -62,6 +62,27 @@ LAYOUT_NETLIST_FINAL = $(LAYOUT_RESULTS)/6_final.v
 $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv,$(SYNTH_DIR)/ilex_epu.v,))
 $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv_layout,$(LAYOUT_NETLIST_FINAL),scan_out))
 
+# HAND-OFF VIEWS
+# Timing views and the SPEF come from the routed database, one corner a session. The slow session also writes the
+# SPEF and the LEF, which the others read.
+VIEW_TOOL := $(LAYOUT_PNR) -threads $(TOOL_THREADS) -no_splash -exit
+LIBERTY_slow := $(LIBERTY_SS)
+LIBERTY_typical := $(subst _SS_,_TT_,$(LIBERTY_SS))
+LIBERTY_fast := $(subst _SS_,_FF_,$(LIBERTY_SS))
+VIEW_ODB = $(LAYOUT_RESULTS)/6_final.odb
+
+define view_rule
+$(HANDOFF_DIR)/ilex_epu_$(1).lib: $(VIEW_ODB) $(SDC_FUNC) tools/views.tcl $(2)
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(SDC_FUNC) \
+	  VIEW_LIBERTY="$(strip $(LIBERTY_$(1)))" $(VIEW_TOOL) tools/views.tcl > $(HANDOFF_DIR)/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(eval $(call view_rule,slow,))
+$(eval $(call view_rule,typical,$(HANDOFF_DIR)/ilex_epu_slow.lib))
+$(eval $(call view_rule,fast,$(HANDOFF_DIR)/ilex_epu_slow.lib))
+
 # OWN CHECKS
 CHECKS_THREADS := $(TOOL_THREADS)
 -include tools/checks.mk
