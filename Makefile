@@ -9,9 +9,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := build/synth
+HANDOFF_DIR ?= build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth equiv equiv-layout layout early signoff clean FORCE
+.PHONY: all test synth equiv equiv-layout layout early signoff handoff clean FORCE
 
 all: synth
 
@@ -44,7 +45,8 @@ equiv: $(SYNTH_DIR)/equiv/pass
 equiv-layout: $(SYNTH_DIR)/equiv_layout/pass
 
 # LAYOUT
-layout: layout-finish
+layout: synth
+	$(MAKE) --no-print-directory layout-finish
 
 # SIGN-OFF
 # The early check takes the placed design once the flow has placed it, and the synthesized netlist before that.
@@ -59,6 +61,17 @@ early: synth
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks
+
+# HAND-OFF
+# GDS, LEF, Liberty at three corners, netlist, SPEF, both modes' constraints and the fixed-point model.
+HANDOFF_VIEWS := $(foreach corner,slow typical fast,$(HANDOFF_DIR)/ilex_epu_$(corner).lib)
+
+handoff: layout $(HANDOFF_VIEWS)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/ilex_epu.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/ilex_epu.v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
+	cp model/arith.py model/epu_model.py $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR)
