@@ -63,3 +63,87 @@ foreach {path master column half pins} $macros {
     -orientation [dict get $orientation $half,$pins]
   $inst setPlacementStatus FIRM
 }
+
+# PIN CHANNEL REGIONS
+# Each macro's read register and read clock gate are held in the channel
+# that its pins face. Left free, the placer pulls them toward the far
+# reader, and the read data then has to cross the macro on the few tracks
+# above it. Other cells may share the channels.
+set channels {
+  scratch scratch twist
+  digit0  digit0  digit2
+  result0 result0 result2
+  twiddle twiddle {}
+}
+set column_order {scratch twist twiddle digit0 digit2 result0 result2}
+set channel_of [dict create]
+foreach half {north south} {
+  foreach {channel west east} $channels {
+    set left [expr {[set column_$west] + $macro_width}]
+    if {$east eq ""} {
+      set right [expr {$left + $pin_channel}]
+    } else {
+      set right [set column_$east]
+    }
+    set members {}
+    foreach {path master column macro_half pins} $macros {
+      if {$macro_half ne $half || $column ni [list $west $east]} {
+        continue
+      }
+      set wrapper [string range $path 0 end-[string length .u_macro]]
+      set macro [dict get $found $path]
+      set bottom [expr {[[$macro getBBox] yMin] / double($dbu)}]
+      set top [expr {[[$macro getBBox] yMax] / double($dbu)}]
+      foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string first $wrapper. $name] == 0 && [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+          lappend members $inst
+        }
+      }
+    }
+    set region [odb::dbRegion_create $block channel_${channel}_$half]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region channel_${channel}_$half]
+    foreach inst $members {
+      $group addInst $inst
+      dict set channel_of $inst [list [lsearch $column_order $west] $group]
+    }
+    utl::info FLW 904 "[llength $members] registers held in channel_${channel}_$half"
+  }
+}
+
+# READ MULTIPLEXERS
+# A gate that merges read data joins the channel of its westmost source, up
+# to three gates deep. The read buses then merge on their way west, and each
+# lane's read data crosses a macro as one bus instead of one per bank.
+set frontier [dict keys $channel_of]
+for {set level 0} {$level < 3} {incr level} {
+  set candidates [dict create]
+  foreach inst $frontier {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [dict exists $channel_of $gate]
+            || [regexp {^(SDF|DFF|ICG|TAP|fakeram)} [[$gate getMaster] getName]]} {
+          continue
+        }
+        set best [dict get $channel_of $inst]
+        if {[dict exists $candidates $gate] && [lindex [dict get $candidates $gate] 0] <= [lindex $best 0]} {
+          continue
+        }
+        dict set candidates $gate $best
+      }
+    }
+  }
+  set frontier {}
+  dict for {gate best} $candidates {
+    [lindex $best 1] addInst $gate
+    dict set channel_of $gate $best
+    lappend frontier $gate
+  }
+  utl::info FLW 905 "[llength $frontier] read multiplexer gates of level [expr {$level + 1}] held in channels"
+}
