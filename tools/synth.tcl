@@ -29,7 +29,12 @@ set_dont_use {
 set_thread_count 4
 
 # DESIGN
-read_rtl -top ilex_epu -parameter LANES=$lanes {*}$rtl_files
+# Modules that the file list leaves out are found in the folders of the listed files, as sign-off reads them.
+set library_options {}
+foreach folder [lsort -unique [lmap file $rtl_files {file dirname $file}]] {
+  lappend library_options -library_dir $folder
+}
+read_rtl -top ilex_epu -parameter LANES=$lanes {*}$library_options {*}$rtl_files
 set_keep_hierarchy -all -across
 
 # Registers keep their names, polarity and count so that the netlist pairs with the RTL register by register.

@@ -42,7 +42,7 @@ $(1)/pass: $(2) $(SYNTH_DIR)/ilex_epu.v $(EQUIV_JOB)
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(REFERENCE_TOOL) --top ilex_epu -G LANES=$(LANES) $(addprefix --lib ,$(LIBERTY_SS)) --all-boxes $(addprefix --remove-port ,$(3)) \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(addprefix -y ,$(RTL_DIRS)) $(RTL_FILES) \
 	  > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
 	python3 tools/drop_outputs.py $(2) $(1)/in/netlist.v ilex_epu $(3)
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
