@@ -6,6 +6,8 @@ SIGNOFF_CONFIG := signoff/ilex_epu.toml
 SIGNOFF_CORES := 4
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_DIRS := $(sort $(dir $(RTL_FILES)))
+RTL_LIBRARY := $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.v,$(RTL_DIRS)) $(addsuffix *.sv,$(RTL_DIRS))))
 SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := build/synth
@@ -26,7 +28,7 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) $(RTL_LIBRARY) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),LANES=$(LANES)))
 
 include tools/tools.mk
