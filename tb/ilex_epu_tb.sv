@@ -12,7 +12,9 @@ module ilex_epu_tb;
   localparam int CORE_RESET_FAB_CYCLES = 8;
   localparam int FAB_RESET_FAB_CYCLES = 8;     // ahb_hresetn low at least this long
   localparam int FAB_RESET_CORE_CYCLES = 8;
+  localparam int RELEASE_EDGES = 2;            // core_clk edges from core_rst_n rising to the engine's release
   localparam real FAB_PERIOD = 1.25;
+  localparam real NOMINAL_CORE_PERIOD = 0.68;
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID = 16'h000;
@@ -33,6 +35,21 @@ module ilex_epu_tb;
 
   localparam int CMD_TWIST = 8;
   localparam int CMD_WRITE = 9;
+
+  // access classes and their data phases in fab_clk cycles
+  localparam int ACCESS_FABRIC = 0;
+  localparam int ACCESS_CORE = 1;
+  localparam int ACCESS_ILLEGAL = 2;
+  localparam int ACCESS_IGNORED = 3;           // a write to PRODUCT_COUNT or a read of TABLE_CMD
+  localparam int FABRIC_CYCLES = 2;
+  localparam int ILLEGAL_CYCLES = 3;
+  localparam int CORE_CYCLES_MAX = 16;         // 13 or 14, and a cycle for each synchronizer
+  localparam int CORE_RESET_ERROR_CYCLES = 8;
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
 
   // AHB outcomes
   localparam int RESP_OKAY = 0;
@@ -126,6 +143,7 @@ module ilex_epu_tb;
   int seed;
   real core_period;
   real fab_start;
+  bit nominal_clocks;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -135,7 +153,8 @@ module ilex_epu_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.68;
+      core_period = NOMINAL_CORE_PERIOD;
+    nominal_clocks = core_period > 0.99 * NOMINAL_CORE_PERIOD && core_period < 1.01 * NOMINAL_CORE_PERIOD;
     fab_start = 0.211 + 0.097 * (seed % 9);
   end
 
@@ -221,11 +240,10 @@ module ilex_epu_tb;
 
   task automatic end_run();
     finishing = 1'b1;
-    if (error_count == 0) begin
+    if (error_count == 0)
       $display("BENCH PASS");
-    end else begin
+    else
       $display("BENCH FAIL (%0d errors)", error_count);
-    end
     $finish;
   endtask
 
@@ -236,11 +254,10 @@ module ilex_epu_tb;
     run_limit = 400000;
 
   always @(posedge core_clk)
-    if (cycle > run_limit && !finishing)
-      begin
-        fail($sformatf("watchdog: run exceeded %0d core cycles", run_limit));
-        end_run();
-      end
+    if (cycle > run_limit && !finishing) begin
+      fail($sformatf("watchdog: run exceeded %0d core cycles", run_limit));
+      end_run();
+    end
 
   // TEST VECTORS
   logic [127:0] ct_mem [0:MAX_PRODUCTS*CT_BEATS-1];
@@ -320,9 +337,11 @@ module ilex_epu_tb;
   int key_beat;
   int res_slot;
   int res_beat;
-  int done_count;
+  int started_count;   // slots with a ciphertext beat taken
   longint start_cycle [0:MAX_SLOTS-1];
   longint done_cycle [0:MAX_SLOTS-1];
+  real ct_start_time;  // last first beat of a ciphertext
+  real res_done_time;  // last final beat of a result
 
   initial begin
     for (int i = 0; i < MAX_SLOTS; i++) begin
@@ -341,7 +360,8 @@ module ilex_epu_tb;
     scramble = 1'b0;
     restart_serial = 0;
     restart_slot = 0;
-    done_count = 0;
+    ct_start_time = 0.0;
+    res_done_time = 0.0;
   end
 
   function automatic bit ct_last_for(input int slot, input int beat);
@@ -369,6 +389,7 @@ module ilex_epu_tb;
     ct_restart_seen = 0;
     ct_slot = 0;
     ct_beat = 0;
+    started_count = 0;
     ct_tvalid = 1'b0;
     ct_tdata = '0;
     ct_tlast = 1'b0;
@@ -377,15 +398,25 @@ module ilex_epu_tb;
   always @(posedge core_clk) begin : ct_source
     int slot;
     int beat;
+    int started;
     bit hold;
     logic [31:0] r;
 
     slot = ct_slot;
     beat = ct_beat;
+    started = started_count;
     hold = ct_tvalid;
     if (ct_tvalid && ct_tready && core_rst_n) begin
-      if (beat == 0)
+      if (beat == 0) begin
+        // the digit banks free up when the previous product's multiplications are done
+        if (key_slot < slot)
+          fail($sformatf("ciphertext of slot %0d taken before the key of slot %0d", slot, slot - 1));
+        if (res_slot + 1 < slot)
+          fail($sformatf("ciphertext of slot %0d taken with two products in progress", slot));
         start_cycle[slot] <= cycle;
+        ct_start_time <= $realtime;
+        started = slot + 1;
+      end
       beat = beat + 1;
       if (beat == CT_BEATS) begin
         beat = 0;
@@ -397,6 +428,7 @@ module ilex_epu_tb;
       ct_restart_seen <= restart_serial;
       slot = restart_slot;
       beat = 0;
+      started = restart_slot;
       hold = 1'b0;
     end
 
@@ -420,6 +452,7 @@ module ilex_epu_tb;
     end
     ct_slot <= slot;
     ct_beat <= beat;
+    started_count <= started;
   end
 
   // KEY SOURCE
@@ -446,6 +479,8 @@ module ilex_epu_tb;
     beat = key_beat;
     hold = key_valid;
     if (key_valid && key_ready && core_rst_n) begin
+      if (beat == 0 && ct_slot <= slot)
+        fail($sformatf("key of slot %0d taken before its ciphertext", slot));
       beat = beat + 1;
       if (beat == KEY_BEATS) begin
         beat = 0;
@@ -515,7 +550,7 @@ module ilex_epu_tb;
         beat = beat + 1;
         if (beat == RES_BEATS) begin
           done_cycle[slot] <= cycle;
-          done_count <= done_count + 1;
+          res_done_time <= $realtime;
           beat = 0;
           slot = slot + 1;
         end
@@ -537,6 +572,7 @@ module ilex_epu_tb;
   // STREAM RULES
   int core_reset_events;
   int stream_reset_seen;
+  int release_edges;
   bit res_pending;
   logic [127:0] res_held_data;
   logic res_held_last;
@@ -544,6 +580,7 @@ module ilex_epu_tb;
   initial begin
     core_reset_events = 0;
     stream_reset_seen = 0;
+    release_edges = RELEASE_EDGES;
     res_pending = 1'b0;
     res_held_data = '0;
     res_held_last = 1'b0;
@@ -553,17 +590,21 @@ module ilex_epu_tb;
     core_reset_events = core_reset_events + 1;
 
   always @(posedge core_clk) begin : stream_rules
+    bit handshake;
+    handshake = (key_valid && key_ready) || (ct_tvalid && ct_tready) || (res_tvalid && res_tready);
     if (checks_on) begin
       if ($isunknown({key_ready, ct_tready, res_tvalid}))
         fail($sformatf("unknown handshake output: key_ready %b ct_tready %b res_tvalid %b",
                        key_ready, ct_tready, res_tvalid));
       if (!core_rst_n) begin
         if (key_valid && key_ready)
-          fail("key beat accepted while core_rst_n is low");
+          fail("key beat taken while core_rst_n is low");
         if (ct_tvalid && ct_tready)
-          fail("ciphertext beat accepted while core_rst_n is low");
+          fail("ciphertext beat taken while core_rst_n is low");
         if (res_tvalid && res_tready)
           fail("result beat taken while core_rst_n is low");
+      end else if (release_edges < RELEASE_EDGES && handshake) begin
+        fail("stream handshake before the reset synchronizer released the engine");
       end
       if (core_rst_n && res_tvalid === 1'b1) begin
         if ($isunknown({res_tdata, res_tlast}))
@@ -571,7 +612,7 @@ module ilex_epu_tb;
         if (res_slot >= feed_total || key_slot <= res_slot)
           fail("res_tvalid high with no product outstanding");
       end
-      // AXI-Stream: once offered, a beat stays until taken, unchanged
+      // AXI4-Stream: an offered beat stays, unchanged, until it is taken
       if (res_pending && core_rst_n && stream_reset_seen == core_reset_events) begin
         if (res_tvalid !== 1'b1)
           fail("res_tvalid withdrawn before res_tready");
@@ -580,94 +621,115 @@ module ilex_epu_tb;
       end
     end
     stream_reset_seen <= core_reset_events;
+    release_edges <= !core_rst_n ? 0 : release_edges < RELEASE_EDGES ? release_edges + 1 : RELEASE_EDGES;
     res_pending <= core_rst_n && res_tvalid === 1'b1 && res_tready !== 1'b1;
     res_held_data <= res_tdata;
     res_held_last <= res_tlast;
   end
 
   // AHB-LITE RULES
+  bit fab_reset_sampled;
   bit data_phase;
   bit error_first;
-  int wait_states;
 
   initial begin
+    fab_reset_sampled = 1'b0;
     data_phase = 1'b0;
     error_first = 1'b0;
-    wait_states = 0;
   end
 
   always @(posedge fab_clk) begin : ahb_rules
     if (checks_on) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, irq}))
         fail($sformatf("unknown AHB output: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, irq));
-      if (!data_phase && ahb_hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-        fail("no transfer in data phase, but the response is not a ready OKAY");
+      if (fab_reset_sampled && ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout low after the first edge of a fabric reset");
+      if (fab_reset_sampled && irq !== 1'b0)
+        fail("irq high after the first edge of a fabric reset");
+      if (!fab_reset_sampled && !data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail("no transfer in its data phase, but the response is not a ready OKAY");
       if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !error_first)
         fail("ERROR response without its first cycle");
       if (error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) && ahb_hresetn)
         fail("ERROR response not completed in its second cycle");
-      if (data_phase && ahb_hreadyout === 1'b0) begin
-        if (wait_states == AHB_WAIT_LIMIT)
-          fail("AHB transfer stalled");
-      end
     end
+    fab_reset_sampled <= !ahb_hresetn;
     error_first <= ahb_hresetn && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
-    if (!ahb_hresetn) begin
+    if (!ahb_hresetn)
       data_phase <= 1'b0;
-      wait_states <= 0;
-    end else if (ahb_hready === 1'b1) begin
+    else if (ahb_hready === 1'b1)
       data_phase <= ahb_hsel && ahb_htrans[1];
-      wait_states <= 0;
-    end else begin
-      wait_states <= wait_states + 1;
-    end
   end
 
   // AHB MASTER
   // The master drives and samples at the falling edge of fab_clk, half a cycle from the edges at which the
   // engine samples and updates, so that no simulator's event order can shift a transfer by a cycle.
   real ahb_end_time;   // a transfer starting at this time follows on without waiting for an edge
-  bit fab_reset_sampled;
+  int ahb_cycles;      // data phase of the last transfer
+  bit ahb_irq_at_end;  // irq in the last cycle of that data phase
+  logic [31:0] ahb_random;
+  real core_release_time;
 
   initial begin
     ahb_hsel = 1'b0;
     ahb_haddr = '0;
-    ahb_htrans = 2'b00;
+    ahb_htrans = TRANS_IDLE;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
     ahb_hburst = 3'd0;
     ahb_hprot = 4'b0011;
     ahb_hwdata = '0;
     ahb_end_time = -1.0;
-    fab_reset_sampled = 1'b0;
+    ahb_cycles = 0;
+    ahb_irq_at_end = 1'b0;
+    ahb_random = seed_state(8);
+    core_release_time = 0.0;
   end
 
-  always @(posedge fab_clk)
-    fab_reset_sampled <= !ahb_hresetn;
+  function automatic int access_class(input bit write, input logic [15:0] address, input logic [2:0] size);
+    if (size != 3'd2)
+      return ACCESS_ILLEGAL;
+    case (address)
+      REG_ID, REG_CTRL, REG_IRQ_ENABLE, REG_TABLE_DATA0, REG_TABLE_DATA1, REG_TABLE_DATA2, REG_TABLE_DATA3:
+        return ACCESS_FABRIC;
+      REG_STATUS:
+        return ACCESS_CORE;
+      REG_PRODUCT_COUNT:
+        return write ? ACCESS_IGNORED : ACCESS_CORE;
+      REG_TABLE_CMD:
+        return write ? ACCESS_CORE : ACCESS_IGNORED;
+      default:
+        return ACCESS_ILLEGAL;
+    endcase
+  endfunction
 
   task automatic ahb_idle();
     ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    ahb_htrans = TRANS_IDLE;
     ahb_hwrite = 1'b0;
   endtask
 
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output int response,
-                              input logic [2:0] size = 3'd2, input bit select = 1'b1);
+                              input logic [2:0] size = 3'd2, input logic [1:0] trans = TRANS_NONSEQ,
+                              input bit select = 1'b1);
     int waited;
+    int kind;
     bit ready;
+    bit irq_now;
     logic hresp;
 
     rdata = '0;
     if ($realtime != ahb_end_time)
       @(negedge fab_clk);
+    ahb_random = next_random(ahb_random);
     ahb_hsel = select;
     ahb_haddr = address;
-    ahb_htrans = 2'b10;
+    ahb_htrans = trans;
     ahb_hwrite = write;
     ahb_hsize = size;
-    ahb_hburst = 3'd0;
-    ahb_hprot = 4'b0011;
+    ahb_hburst = ahb_random[2:0];
+    ahb_hprot = ahb_random[6:3];
 
     // address phase, taken at the next rising edge with HREADY high
     waited = 0;
@@ -683,13 +745,14 @@ module ilex_epu_tb;
       waited = waited + 1;
       if (waited > AHB_WAIT_LIMIT) begin
         ahb_idle();
+        fail($sformatf("address phase at 0x%03h never taken", address));
         response = RESP_STALLED;
         return;
       end
     end while (!ready);
 
     ahb_idle();
-    ahb_hwdata = write ? wdata : {fab_cycle[15:0], ~fab_cycle[15:0]};
+    ahb_hwdata = write ? wdata : {ahb_random[15:0], ~ahb_random[31:16]};
     if (!select) begin
       response = RESP_OKAY;
       return;
@@ -701,6 +764,7 @@ module ilex_epu_tb;
       ready = ahb_hreadyout === 1'b1;
       hresp = ahb_hresp;
       rdata = ahb_hrdata;
+      irq_now = irq;
       @(negedge fab_clk);
       ahb_end_time = $realtime;
       if (fab_reset_sampled) begin
@@ -709,11 +773,36 @@ module ilex_epu_tb;
       end
       waited = waited + 1;
       if (waited > AHB_WAIT_LIMIT) begin
+        fail($sformatf("transfer at 0x%03h stalled", address));
         response = RESP_STALLED;
         return;
       end
     end while (!ready);
+    ahb_cycles = waited;
+    ahb_irq_at_end = irq_now;
     response = hresp === 1'b1 ? RESP_ERROR : RESP_OKAY;
+
+    // response and length by access class
+    kind = access_class(write, address, size);
+    if (!trans[1]) begin
+      if (response != RESP_OKAY || waited != 1)
+        fail($sformatf("%s transfer at 0x%03h: %s after %0d cycles, expected a zero-wait OKAY",
+                       trans == TRANS_IDLE ? "IDLE" : "BUSY", address, response_name(response), waited));
+    end else if (kind == ACCESS_ILLEGAL) begin
+      if (response != RESP_ERROR || waited != ILLEGAL_CYCLES)
+        fail($sformatf("illegal access at 0x%03h, hsize %0d: %s after %0d cycles, expected ERROR after %0d",
+                       address, size, response_name(response), waited, ILLEGAL_CYCLES));
+    end else if (kind == ACCESS_FABRIC) begin
+      if (response != RESP_OKAY || waited != FABRIC_CYCLES)
+        fail($sformatf("fabric register 0x%03h: %s after %0d cycles, expected OKAY after %0d",
+                       address, response_name(response), waited, FABRIC_CYCLES));
+    end else if (kind == ACCESS_IGNORED) begin
+      if (response != RESP_OKAY || (!write && rdata !== 32'h0))
+        fail($sformatf("%s of 0x%03h: %s, data %h", write ? "write" : "read", address,
+                       response_name(response), rdata));
+    end else if (nominal_clocks && response == RESP_OKAY && waited > CORE_CYCLES_MAX) begin
+      fail($sformatf("core register 0x%03h took %0d cycles", address, waited));
+    end
     if (response == RESP_OKAY && !write && $isunknown(rdata))
       fail($sformatf("unknown read data %h from 0x%03h", rdata, address));
   endtask
@@ -727,9 +816,18 @@ module ilex_epu_tb;
     endcase
   endfunction
 
+  // A core-side access is carried out once its address phase comes two core_clk and two fab_clk cycles
+  // after core_rst_n rises; the helpers below wait for that and then expect OKAY.
+  task automatic wait_core_ready(input logic [15:0] address);
+    if (address == REG_STATUS || address == REG_PRODUCT_COUNT || address == REG_TABLE_CMD)
+      while ($realtime < core_release_time + RELEASE_EDGES * core_period + 2 * FAB_PERIOD || !core_rst_n)
+        @(negedge fab_clk);
+  endtask
+
   task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     int response;
+    wait_core_ready(address);
     ahb_transfer(1'b1, address, data, unused, response);
     if (response != RESP_OKAY)
       fail($sformatf("write of %h to 0x%03h: %s", data, address, response_name(response)));
@@ -737,42 +835,92 @@ module ilex_epu_tb;
 
   task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
     int response;
+    wait_core_ready(address);
     ahb_transfer(1'b0, address, '0, data, response);
     if (response != RESP_OKAY)
       fail($sformatf("read of 0x%03h: %s", address, response_name(response)));
   endtask
 
-  task automatic ahb_check(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected);
+  task automatic ahb_check(input logic [15:0] address, input logic [31:0] expected);
     logic [31:0] data;
     ahb_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("read of 0x%03h gave %h, expected %h under mask %h", address, data, expected, mask));
+    if (data !== expected)
+      fail($sformatf("read of 0x%03h gave %h, expected %h", address, data, expected));
   endtask
 
-  task automatic ahb_expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+  // The access class check in ahb_transfer expects the two-cycle ERROR.
+  task automatic ahb_illegal(input bit write, input logic [15:0] address, input logic [2:0] size);
     logic [31:0] data;
     int response;
     ahb_transfer(write, address, 32'h5A5A_A5A5, data, response, size);
-    if (response != RESP_ERROR)
-      fail($sformatf("%s of 0x%03h with hsize %0d gave %s, expected ERROR",
-                     write ? "write" : "read", address, size, response_name(response)));
   endtask
 
-  // Core-side registers answer ERROR while the fabric still sees the core in reset.
-  task automatic ahb_read_core(input logic [15:0] address, output logic [31:0] data);
-    int response;
-    int tries;
-    tries = 0;
-    forever begin
-      ahb_transfer(1'b0, address, '0, data, response);
-      if (response == RESP_OKAY)
+  // STATUS
+  // IDLE is judged only once the bench's own view of the streams has been still for a few cycles.
+  task automatic read_status(output logic [31:0] status);
+    real settled;
+    bit idle;
+    ahb_read(REG_STATUS, status);
+    if (status[31:4] !== 28'h0)
+      fail($sformatf("STATUS %h has unused bits set", status));
+    settled = ct_start_time;
+    if (res_done_time > settled)
+      settled = res_done_time;
+    if (core_release_time > settled)
+      settled = core_release_time;
+    settled = settled + (RELEASE_EDGES + 3) * core_period;
+    idle = started_count <= res_slot;
+    if (ahb_end_time - (ahb_cycles + 1) * FAB_PERIOD > settled && status[STATUS_IDLE] !== idle)
+      fail($sformatf("STATUS.IDLE %b with %0d products started and %0d complete", status[STATUS_IDLE],
+                     started_count, res_slot));
+  endtask
+
+  task automatic check_status(input logic [3:0] expected, input logic [3:0] mask = 4'hF);
+    logic [31:0] status;
+    read_status(status);
+    if ((status[3:0] & mask) !== (expected & mask))
+      fail($sformatf("STATUS %h, expected %h under mask %h", status, expected, mask));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value);
+    logic [31:0] status;
+    for (int tries = 0; tries < 40; tries++) begin
+      read_status(status);
+      if (status[bit_index] === value)
         return;
-      tries = tries + 1;
-      if (response != RESP_ERROR || tries > 40) begin
-        fail($sformatf("core-side read of 0x%03h: %s after %0d tries", address, response_name(response), tries));
+    end
+    fail($sformatf("STATUS bit %0d did not become %b (STATUS %h)", bit_index, value, status));
+  endtask
+
+  // INTERRUPT
+  task automatic wait_irq(input bit value, input int limit);
+    int waited;
+    waited = 0;
+    while (irq !== value) begin
+      @(negedge fab_clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("irq did not become %b within %0d fab_clk cycles", value, limit));
         return;
       end
     end
+  endtask
+
+  // irq follows IRQ_ENABLE at the second fab_clk edge after the write's response.
+  task automatic write_irq_enable(input logic [31:0] value, input bit expected_irq);
+    ahb_write(REG_IRQ_ENABLE, value);
+    repeat (2) @(negedge fab_clk);
+    ahb_end_time = $realtime;
+    if (irq !== expected_irq)
+      fail($sformatf("irq %b two cycles after IRQ_ENABLE = %h, expected %b", irq, value, expected_irq));
+  endtask
+
+  // A write that clears the last enabled bit has irq low in the cycle in which its response ends.
+  task automatic clear_status(input logic [31:0] bits, input bit expected_irq);
+    ahb_write(REG_STATUS, bits);
+    if (ahb_irq_at_end !== expected_irq)
+      fail($sformatf("irq %b as the write of %h to STATUS ended, expected %b", ahb_irq_at_end, bits,
+                     expected_irq));
   endtask
 
   // TABLES
@@ -798,28 +946,29 @@ module ilex_epu_tb;
     table_command(1'b1, 1'b1, index);
   endtask
 
+  task automatic read_staging(input int words, output logic [95:0] value);
+    logic [31:0] word;
+    value = '0;
+    for (int i = 0; i < words; i++) begin
+      ahb_read(REG_TABLE_DATA0 + 16'(4 * i), word);
+      if (word !== extend24(word[23:0]))
+        fail($sformatf("TABLE_DATA%0d read back %h, not sign-extended", i, word));
+      value[24*i +: 24] = word[23:0];
+    end
+  endtask
+
   task automatic read_twiddle(input int index, output logic [47:0] value);
-    logic [31:0] re;
-    logic [31:0] im;
+    logic [95:0] staged;
     table_command(1'b0, 1'b0, index);
-    ahb_read(REG_TABLE_DATA0, re);
-    ahb_read(REG_TABLE_DATA1, im);
-    if (re !== extend24(re[23:0]) || im !== extend24(im[23:0]))
-      fail($sformatf("twiddle %0d read back without sign extension: %h %h", index, re, im));
-    value = {im[23:0], re[23:0]};
+    read_staging(4, staged);
+    if (staged[95:48] !== 48'h0)
+      fail($sformatf("twiddle %0d read back entry B %h, expected 0", index, staged[95:48]));
+    value = staged[47:0];
   endtask
 
   task automatic read_twist(input int index, output logic [95:0] value);
-    logic [31:0] word [0:3];
     table_command(1'b1, 1'b0, index);
-    ahb_read(REG_TABLE_DATA0, word[0]);
-    ahb_read(REG_TABLE_DATA1, word[1]);
-    ahb_read(REG_TABLE_DATA2, word[2]);
-    ahb_read(REG_TABLE_DATA3, word[3]);
-    for (int i = 0; i < 4; i++)
-      if (word[i] !== extend24(word[i][23:0]))
-        fail($sformatf("twist %0d word %0d read back without sign extension: %h", index, i, word[i]));
-    value = {word[3][23:0], word[2][23:0], word[1][23:0], word[0][23:0]};
+    read_staging(4, value);
   endtask
 
   task automatic load_tables();
@@ -876,7 +1025,8 @@ module ilex_epu_tb;
     restart_serial = restart_serial + 1;
   endtask
 
-  // core_rst_n falls offset ns after a core_clk edge and stays low for the minimum length.
+  // core_rst_n falls offset ns after a core_clk edge and stays low for the minimum length. The neighbours
+  // share the reset, so the streams restart at a product boundary.
   task automatic core_reset(input real offset, input int next_slot);
     @(posedge core_clk);
     #(offset);
@@ -884,6 +1034,7 @@ module ilex_epu_tb;
     restart_streams(next_slot);
     #(core_reset_time);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   // ahb_hresetn changes with the AHB inputs, and the next transfer may start at the release.
@@ -907,6 +1058,7 @@ module ilex_epu_tb;
       begin
         #(core_reset_time);
         core_rst_n = 1'b1;
+        core_release_time = $realtime;
       end
       begin
         repeat (fab_reset_cycles) @(negedge fab_clk);
@@ -919,15 +1071,8 @@ module ilex_epu_tb;
   endtask
 
   task automatic power_up();
-    size_resets();
     #0.1;
-    core_rst_n = 1'b0;
-    ahb_hresetn = 1'b0;
-    repeat (fab_reset_cycles + 2) @(negedge fab_clk);
-    #(core_reset_time);
-    core_rst_n = 1'b1;
-    @(negedge fab_clk);
-    ahb_hresetn = 1'b1;
+    both_resets(0);
     repeat (4) @(posedge core_clk);
     checks_on = 1'b1;
   endtask
@@ -969,35 +1114,6 @@ module ilex_epu_tb;
     end
   endtask
 
-  task automatic wait_status(input int bit_index, input bit value);
-    logic [31:0] status;
-    int tries;
-    tries = 0;
-    forever begin
-      ahb_read_core(REG_STATUS, status);
-      if (status[bit_index] === value)
-        return;
-      tries = tries + 1;
-      if (tries > 40) begin
-        fail($sformatf("STATUS bit %0d did not become %b (STATUS %h)", bit_index, value, status));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_irq(input bit value);
-    int waited;
-    waited = 0;
-    while (irq !== value) begin
-      @(negedge fab_clk);
-      waited = waited + 1;
-      if (waited > 32) begin
-        fail($sformatf("irq did not become %b", value));
-        return;
-      end
-    end
-  endtask
-
   task automatic start_products(input int count);
     feed_total = count;
     streams_on = 1'b1;
@@ -1010,18 +1126,19 @@ module ilex_epu_tb;
 
   // RUNS
   task automatic test_workload();
-    longint interval;
+    logic [31:0] id;
     load_case("workload");
+    ahb_read(REG_ID, id);
+    $display("engine reports %0d lanes", id[7:0]);
     run_engine();
     for (int i = 0; i < 4; i++)
       feed_product[i] = i % case_products;
     start_products(4);
     wait_res(4, 0);
-    interval = (done_cycle[3] - done_cycle[0]) / 3;
-    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd4);
+    ahb_check(REG_PRODUCT_COUNT, 32'd4);
     wait_status(STATUS_IDLE, 1'b1);
-    ahb_check(REG_STATUS, 32'hF, 32'b1001);
-    $display("FIGURE cycles_per_product %0d", interval);
+    check_status(4'b1001);
+    $display("FIGURE cycles_per_product %0d", (done_cycle[3] - done_cycle[0]) / 3);
     $display("FIGURE latency_cycles %0d", done_cycle[0] - start_cycle[0]);
   endtask
 
@@ -1047,19 +1164,20 @@ module ilex_epu_tb;
     wait_res(1, 0);
   endtask
 
-  // An access in the first fabric cycle after core_rst_n rises may see the core still in reset.
+  // The first access comes in the first fabric cycle after core_rst_n rises and may see the core in reset.
   task automatic access_after_core_reset();
     logic [31:0] data;
     int response;
     ahb_transfer(1'b0, REG_PRODUCT_COUNT, '0, data, response);
     if (response == RESP_OKAY && data !== 32'd0)
       fail($sformatf("PRODUCT_COUNT %0d right after a core reset", data));
-    else if (response != RESP_OKAY && response != RESP_ERROR)
+    if (response == RESP_ERROR && ahb_cycles > CORE_RESET_ERROR_CYCLES)
+      fail($sformatf("ERROR after %0d cycles with the core in reset", ahb_cycles));
+    if (response != RESP_OKAY && response != RESP_ERROR)
       fail($sformatf("read right after a core reset: %s", response_name(response)));
-    ahb_read_core(REG_PRODUCT_COUNT, data);
-    if (data !== 32'd0)
-      fail($sformatf("PRODUCT_COUNT %0d after a core reset", data));
-    ahb_check(REG_CTRL, 32'h1, 32'h1);
+    ahb_check(REG_PRODUCT_COUNT, 32'd0);
+    check_status(4'b0000, 4'b1110);
+    ahb_check(REG_CTRL, 32'h1);
   endtask
 
   task automatic test_core_reset();
@@ -1096,63 +1214,99 @@ module ilex_epu_tb;
     core_reset(0.6 * core_period, 5);
     access_after_core_reset();
 
+    // a full product, then a reset that clears DONE and its interrupt
     wait_res(6, 0);
-    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd1);
+    ahb_check(REG_PRODUCT_COUNT, 32'd1);
+    write_irq_enable(32'h8, 1'b1);
+    core_reset(0.3, 6);
+    if (irq !== 1'b0)
+      fail("irq still high at the end of a core reset");
+    access_after_core_reset();
+    write_irq_enable(32'h0, 1'b0);
   endtask
 
-  // The write in the first cycle after ahb_hresetn rises restores CTRL.RUN.
-  task automatic access_after_fabric_reset();
+  // The write in the first cycle after ahb_hresetn rises must be taken.
+  task automatic access_after_fabric_reset(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] unused;
     int response;
-    ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response);
+    ahb_transfer(1'b1, address, value, unused, response);
     if (response != RESP_OKAY)
       fail($sformatf("write in the first cycle after ahb_hresetn: %s", response_name(response)));
-    ahb_check(REG_CTRL, 32'h1, 32'h1);
-    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'h0);
-    if (irq !== 1'b0)
-      fail("irq high after a fabric reset");
+    ahb_check(address, value);
+  endtask
+
+  task automatic check_fabric_cleared(input logic [15:0] except);
+    if (except != REG_CTRL)
+      ahb_check(REG_CTRL, 32'h0);
+    if (except != REG_IRQ_ENABLE)
+      ahb_check(REG_IRQ_ENABLE, 32'h0);
+    if (except != REG_TABLE_DATA0)
+      ahb_check(REG_TABLE_DATA0, 32'h0);
+    ahb_check(REG_TABLE_DATA3, 32'h0);
   endtask
 
   task automatic test_fabric_reset();
     load_case("workload");
     run_engine();
-    for (int i = 0; i < 2; i++)
-      feed_product[i] = (i + 1) % case_products;
+    feed_product[0] = 1 % case_products;
+    feed_product[1] = 2 % case_products;
     start_products(2);
+    ahb_write(REG_TABLE_DATA3, 32'h0012_3456);
 
+    // mid-ciphertext, RUN restored at once
     wait_ct(0, 700);
     fabric_reset();
-    access_after_fabric_reset();
+    access_after_fabric_reset(REG_CTRL, 32'h1);
+    check_fabric_cleared(REG_CTRL);
 
+    // mid-key, RUN left clear: the product completes and the next ciphertext waits
     wait_key(0, 1500);
     fabric_reset();
-    access_after_fabric_reset();
+    access_after_fabric_reset(REG_IRQ_ENABLE, 32'h8);
+    check_fabric_cleared(REG_IRQ_ENABLE);
+    wait_res(1, 0);
+    wait_irq(1'b1, 8);
+    repeat (400) @(posedge core_clk);
+    if (ct_slot != 1 || ct_beat != 0)
+      fail("ciphertext taken with CTRL.RUN clear");
+    ahb_write(REG_CTRL, 32'h1);
 
+    // mid-ciphertext, RUN left clear: the ciphertext in progress still completes
     wait_ct(1, 200);
     fabric_reset();
-    access_after_fabric_reset();
+    access_after_fabric_reset(REG_TABLE_DATA0, 32'hFFAB_CDEF);
+    check_fabric_cleared(REG_TABLE_DATA0);
+    check_status(4'b1000);
+    wait_ct(2, 0);
+    ahb_write(REG_CTRL, 32'h1);
 
-    wait_res(0, 500);
-    fabric_reset();
-    access_after_fabric_reset();
-
+    // mid-key and mid-result
     wait_key(1, 3000);
     fabric_reset();
-    access_after_fabric_reset();
+    access_after_fabric_reset(REG_CTRL, 32'h1);
+    wait_res(1, 500);
+    fabric_reset();
+    access_after_fabric_reset(REG_CTRL, 32'h1);
 
     wait_res(2, 0);
-    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd2);
+    ahb_check(REG_PRODUCT_COUNT, 32'd2);
   endtask
 
   // RESET SWEEP
-  // Each step runs a TABLE_CMD access and starts one reset a given number of cycles into it. An access that
-  // ends OKAY must have acted, one that ends ERROR must not have, and neither may act again later.
+  // Each step runs a TABLE_CMD and starts one reset a given number of cycles into it. An access that ends
+  // OKAY must have acted. One cut by a core reset must end in ERROR if the reset came more than four
+  // fab_clk cycles before its end, and a write that ends so may or may not have acted. One cut by a fabric
+  // reset is abandoned, and a command that reached the core may still act. Nothing may act later.
   logic [31:0] sweep_random;
   int sweep_response;
+  real sweep_reset_time;
+  real sweep_end_time;
 
+  // The response ends at the rising edge half a cycle before the master sees it.
   task automatic sweep_access(input bit write);
     logic [31:0] unused;
     ahb_transfer(1'b1, REG_TABLE_CMD, (32'(write) << CMD_WRITE) | 32'd17, unused, sweep_response);
+    sweep_end_time = ahb_end_time - FAB_PERIOD / 2.0;
   endtask
 
   task automatic sweep_value(output logic [47:0] value);
@@ -1162,23 +1316,23 @@ module ilex_epu_tb;
     value[47:32] = sweep_random[15:0];
   endtask
 
-  task automatic read_staging(output logic [47:0] value);
-    logic [31:0] re;
-    logic [31:0] im;
-    ahb_read(REG_TABLE_DATA0, re);
-    ahb_read(REG_TABLE_DATA1, im);
-    value = {im[23:0], re[23:0]};
+  task automatic read_entry(input int index, output logic [47:0] value);
+    logic [95:0] staged;
+    table_command(1'b0, 1'b0, index);
+    read_staging(2, staged);
+    value = staged[47:0];
   endtask
 
   task automatic sweep_step(input bit fabric, input bit write, input int delay, input real offset);
     logic [47:0] old_value;
     logic [47:0] new_value;
     logic [47:0] other_value;
+    logic [47:0] third_value;
     logic [47:0] value;
+    logic [95:0] staged;
     logic [31:0] unused;
     int response;
     int first_response;
-    bit done;
     string step;
 
     step = $sformatf("%s reset %0d cycles into a table %s", fabric ? "fabric" : "core", delay,
@@ -1186,6 +1340,7 @@ module ilex_epu_tb;
     sweep_value(old_value);
     sweep_value(new_value);
     sweep_value(other_value);
+    sweep_value(third_value);
     write_twiddle(17, old_value);
     write_twiddle(18, other_value);
     ahb_write(REG_TABLE_DATA0, extend24(new_value[23:0]));
@@ -1206,58 +1361,64 @@ module ilex_epu_tb;
         end else begin
           #(delay * core_period + offset);
           core_rst_n = 1'b0;
+          sweep_reset_time = $realtime;
           #(core_reset_time);
           core_rst_n = 1'b1;
+          core_release_time = $realtime;
         end
       end
     join
     response = sweep_response;
     if (response == RESP_STALLED)
       fail({step, ": TABLE_CMD stalled"});
-    if (!fabric && response == RESP_ABORTED)
-      fail({step, ": TABLE_CMD aborted"});
 
     if (fabric) begin
-      // first cycle after the reset: a read of another entry must return that entry
+      // first cycle after the reset: the crossing is idle and a read of another entry returns that entry
       ahb_transfer(1'b1, REG_TABLE_CMD, 32'd18, unused, first_response);
       if (first_response != RESP_OKAY)
         fail($sformatf("%s: TABLE_CMD in the first cycle after the reset: %s", step,
                        response_name(first_response)));
-      read_staging(value);
-      if (value !== other_value)
-        fail($sformatf("%s: first read after the reset gave %h, entry holds %h", step, value, other_value));
+      read_staging(2, staged);
+      if (staged[47:0] !== other_value)
+        fail($sformatf("%s: first read after the reset gave %h, entry holds %h", step, staged[47:0],
+                       other_value));
     end else begin
-      read_staging(value);
+      if (response == RESP_ABORTED)
+        fail({step, ": TABLE_CMD aborted"});
+      if (response == RESP_OKAY && sweep_end_time - sweep_reset_time > 4.0 * FAB_PERIOD)
+        fail($sformatf("%s: OKAY although core_rst_n fell %0.3f ns before the end", step,
+                       sweep_end_time - sweep_reset_time));
+      read_staging(2, staged);
+      value = staged[47:0];
       if (write && value !== new_value)
         fail($sformatf("%s: staging changed to %h", step, value));
       if (!write && response == RESP_OKAY && value !== old_value)
         fail($sformatf("%s: ended OKAY but staged %h, entry holds %h", step, value, old_value));
-      if (!write && response == RESP_ERROR && value !== new_value)
-        fail($sformatf("%s: ended ERROR but changed the staging to %h", step, value));
+      if (!write && response == RESP_ERROR && value !== old_value && value !== new_value)
+        fail($sformatf("%s: ended ERROR and staged %h", step, value));
     end
 
-    // a late replay would write the staged value again
-    ahb_write(REG_TABLE_DATA0, extend24(other_value[23:0]));
-    ahb_write(REG_TABLE_DATA1, extend24(other_value[47:24]));
-    repeat (40) @(posedge fab_clk);
-    done = 1'b0;
-    for (int i = 0; i < 40 && !done; i++) begin
-      ahb_transfer(1'b1, REG_TABLE_CMD, 32'd17, unused, sweep_response);
-      done = sweep_response == RESP_OKAY;
-    end
-    if (!done)
-      fail({step, ": table read refused after the reset"});
-    read_staging(value);
-    if (!write || response == RESP_ERROR) begin
+    // the outcome
+    read_entry(17, value);
+    if (!write) begin
       if (value !== old_value)
-        fail($sformatf("%s: ended %s, entry 17 holds %h, not the old %h", step, response_name(response),
-                       value, old_value));
+        fail($sformatf("%s: entry 17 changed to %h by a read", step, value));
     end else if (response == RESP_OKAY) begin
       if (value !== new_value)
         fail($sformatf("%s: ended OKAY, entry 17 holds %h, not the new %h", step, value, new_value));
     end else if (value !== old_value && value !== new_value) begin
       fail($sformatf("%s: entry 17 holds %h, neither old %h nor new %h", step, value, old_value, new_value));
     end
+
+    // nothing acts later: not a read into the staging, nor a write over a newer entry
+    write_twiddle(17, third_value);
+    repeat (30) @(negedge fab_clk);
+    read_staging(2, staged);
+    if (staged[47:0] !== third_value)
+      fail($sformatf("%s: staging changed to %h after the reset", step, staged[47:0]));
+    read_entry(17, value);
+    if (value !== third_value)
+      fail($sformatf("%s: entry 17 changed to %h after the reset", step, value));
   endtask
 
   task automatic test_reset_sweep();
@@ -1268,7 +1429,7 @@ module ilex_epu_tb;
 
     sweep_random = seed_state(6);
 
-    // length of an undisturbed TABLE_CMD access
+    // length of an undisturbed TABLE_CMD
     write_twiddle(17, 48'h0);
     @(negedge fab_clk);
     ahb_end_time = $realtime;
@@ -1316,6 +1477,9 @@ module ilex_epu_tb;
     both_resets(0);
     repeat (4) @(posedge core_clk);
     checks_on = 1'b1;
+    check_status(4'b0001);
+    ahb_check(REG_PRODUCT_COUNT, 32'd0);
+    check_fabric_cleared(16'hFFFF);
 
     load_case("workload");
     run_engine();
@@ -1329,10 +1493,10 @@ module ilex_epu_tb;
     ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response);
     if (response != RESP_OKAY)
       fail($sformatf("write in the first cycle after both resets: %s", response_name(response)));
-    ahb_check(REG_CTRL, 32'h1, 32'h1);
+    ahb_check(REG_CTRL, 32'h1);
 
     wait_res(2, 0);
-    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'd1);
+    ahb_check(REG_PRODUCT_COUNT, 32'd1);
   endtask
 
   task automatic test_result_stall_reset();
@@ -1349,8 +1513,8 @@ module ilex_epu_tb;
       fail("res_tvalid high after a core reset with res_tready held low");
     res_block = 1'b0;
     repeat (300) @(posedge core_clk);
-    wait_status(STATUS_IDLE, 1'b1);
-    ahb_check(REG_STATUS, 32'hF, 32'h1);
+    check_status(4'b0001);
+    ahb_check(REG_PRODUCT_COUNT, 32'd0);
   endtask
 
   task automatic test_markers();
@@ -1362,57 +1526,58 @@ module ilex_epu_tb;
     key_marker[0] = MARK_MISSING;
     ct_marker[1] = MARK_MISSING;
     key_marker[1] = MARK_EXTRA;
-    ahb_write(REG_IRQ_ENABLE, 32'h2);
+    write_irq_enable(32'h2, 1'b0);
     start_products(2);
 
     // an extra ct_tlast
+    wait_ct(0, 502);
+    wait_irq(1'b1, 8);
     wait_ct(1, 0);
-    wait_status(STATUS_CT_LAST_ERR, 1'b1);
-    ahb_check(REG_STATUS, 32'hC, 32'h0);
-    wait_irq(1'b1);
-    ahb_write(REG_STATUS, 32'h0);
-    ahb_check(REG_STATUS, 32'h2, 32'h2);
-    ahb_write(REG_STATUS, 32'h2);
-    ahb_check(REG_STATUS, 32'h2, 32'h0);
-    wait_irq(1'b0);
+    check_status(4'b0010);
+    clear_status(32'h0, 1'b1);
+    check_status(4'b0010);
+    clear_status(32'h2, 1'b0);
+    check_status(4'b0000);
 
     // a missing key_last
-    ahb_write(REG_IRQ_ENABLE, 32'h4);
+    write_irq_enable(32'h4, 1'b0);
     wait_key(1, 0);
-    wait_status(STATUS_KEY_LAST_ERR, 1'b1);
-    wait_irq(1'b1);
-    ahb_write(REG_STATUS, 32'hB);
-    ahb_check(REG_STATUS, 32'h4, 32'h4);
-    ahb_write(REG_STATUS, 32'h4);
-    ahb_check(REG_STATUS, 32'h4, 32'h0);
-    wait_irq(1'b0);
+    wait_irq(1'b1, 8);
+    check_status(4'b0100);
+    clear_status(32'hB, 1'b1);
+    check_status(4'b0100);
+    clear_status(32'h4, 1'b0);
 
-    // DONE, unmasked then masked
-    ahb_write(REG_IRQ_ENABLE, 32'h8);
+    // DONE, then masked
+    write_irq_enable(32'h8, 1'b0);
     wait_res(1, 0);
+    wait_irq(1'b1, 8);
     wait_status(STATUS_DONE, 1'b1);
-    wait_irq(1'b1);
-    ahb_write(REG_IRQ_ENABLE, 32'h0);
-    wait_irq(1'b0);
-    ahb_check(REG_STATUS, 32'h8, 32'h8);
-    ahb_write(REG_STATUS, 32'h8);
-    ahb_check(REG_STATUS, 32'h8, 32'h0);
+    write_irq_enable(32'h0, 1'b0);
+    clear_status(32'h8, 1'b0);
 
     // a missing ct_tlast and an early key_last, with irq masked
     wait_ct(2, 0);
     wait_status(STATUS_CT_LAST_ERR, 1'b1);
-    wait_key(2, 0);
+    wait_key(1, 101);
     wait_status(STATUS_KEY_LAST_ERR, 1'b1);
-    repeat (8) @(posedge fab_clk);
     if (irq !== 1'b0)
       fail("irq high with IRQ_ENABLE clear");
-    ahb_write(REG_IRQ_ENABLE, 32'h4);
-    wait_irq(1'b1);
-    ahb_write(REG_STATUS, 32'h6);
-    ahb_check(REG_STATUS, 32'h6, 32'h0);
-    wait_irq(1'b0);
-    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    write_irq_enable(32'h4, 1'b1);
+    clear_status(32'h4, 1'b0);
+    write_irq_enable(32'h2, 1'b1);
+    clear_status(32'h2, 1'b0);
+    write_irq_enable(32'h0, 1'b0);
     wait_res(2, 0);
+    wait_status(STATUS_DONE, 1'b1);
+    check_status(4'b1001);
+  endtask
+
+  task automatic write_staging_pattern();
+    ahb_write(REG_TABLE_DATA0, 32'h0080_0000);
+    ahb_write(REG_TABLE_DATA1, 32'h0000_0001);
+    ahb_write(REG_TABLE_DATA2, 32'h00FF_FFFE);
+    ahb_write(REG_TABLE_DATA3, 32'h007F_FFFF);
   endtask
 
   task automatic test_ahb();
@@ -1429,65 +1594,88 @@ module ilex_epu_tb;
     ahb_read(REG_ID, id);
     if (id[31:8] !== 24'h455055 || id[7:0] < 1 || id[7:0] > 3)
       fail($sformatf("ID %h", id));
-    ahb_check(REG_CTRL, 32'h1, 32'h0);
-    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'h0);
-    ahb_check(REG_STATUS, 32'hF, 32'h1);
-    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'h0);
+    ahb_check(REG_CTRL, 32'h0);
+    ahb_check(REG_IRQ_ENABLE, 32'h0);
+    check_status(4'b0001);
+    ahb_check(REG_PRODUCT_COUNT, 32'h0);
+    for (int i = 0; i < 4; i++)
+      ahb_check(REG_TABLE_DATA0 + 16'(4 * i), 32'h0);
     if (irq !== 1'b0)
       fail("irq high after reset");
 
-    // read-write registers
-    ahb_write(REG_CTRL, 32'h1);
-    ahb_check(REG_CTRL, 32'h1, 32'h1);
-    ahb_write(REG_CTRL, 32'h0);
-    ahb_check(REG_CTRL, 32'h1, 32'h0);
-    ahb_write(REG_IRQ_ENABLE, 32'hA);
-    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'hA);
+    // read-write registers, unused bits read as 0
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    ahb_check(REG_CTRL, 32'h1);
+    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
+    ahb_check(REG_CTRL, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    ahb_check(REG_IRQ_ENABLE, 32'hE);
     ahb_write(REG_IRQ_ENABLE, 32'h4);
-    ahb_check(REG_IRQ_ENABLE, 32'hE, 32'h4);
+    ahb_check(REG_IRQ_ENABLE, 32'h4);
+    ahb_write(REG_IRQ_ENABLE, 32'hA);
+    ahb_check(REG_IRQ_ENABLE, 32'hA);
     ahb_write(REG_IRQ_ENABLE, 32'h0);
     ahb_write(REG_TABLE_DATA0, 32'h0012_3456);
     ahb_write(REG_TABLE_DATA1, 32'h0080_0001);
     ahb_write(REG_TABLE_DATA2, 32'hFFFF_FFFF);
     ahb_write(REG_TABLE_DATA3, 32'h5A7F_FFFF);
-    ahb_check(REG_TABLE_DATA0, 32'hFFFF_FFFF, 32'h0012_3456);
-    ahb_check(REG_TABLE_DATA1, 32'hFFFF_FFFF, 32'hFF80_0001);
-    ahb_check(REG_TABLE_DATA2, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
-    ahb_check(REG_TABLE_DATA3, 32'hFFFF_FFFF, 32'h007F_FFFF);
+    ahb_check(REG_TABLE_DATA0, 32'h0012_3456);
+    ahb_check(REG_TABLE_DATA1, 32'hFF80_0001);
+    ahb_check(REG_TABLE_DATA2, 32'hFFFF_FFFF);
+    ahb_check(REG_TABLE_DATA3, 32'h007F_FFFF);
 
-    // a transfer that is not selected
-    ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response, 3'd2, 1'b0);
-    ahb_check(REG_CTRL, 32'h1, 32'h0);
+    // writes that are ignored, and the read of TABLE_CMD
+    ahb_write(REG_ID, 32'h0);
+    ahb_check(REG_ID, id);
+    ahb_write(REG_PRODUCT_COUNT, 32'h1234_5678);
+    ahb_check(REG_PRODUCT_COUNT, 32'h0);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_status(4'b0001);
+    ahb_transfer(1'b0, REG_TABLE_CMD, '0, data, response);
+    ahb_check(REG_TABLE_DATA0, 32'h0012_3456);
 
-    // unmapped offsets and wrong sizes
-    ahb_expect_error(1'b0, 16'h014, 3'd2);
-    ahb_expect_error(1'b1, 16'h018, 3'd2);
-    ahb_expect_error(1'b0, 16'h01C, 3'd2);
-    ahb_expect_error(1'b1, 16'h034, 3'd2);
-    ahb_expect_error(1'b0, 16'h040, 3'd2);
-    ahb_expect_error(1'b0, 16'h104, 3'd2);
-    ahb_expect_error(1'b1, 16'h804, 3'd2);
-    ahb_expect_error(1'b0, 16'hFFFC, 3'd2);
-    ahb_expect_error(1'b0, 16'h002, 3'd2);
-    ahb_expect_error(1'b0, REG_ID, 3'd0);
-    ahb_expect_error(1'b1, REG_CTRL, 3'd1);
-    ahb_expect_error(1'b1, REG_CTRL, 3'd3);
-    ahb_expect_error(1'b1, REG_TABLE_DATA0, 3'd0);
-    ahb_expect_error(1'b0, REG_STATUS, 3'd1);
-    ahb_check(REG_CTRL, 32'h1, 32'h0);
-    ahb_check(REG_TABLE_DATA0, 32'hFFFF_FFFF, 32'h0012_3456);
+    // transfer types: SEQ is taken, IDLE, BUSY and unselected transfers are not
+    ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response, 3'd2, TRANS_SEQ);
+    ahb_check(REG_CTRL, 32'h1);
+    ahb_transfer(1'b1, REG_CTRL, 32'h0, unused, response, 3'd2, TRANS_IDLE);
+    ahb_transfer(1'b1, REG_CTRL, 32'h0, unused, response, 3'd2, TRANS_BUSY);
+    ahb_transfer(1'b1, REG_CTRL, 32'h0, unused, response, 3'd2, TRANS_NONSEQ, 1'b0);
+    ahb_check(REG_CTRL, 32'h1);
+    ahb_write(REG_CTRL, 32'h0);
+
+    // unmapped offsets and wrong sizes, with no effect
+    ahb_illegal(1'b0, 16'h014, 3'd2);
+    ahb_illegal(1'b1, 16'h018, 3'd2);
+    ahb_illegal(1'b0, 16'h01C, 3'd2);
+    ahb_illegal(1'b1, 16'h034, 3'd2);
+    ahb_illegal(1'b0, 16'h040, 3'd2);
+    ahb_illegal(1'b1, 16'h104, 3'd2);
+    ahb_illegal(1'b1, 16'h824, 3'd2);
+    ahb_illegal(1'b0, 16'hFFFC, 3'd2);
+    ahb_illegal(1'b1, 16'h006, 3'd2);
+    ahb_illegal(1'b0, 16'h002, 3'd2);
+    ahb_illegal(1'b0, REG_ID, 3'd0);
+    ahb_illegal(1'b1, REG_CTRL, 3'd1);
+    ahb_illegal(1'b1, REG_CTRL, 3'd3);
+    ahb_illegal(1'b1, REG_TABLE_DATA0, 3'd0);
+    ahb_illegal(1'b1, REG_IRQ_ENABLE, 3'd1);
+    ahb_illegal(1'b1, REG_STATUS, 3'd1);
+    ahb_illegal(1'b1, REG_TABLE_CMD, 3'd0);
+    ahb_check(REG_CTRL, 32'h0);
+    ahb_check(REG_IRQ_ENABLE, 32'h0);
+    ahb_check(REG_TABLE_DATA0, 32'h0012_3456);
 
     // tables, loaded and read back
     load_tables();
-    check_tables(12);
+    check_tables(10);
 
     // CTRL.RUN low holds the ciphertext off
     feed_product[0] = 1 % case_products;
     start_products(1);
     repeat (400) @(posedge core_clk);
     if (ct_slot != 0 || ct_beat != 0)
-      fail("ciphertext accepted with CTRL.RUN clear");
-    ahb_check(REG_STATUS, 32'h1, 32'h1);
+      fail("ciphertext taken with CTRL.RUN clear");
+    check_status(4'b0001);
     ahb_write(REG_CTRL, 32'h1);
 
     // TABLE_CMD while a product is in progress
@@ -1500,17 +1688,19 @@ module ilex_epu_tb;
     ahb_transfer(1'b1, REG_TABLE_CMD, 32'd9, unused, response);
     if (response != RESP_ERROR)
       fail($sformatf("TABLE_CMD read during a product: %s", response_name(response)));
-    ahb_check(REG_TABLE_DATA0, 32'hFFFF_FFFF, 32'hFF80_0000);
-    ahb_check(REG_TABLE_DATA3, 32'hFFFF_FFFF, 32'h007F_FFFF);
+    ahb_check(REG_TABLE_DATA0, 32'hFF80_0000);
+    ahb_check(REG_TABLE_DATA1, 32'h0000_0001);
+    ahb_check(REG_TABLE_DATA2, 32'hFFFF_FFFE);
+    ahb_check(REG_TABLE_DATA3, 32'h007F_FFFF);
     wait_key(0, 2000);
-    ahb_check(REG_STATUS, 32'h1, 32'h0);
+    check_status(4'b0000);
 
     wait_res(1, 0);
     wait_status(STATUS_IDLE, 1'b1);
-    ahb_check(REG_STATUS, 32'hF, 32'h9);
-    ahb_check(REG_PRODUCT_COUNT, 32'hFFFF_FFFF, 32'h1);
-    ahb_write(REG_STATUS, 32'h8);
-    ahb_check(REG_STATUS, 32'hF, 32'h1);
+    check_status(4'b1001);
+    ahb_check(REG_PRODUCT_COUNT, 32'h1);
+    clear_status(32'h8, 1'b0);
+    check_status(4'b0001);
     read_twist(7, twist);
     if (twist !== twist_mem[7])
       fail($sformatf("twist 7 holds %h after a refused TABLE_CMD, loaded %h", twist, twist_mem[7]));
@@ -1519,21 +1709,13 @@ module ilex_epu_tb;
       fail($sformatf("twiddle 9 holds %h, loaded %h", twiddle, twiddle_mem[9]));
   endtask
 
-  task automatic write_staging_pattern();
-    ahb_write(REG_TABLE_DATA0, 32'h0080_0000);
-    ahb_write(REG_TABLE_DATA1, 32'h0000_0001);
-    ahb_write(REG_TABLE_DATA2, 32'h00FF_FFFE);
-    ahb_write(REG_TABLE_DATA3, 32'h007F_FFFF);
-  endtask
-
   // MAIN
   initial begin
     #0.01;
     $display("test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, core_period, FAB_PERIOD);
+    size_resets();
     if (test_name != "both_resets")
       power_up();
-    else
-      size_resets();
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
