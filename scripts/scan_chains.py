@@ -145,7 +145,7 @@ def name_of(bit):
     return name if index is None else f"{name}[{index}]"
 
 
-def trace_chain(design, chain, clock, claimed):
+def trace_chain(design, chain, clock, claimed, gate_faults):
     net = design.find(("scan_in", chain))
     flops = []
     inversions = 0
@@ -182,12 +182,15 @@ def trace_chain(design, chain, clock, claimed):
 
         # A clock gate must be held open by scan_en, whatever its functional enable does in shift.
         for gate in gates:
+            if gate.name in gate_faults:
+                gate_faults[gate.name][1] += 1
+                continue
             try:
                 test, test_inversions = design.source(design.pin_net(gate, "SE"))
+                fault = None if test == "scan_en" and not test_inversions % 2 else f"takes SE from {test}"
             except TraceError as error:
-                raise TraceError(f"chain {chain} clock gate {gate.name}: {error}")
-            if test != "scan_en" or test_inversions % 2:
-                raise TraceError(f"chain {chain} clock gate {gate.name} takes its test enable from {test}")
+                fault = str(error)
+            gate_faults[gate.name] = [fault, 1, chain]
         inversions += 1
         net = design.pin_net(target, "QN")
     if not flops:
@@ -224,12 +227,13 @@ def main():
 
     failures = 0
     claimed = {}
+    gate_faults = {}
     lengths = {}
     inverts = {}
     for chain in range(arguments.chains):
         clock = "fab_clk" if chain == arguments.fabric_chain else "core_clk"
         try:
-            flops, invert = trace_chain(design, chain, clock, claimed)
+            flops, invert = trace_chain(design, chain, clock, claimed, gate_faults)
         except TraceError as error:
             print(f"SCAN FAIL {error}")
             failures += 1
@@ -237,6 +241,13 @@ def main():
         lengths[chain] = len(flops)
         inverts[chain] = invert
         print(f"SCAN chain {chain:2d} on {clock:8s} {len(flops):5d} flops, output {'inverted' if invert else 'true'}")
+
+    shut = [(name, fault) for name, fault in gate_faults.items() if fault[0]]
+    for name, (fault, flops, chain) in shut[:20]:
+        print(f"SCAN FAIL clock gate {name} of chain {chain} ({flops} flops behind it): {fault}")
+    if shut:
+        print(f"SCAN FAIL {len(shut)} of {len(gate_faults)} clock gates on the chains are not opened by scan_en")
+        failures += 1
 
     scan_flops = [instance for instance in top.instances if SCAN_FLOP.match(instance.cell)]
     loose = [instance.name for instance in scan_flops if instance.name not in claimed]
