@@ -1,4 +1,4 @@
-// Second add/subtract stage with a factor of 1, -i or +i on the second operand and rounding by a small shift.
+// Second add/subtract stage, two cycles, with a factor of 1, -i or +i on the second operand and rounding by a small shift.
 module epu_addsub (
   input         clk,
   input  [33:0] a_re,
@@ -15,52 +15,67 @@ module epu_addsub (
   localparam FACTOR_ONE   = 2'd0;
   localparam FACTOR_MINUS = 2'd1;
 
-  // Round half to even by 0 to 3 bits and keep 32 bits.
-  function [31:0] round_even;
-    input [35:0] value;
-    input [1:0]  shift;
-    reg   [35:0] quotient;
-    reg   [2:0]  remainder;
-    reg   [2:0]  half;
-    begin
-      case (shift)
-        2'd0:    quotient = value;
-        2'd1:    quotient = {{1{value[35]}}, value[35:1]};
-        2'd2:    quotient = {{2{value[35]}}, value[35:2]};
-        default: quotient = {{3{value[35]}}, value[35:3]};
-      endcase
-      remainder = value[2:0] & ((3'd1 << shift) - 3'd1);
-      half      = (3'd1 << shift) >> 1;
-      if (shift != 2'd0 && (remainder > half || (remainder == half && quotient[0])))
-        quotient = quotient + 36'd1;
-      round_even = quotient[31:0];
-    end
-  endfunction
-
   // FACTOR
   // b times -i is (b_im, -b_re) and b times +i is (-b_im, b_re), so the sign moves into the add/subtract choice.
-  wire        swap         = factor != FACTOR_ONE;
-  wire [35:0] a_re_ext     = {{2{a_re[33]}}, a_re};
-  wire [35:0] a_im_ext     = {{2{a_im[33]}}, a_im};
-  wire [35:0] term_re      = swap ? {{2{b_im[33]}}, b_im} : {{2{b_re[33]}}, b_re};
-  wire [35:0] term_im      = swap ? {{2{b_re[33]}}, b_re} : {{2{b_im[33]}}, b_im};
-  wire        negate_re    = factor != FACTOR_ONE && factor != FACTOR_MINUS;
-  wire        negate_im    = factor == FACTOR_MINUS;
+  wire        swap      = factor != FACTOR_ONE;
+  reg  [35:0] a_re_q;
+  reg  [35:0] a_im_q;
+  reg  [35:0] term_re_q;
+  reg  [35:0] term_im_q;
+  reg         negate_re_q;
+  reg         negate_im_q;
+  reg  [1:0]  shift_sum_q;
+  reg  [1:0]  shift_difference_q;
 
-  // SUMS
-  wire [35:0] plus_re      = a_re_ext + term_re;
-  wire [35:0] minus_re     = a_re_ext - term_re;
-  wire [35:0] plus_im      = a_im_ext + term_im;
-  wire [35:0] minus_im     = a_im_ext - term_im;
+  // The operands are registered here so that the select logic and the adders take a stage each.
+  always @(posedge clk) begin
+    a_re_q             <= {{2{a_re[33]}}, a_re};
+    a_im_q             <= {{2{a_im[33]}}, a_im};
+    term_re_q          <= swap ? {{2{b_im[33]}}, b_im} : {{2{b_re[33]}}, b_re};
+    term_im_q          <= swap ? {{2{b_re[33]}}, b_re} : {{2{b_im[33]}}, b_im};
+    negate_re_q        <= factor != FACTOR_ONE && factor != FACTOR_MINUS;
+    negate_im_q        <= factor == FACTOR_MINUS;
+    shift_sum_q        <= shift_sum;
+    shift_difference_q <= shift_difference;
+  end
+
+  // ROUNDED SUMS
+  // Half to even by s bits is (v + 2^(s-1) - 1 + v[s]) >> s, and v[s] comes from the low bits alone, so the
+  // rounding rides in the same adder.
+  function [31:0] add_round;
+    input [35:0] a;
+    input [35:0] b;
+    input        subtract;
+    input [1:0]  shift;
+    reg   [3:0]  low;
+    reg   [2:0]  addend;
+    reg   [35:0] total;
+    begin
+      low = subtract ? a[3:0] - b[3:0] : a[3:0] + b[3:0];
+      case (shift)
+        2'd0:    addend = 3'd0;
+        2'd1:    addend = {2'd0, low[1]};
+        2'd2:    addend = 3'd1 + low[2];
+        default: addend = 3'd3 + low[3];
+      endcase
+      total = subtract ? a - b + addend : a + b + addend;
+      case (shift)
+        2'd0:    add_round = total[31:0];
+        2'd1:    add_round = total[32:1];
+        2'd2:    add_round = total[33:2];
+        default: add_round = total[34:3];
+      endcase
+    end
+  endfunction
 
   reg [63:0] sum_q;
   reg [63:0] difference_q;
 
   always @(posedge clk) begin
-    sum_q        <= {round_even(negate_im ? minus_im : plus_im, shift_sum),
-                     round_even(negate_re ? minus_re : plus_re, shift_sum)};
-    difference_q <= {round_even(negate_im ? plus_im : minus_im, shift_difference),
-                     round_even(negate_re ? plus_re : minus_re, shift_difference)};
+    sum_q        <= {add_round(a_im_q, term_im_q, negate_im_q, shift_sum_q),
+                     add_round(a_re_q, term_re_q, negate_re_q, shift_sum_q)};
+    difference_q <= {add_round(a_im_q, term_im_q, ~negate_im_q, shift_difference_q),
+                     add_round(a_re_q, term_re_q, ~negate_re_q, shift_difference_q)};
   end
 
   assign sum        = sum_q;

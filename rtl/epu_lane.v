@@ -360,14 +360,16 @@ module epu_lane #(
   wire [32:0] bf_diff_im;
 
   epu_butterfly u_butterfly (
-    .clk     (data_clk),
-    .a       (mac_mode ? digit_point : pass_fold ? delay_3 : element_a),
-    .b       (pass_fold ? {rotated_im, rotated_re} : element_b),
-    .bypass  (mac_mode | pass_inverse2 | pass_untwist),
-    .sum_re  (bf_sum_re),
-    .sum_im  (bf_sum_im),
-    .diff_re (bf_diff_re),
-    .diff_im (bf_diff_im)
+    .clk         (data_clk),
+    .a           (pass_fold ? delay_3 : element_a),
+    .b           (pass_fold ? {rotated_im, rotated_re} : element_b),
+    .bypass      (pass_inverse2 | pass_untwist),
+    .load        (digit_point),
+    .select_load (mac_mode),
+    .sum_re      (bf_sum_re),
+    .sum_im      (bf_sum_im),
+    .diff_re     (bf_diff_re),
+    .diff_im     (bf_diff_im)
   );
 
   // MULTIPLIERS

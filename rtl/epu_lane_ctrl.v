@@ -70,10 +70,10 @@ module epu_lane_ctrl #(
   // Cycles from the request of a read to the request of the write that the same element index makes.
   localparam [8:0] LATENCY_FOLD     = 9'd16;
   localparam [8:0] LATENCY_FORWARD2 = 9'd11;
-  localparam [8:0] LATENCY_FORWARD4 = 9'd9;
-  localparam [8:0] LATENCY_INVERSE4 = 9'd10;
-  localparam [8:0] LATENCY_INVERSE2 = 9'd12;
-  localparam [8:0] LATENCY_UNTWIST  = 9'd15;
+  localparam [8:0] LATENCY_FORWARD4 = 9'd10;
+  localparam [8:0] LATENCY_INVERSE4 = 9'd11;
+  localparam [8:0] LATENCY_INVERSE2 = 9'd13;
+  localparam [8:0] LATENCY_UNTWIST  = 9'd16;
 
   // Offsets of the counter at which each stage sees element 0.
   localparam [8:0] OFFSET_HOLD        = 9'd4;
@@ -85,9 +85,9 @@ module epu_lane_ctrl #(
   localparam [8:0] OFFSET_TWIST       = 9'd3;
   localparam [8:0] OFFSET_COLLECT_FOLD     = 9'd15;
   localparam [8:0] OFFSET_COLLECT_FORWARD2 = 9'd10;
-  localparam [8:0] OFFSET_COLLECT_INVERSE4 = 9'd9;
-  localparam [8:0] OFFSET_COLLECT_INVERSE2 = 9'd11;
-  localparam [8:0] OFFSET_COLLECT_UNTWIST  = 9'd14;
+  localparam [8:0] OFFSET_COLLECT_INVERSE4 = 9'd10;
+  localparam [8:0] OFFSET_COLLECT_INVERSE2 = 9'd12;
+  localparam [8:0] OFFSET_COLLECT_UNTWIST  = 9'd15;
 
   // Word address of index for a pass whose partner word lies 2^span words away.
   function [7:0] spread;
@@ -110,9 +110,24 @@ module epu_lane_ctrl #(
   reg [8:0] count;
   reg       done_pending;
   reg       done_q;
+  reg [5:0] type_q;          // one-hot pass type for the datapath
 
-  wire [2:0] pass_type = inverse_q ? (pass_q == 3'd0 ? TYPE_INVERSE4 : pass_q == 3'd7 ? TYPE_UNTWIST : TYPE_INVERSE2)
-                                   : (pass_q == 3'd0 ? TYPE_FOLD : pass_q == 3'd7 ? TYPE_FORWARD4 : TYPE_FORWARD2);
+  reg [1:0] state_next;
+  reg       inverse_next;
+  reg [2:0] pass_next;
+
+  function [2:0] type_of;
+    input       inverse_pass;
+    input [2:0] pass;
+    begin
+      if (inverse_pass)
+        type_of = pass == 3'd0 ? TYPE_INVERSE4 : pass == 3'd7 ? TYPE_UNTWIST : TYPE_INVERSE2;
+      else
+        type_of = pass == 3'd0 ? TYPE_FOLD : pass == 3'd7 ? TYPE_FORWARD4 : TYPE_FORWARD2;
+    end
+  endfunction
+
+  wire [2:0] pass_type = type_of(inverse_q, pass_q);
   wire [2:0] span      = inverse_q ? pass_q : 3'd7 - pass_q;
 
   reg [8:0] latency;
@@ -140,6 +155,34 @@ module epu_lane_ctrl #(
   wire       pass_end   = transform && count == latency + 9'd255;
   wire       job_end    = pass_end && pass_q == 3'd7;
 
+  always @(*) begin
+    state_next   = state;
+    inverse_next = inverse_q;
+    pass_next    = pass_q;
+    case (state)
+      STATE_IDLE: begin
+        pass_next = 3'd0;
+        if (job_start) begin
+          state_next   = STATE_TRANSFORM;
+          inverse_next = job_inverse;
+        end else if (mac_start) begin
+          state_next = STATE_MAC;
+        end
+      end
+      STATE_TRANSFORM: begin
+        if (pass_end) begin
+          pass_next = pass_q + 3'd1;
+          if (pass_q == 3'd7)
+            state_next = STATE_IDLE;
+        end
+      end
+      default: begin
+        if (mac_stop)
+          state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       state        <= STATE_IDLE;
@@ -149,36 +192,20 @@ module epu_lane_ctrl #(
       count        <= 9'd0;
       done_pending <= 1'b0;
       done_q       <= 1'b0;
+      type_q       <= 6'd1;
     end else begin
+      state        <= state_next;
+      inverse_q    <= inverse_next;
+      pass_q       <= pass_next;
       done_pending <= job_end;
       done_q       <= done_pending;
-      case (state)
-        STATE_IDLE: begin
-          count  <= 9'd0;
-          pass_q <= 3'd0;
-          if (job_start) begin
-            state     <= STATE_TRANSFORM;
-            inverse_q <= job_inverse;
-            bank_q    <= job_bank;
-          end else if (mac_start) begin
-            state     <= STATE_MAC;
-          end
-        end
-        STATE_TRANSFORM: begin
-          if (pass_end) begin
-            count  <= 9'd0;
-            pass_q <= pass_q + 3'd1;
-            if (pass_q == 3'd7)
-              state <= STATE_IDLE;
-          end else begin
-            count <= count + 9'd1;
-          end
-        end
-        default: begin
-          if (mac_stop)
-            state <= STATE_IDLE;
-        end
-      endcase
+      type_q       <= 6'd1 << type_of(inverse_next, pass_next);
+      if (state == STATE_IDLE && job_start)
+        bank_q <= job_bank;
+      if (!transform || pass_end)
+        count <= 9'd0;
+      else
+        count <= count + 9'd1;
     end
   end
 
@@ -301,27 +328,26 @@ module epu_lane_ctrl #(
   wire [8:0] element_index = count - OFFSET_ELEMENT;
   wire [8:0] fold_index    = count - OFFSET_FOLD;
   wire [8:0] pair_index    = count - OFFSET_PAIR;
-  wire [8:0] collect_index = count - collect_offset;
 
-  assign hold_a_load   = pass_type == TYPE_FOLD ? hold_index[1:0] == 2'd0 : !hold_index[0];
-  assign hold_b_load   = pass_type == TYPE_FOLD ? hold_index[1:0] == 2'd1 : hold_index[0];
+  assign hold_a_load   = type_q[TYPE_FOLD] ? hold_index[1:0] == 2'd0 : !hold_index[0];
+  assign hold_b_load   = type_q[TYPE_FOLD] ? hold_index[1:0] == 2'd1 : hold_index[0];
   assign hold_c_load   = hold_index[1:0] == 2'd2;
   assign element_high  = element_index[0];
   assign fold_first    = fold_index[1:0] == 2'd0;
   assign pair_odd      = pair_index[0];
-  assign collect_odd   = collect_index[0];
+  assign collect_odd   = count[0] ^ (type_q[TYPE_FOLD] | type_q[TYPE_UNTWIST]);
 
   assign idle          = state == STATE_IDLE;
   assign running       = state != STATE_IDLE;
   assign mac_phase     = mac;
   assign read_scratch  = pass_q[0];
   assign inverse       = inverse_q;
-  assign pass_fold     = pass_type == TYPE_FOLD;
-  assign pass_forward2 = pass_type == TYPE_FORWARD2;
-  assign pass_forward4 = pass_type == TYPE_FORWARD4;
-  assign pass_inverse4 = pass_type == TYPE_INVERSE4;
-  assign pass_inverse2 = pass_type == TYPE_INVERSE2;
-  assign pass_untwist  = pass_type == TYPE_UNTWIST;
+  assign pass_fold     = type_q[TYPE_FOLD];
+  assign pass_forward2 = type_q[TYPE_FORWARD2];
+  assign pass_forward4 = type_q[TYPE_FORWARD4];
+  assign pass_inverse4 = type_q[TYPE_INVERSE4];
+  assign pass_inverse2 = type_q[TYPE_INVERSE2];
+  assign pass_untwist  = type_q[TYPE_UNTWIST];
 
   assign fill          = fill_valid[3];
   assign fill_parity   = fill_parity_pipe[3];
