@@ -216,24 +216,32 @@ Status
      - patched RTL
      - pass, ``ct_tready`` reported unknown
    * - ``check-xrtl``
-     - RTL
-     - fails, the lane RTL is not yet in the repository
+     - RTL with both lanes
+     - fails, ``res_tlast`` unknown in all six runs, every other output known
    * - ``check-xnetlist``
-     - synthesized netlist, 8,318 cells, lanes not yet included
-     - fails, ``res_tlast`` unknown in all six runs
-   * - ``check-scan``
-     - stitched trial layout after global routing, lanes not yet included
-     - pass, 16 chains of 314 to 400 flops, 5,123 flops, every bit correct
-   * - ``check-vt``
-     - the same trial layout
-     - fails, 33.87% SLVT (10,932 of 32,278 cells)
+     - synthesized netlist, 77,578 cells
+     - fails, ``res_tlast`` unknown in all six runs, every other output known
    * - ``check-vt-synth``
-     - synthesized netlist, lanes not yet included
-     - pass, 4.59% SLVT
+     - synthesized netlist
+     - pass, 12.35% SLVT (9,579 of 77,578 cells)
+   * - ``check-vt``
+     - trial layout after global routing, 101,746 cells
+     - pass, 15.92% SLVT (16,197 cells)
+   * - ``check-scan``
+     - the same trial layout
+     - fails, 871 of the 890 clock gates on the chains have their test enable
+       tied low
 
 ``res_tlast`` is unknown after reset because the recombiner's last-beat
 register loads bit 128 of the output queue's entry 0, which has no reset,
-whenever the output register is free, and it is free after reset. The RTL
-runs with a placeholder for the lane showed the same fault in all six runs, and
-passed all six once that register loaded the bit only with a valid entry
-behind it. The fix belongs in the recombiner, and the miss stands until then.
+whenever the output register is free, and it is free after reset. With the lane
+still a placeholder, all six RTL runs passed once that register loaded the bit
+only with a valid entry behind it. The fix belongs in the recombiner, and the
+miss stands until then.
+
+The clock gates that synthesis infers leave it with their test enable tied low,
+and the trial layout had not yet joined them to ``scan_en``. Its sixteen chains
+trace whole, 15 of 1,092 flops and the fabric chain of 400, 16,780 flops in all.
+In the shift simulation of that netlist every chain returned X. A scratch copy
+with the 871 test enables joined to ``scan_en`` shifted every bit of every chain
+correctly, and the whole scan check took about 14 s at this size.
