@@ -234,10 +234,10 @@ Status
 
 ``res_tlast`` is unknown after reset because the recombiner's last-beat
 register loads bit 128 of the output queue's entry 0, which has no reset,
-whenever the output register is free, and it is free after reset. With the lane
-still a placeholder, all six RTL runs passed once that register loaded the bit
-only with a valid entry behind it. The fix belongs in the recombiner, and the
-miss stands until then.
+whenever the output register is free, and it is free after reset. All six RTL
+runs passed on a copy in which that register loads the bit only with a valid
+entry behind it (``out_last <= next_valid & next_entry[128]``). The fix belongs
+in the recombiner, and the miss stands until then.
 
 The clock gates that synthesis infers leave it with their test enable tied low,
 and the trial layout had not yet joined them to ``scan_en``. Its sixteen chains
