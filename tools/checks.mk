@@ -11,8 +11,18 @@ CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECK
 .PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest \
 	check-scan check-scan-selftest
 
-checks: check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest check-scan \
+# Every check runs even when an earlier one fails, and the summary names the failures.
+CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest check-scan \
 	check-scan-selftest
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for check in $(CHECKS); do \
+		if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$check > $(CHECKS_DIR)/$$check.log 2>&1; \
+		then echo "$$check: pass"; else echo "$$check: FAIL, see $(CHECKS_DIR)/$$check.log"; failed="$$failed $$check"; fi; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
 # FOUR-STATE RESET CHECK
 # Every run starts from X. free_cycles runs the clocks with both resets high
