@@ -197,6 +197,10 @@ Running
    * - ``checks``
      - all of the above
 
+``make checks`` runs every check even when an earlier one fails, writes each
+log to ``build/checks`` and ends with the list of failures. The four-state runs
+take the final netlist as well, given as ``CHECKS_SYNTH``.
+
 Status
 ------
 
