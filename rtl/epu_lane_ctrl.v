@@ -131,7 +131,6 @@ module epu_lane_ctrl #(
   wire [2:0] span      = inverse_q ? pass_q : 3'd7 - pass_q;
 
   reg [8:0] latency;
-  reg [8:0] collect_offset;
 
   always @(*) begin
     case (pass_type)
@@ -141,13 +140,6 @@ module epu_lane_ctrl #(
       TYPE_INVERSE4: latency = LATENCY_INVERSE4;
       TYPE_INVERSE2: latency = LATENCY_INVERSE2;
       default:       latency = LATENCY_UNTWIST;
-    endcase
-    case (pass_type)
-      TYPE_FOLD:     collect_offset = OFFSET_COLLECT_FOLD;
-      TYPE_FORWARD2: collect_offset = OFFSET_COLLECT_FORWARD2;
-      TYPE_INVERSE2: collect_offset = OFFSET_COLLECT_INVERSE2;
-      TYPE_UNTWIST:  collect_offset = OFFSET_COLLECT_UNTWIST;
-      default:       collect_offset = OFFSET_COLLECT_INVERSE4;
     endcase
   end
 
@@ -335,7 +327,14 @@ module epu_lane_ctrl #(
   assign element_high  = element_index[0];
   assign fold_first    = fold_index[1:0] == 2'd0;
   assign pair_odd      = pair_index[0];
-  assign collect_odd   = count[0] ^ (type_q[TYPE_FOLD] | type_q[TYPE_UNTWIST]);
+  // Only the parity of the collector's offset matters, so it is taken from the registered pass type.
+  wire collect_parity = type_q[TYPE_FOLD]     & OFFSET_COLLECT_FOLD[0]
+                      | type_q[TYPE_FORWARD2] & OFFSET_COLLECT_FORWARD2[0]
+                      | type_q[TYPE_INVERSE4] & OFFSET_COLLECT_INVERSE4[0]
+                      | type_q[TYPE_INVERSE2] & OFFSET_COLLECT_INVERSE2[0]
+                      | type_q[TYPE_UNTWIST]  & OFFSET_COLLECT_UNTWIST[0];
+
+  assign collect_odd   = count[0] ^ collect_parity;
 
   assign idle          = state == STATE_IDLE;
   assign running       = state != STATE_IDLE;
