@@ -235,6 +235,10 @@ Status
      - the same trial layout
      - fails, 871 of the 890 clock gates on the chains have their test enable
        tied low
+   * - ``check-xnetlist``
+     - the same trial layout
+     - fails, ``res_tlast`` and 8 of the bits of ``scan_out[14:0]`` unknown
+       in all six runs
 
 ``res_tlast`` is unknown after reset because the recombiner's last-beat
 register loads bit 128 of the output queue's entry 0, which has no reset,
@@ -249,3 +253,8 @@ trace whole, 15 of 1,092 flops and the fabric chain of 400, 16,780 flops in all.
 In the shift simulation of that netlist every chain returned X. A scratch copy
 with the 871 test enables joined to ``scan_en`` shifted every bit of every chain
 correctly, and the whole scan check took about 14 s at this size.
+
+In functional mode a scan output shows the last flop of its chain. In the trial
+layout eight of the core chains end on a datapath flop without reset, so those
+scan outputs stay unknown after reset. Each chain must end on a flop that the
+reset clears, or its scan output must be held low outside shift.
