@@ -8,11 +8,11 @@ CHECKS_SYNTH    ?= $(CURDIR)/build/synth/ilex_epu.v
 CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
-.PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest \
+.PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
 	check-scan check-scan-selftest
 
 # Every check runs even when an earlier one fails, and the summary names the failures.
-CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-vt check-vt-synth check-vt-selftest check-scan \
+CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
 	check-scan-selftest
 
 checks:
@@ -69,13 +69,22 @@ check-xrtl-fault:
 		echo "four-state check missed $(XCHECK_FAULT)"; exit 1; \
 	fi
 
-check-xnetlist:
-	@mkdir -p $(CHECKS_DIR)/xnetlist
-	python3 scripts/cell_models.py $(CHECKS_SYNTH) --kit $(CHECKS_KIT) --models $(CHECKS_MACROS) \
-		--output $(CHECKS_DIR)/xnetlist/cells.v --list $(CHECKS_DIR)/xnetlist/cells.f
+# $(1) netlist, $(2) work folder, $(3) label
+define xcheck_netlist
+	@mkdir -p $(2)
+	python3 scripts/cell_models.py $(1) --kit $(CHECKS_KIT) --models $(CHECKS_MACROS) \
+		--output $(2)/cells.v --list $(2)/cells.f
 	@failed=0; \
-	$(foreach run,$(XCHECK_RUNS),$(call xcheck_run,$(run),-nospecify -f $(CHECKS_DIR)/xnetlist/cells.f $(CHECKS_SYNTH),$(CHECKS_DIR)/xnetlist)) \
-	echo "four-state netlist: $$failed of $(words $(XCHECK_RUNS)) runs failed"; test $$failed -eq 0
+	$(foreach run,$(XCHECK_RUNS),$(call xcheck_run,$(run),-nospecify -f $(2)/cells.f $(1),$(2))) \
+	echo "four-state $(3): $$failed of $(words $(XCHECK_RUNS)) runs failed"; test $$failed -eq 0
+endef
+
+check-xnetlist:
+	$(call xcheck_netlist,$(CHECKS_SYNTH),$(CHECKS_DIR)/xnetlist,synthesized netlist)
+
+# The final netlist has the chains stitched, so its scan outputs show the last flop of each chain.
+check-xfinal:
+	$(call xcheck_netlist,$(CHECKS_FINAL),$(CHECKS_DIR)/xfinal,final netlist)
 
 # SLVT SHARE
 # The limit applies to the final netlist. The synthesized one shows the share
