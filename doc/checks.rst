@@ -61,7 +61,9 @@ ends the run.
    * - ``data_unknown``
      - ``key_data``, ``ct_tdata`` and ``ahb_hwdata`` held at X
 
-The same six runs also take the synthesized netlist. The PDK ships behavioural
+The same six runs also take the synthesized and the final netlist. Only the
+final one has its chains stitched, so only there do the scan outputs show the
+last flop of each chain. The PDK ships behavioural
 models for its RVT cells only, so ``scripts/cell_models.py`` writes a wrapper
 for each LVT and SLVT cell that the netlist uses, around the RVT model of the
 same cell, and an empty module for fill and tap cells. A cell without a model
@@ -184,6 +186,8 @@ Running
      - a patched copy of the RTL, must fail
    * - ``check-xnetlist``
      - ``build/synth/ilex_epu.v`` (``CHECKS_SYNTH``)
+   * - ``check-xfinal``
+     - the final netlist (``CHECKS_FINAL``)
    * - ``check-vt``
      - the final netlist (``CHECKS_FINAL``), or a DEF
    * - ``check-vt-synth``
@@ -198,8 +202,7 @@ Running
      - all of the above
 
 ``make checks`` runs every check even when an earlier one fails, writes each
-log to ``build/checks`` and ends with the list of failures. The four-state runs
-take the final netlist as well, given as ``CHECKS_SYNTH``.
+log to ``build/checks`` and ends with the list of failures.
 
 Status
 ------
@@ -235,7 +238,7 @@ Status
      - the same trial layout
      - fails, 871 of the 890 clock gates on the chains have their test enable
        tied low
-   * - ``check-xnetlist``
+   * - ``check-xfinal``
      - the same trial layout
      - fails, ``res_tlast`` and 8 of the bits of ``scan_out[14:0]`` unknown
        in all six runs
