@@ -63,11 +63,11 @@ ends the run.
 
 The same six runs also take the synthesized and the final netlist. Only the
 final one has its chains stitched, so only there do the scan outputs show the
-last flop of each chain. The PDK ships behavioural
-models for its RVT cells only, so ``scripts/cell_models.py`` writes a wrapper
-for each LVT and SLVT cell that the netlist uses, around the RVT model of the
-same cell, and an empty module for fill and tap cells. A cell without a model
-stops the run. The macros use the models in ``tb/models``.
+last flop of each chain. The PDK ships behavioural models for its RVT cells
+only, so ``scripts/cell_models.py`` writes a wrapper for each LVT and SLVT cell
+that the netlist uses, around the RVT model of the same cell, and an empty
+module for fill and tap cells. A cell without a model stops the run. The macros
+use the models in ``tb/models``.
 
 The failing input is ``tests/faults/decomposer_count_reset.patch``, which takes
 the reset off the decomposer's beat count. ``check-xrtl-fault`` applies it to a
