@@ -47,7 +47,7 @@ ends the run.
    * - run
      - what it adds
    * - ``together``
-     - both resets asserted before the first clock edge
+     - both resets asserted in the first cycle of their clocks
    * - ``gates_unknown``
      - 20 cycles of running clocks with both resets high first, so every clock
        gate enable is X before the reset
