@@ -251,7 +251,7 @@ module epu_recombiner (
     if (!rst_n)
       out_last <= 1'b0;
     else
-      out_last <= next_entry[128];
+      out_last <= next_valid & next_entry[128];
   end
 
   assign res_tvalid = out_valid & rst_n;
