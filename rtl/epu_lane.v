@@ -150,20 +150,23 @@ module epu_lane #(
 
   // MAC TAGS
   reg [3:0] mac_valid;
-  reg [3:0] mac_first;
+  reg [2:0] mac_first;
+  reg [3:0] mac_restart;
   reg [3:0] mac_last;
   reg [8:0] mac_bin   [0:3];
   reg [1:0] mac_group [0:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      mac_valid <= 4'd0;
-      mac_first <= 4'd0;
-      mac_last  <= 4'd0;
+      mac_valid   <= 4'd0;
+      mac_first   <= 3'd0;
+      mac_restart <= 4'd0;
+      mac_last    <= 4'd0;
     end else begin
-      mac_valid <= {mac_valid[2:0], key_valid & mac_mode};
-      mac_first <= {mac_first[2:0], key_first};
-      mac_last  <= {mac_last[2:0], key_final};
+      mac_valid   <= {mac_valid[2:0], key_valid & mac_mode};
+      mac_first   <= {mac_first[1:0], key_first};
+      mac_restart <= {4{mac_first[2]}};
+      mac_last    <= {mac_last[2:0], key_final};
     end
   end
 
@@ -447,7 +450,7 @@ module epu_lane #(
     .data_clk    (data_clk),
     .rst_n       (rst_n),
     .valid       (mac_valid[3]),
-    .first       (mac_first[3]),
+    .first       (mac_restart),
     .last        (mac_last[3]),
     .bin         (mac_bin[3]),
     .group       (mac_group[3]),

@@ -4,7 +4,7 @@ module epu_mac_acc (
   input         data_clk,
   input         rst_n,
   input         valid,
-  input         first,
+  input  [3:0]  first,         // four copies, each clearing a quarter of the sums
   input         last,
   input  [8:0]  bin,
   input  [1:0]  group,
@@ -26,8 +26,9 @@ module epu_mac_acc (
   reg        part_valid_q;
 
   // CARRY-SAVE STEP
-  wire [47:0] base_re  = first ? 48'd0 : acc_re;
-  wire [47:0] base_im  = first ? 48'd0 : acc_im;
+  wire [47:0] restart  = {{12{first[3]}}, {12{first[2]}}, {12{first[1]}}, {12{first[0]}}};
+  wire [47:0] base_re  = acc_re & ~restart;
+  wire [47:0] base_im  = acc_im & ~restart;
   wire [47:0] save_re  = base_re ^ product_re0 ^ product_re1;
   wire [47:0] save_im  = base_im ^ product_im0 ^ product_im1;
   wire [47:0] carry_re = ((base_re & product_re0) | (base_re & product_re1) | (product_re0 & product_re1)) << 1;

@@ -55,7 +55,7 @@ module epu_rotator #(
   endfunction
 
   localparam ROWS   = ones(CONSTANT) + 1;
-  localparam LEVELS = levels_to_two(ROWS);
+  localparam LEVELS = levels_to_two(ROWS) - 1;   // the last level waits for the final adder's stage
   localparam [W-1:0] SIGNS      = sign_constant(CONSTANT);
   localparam [W-1:0] HALF_PLUS  = {{(W-1){1'b0}}, 1'b1} << (SHIFT_PLUS - 1);
   localparam [W-1:0] HALF_MINUS = {{(W-1){1'b0}}, 1'b1} << (SHIFT_MINUS - 1);
@@ -95,14 +95,14 @@ module epu_rotator #(
   assign rows_re[(ROWS-1)*W +: W] = constant_row;
   assign rows_im[(ROWS-1)*W +: W] = constant_row;
 
-  wire [2*W-1:0] tree_re;
-  wire [2*W-1:0] tree_im;
+  wire [3*W-1:0] tree_re;
+  wire [3*W-1:0] tree_im;
 
   epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS)) u_tree_re (.rows_in(rows_re), .rows_out(tree_re));
   epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS)) u_tree_im (.rows_in(rows_im), .rows_out(tree_im));
 
-  reg [2*W-1:0] tree_re_q;
-  reg [2*W-1:0] tree_im_q;
+  reg [3*W-1:0] tree_re_q;
+  reg [3*W-1:0] tree_im_q;
   reg           minus_m2;
 
   always @(posedge clk) begin
@@ -113,8 +113,14 @@ module epu_rotator #(
 
   // FINAL ADDERS AND ROUNDING
   // The half was added in the tree, so a remainder of zero marks a tie and the result drops to even.
-  wire [W-1:0]  sum_re      = tree_re_q[W-1:0] + tree_re_q[2*W-1:W];
-  wire [W-1:0]  sum_im      = tree_im_q[W-1:0] + tree_im_q[2*W-1:W];
+  wire [2*W-1:0] last_re;
+  wire [2*W-1:0] last_im;
+
+  epu_csa_tree #(.WIDTH(W), .ROWS(3), .LEVELS(1)) u_last_re (.rows_in(tree_re_q), .rows_out(last_re));
+  epu_csa_tree #(.WIDTH(W), .ROWS(3), .LEVELS(1)) u_last_im (.rows_in(tree_im_q), .rows_out(last_im));
+
+  wire [W-1:0]  sum_re      = last_re[W-1:0] + last_re[2*W-1:W];
+  wire [W-1:0]  sum_im      = last_im[W-1:0] + last_im[2*W-1:W];
   wire [31:0]   plus_re     = sum_re[SHIFT_PLUS +: 32];
   wire [31:0]   plus_im     = sum_im[SHIFT_PLUS +: 32];
   wire [31:0]   minus_re    = sum_re[SHIFT_MINUS +: 32];
