@@ -43,7 +43,7 @@ export POST_FLOORPLAN_TCL            = $(HOOK_DIR)scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)scan_stitch.tcl
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.65
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100

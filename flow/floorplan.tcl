@@ -68,23 +68,19 @@ foreach {path master column half pins} $macros {
 # Each macro's read register and read clock gate are held in the channel
 # that its pins face. Left free, the placer pulls them toward the far
 # reader, and the read data then has to cross the macro on the few tracks
-# above it. Other cells may share the channels.
+# above it. The regions keep other cells out until the clock tree step
+# removes them, so the gates that drive the macro inputs join them too.
 set channels {
   scratch scratch twist
   digit0  digit0  digit2
   result0 result0 result2
-  twiddle twiddle {}
 }
 set column_order {scratch twist twiddle digit0 digit2 result0 result2}
 set channel_of [dict create]
 foreach half {north south} {
   foreach {channel west east} $channels {
     set left [expr {[set column_$west] + $macro_width}]
-    if {$east eq ""} {
-      set right [expr {$left + $pin_channel}]
-    } else {
-      set right [set column_$east]
-    }
+    set right [set column_$east]
     set members {}
     foreach {path master column macro_half pins} $macros {
       if {$macro_half ne $half || $column ni [list $west $east]} {
@@ -100,6 +96,34 @@ foreach half {north south} {
           lappend members $inst
         }
       }
+
+      # The bank port multiplexers, two gates deep behind each bank input.
+      # A lane drives its own SRAM inputs straight from its logic, which
+      # stays in the lane.
+      set inputs {}
+      foreach iterm [expr {[string match u_bank_array.* $path] ? [$macro getITerms] : {}}] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      for {set level 0} {$level < 2} {incr level} {
+        set next {}
+        foreach net $inputs {
+          foreach iterm [$net getITerms] {
+            set gate [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![regexp {^(SDF|DFF|ICG|TAP)} [[$gate getMaster] getName]]
+                && [lsearch -exact $members $gate] < 0} {
+              lappend members $gate
+              foreach input [$gate getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                  lappend next [$input getNet]
+                }
+              }
+            }
+          }
+        }
+        set inputs $next
+      }
     }
     set region [odb::dbRegion_create $block channel_${channel}_$half]
     odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
@@ -109,14 +133,16 @@ foreach half {north south} {
       $group addInst $inst
       dict set channel_of $inst [list [lsearch $column_order $west] $group]
     }
-    utl::info FLW 904 "[llength $members] registers held in channel_${channel}_$half"
+    utl::info FLW 904 "[llength $members] cells held in channel_${channel}_$half"
   }
 }
 
 # READ MULTIPLEXERS
-# A gate that merges read data joins the channel of its westmost source, up
-# to three gates deep. The read buses then merge on their way west, and each
-# lane's read data crosses a macro as one bus instead of one per bank.
+# A gate that merges read data from one channel joins that channel, up to
+# three gates deep. A gate that merges the digit and result channels joins
+# the digit channel, which is nearer the lane, so each lane's bank reads
+# cross the digit bank column as one bus instead of one per bank. A gate
+# that also takes the scratch channel stays with the lane between them.
 set frontier [dict keys $channel_of]
 for {set level 0} {$level < 3} {incr level} {
   set candidates [dict create]
@@ -131,19 +157,62 @@ for {set level 0} {$level < 3} {incr level} {
             || [regexp {^(SDF|DFF|ICG|TAP|fakeram)} [[$gate getMaster] getName]]} {
           continue
         }
-        set best [dict get $channel_of $inst]
-        if {[dict exists $candidates $gate] && [lindex [dict get $candidates $gate] 0] <= [lindex $best 0]} {
-          continue
-        }
-        dict set candidates $gate $best
+        dict lappend candidates $gate [dict get $channel_of $inst]
       }
     }
   }
   set frontier {}
-  dict for {gate best} $candidates {
-    [lindex $best 1] addInst $gate
-    dict set channel_of $gate $best
+  dict for {gate sources} $candidates {
+    set sources [lsort -unique -index 0 -integer $sources]
+    set first [lindex $sources 0]
+    if {[llength $sources] > 1 && [lindex $first 0] < [lsearch $column_order digit0]} {
+      continue
+    }
+    [lindex $first 1] addInst $gate
+    dict set channel_of $gate $first
     lappend frontier $gate
   }
   utl::info FLW 905 "[llength $frontier] read multiplexer gates of level [expr {$level + 1}] held in channels"
+}
+
+# LANE REGIONS
+# Each lane is held in its own half of the zone between the twiddle tables
+# and the first digit banks, next to its SRAMs and its digit banks. Left
+# free, the placer spread both lanes over the whole core, so that lane 0's
+# multipliers sat in the south half and paths ran 190 ps long.
+set twiddle_height 42.0
+set zone_boxes {
+  north {lane_left core_centre_y lane_right core_top}
+  north {column_twiddle core_centre_y lane_left twiddle_bottom_north}
+  south {lane_left core_bottom lane_right core_centre_y}
+  south {column_twiddle twiddle_top_south lane_left core_centre_y}
+}
+set twiddle_bottom_north [expr {$core_top - $twiddle_height}]
+set twiddle_top_south [expr {$core_bottom + $twiddle_height}]
+
+foreach lane {0 1} half {north south} {
+  set region [odb::dbRegion_create $block lane_$lane]
+  foreach {box_half corners} $zone_boxes {
+    if {$box_half ne $half} {
+      continue
+    }
+    set box {}
+    foreach corner $corners {
+      lappend box [expr {round([set $corner] * $dbu)}]
+    }
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region lane_$lane]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first "g_lane\[$lane\]." $name] == 0 || [string first "u_key_ingress.g_lane\[$lane\]." $name] == 0} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 906 "$count cells of lane $lane held in the $half lane zone"
 }

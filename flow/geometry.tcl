@@ -1,8 +1,8 @@
 # COLUMN WIDTHS
 set macro_width  16.72
 set west_strip   14.0     ;# key port registers and ingress
-set pin_channel  16.0     ;# between two facing pin edges
-set east_strip   24.0     ;# ct and res port registers, decomposer, recombiner
+set pin_channel  14.0     ;# between two facing pin edges
+set east_strip   14.0     ;# ct and res port registers
 
 # CORE BOX
 set geometry_block [ord::get_db_block]
@@ -13,6 +13,7 @@ set core_bottom    [expr {[$geometry_core yMin] / double($geometry_dbu)}]
 set core_right     [expr {[$geometry_core xMax] / double($geometry_dbu)}]
 set core_top       [expr {[$geometry_core yMax] / double($geometry_dbu)}]
 set core_centre_x  [expr {($core_left + $core_right) / 2.0}]
+set core_centre_y  [expr {($core_bottom + $core_top) / 2.0}]
 
 # MACRO COLUMNS
 # Left edges, west to east. The twist and twiddle tables stand back to back,

@@ -20,3 +20,13 @@ foreach inst [$block getInsts] {
   odb::dbStringProperty_create $inst sram_clock_net [$net getName]
   $pin disconnect
 }
+
+# PIN CHANNEL REGIONS
+# The channels are opened to all cells, so that the hold buffers of the
+# macro inputs can be placed next to the pins.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
