@@ -27,7 +27,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	cp $< $@
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 
-LAYOUT_STAGES = floorplan place cts grt route finish
+LAYOUT_STAGES = floorplan place place_repair_timing cts grt route finish
 
 .PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) $(addprefix layout-redo-,$(LAYOUT_STAGES)) layout-clean
 $(addprefix layout-,$(LAYOUT_STAGES)): layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -36,7 +36,7 @@ $(addprefix layout-,$(LAYOUT_STAGES)): layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v $
 # The hooks are no prerequisites of the flow's stages, so a changed hook
 # needs its stage run again by hand. Later stages follow by date.
 $(addprefix layout-redo-,$(LAYOUT_STAGES)): layout-redo-%: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
-	$(LAYOUT_MAKE) clean_$(subst grt,route,$*)
+	$(LAYOUT_MAKE) clean_$(subst place_repair_timing,place,$(subst grt,route,$*))
 	$(LAYOUT_MAKE) $*
 
 layout-clean:
