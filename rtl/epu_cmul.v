@@ -75,6 +75,33 @@ module epu_cmul #(
   localparam [W-1:0] HALF_INVERSE = {{(W-1){1'b0}}, 1'b1} << (SHIFT_INVERSE - 1);
   localparam [W-1:0] HALF_PRODUCT = {{(W-1){1'b0}}, 1'b1} << (SHIFT_PRODUCT - 1);
 
+  // FIXED BITS OF THE ROWS
+  // A Booth row is zero outside its span, the row of negation bits is zero at odd positions and above the top
+  // digit, and the constant row is fixed where its values in every mode agree.
+  function [(DIGITS+1)*W-1:0] product_fixed;
+    input integer unused;
+    integer digit_index;
+    integer position;
+    begin
+      product_fixed = 0;
+      for (digit_index = 0; digit_index < DIGITS; digit_index = digit_index + 1)
+        for (position = 0; position < W; position = position + 1)
+          product_fixed[digit_index*W + position] = position < 2*digit_index || position >= 2*digit_index + PP;
+      for (position = 0; position < W; position = position + 1)
+        product_fixed[DIGITS*W + position] = position % 2 == 1 || position >= 2*DIGITS;
+    end
+  endfunction
+
+  localparam [(DIGITS+1)*W-1:0] PRODUCT_FIXED = product_fixed(0);
+  localparam [W-1:0] LEAD_MAC       = SIGN_ONE + HALF_PRODUCT;
+  localparam [W-1:0] LEAD_FORWARD   = SIGN_ONE + HALF_FORWARD;
+  localparam [W-1:0] LEAD_INVERSE   = SIGN_ONE + HALF_INVERSE;
+  localparam [W-1:0] JOINED_FORWARD = SIGN_TWO + HALF_FORWARD;
+  localparam [W-1:0] JOINED_INVERSE = SIGN_TWO + HALF_INVERSE;
+  localparam [W-1:0] LEAD_FIXED     = ~(LEAD_MAC ^ LEAD_FORWARD) & ~(LEAD_MAC ^ LEAD_INVERSE);
+  localparam [W-1:0] OTHER_FIXED    = ~(LEAD_MAC ^ SIGN_ONE);
+  localparam [W-1:0] JOINED_FIXED   = ~(JOINED_FORWARD ^ JOINED_INVERSE);
+
   // BOOTH DIGITS
   wire [FACTOR_WIDTH:0] y_re_ext = {y_re, 1'b0};
   wire [FACTOR_WIDTH:0] y_im_ext = {y_im, 1'b0};
@@ -208,40 +235,46 @@ module epu_cmul #(
       wire [W-1:0] constant_lead  = SIGN_ONE + (mac_q ? HALF_PRODUCT : half_transform);
       wire [W-1:0] constant_other = SIGN_ONE + (mac_q ? HALF_PRODUCT : {W{1'b0}});
 
-      wire [FIRST*W-1:0] first0;
-      wire [FIRST*W-1:0] first1;
-      wire [FIRST*W-1:0] first2;
-      wire [FIRST*W-1:0] first3;
-
-      epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST)) u_first0 (
-        .rows_in  ({constant_lead, rows0}),
-        .rows_out (first0)
-      );
-      epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST)) u_first1 (
-        .rows_in  ({constant_other, rows1}),
-        .rows_out (first1)
-      );
-      epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST)) u_first2 (
-        .rows_in  ({constant_lead, rows2}),
-        .rows_out (first2)
-      );
-      epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST)) u_first3 (
-        .rows_in  ({constant_other, rows3}),
-        .rows_out (first3)
-      );
-
       // FIRST STAGE REGISTER
-      reg [FIRST*W-1:0] first0_q;
-      reg [FIRST*W-1:0] first1_q;
-      reg [FIRST*W-1:0] first2_q;
-      reg [FIRST*W-1:0] first3_q;
+      // The trees register their own output rows, so fixed bits get no flops.
+      wire [FIRST*W-1:0] first0_q;
+      wire [FIRST*W-1:0] first1_q;
+      wire [FIRST*W-1:0] first2_q;
+      wire [FIRST*W-1:0] first3_q;
 
-      always @(posedge clk) begin
-        first0_q <= first0;
-        first1_q <= first1;
-        first2_q <= first2;
-        first3_q <= first3;
-      end
+      localparam [ROWS*W-1:0] LEAD_KNOWN  = {LEAD_FIXED, PRODUCT_FIXED};
+      localparam [ROWS*W-1:0] LEAD_VALUE  = {LEAD_MAC, {((DIGITS+1)*W){1'b0}}};
+      localparam [ROWS*W-1:0] OTHER_KNOWN = {OTHER_FIXED, PRODUCT_FIXED};
+      localparam [ROWS*W-1:0] OTHER_VALUE = {SIGN_ONE, {((DIGITS+1)*W){1'b0}}};
+
+      epu_csa_tree #(
+        .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST), .REGISTERED(1), .KNOWN_IN(LEAD_KNOWN), .VALUE_IN(LEAD_VALUE)
+      ) u_first0 (
+        .clk      (clk),
+        .rows_in  ({constant_lead, rows0}),
+        .rows_out (first0_q)
+      );
+      epu_csa_tree #(
+        .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST), .REGISTERED(1), .KNOWN_IN(OTHER_KNOWN), .VALUE_IN(OTHER_VALUE)
+      ) u_first1 (
+        .clk      (clk),
+        .rows_in  ({constant_other, rows1}),
+        .rows_out (first1_q)
+      );
+      epu_csa_tree #(
+        .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST), .REGISTERED(1), .KNOWN_IN(LEAD_KNOWN), .VALUE_IN(LEAD_VALUE)
+      ) u_first2 (
+        .clk      (clk),
+        .rows_in  ({constant_lead, rows2}),
+        .rows_out (first2_q)
+      );
+      epu_csa_tree #(
+        .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST), .REGISTERED(1), .KNOWN_IN(OTHER_KNOWN), .VALUE_IN(OTHER_VALUE)
+      ) u_first3 (
+        .clk      (clk),
+        .rows_in  ({constant_other, rows3}),
+        .rows_out (first3_q)
+      );
 
       // SECOND STAGE
       wire [2*W-1:0] single0;
@@ -251,15 +284,17 @@ module epu_cmul #(
       wire [2*W-1:0] joined_re;
       wire [2*W-1:0] joined_im;
 
-      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single0 (.rows_in(first0_q), .rows_out(single0));
-      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single1 (.rows_in(first1_q), .rows_out(single1));
-      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single2 (.rows_in(first2_q), .rows_out(single2));
-      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single3 (.rows_in(first3_q), .rows_out(single3));
+      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single0 (.clk(clk), .rows_in(first0_q), .rows_out(single0));
+      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single1 (.clk(clk), .rows_in(first1_q), .rows_out(single1));
+      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single2 (.clk(clk), .rows_in(first2_q), .rows_out(single2));
+      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SINGLE)) u_single3 (.clk(clk), .rows_in(first3_q), .rows_out(single3));
       epu_csa_tree #(.WIDTH(W), .ROWS(2*FIRST), .LEVELS(JOINED)) u_joined_re (
+        .clk      (clk),
         .rows_in  ({first1_q, first0_q}),
         .rows_out (joined_re)
       );
       epu_csa_tree #(.WIDTH(W), .ROWS(2*FIRST), .LEVELS(JOINED)) u_joined_im (
+        .clk      (clk),
         .rows_in  ({first3_q, first2_q}),
         .rows_out (joined_im)
       );
@@ -290,33 +325,35 @@ module epu_cmul #(
 
       wire [W-1:0] constant_row = SIGN_TWO + half_transform;
 
-      wire [FIRST*W-1:0] first_re;
-      wire [FIRST*W-1:0] first_im;
-
-      epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST)) u_first_re (
-        .rows_in  ({constant_row, rows1, rows0}),
-        .rows_out (first_re)
-      );
-      epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST)) u_first_im (
-        .rows_in  ({constant_row, rows3, rows2}),
-        .rows_out (first_im)
-      );
-
       // FIRST STAGE REGISTER
-      reg [FIRST*W-1:0] first_re_q;
-      reg [FIRST*W-1:0] first_im_q;
+      // The trees register their own output rows, so fixed bits get no flops.
+      wire [FIRST*W-1:0] first_re_q;
+      wire [FIRST*W-1:0] first_im_q;
 
-      always @(posedge clk) begin
-        first_re_q <= first_re;
-        first_im_q <= first_im;
-      end
+      localparam [ROWS*W-1:0] JOINED_KNOWN = {JOINED_FIXED, PRODUCT_FIXED, PRODUCT_FIXED};
+      localparam [ROWS*W-1:0] JOINED_VALUE = {JOINED_FORWARD, {((2*DIGITS+2)*W){1'b0}}};
+
+      epu_csa_tree #(
+        .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST), .REGISTERED(1), .KNOWN_IN(JOINED_KNOWN), .VALUE_IN(JOINED_VALUE)
+      ) u_first_re (
+        .clk      (clk),
+        .rows_in  ({constant_row, rows1, rows0}),
+        .rows_out (first_re_q)
+      );
+      epu_csa_tree #(
+        .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS_FIRST), .REGISTERED(1), .KNOWN_IN(JOINED_KNOWN), .VALUE_IN(JOINED_VALUE)
+      ) u_first_im (
+        .clk      (clk),
+        .rows_in  ({constant_row, rows3, rows2}),
+        .rows_out (first_im_q)
+      );
 
       // SECOND STAGE
       wire [2*W-1:0] second_re;
       wire [2*W-1:0] second_im;
 
-      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SECOND)) u_second_re (.rows_in(first_re_q), .rows_out(second_re));
-      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SECOND)) u_second_im (.rows_in(first_im_q), .rows_out(second_im));
+      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SECOND)) u_second_re (.clk(clk), .rows_in(first_re_q), .rows_out(second_re));
+      epu_csa_tree #(.WIDTH(W), .ROWS(FIRST), .LEVELS(SECOND)) u_second_im (.clk(clk), .rows_in(first_im_q), .rows_out(second_im));
 
       // SECOND STAGE REGISTER
       reg [2*W-1:0] second_re_q;

@@ -55,10 +55,30 @@ module epu_rotator #(
   endfunction
 
   localparam ROWS   = ones(CONSTANT) + 1;
+
+  // Rows are zero outside their span; the constant row is fixed where both rounding points agree.
+  function [ones(CONSTANT)*(SHIFT_MAX+32)-1:0] rows_fixed;
+    input integer unused;
+    integer bit_index;
+    integer row;
+    integer position;
+    begin
+      rows_fixed = 0;
+      row = 0;
+      for (bit_index = 0; bit_index < BITS; bit_index = bit_index + 1)
+        if ((CONSTANT >> bit_index) & 1) begin
+          for (position = 0; position < SHIFT_MAX + 32; position = position + 1)
+            rows_fixed[row*(SHIFT_MAX+32) + position] = position < bit_index || position >= bit_index + 33;
+          row = row + 1;
+        end
+    end
+  endfunction
   localparam LEVELS = levels_to_two(ROWS) - 1;   // the last level waits for the final adder's stage
   localparam [W-1:0] SIGNS      = sign_constant(CONSTANT);
   localparam [W-1:0] HALF_PLUS  = {{(W-1){1'b0}}, 1'b1} << (SHIFT_PLUS - 1);
   localparam [W-1:0] HALF_MINUS = {{(W-1){1'b0}}, 1'b1} << (SHIFT_MINUS - 1);
+  localparam [ROWS*W-1:0] ROWS_KNOWN = {~((SIGNS + HALF_PLUS) ^ (SIGNS + HALF_MINUS)), rows_fixed(0)};
+  localparam [ROWS*W-1:0] ROWS_VALUE = {SIGNS + HALF_PLUS, {((ROWS-1)*W){1'b0}}};
 
   // SUM AND DIFFERENCE
   wire [32:0] x_re_ext = {x_re[31], x_re};
@@ -95,20 +115,28 @@ module epu_rotator #(
   assign rows_re[(ROWS-1)*W +: W] = constant_row;
   assign rows_im[(ROWS-1)*W +: W] = constant_row;
 
-  wire [3*W-1:0] tree_re;
-  wire [3*W-1:0] tree_im;
+  // The trees register their own output rows, so fixed bits get no flops.
+  wire [3*W-1:0] tree_re_q;
+  wire [3*W-1:0] tree_im_q;
+  reg            minus_m2;
 
-  epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS)) u_tree_re (.rows_in(rows_re), .rows_out(tree_re));
-  epu_csa_tree #(.WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS)) u_tree_im (.rows_in(rows_im), .rows_out(tree_im));
-
-  reg [3*W-1:0] tree_re_q;
-  reg [3*W-1:0] tree_im_q;
-  reg           minus_m2;
+  epu_csa_tree #(
+    .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS), .REGISTERED(1), .KNOWN_IN(ROWS_KNOWN), .VALUE_IN(ROWS_VALUE)
+  ) u_tree_re (
+    .clk      (clk),
+    .rows_in  (rows_re),
+    .rows_out (tree_re_q)
+  );
+  epu_csa_tree #(
+    .WIDTH(W), .ROWS(ROWS), .LEVELS(LEVELS), .REGISTERED(1), .KNOWN_IN(ROWS_KNOWN), .VALUE_IN(ROWS_VALUE)
+  ) u_tree_im (
+    .clk      (clk),
+    .rows_in  (rows_im),
+    .rows_out (tree_im_q)
+  );
 
   always @(posedge clk) begin
-    tree_re_q <= tree_re;
-    tree_im_q <= tree_im;
-    minus_m2  <= minus_q;
+    minus_m2 <= minus_q;
   end
 
   // FINAL ADDERS AND ROUNDING
@@ -116,8 +144,8 @@ module epu_rotator #(
   wire [2*W-1:0] last_re;
   wire [2*W-1:0] last_im;
 
-  epu_csa_tree #(.WIDTH(W), .ROWS(3), .LEVELS(1)) u_last_re (.rows_in(tree_re_q), .rows_out(last_re));
-  epu_csa_tree #(.WIDTH(W), .ROWS(3), .LEVELS(1)) u_last_im (.rows_in(tree_im_q), .rows_out(last_im));
+  epu_csa_tree #(.WIDTH(W), .ROWS(3), .LEVELS(1)) u_last_re (.clk(clk), .rows_in(tree_re_q), .rows_out(last_re));
+  epu_csa_tree #(.WIDTH(W), .ROWS(3), .LEVELS(1)) u_last_im (.clk(clk), .rows_in(tree_im_q), .rows_out(last_im));
 
   wire [W-1:0]  sum_re      = last_re[W-1:0] + last_re[2*W-1:W];
   wire [W-1:0]  sum_im      = last_im[W-1:0] + last_im[2*W-1:W];
