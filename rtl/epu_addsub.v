@@ -41,7 +41,7 @@ module epu_addsub (
 
   // ROUNDED SUMS
   // Half to even by s bits is (v + 2^(s-1) - 1 + v[s]) >> s, and v[s] comes from the low bits alone, so the
-  // rounding rides in the same adder.
+  // same adder also rounds.
   function [31:0] add_round;
     input [35:0] a;
     input [35:0] b;

@@ -133,7 +133,7 @@ module epu_cmul #(
   reg [DIGITS-1:0] re_neg_q;
   reg [DIGITS-1:0] im_one_q;
   reg [DIGITS-1:0] im_two_q;
-  reg [DIGITS-1:0] im_neg_q;   // sign of x_re * y_im; x_im * y_im takes the opposite
+  reg [DIGITS-1:0] im_neg_q;   // sign of x_re * y_im, opposite for x_im * y_im
   reg              inverse_q;
   reg              mac_q;
 

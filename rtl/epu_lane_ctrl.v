@@ -59,7 +59,7 @@ module epu_lane_ctrl #(
   localparam [1:0] STATE_TRANSFORM = 2'd1;
   localparam [1:0] STATE_MAC       = 2'd2;
 
-  // Pass 1 folds, passes 2 to 7 are radix 2, pass 8 is radix 4; the inverse runs the mirror order.
+  // Pass 1 folds, passes 2 to 7 are radix 2 and pass 8 is radix 4. The inverse runs them in the mirror order.
   localparam [2:0] TYPE_FOLD     = 3'd0;
   localparam [2:0] TYPE_FORWARD2 = 3'd1;
   localparam [2:0] TYPE_FORWARD4 = 3'd2;

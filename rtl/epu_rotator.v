@@ -56,7 +56,7 @@ module epu_rotator #(
 
   localparam ROWS   = ones(CONSTANT) + 1;
 
-  // Rows are zero outside their span; the constant row is fixed where both rounding points agree.
+  // Rows are zero outside their span, and the constant row is fixed where both rounding points agree.
   function [ones(CONSTANT)*(SHIFT_MAX+32)-1:0] rows_fixed;
     input integer unused;
     integer bit_index;
