@@ -1,4 +1,3 @@
-TOP := ilex_epu
 LANES ?= 2
 
 SIGNOFF := signoff
