@@ -6,11 +6,13 @@
     "rtl/epu_clock_gate.v",
     "rtl/epu_sram_256x128.v",
     "rtl/epu_sram_256x64.v",
+    "rtl/epu_csa_tree.v",
     "rtl/epu_cmul.v",
     "rtl/epu_mac_acc.v",
     "rtl/epu_butterfly.v",
     "rtl/epu_addsub.v",
     "rtl/epu_rotator.v",
+    "rtl/epu_lane_ctrl.v",
     "rtl/epu_lane.v",
     "rtl/epu_key_ingress.v",
     "rtl/epu_decomposer.v",
@@ -25,27 +27,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.68, "target_ns": 0.68},
-    {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ilex_epu_tb",
-    "files": ["tb/ilex_epu_tb.sv"],
+    "files": [
+      "tb/ilex_epu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/epu_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ilex_epu_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_product", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ilex_epu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_product",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
