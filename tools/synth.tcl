@@ -99,11 +99,13 @@ puts $summary [format "cells %d slvt %d share %.1f%%" $total $slvt $share]
 close $summary
 puts [format "SLVT share %.1f%% of %d cells" $share $total]
 
+set failed 0
 if {$share > 25.0} {
   puts "ERROR: SLVT share [format %.1f $share]% is over the 25% cap"
-  exit 1
+  set failed 1
 }
 if {[llength $stray_async]} {
-  puts "ERROR: asynchronous flops outside the reset synchronizer: [lrange $stray_async 0 9]"
-  exit 1
+  puts "ERROR: [llength $stray_async] asynchronous flops outside the reset synchronizer: [lrange $stray_async 0 9]"
+  set failed 1
 }
+exit $failed
