@@ -31,3 +31,77 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the sixteen scan chains are stitched after global placement; scan_in and scan_out are tied off in the RTL"
+
+# The scan pins carry no functional data, so in func mode they get the shift
+# mode's budget of half a period rather than none.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hburst", "ahb_hprot"]
+reason = "the registers hold at most 24 bits, and a register slave has no use for the burst type or the protection bits"
+# REQUEST AND ACKNOWLEDGE CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.fabric_request"]
+to = ["u_cdc.u_request_sync.meta"]
+reason = "four-phase request of the register crossing, held until the acknowledge is seen, so it is a level that a two-flop synchronizer takes safely"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.core_acknowledge"]
+to = ["u_cdc.u_acknowledge_sync.meta"]
+reason = "four-phase acknowledge of the register crossing, held until the request falls, so it is a level that a two-flop synchronizer takes safely"
+
+# HELD PAYLOADS CROSSING
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.fabric_payload"]
+to = ["u_cdc.core_capture"]
+gated_by = ["u_cdc.u_request_sync.sync", "u_cdc.u_fabric_reset_sync.sync"]
+reason = "request payload is loaded before the request rises and held until the return to zero; the core captures it only with the enable made from the synchronized request (and a running fabric)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.core_answer"]
+to = ["u_cdc.fabric_answer"]
+gated_by = ["u_cdc.u_acknowledge_sync.sync", "u_cdc.u_core_reset_sync.sync"]
+reason = "answer and read data are loaded before the acknowledge rises and held until the next request; the fabric captures them only with the enable made from the synchronized acknowledge (and a running core)"
+
+# RESET COPIES CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2", "core_rst_n"]
+to = ["u_cdc.u_core_reset_sync.meta"]
+reason = "the fabric half sees the core reset through its own synchronizer, withdraws its request and answers ERROR; in shift mode the reset synchronizer is bypassed and the pin itself arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+to = ["u_cdc.u_fabric_reset_sync.meta"]
+reason = "the core half sees the fabric reset through its own synchronizer and drops its acknowledge, so the crossing is idle when the fabric leaves reset"
+
+# LEVEL CONTROLS CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.ctrl_run"]
+to = ["u_core_regs.u_run_sync.meta"]
+reason = "CTRL.RUN is a quasi-static level written by the host; the sequencer takes it only at a product boundary"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.sticky"]
+to = ["u_ahb_slave.u_status_sync.meta"]
+reason = "sticky STATUS bits held until the host clears them, each an independent level that only drives the interrupt"
+
+# CORE RESET SYNCHRONIZER CROSSING
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "core reset asserted asynchronously and released through two flops on core_clk"
