@@ -231,15 +231,25 @@ module ilex_epu_tb;
     finishing = 1'b0;
   end
 
+  // Messages are printed by one process, so that the many callers stay small.
+  string fail_messages [$];
+
   task automatic fail(input string message);
+    fail_messages.push_back(message);
     error_count = error_count + 1;
-    $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
-    if (error_count >= 10)
-      end_run();
   endtask
+
+  always @(error_count) begin
+    while (fail_messages.size() > 0)
+      $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, cycle, fail_messages.pop_front());
+    if (error_count >= 10 && !finishing)
+      end_run();
+  end
 
   task automatic end_run();
     finishing = 1'b1;
+    while (fail_messages.size() > 0)
+      $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, cycle, fail_messages.pop_front());
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -709,10 +719,10 @@ module ilex_epu_tb;
     ahb_hwrite = 1'b0;
   endtask
 
-  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output int response,
-                              input logic [2:0] size = 3'd2, input logic [1:0] trans = TRANS_NONSEQ,
-                              input bit select = 1'b1);
+  // Runs in the master's own process only, which keeps its body out of every caller.
+  task automatic ahb_perform(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output int response,
+                             input logic [2:0] size, input logic [1:0] trans, input bit select);
     int waited;
     int kind;
     bit ready;
@@ -805,6 +815,45 @@ module ilex_epu_tb;
     end
     if (response == RESP_OKAY && !write && $isunknown(rdata))
       fail($sformatf("unknown read data %h from 0x%03h", rdata, address));
+  endtask
+
+  // Transfer requests pass to the master's process, one at a time.
+  int ahb_requested;
+  int ahb_served;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_wdata;
+  logic [2:0] request_size;
+  logic [1:0] request_trans;
+  bit request_select;
+  logic [31:0] served_rdata;
+  int served_response;
+
+  initial begin : ahb_master
+    ahb_requested = 0;
+    ahb_served = 0;
+    forever begin
+      wait (ahb_requested != ahb_served);
+      ahb_perform(request_write, request_address, request_wdata, served_rdata, served_response,
+                  request_size, request_trans, request_select);
+      ahb_served = ahb_requested;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int response,
+                              input logic [2:0] size = 3'd2, input logic [1:0] trans = TRANS_NONSEQ,
+                              input bit select = 1'b1);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_size = size;
+    request_trans = trans;
+    request_select = select;
+    ahb_requested = ahb_requested + 1;
+    wait (ahb_served == ahb_requested);
+    rdata = served_rdata;
+    response = served_response;
   endtask
 
   function automatic string response_name(input int response);
@@ -1710,28 +1759,118 @@ module ilex_epu_tb;
   endtask
 
   // MAIN
+  // Each run has its own process, which keeps the simulator's code for each of them apart.
+  bit test_go;
+  bit test_done;
+
   initial begin
+    test_go = 1'b0;
+    test_done = 1'b0;
     #0.01;
     $display("test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, core_period, FAB_PERIOD);
     size_resets();
+    case (test_name)
+      "workload", "stalls", "monomial", "extremes", "core_reset", "fabric_reset", "reset_sweep", "both_resets",
+      "result_stall_reset", "markers", "ahb": ;
+      default: begin
+        fail({"unknown test ", test_name});
+        end_run();
+      end
+    endcase
     if (test_name != "both_resets")
       power_up();
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "monomial": test_single("monomial");
-      "extremes": test_single("extremes");
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "reset_sweep": test_reset_sweep();
-      "both_resets": test_both_resets();
-      "result_stall_reset": test_result_stall_reset();
-      "markers": test_markers();
-      "ahb": test_ahb();
-      default: fail({"unknown test ", test_name});
-    endcase
+    test_go = 1'b1;
+    wait (test_done);
     repeat (20) @(posedge core_clk);
     end_run();
+  end
+
+  initial begin : run_workload
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_stalls
+    wait (test_go);
+    if (test_name == "stalls") begin
+      test_stalls();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_monomial
+    wait (test_go);
+    if (test_name == "monomial") begin
+      test_single("monomial");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_extremes
+    wait (test_go);
+    if (test_name == "extremes") begin
+      test_single("extremes");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_go);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_fabric_reset
+    wait (test_go);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_sweep
+    wait (test_go);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_both_resets
+    wait (test_go);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_result_stall_reset
+    wait (test_go);
+    if (test_name == "result_stall_reset") begin
+      test_result_stall_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_markers
+    wait (test_go);
+    if (test_name == "markers") begin
+      test_markers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_ahb
+    wait (test_go);
+    if (test_name == "ahb") begin
+      test_ahb();
+      test_done = 1'b1;
+    end
   end
 
 endmodule
