@@ -59,5 +59,6 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_CLK_ROUTING_LAYER  = M5
 
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)global_route.tcl

@@ -216,3 +216,25 @@ foreach lane {0 1} half {north south} {
   }
   utl::info FLW 906 "$count cells of lane $lane held in the $half lane zone"
 }
+
+# CORRIDOR LOGIC
+# The MAC combiner and the sequencer are held in the corridor between the
+# digit and result banks, next to the result channels that the combiner
+# writes. Left free, they settled in the west corridor, where the scratch
+# channels' traffic to the lanes already runs.
+set macro_height 84.0
+set corridor_bottom [expr {$core_bottom + $macro_height}]
+set corridor_top [expr {$core_top - $macro_height}]
+set region [odb::dbRegion_create $block corridor]
+odb::dbBox_create $region [expr {round($column_digit0 * $dbu)}] [expr {round($corridor_bottom * $dbu)}] \
+  [expr {round(($column_result2 + $macro_width) * $dbu)}] [expr {round($corridor_top * $dbu)}]
+set group [odb::dbGroup_create $region corridor]
+set count 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[$inst getGroup] eq "NULL" && [regexp {^(u_mac_combine|u_sequencer)\.} $name]} {
+    $group addInst $inst
+    incr count
+  }
+}
+utl::info FLW 907 "$count cells of the MAC combiner and sequencer held in the corridor"

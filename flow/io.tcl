@@ -16,9 +16,9 @@ set_io_pin_constraint -region right:* -pin_names [port_names {ct_tvalid ct_tread
 set_io_pin_constraint -region right:* -pin_names [port_names {res_tvalid res_tready res_tdata[*] res_tlast}]
 
 # NORTH EDGE
-# The fabric logic sits in the rows over lane 0, between the twiddle table and
-# the first digit bank, so its pins stay within that span.
-set fabric_span "top:[format %.2f [expr {$lane_left + 2.0}]]-[format %.2f [expr {$lane_right - 2.0}]]"
+# The lane zone is held for the lanes, so the fabric logic is placed in the
+# west strip. Its pins stay above that strip and the scratch column.
+set fabric_span "top:[format %.2f [expr {$core_left + 1.0}]]-[format %.2f [expr {$column_scratch + $macro_width}]]"
 set_io_pin_constraint -region $fabric_span -pin_names [port_names {ahb_* irq fab_clk scan_in[15] scan_out[15]}]
 
 # SOUTH EDGE
