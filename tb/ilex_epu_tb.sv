@@ -250,10 +250,12 @@ module ilex_epu_tb;
     finishing = 1'b1;
     while (fail_messages.size() > 0)
       $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, cycle, fail_messages.pop_front());
-    if (error_count == 0)
+    if (error_count == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL (%0d errors)", error_count);
+      $error("testbench found %0d errors", error_count);
+    end
     $finish;
   endtask
 
@@ -1372,6 +1374,18 @@ module ilex_epu_tb;
     value = staged[47:0];
   endtask
 
+  function automatic string domain_name(input bit fabric);
+    if (fabric)
+      return "fabric";
+    return "core";
+  endfunction
+
+  function automatic string command_name(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   task automatic sweep_step(input bit fabric, input bit write, input int delay, input real offset);
     logic [47:0] old_value;
     logic [47:0] new_value;
@@ -1384,8 +1398,7 @@ module ilex_epu_tb;
     int first_response;
     string step;
 
-    step = $sformatf("%s reset %0d cycles into a table %s", fabric ? "fabric" : "core", delay,
-                     write ? "write" : "read");
+    step = $sformatf("%s reset %0d cycles into a table %s", domain_name(fabric), delay, command_name(write));
     sweep_value(old_value);
     sweep_value(new_value);
     sweep_value(other_value);
