@@ -1129,37 +1129,45 @@ module ilex_epu_tb;
   endtask
 
   // WAITS
+  // The longest time without a beat is a transform phase at one lane, about 9,000 cycles.
+  localparam int STREAM_SILENCE = 30000;
+  longint progress_cycle;
+
+  initial
+    progress_cycle = 0;
+
+  always @(posedge core_clk)
+    if ((key_valid && key_ready) || (ct_tvalid && ct_tready) || (res_tvalid && res_tready) || !streams_on)
+      progress_cycle <= cycle;
+
   task automatic wait_ct(input int slot, input int beat);
-    longint begin_cycle;
-    begin_cycle = cycle;
     while (ct_slot < slot || (ct_slot == slot && ct_beat < beat)) begin
       @(posedge core_clk);
-      if (cycle - begin_cycle > 60000) begin
-        fail($sformatf("timeout waiting for ciphertext beat %0d of slot %0d", beat, slot));
+      if (cycle - progress_cycle > STREAM_SILENCE) begin
+        fail($sformatf("no stream beat for %0d cycles, waiting for ciphertext beat %0d of slot %0d",
+                       STREAM_SILENCE, beat, slot));
         end_run();
       end
     end
   endtask
 
   task automatic wait_key(input int slot, input int beat);
-    longint begin_cycle;
-    begin_cycle = cycle;
     while (key_slot < slot || (key_slot == slot && key_beat < beat)) begin
       @(posedge core_clk);
-      if (cycle - begin_cycle > 60000) begin
-        fail($sformatf("timeout waiting for key beat %0d of slot %0d", beat, slot));
+      if (cycle - progress_cycle > STREAM_SILENCE) begin
+        fail($sformatf("no stream beat for %0d cycles, waiting for key beat %0d of slot %0d",
+                       STREAM_SILENCE, beat, slot));
         end_run();
       end
     end
   endtask
 
   task automatic wait_res(input int slot, input int beat);
-    longint begin_cycle;
-    begin_cycle = cycle;
     while (res_slot < slot || (res_slot == slot && res_beat < beat)) begin
       @(posedge core_clk);
-      if (cycle - begin_cycle > 60000) begin
-        fail($sformatf("timeout waiting for result beat %0d of slot %0d", beat, slot));
+      if (cycle - progress_cycle > STREAM_SILENCE) begin
+        fail($sformatf("no stream beat for %0d cycles, waiting for result beat %0d of slot %0d",
+                       STREAM_SILENCE, beat, slot));
         end_run();
       end
     end
