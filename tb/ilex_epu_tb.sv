@@ -1424,6 +1424,7 @@ module ilex_epu_tb;
       begin
         if (fabric) begin
           repeat (delay) @(negedge fab_clk);
+          // at no delay the address phase is sampled in reset, so it must not be taken
           ahb_hresetn = 1'b0;
           repeat (fab_reset_cycles) @(negedge fab_clk);
           ahb_hresetn = 1'b1;
@@ -1470,7 +1471,9 @@ module ilex_epu_tb;
 
     // the outcome
     read_entry(17, value);
-    if (!write) begin
+    if (fabric && delay == 0 && value !== old_value) begin
+      fail($sformatf("%s: a transfer sampled in reset acted, entry 17 holds %h", step, value));
+    end else if (!write) begin
       if (value !== old_value)
         fail($sformatf("%s: entry 17 changed to %h by a read", step, value));
     end else if (response == RESP_OKAY) begin
@@ -1650,6 +1653,10 @@ module ilex_epu_tb;
     ahb_write(REG_TABLE_DATA3, 32'h007F_FFFF);
   endtask
 
+  // CTRL.RUN acts within four core_clk cycles, then the ready register and the handshake take two more.
+  localparam int RUN_CORE_CYCLES = 4;
+  real run_written;
+
   task automatic test_ahb();
     logic [31:0] id;
     logic [31:0] data;
@@ -1747,6 +1754,10 @@ module ilex_epu_tb;
       fail("ciphertext taken with CTRL.RUN clear");
     check_status(4'b0001);
     ahb_write(REG_CTRL, 32'h1);
+    run_written = ahb_end_time - FAB_PERIOD / 2.0;
+    wait_ct(0, 1);
+    if (ct_start_time - run_written > (RUN_CORE_CYCLES + 2) * core_period)
+      fail($sformatf("first ciphertext beat %0.3f ns after CTRL.RUN was written", ct_start_time - run_written));
 
     // TABLE_CMD while a product is in progress
     wait_ct(0, 100);
