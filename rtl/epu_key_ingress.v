@@ -116,62 +116,41 @@ module epu_key_ingress #(
 
   assign marker_error = marker_error_q;
 
-  // SKID BUFFER
-  // A beat passes straight through when the buffer is empty. At one lane it is
-  // held for the cycle in which its second word goes out.
-  reg [127:0] skid0;
-  reg [127:0] skid1;
-  reg [1:0]   skid_count;
-  wire        pop;
-
-  wire         head_valid = (skid_count != 2'd0) | accepted;
-  wire [127:0] head_data = (skid_count != 2'd0) ? skid0 : in_data;
-
-  wire load0 = (accepted & (skid_count == 2'd0) & ~pop) | (accepted & (skid_count == 2'd1) & pop) | ((skid_count == 2'd2) & pop);
-  wire load1 = accepted & (((skid_count == 2'd1) & ~pop) | ((skid_count == 2'd2) & pop));
-
-  always @(posedge clk) begin
-    if (load0)
-      skid0 <= (skid_count == 2'd2) ? skid1 : in_data;
-    if (load1)
-      skid1 <= in_data;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      skid_count <= 2'd0;
-    else
-      skid_count <= skid_count + {1'b0, accepted} - {1'b0, pop};
-  end
-
-  // DISTRIBUTION COUNT
-  reg [11:0] beat_position;   // beat index 8m + 4p + 2h + t of the head
-  reg        word_phase;      // one lane: 0 sends word 0, 1 sends word 1
+  // DISTRIBUTION
+  // No skid buffer is needed behind the west register. key_ready is high only
+  // while the lanes take a word every cycle, and at one lane key_ready is low in
+  // the cycle after each beat, so the west register still holds the beat when
+  // its second word goes out.
+  reg  [11:0] beat_position;  // beat index 8m + 4p + 2h + t
+  wire        word_phase;     // one lane: the second word of the beat is due
+  wire        beat_end = (LANES == 1) ? word_phase : accepted;
 
   generate
-    if (LANES == 1) begin : g_pop_half
-      assign pop = head_valid & word_phase;
-    end else begin : g_pop_full
-      assign pop = head_valid;
+    if (LANES == 1) begin : g_half_rate
+      reg second_due;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          second_due <= 1'b0;
+        else
+          second_due <= accepted;
+      end
+
+      assign word_phase = second_due;
+    end else begin : g_full_rate
+      assign word_phase = 1'b0;
     end
   endgenerate
 
-  assign distribute_done = pop & (beat_position == 12'd4095);
+  assign distribute_done = beat_end & (beat_position == 12'd4095);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       beat_position <= 12'd0;
-      word_phase    <= 1'b0;
-    end else begin
-      if (phase_start)
-        beat_position <= 12'd0;
-      else if (pop)
-        beat_position <= beat_position + 12'd1;
-      if (phase_start)
-        word_phase <= 1'b0;
-      else if (LANES == 1 && head_valid)
-        word_phase <= ~word_phase;
-    end
+    else if (phase_start)
+      beat_position <= 12'd0;
+    else if (beat_end)
+      beat_position <= beat_position + 12'd1;
   end
 
   wire       second_beat = beat_position[0];
@@ -198,14 +177,14 @@ module epu_key_ingress #(
         reg  [1:0]  group_q;
 
         if (LANES == 1) begin : g_one
-          assign send       = head_valid;
-          assign word       = word_phase ? head_data[127:64] : head_data[63:0];
+          assign send       = accepted | word_phase;
+          assign word       = word_phase ? in_data[127:64] : in_data[63:0];
           assign term       = {second_beat, word_phase};
           assign first_term = ~second_beat & ~word_phase;
           assign last_term  = second_beat & word_phase;
         end else begin : g_two
-          assign send       = pop;
-          assign word       = head_data[64*lane+63:64*lane];
+          assign send       = accepted;
+          assign word       = in_data[64*lane+63:64*lane];
           assign term       = {second_beat, lane[0]};
           assign first_term = ~second_beat;
           assign last_term  = second_beat;
