@@ -327,7 +327,7 @@ module ilex_epu_tb;
   endtask
 
   // STREAM CONTROL
-  // A slot is one product fed to the engine; feed_product maps it to a product of the vector files.
+  // A slot is one product fed to the engine, and feed_product maps it to a product of the vector files.
   int feed_product [0:MAX_SLOTS-1];
   int ct_marker [0:MAX_SLOTS-1];
   int key_marker [0:MAX_SLOTS-1];
@@ -339,7 +339,7 @@ module ilex_epu_tb;
   bit res_block;       // holds res_tready low
   bit scramble;        // random stream inputs, for the start before any reset
 
-  // Restart requests come from the test; each source answers at its next core_clk edge.
+  // Restart requests come from the test, and each source answers at its next core_clk edge.
   int restart_serial;
   int restart_slot;
 
@@ -624,7 +624,7 @@ module ilex_epu_tb;
         if (res_slot >= feed_total || key_slot <= res_slot)
           fail("res_tvalid high with no product outstanding");
       end
-      // AXI4-Stream: an offered beat stays, unchanged, until it is taken
+      // an offered beat stays unchanged until it is taken
       if (res_pending && core_rst_n && stream_reset_seen == core_reset_events) begin
         if (res_tvalid !== 1'b1)
           fail("res_tvalid withdrawn before res_tready");
@@ -868,7 +868,7 @@ module ilex_epu_tb;
   endfunction
 
   // A core-side access is carried out once its address phase comes two core_clk and two fab_clk cycles
-  // after core_rst_n rises; the helpers below wait for that and then expect OKAY.
+  // after core_rst_n rises. The helpers below wait for that and then expect OKAY.
   task automatic wait_core_ready(input logic [15:0] address);
     if (address == REG_STATUS || address == REG_PRODUCT_COUNT || address == REG_TABLE_CMD)
       while ($realtime < core_release_time + RELEASE_EDGES * core_period + 2 * FAB_PERIOD || !core_rst_n)
@@ -1312,13 +1312,13 @@ module ilex_epu_tb;
     start_products(2);
     ahb_write(REG_TABLE_DATA3, 32'h0012_3456);
 
-    // mid-ciphertext, RUN restored at once
+    // mid-ciphertext with RUN restored at once
     wait_ct(0, 700);
     fabric_reset();
     access_after_fabric_reset(REG_CTRL, 32'h1);
     check_fabric_cleared(REG_CTRL);
 
-    // mid-key, RUN left clear: the product completes and the next ciphertext waits
+    // mid-key with RUN left clear, so the product completes and the next ciphertext waits
     wait_key(0, 1500);
     fabric_reset();
     access_after_fabric_reset(REG_IRQ_ENABLE, 32'h8);
@@ -1330,7 +1330,7 @@ module ilex_epu_tb;
       fail("ciphertext taken with CTRL.RUN clear");
     ahb_write(REG_CTRL, 32'h1);
 
-    // mid-ciphertext, RUN left clear: the ciphertext in progress still completes
+    // mid-ciphertext with RUN left clear, and the ciphertext in progress still completes
     wait_ct(1, 200);
     fabric_reset();
     access_after_fabric_reset(REG_TABLE_DATA0, 32'hFFAB_CDEF);
@@ -1444,7 +1444,7 @@ module ilex_epu_tb;
       fail({step, ": TABLE_CMD stalled"});
 
     if (fabric) begin
-      // first cycle after the reset: the crossing is idle and a read of another entry returns that entry
+      // in the first cycle after the reset the crossing is idle, so a read of another entry returns that entry
       ahb_transfer(1'b1, REG_TABLE_CMD, 32'd18, unused, first_response);
       if (first_response != RESP_OKAY)
         fail($sformatf("%s: TABLE_CMD in the first cycle after the reset: %s", step,
@@ -1483,7 +1483,7 @@ module ilex_epu_tb;
       fail($sformatf("%s: entry 17 holds %h, neither old %h nor new %h", step, value, old_value, new_value));
     end
 
-    // nothing acts later: not a read into the staging, nor a write over a newer entry
+    // no late read into the staging and no late write over a newer entry
     write_twiddle(17, third_value);
     repeat (30) @(negedge fab_clk);
     read_staging(2, staged);
@@ -1711,7 +1711,7 @@ module ilex_epu_tb;
     ahb_transfer(1'b0, REG_TABLE_CMD, '0, data, response);
     ahb_check(REG_TABLE_DATA0, 32'h0012_3456);
 
-    // transfer types: SEQ is taken, IDLE, BUSY and unselected transfers are not
+    // SEQ is taken, and IDLE, BUSY and unselected transfers are not
     ahb_transfer(1'b1, REG_CTRL, 32'h1, unused, response, 3'd2, TRANS_SEQ);
     ahb_check(REG_CTRL, 32'h1);
     ahb_transfer(1'b1, REG_CTRL, 32'h0, unused, response, 3'd2, TRANS_IDLE);
