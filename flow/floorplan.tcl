@@ -179,16 +179,13 @@ for {set level 0} {$level < 3} {incr level} {
 # Each lane is held in its own half of the zone between the twiddle tables
 # and the first digit banks, next to its SRAMs and its digit banks. Left
 # free, the placer spread both lanes over the whole core, so that lane 0's
-# multipliers sat in the south half and paths ran 190 ps long.
-set twiddle_height 42.0
+# multipliers sat in the south half and paths ran 190 ps long. The rows
+# below the twiddle tables stay out of the zone: lane cells there drew the
+# scratch traffic into the lowest part of the twist column.
 set zone_boxes {
   north {lane_left core_centre_y lane_right core_top}
-  north {column_twiddle core_centre_y lane_left twiddle_bottom_north}
   south {lane_left core_bottom lane_right core_centre_y}
-  south {column_twiddle twiddle_top_south lane_left core_centre_y}
 }
-set twiddle_bottom_north [expr {$core_top - $twiddle_height}]
-set twiddle_top_south [expr {$core_bottom + $twiddle_height}]
 
 foreach lane {0 1} half {north south} {
   set region [odb::dbRegion_create $block lane_$lane]

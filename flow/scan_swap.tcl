@@ -52,6 +52,49 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift mode every gate must pass the clock, so each test enable is moved
+# to scan_en, and a tie cell left without loads goes.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set rewired 0
+set ties {}
+foreach inst $gates {
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $pin disconnect
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      lappend ties $net
+    }
+  }
+  $pin connect $scan_enable
+  incr rewired
+}
+foreach net $ties {
+  foreach iterm [$net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+}
+utl::info FLW 916 "$rewired clock gate test enables moved to scan_en"
+
 # Flops that map to DFFHQx4 have no scan twin. The flow bars that cell, so
 # one here comes from a netlist made without the flow's cell list.
 foreach inst [$block getInsts] {

@@ -1,0 +1,359 @@
+Ilex-EPU floorplan
+==================
+
+The block is a 3:2 rectangle with its 14 SRAM macros in seven columns. Lane 0
+and its banks take the north half and lane 1 the south half, mirrored about
+the centre line, and every macro stands flush with the north or south core
+edge. Each lane's logic sits in the lane zone between its twiddle table and
+its first digit bank. A corridor of standard cells runs between the two
+rows of macros, and narrow strips along the west and east edges hold the
+port registers. The floorplan script finds every macro by its instance path,
+places it by the column widths below and derives all positions from the
+core size.
+
+Outline
+-------
+
+The outline is sized for 63% utilization: standard cells, taps and macros
+over the core area. The figures come from the first synthesis of the full
+RTL at two lanes (77,285 cells, 17,360 of them registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (µm²)
+     - source
+   * - standard cells
+     - 12,261
+     - synthesized netlist
+   * - scan flops
+     - 1,265
+     - 17,350 flops, 0.073 µm² more each as SDFH
+   * - taps and end caps
+     - 264
+     - 9,066 cells of 0.029 µm²
+   * - macros
+     - 18,258
+     - twelve of 16.72 × 84.0 µm and two of 16.72 × 42.0 µm
+   * - total
+     - 32,048
+     -
+
+At 63% the core needs 50,870 µm², which at 3:2 is 276.2 × 184.1 µm. We keep
+the plan's grid-aligned core of 275.4 × 183.6 µm (5,100 sites by 680 rows),
+which puts the same cells at 63.4%. The die adds 1.62 µm at the west and
+east edges and 1.08 µm at the north and south edges for the pins, so it is
+278.64 × 185.76 µm, again exactly 3:2. The outline is recomputed the same
+way once the RTL is frozen.
+
+Two rows of 84 µm macros leave a corridor of 15.6 µm between them.
+
+Columns
+-------
+
+Positions are from the core's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - from (µm)
+     - width (µm)
+     - contents
+   * - west strip
+     - 0
+     - 14.00
+     - key port registers and ingress, AHB slave, crossing and core registers
+   * - scratch S0, S1
+     - 14.00
+     - 16.72
+     - pins east
+   * - scratch channel
+     - 30.72
+     - 14.00
+     - scratch and twist read registers and read multiplexers
+   * - twist T0, T1
+     - 44.72
+     - 16.72
+     - pins west, back to back with the twiddle table
+   * - twiddle W0, W1
+     - 61.44
+     - 16.72
+     - 42 µm tall, pins east toward the lane
+   * - lane zone
+     - 78.16
+     - 88.36
+     - lane 0 north, lane 1 south
+   * - digit D0, D1
+     - 166.52
+     - 16.72
+     - pins east
+   * - digit channel
+     - 183.24
+     - 14.00
+     - bank port multiplexers, read registers, merged lane read data
+   * - digit D2, D3
+     - 197.24
+     - 16.72
+     - pins west, back to back with the first result bank
+   * - result R0, R1
+     - 213.96
+     - 16.72
+     - pins east
+   * - result channel
+     - 230.68
+     - 14.00
+     - bank port multiplexers, read registers, recombiner read multiplexers
+   * - result R2, R3
+     - 244.68
+     - 16.72
+     - pins west
+   * - east strip
+     - 261.40
+     - 14.00
+     - ciphertext and result port registers
+
+The pin channels are 14 µm wide, so that their rows stay 10 µm wide inside
+the row halos and still take taps at both ends. The decomposer and
+recombiner settle in the east strip and the east corridor, next to the
+channels that they write and read.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance path
+     - macro
+     - column
+     - orientation
+   * - ``g_lane[0].u_lane.u_scratch.u_macro``
+     - S0
+     - scratch, north
+     - R180
+   * - ``g_lane[0].u_lane.u_twist.u_macro``
+     - T0
+     - twist, north
+     - MX
+   * - ``g_lane[0].u_lane.u_twiddle.u_macro``
+     - W0
+     - twiddle, north
+     - R180
+   * - ``u_bank_array.g_bank[0].u_sram.u_macro``
+     - D0
+     - digit, north
+     - R180
+   * - ``u_bank_array.g_bank[2].u_sram.u_macro``
+     - D2
+     - digit, north
+     - MX
+   * - ``u_bank_array.g_bank[4].u_sram.u_macro``
+     - R0
+     - result, north
+     - R180
+   * - ``u_bank_array.g_bank[6].u_sram.u_macro``
+     - R2
+     - result, north
+     - MX
+   * - ``g_lane[1].u_lane.u_scratch.u_macro``
+     - S1
+     - scratch, south
+     - MY
+   * - ``g_lane[1].u_lane.u_twist.u_macro``
+     - T1
+     - twist, south
+     - R0
+   * - ``g_lane[1].u_lane.u_twiddle.u_macro``
+     - W1
+     - twiddle, south
+     - MY
+   * - ``u_bank_array.g_bank[1].u_sram.u_macro``
+     - D1
+     - digit, south
+     - MY
+   * - ``u_bank_array.g_bank[3].u_sram.u_macro``
+     - D3
+     - digit, south
+     - R0
+   * - ``u_bank_array.g_bank[5].u_sram.u_macro``
+     - R1
+     - result, south
+     - MY
+   * - ``u_bank_array.g_bank[7].u_sram.u_macro``
+     - R3
+     - result, south
+     - R0
+
+The macros' pins are all on the west edge of the LEF view, on M4, so R0
+faces the pins west and MY east. The north row is the mirror of the south
+row, which adds a flip in y (MX and R180). Every macro is fixed before
+placement, and the script stops if a path is missing or has another master.
+
+Keep-outs and regions
+---------------------
+
+- Rows stop 2 µm from the sides of each macro and 1.08 µm from its top and
+  bottom, which keeps cells off the pin edges.
+- Each macro's read register, read clock gate and, for the banks, the port
+  multiplexers two gates deep behind its inputs are held in the channel
+  that its pins face. The read multiplexers up to three gates deep join the
+  channel of their source. Where they merge a result bank with a digit bank
+  they join the digit channel, which is nearer the lane. Without this the
+  read registers followed their far readers, every bank's read bus crossed
+  the digit column, and global routing overflowed by 27,628.
+- Each lane is held in its half of the lane zone. Without it the placer
+  spread both lanes over the whole core. The rows below the twiddle tables
+  stay outside the zone, because lane cells there drew the scratch traffic
+  into the lowest part of the twist column.
+- The MAC combiner and the sequencer are held in the corridor between the
+  first digit bank and the last result bank, next to the result channels
+  that the combiner writes.
+- The regions also keep other cells out. They are removed before the clock
+  tree, so that clock buffers and the hold buffers of the macro inputs can
+  be placed in the channels.
+
+M6 over the macros
+------------------
+
+Over a macro M1 to M4 are blocked, M5 and M7 run vertically and M8 and M9
+carry power, so M6 is the only horizontal layer. M6 has 1,312 tracks over an
+84 µm macro at its 0.064 µm pitch. The M6 straps take about 12 tracks at
+every 10.8 µm, which leaves 1,217 tracks, and at most half of them (608) may
+carry buses across. The twiddle tables are 42 µm tall and leave 304, but no
+bus has to cross them, because the rows below them are open.
+
+The estimate counts the ports of the units on both sides of each column.
+The measured count is the number of nets of the globally routed design with
+pins on both sides of the column in the north half, repair and hold buffers
+included. Some of these run round the macro through the corridor instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column (north)
+     - buses that cross it
+     - estimate
+     - measured
+   * - S0
+     - key words to lane 0, table writes to lane 0's tables
+     - 187
+     - 308
+   * - T0
+     - key words, table writes, scratch write and read data, twist read data
+     - 549
+     - 708
+   * - D0
+     - lane 0's bank port (write and read data, address, select)
+     - 269
+     - 528
+   * - D2 and R0
+     - lane 0's bank port, decomposer writes to D0 and D2
+     - 407
+     - 542
+   * - R2
+     - decomposer writes, recombiner reads of R0 and R2
+     - 276
+     - 108
+
+The twist column is over its budget, by estimate and by count. Its traffic
+is set by the scratch channel's position west of the twist table, since the
+scratch port carries a read and a write bus each cycle. The digit column is
+near its budget because the lane's read multiplexer merges the scratch read
+data with the bank read data inside the lane.
+
+We cut the global router's reserve on M6 from the flow's 25% to 20%. M6
+carries straight wires over the macros, which neither end nor change layer
+there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``key_valid``, ``key_ready``, ``key_data[127:0]``, ``key_last``
+   * - east
+     - ``ct_*`` and ``res_*``
+   * - north
+     - ``ahb_*``, ``ahb_hresetn``, ``irq``, ``fab_clk``, ``scan_in[15]``, ``scan_out[15]``, above the west strip and the scratch column
+   * - south
+     - ``core_clk`` within 2 µm of the middle of the edge, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+
+Signal pins are on M4 at the west and east edges and on M5 at the north and
+south edges. The fabric logic stays out of the lane zone, so its pins sit
+above the west strip, where it is placed.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (µm)
+     - pitch (µm)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the whole core, and the macros' M4 supply bars below
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - straps over the whole core
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - joins M6 to M8, which run the same way
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - straps
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - straps, which are the block's supply pins
+
+The M6 to M7 and M8 to M9 vias are given explicit cut pitches (0.078 and
+0.114 µm) to keep the cut spacing rules of the kit. The strap pitches are
+not yet derived from the static drop budget, because the drop has not been
+analysed on the placed design.
+
+Scan chains
+-----------
+
+After the floorplan every DFFHQN flop is replaced by the SDFH flop of the
+same size and Vt, with its scan enable on ``scan_en``. Synthesis ties the
+test enable of the clock gates that it infers low, so every clock gate's
+test enable is moved to ``scan_en`` at the same step. The first stage of
+every two-flop synchronizer (register ``meta``) and the two flops of the
+core reset synchronizer stay plain flops and are on no chain. After the
+first global placement the flops are stitched into 16 chains by location:
+
+- The 15 core chains take vertical slabs of equal flop count, from west to
+  east. In each slab the western half runs north and the eastern half back
+  south, so both ends lie near the chain's pins on the south edge.
+- The fabric chain holds every ``fab_clk`` flop and has its pins on the
+  north edge.
+
+Every SDFH flop has only an inverted output, so the data inverts at every
+stage. The flow writes each chain's order to ``scan_chains.txt`` among its
+results. Repair can later put buffers and inverter pairs on the chain nets,
+so the scan shift simulation reads the polarity from the final netlist.
+Timing repair builds the buffer tree of ``scan_en``.
