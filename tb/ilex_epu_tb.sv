@@ -352,6 +352,7 @@ module ilex_epu_tb;
   int started_count;   // slots with a ciphertext beat taken
   longint start_cycle [0:MAX_SLOTS-1];
   longint done_cycle [0:MAX_SLOTS-1];
+  real done_time [0:MAX_SLOTS-1];
   real ct_start_time;  // last first beat of a ciphertext
   real res_done_time;  // last final beat of a result
 
@@ -362,6 +363,7 @@ module ilex_epu_tb;
       key_marker[i] = MARK_NORMAL;
       start_cycle[i] = 0;
       done_cycle[i] = 0;
+      done_time[i] = 0.0;
     end
     feed_total = 0;
     streams_on = 1'b0;
@@ -562,6 +564,7 @@ module ilex_epu_tb;
         beat = beat + 1;
         if (beat == RES_BEATS) begin
           done_cycle[slot] <= cycle;
+          done_time[slot] <= $realtime;
           res_done_time <= $realtime;
           beat = 0;
           slot = slot + 1;
@@ -1199,6 +1202,9 @@ module ilex_epu_tb;
     check_status(4'b1001);
     $display("FIGURE cycles_per_product %0d", (done_cycle[3] - done_cycle[0]) / 3);
     $display("FIGURE latency_cycles %0d", done_cycle[0] - start_cycle[0]);
+    // the steady state, as a window for the power analysis
+    $display("FIGURE steady_start_ns %0d", longint'(done_time[0]));
+    $display("FIGURE steady_end_ns %0d", longint'(done_time[3]));
   endtask
 
   task automatic test_stalls();
