@@ -28,8 +28,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # FLOORPLAN
 # Core 275.4 x 183.6 um (5,100 sites by 680 rows), outline 3:2.
 # doc/floorplan.rst derives both from the cell and macro area.
-export CORE_AREA = 1.62 1.08 277.02 184.68
-export DIE_AREA  = 0 0 278.64 185.76
+export CORE_AREA = 3.24 2.16 278.64 185.76
+export DIE_AREA  = 0 0 281.88 187.92
 
 export IO_CONSTRAINTS      = $(HOOK_DIR)io.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)floorplan.tcl

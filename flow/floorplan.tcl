@@ -235,3 +235,4 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 907 "$count cells of the MAC combiner and sequencer held in the corridor"
+

@@ -12,14 +12,15 @@ read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 read_def $::env(LAYOUT_DEF)
 
 # CONGESTION
-# The map comes from the open global router, run on the flow's layers and
-# with the flow's capacity reduction.
+# The map comes from the open global router, run on the flow's layers with
+# the flow's capacity reduction. Its rounds are capped, because the map and
+# not the route is wanted here.
 set congestion [info exists ::env(LAYOUT_CONGESTION)]
 if {$congestion} {
   source $platform/setRC.tcl
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M5-M7
   set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -allow_congestion -congestion_report_file [file rootname $::env(LAYOUT_CONGESTION)].rpt
+  global_route -allow_congestion -congestion_iterations 10
 }
 
 # PICTURES
