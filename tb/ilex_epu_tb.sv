@@ -483,6 +483,9 @@ module ilex_epu_tb;
     key_last = 1'b0;
   end
 
+  longint key_first_cycle [0:MAX_SLOTS-1];
+  longint key_last_cycle [0:MAX_SLOTS-1];
+
   always @(posedge core_clk) begin : key_source
     int slot;
     int beat;
@@ -495,6 +498,10 @@ module ilex_epu_tb;
     if (key_valid && key_ready && core_rst_n) begin
       if (beat == 0 && ct_slot <= slot)
         fail($sformatf("key of slot %0d taken before its ciphertext", slot));
+      if (beat == 0)
+        key_first_cycle[slot] <= cycle;
+      if (beat == KEY_BEATS - 1)
+        key_last_cycle[slot] <= cycle;
       beat = beat + 1;
       if (beat == KEY_BEATS) begin
         beat = 0;
@@ -1187,11 +1194,25 @@ module ilex_epu_tb;
   endtask
 
   // RUNS
+  localparam int KEY_SPAN_SLACK = 16;
+
+  // product interval in steady state, with 3% on the figures that the interface gives as approximate
+  function automatic longint interval_limit(input int lanes);
+    case (lanes)
+      1: return 26368;
+      2: return 12800;
+      default: return 10918;
+    endcase
+  endfunction
+
   task automatic test_workload();
     logic [31:0] id;
+    int lanes;
+    longint interval;
     load_case("workload");
     ahb_read(REG_ID, id);
-    $display("engine reports %0d lanes", id[7:0]);
+    lanes = int'(id[7:0]);
+    $display("engine reports %0d lanes", lanes);
     run_engine();
     for (int i = 0; i < 4; i++)
       feed_product[i] = i % case_products;
@@ -1200,7 +1221,15 @@ module ilex_epu_tb;
     ahb_check(REG_PRODUCT_COUNT, 32'd4);
     wait_status(STATUS_IDLE, 1'b1);
     check_status(4'b1001);
-    $display("FIGURE cycles_per_product %0d", (done_cycle[3] - done_cycle[0]) / 3);
+    // the key stream is taken at one beat a cycle, or every second cycle at one lane
+    for (int i = 0; i < 4; i++)
+      if (key_last_cycle[i] - key_first_cycle[i] > (KEY_BEATS - 1) * (lanes == 1 ? 2 : 1) + KEY_SPAN_SLACK)
+        fail($sformatf("key of slot %0d took %0d cycles with no stall", i, key_last_cycle[i] - key_first_cycle[i]));
+    interval = (done_cycle[3] - done_cycle[0]) / 3;
+    if (interval > interval_limit(lanes))
+      fail($sformatf("%0d cycles per product at %0d lanes, the specification gives %0d", interval, lanes,
+                     interval_limit(lanes)));
+    $display("FIGURE cycles_per_product %0d", interval);
     $display("FIGURE latency_cycles %0d", done_cycle[0] - start_cycle[0]);
     // the steady state, as a window for the power analysis
     $display("FIGURE steady_start_ns %0d", longint'(done_time[0]));
