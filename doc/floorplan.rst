@@ -42,10 +42,12 @@ RTL at two lanes (77,285 cells, 17,360 of them registers).
 
 At 63% the core needs 50,870 µm², which at 3:2 is 276.2 × 184.1 µm. We keep
 the plan's grid-aligned core of 275.4 × 183.6 µm (5,100 sites by 680 rows),
-which puts the same cells at 63.4%. The die adds 1.62 µm at the west and
-east edges and 1.08 µm at the north and south edges for the pins, so it is
-278.64 × 185.76 µm, again exactly 3:2. The outline is recomputed the same
-way once the RTL is frozen.
+which puts the same cells at 63.4%. The die adds 3.24 µm at the west and
+east edges and 2.16 µm at the north and south edges, so it is 281.88 ×
+187.92 µm, again exactly 3:2. The north and south margins are wider than
+the pins need, because the router uses them as a bypass round the ends of
+the macro rows, where M2 to M4 are free. The outline is recomputed the
+same way once the RTL is frozen.
 
 Two rows of 84 µm macros leave a corridor of 15.6 µm between them.
 

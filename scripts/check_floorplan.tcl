@@ -251,7 +251,7 @@ proc driver_of {net} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {set net [$iterm getNet]}
       }
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {set net [$iterm getNet]}
@@ -377,8 +377,8 @@ while {[llength $pending] > 0} {
     incr loads
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      set next [expr {[string match INV* $master] ? !$polarity : $polarity}]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set next [expr {[regexp {^(INV|CKINV)} $master] ? !$polarity : $polarity}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {lappend pending [$output getNet] $next}
       }
