@@ -420,7 +420,7 @@ module ilex_epu_tb;
     beat = ct_beat;
     started = started_count;
     hold = ct_tvalid;
-    if (ct_tvalid && ct_tready && core_rst_n) begin
+    if (ct_tvalid && ct_tready && core_rst_n && checks_on) begin
       if (beat == 0) begin
         // the digit banks free up when the previous product's multiplications are done
         if (key_slot < slot)
@@ -495,7 +495,7 @@ module ilex_epu_tb;
     slot = key_slot;
     beat = key_beat;
     hold = key_valid;
-    if (key_valid && key_ready && core_rst_n) begin
+    if (key_valid && key_ready && core_rst_n && checks_on) begin
       if (beat == 0 && ct_slot <= slot)
         fail($sformatf("key of slot %0d taken before its ciphertext", slot));
       if (beat == 0)
