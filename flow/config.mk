@@ -26,8 +26,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
-# Core 275.4 x 183.6 um (5,100 sites by 680 rows), outline 3:2.
-# doc/floorplan.rst derives both from the cell and macro area.
+# Core 275.4 x 183.6 um (5,100 sites by 680 rows) for 63% utilization, and
+# an outline of 3:2 with room round it for pins. The floorplan notes derive
+# both (section Outline).
 export CORE_AREA = 3.24 2.16 278.64 185.76
 export DIE_AREA  = 0 0 281.88 187.92
 
