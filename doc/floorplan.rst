@@ -319,7 +319,7 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 21.6
+     - 10.8
      - joins M6 to M8, which run the same way
    * - M8
      - horizontal
@@ -333,9 +333,17 @@ Power grid
      - straps, which are the block's supply pins
 
 The M6 to M7 and M8 to M9 vias are given explicit cut pitches (0.078 and
-0.114 µm) to keep the cut spacing rules of the kit. The strap pitches are
-not yet derived from the static drop budget, because the drop has not been
-analysed on the placed design.
+0.114 µm) to keep the cut spacing rules of the kit. The M6 and M8 straps
+start about half a pitch in from the core edge, so that the edge rows are
+as near a strap as any other.
+
+The strap pitches are not yet derived from the static drop budget of the
+specification (3% per rail, at the typical corner with the workload's
+activity and 3 mW for each SRAM). The flow's own analysis after global
+routing, at the slow corner with its default activity, reads a worst drop
+of 5.8% and an average of 2.0% on VDD with these straps. With M7 at 21.6 µm
+and the M6 and M8 straps starting at the edge it read 16.3% and 4.5%, the
+worst in the top rows of the lane zone.
 
 Scan chains
 -----------

@@ -63,3 +63,6 @@ export MIN_CLK_ROUTING_LAYER  = M5
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)global_route.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_report.tcl

@@ -5,17 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 and M8 both run horizontally, so narrow M7 straps at the M8 pitch carry
-# the current between them. The block's supply pins are the M9 straps.
-# M6 is the only horizontal layer over the macros, so its straps stand at
-# twice the M5 pitch to leave it more tracks.
+# M6 and M8 both run horizontally, so M7 straps at the M8 pitch carry the
+# current between them. The block's supply pins are the M9 straps. M6 is
+# the only horizontal layer over the macros, so its straps stand at twice
+# the M5 pitch to leave it more tracks. The M6 and M8 straps are offset by
+# about half a pitch, so that the rows at the north and south core edges
+# are no farther from a strap than those inside.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.913
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
 # The V6 and V8 arrays that the grid builder chooses break the cut spacing
