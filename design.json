@@ -62,7 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=monomial",
+      "+test=extremes",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep",
+      "+test=both_resets +seed=3",
+      "+test=result_stall_reset",
+      "+test=markers",
+      "+test=ahb"
     ]
   },
   "spec": "doc/specification.rst",

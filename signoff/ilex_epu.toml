@@ -105,3 +105,10 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 reason = "core reset asserted asynchronously and released through two flops on core_clk"
+
+# POWER
+# Average over the steady back-to-back products, after the table load.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
