@@ -117,7 +117,9 @@ Positions are from the core's west edge.
      - ciphertext and result port registers
 
 The pin channels are 14 µm wide, so that their rows stay 10 µm wide inside
-the row halos and still take taps at both ends.
+the row halos and still take taps at both ends. The decomposer and
+recombiner settle in the east strip and the east corridor, next to the
+channels that they write and read.
 
 Macros
 ------
@@ -207,14 +209,9 @@ Keep-outs and regions
   spread both lanes over the whole core. The rows below the twiddle tables
   stay outside the zone, because lane cells there drew the scratch traffic
   into the lowest part of the twist column.
-- The MAC combiner, the sequencer, the decomposer and the recombiner are
-  held in the corridor between the first digit bank and the last result
-  bank and in the east strip. Left free, the combiner and sequencer settled
-  in the west corridor, where the scratch traffic runs, and the decomposer
-  followed them 210 µm away from its port registers' pins.
-- The key ingress, the AHB slave, the crossing and the core registers are
-  left free. They settle in the west strip and in the rows below the
-  twiddle tables.
+- The MAC combiner and the sequencer are held in the corridor between the
+  first digit bank and the last result bank, next to the result channels
+  that the combiner writes.
 - The regions also keep other cells out. They are removed before the clock
   tree, so that clock buffers and the hold buffers of the macro inputs can
   be placed in the channels.

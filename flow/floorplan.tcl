@@ -214,30 +214,25 @@ foreach lane {0 1} half {north south} {
   utl::info FLW 906 "$count cells of lane $lane held in the $half lane zone"
 }
 
-# CORRIDOR AND EAST STRIP
-# The MAC combiner and the sequencer, and the decomposer and recombiner with
-# their port registers, are held in the corridor between the digit and
-# result banks and in the east strip. The combiner writes the result
-# channels, and the decomposer and recombiner serve the east pins and the
-# bank channels. Left free, the combiner and sequencer settled in the west
-# corridor, where the scratch channels' traffic to the lanes already runs,
-# and the decomposer with its port registers followed them.
+# CORRIDOR LOGIC
+# The MAC combiner and the sequencer are held in the corridor between the
+# digit and result banks, next to the result channels that the combiner
+# writes. Left free, they settled in the west corridor, where the scratch
+# channels' traffic to the lanes already runs.
 set macro_height 84.0
 set corridor_bottom [expr {$core_bottom + $macro_height}]
 set corridor_top [expr {$core_top - $macro_height}]
-set east_edge [expr {$column_result2 + $macro_width}]
-set region [odb::dbRegion_create $block east]
+set region [odb::dbRegion_create $block corridor]
 odb::dbBox_create $region [expr {round($column_digit0 * $dbu)}] [expr {round($corridor_bottom * $dbu)}] \
-  [expr {round($east_edge * $dbu)}] [expr {round($corridor_top * $dbu)}]
-odb::dbBox_create $region [expr {round($east_edge * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
-set group [odb::dbGroup_create $region east]
+  [expr {round(($column_result2 + $macro_width) * $dbu)}] [expr {round($corridor_top * $dbu)}]
+set group [odb::dbGroup_create $region corridor]
 set count 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[$inst getGroup] eq "NULL" && [regexp {^(u_mac_combine|u_sequencer|u_decomposer|u_recombiner)\.} $name]} {
+  if {[$inst getGroup] eq "NULL" && [regexp {^(u_mac_combine|u_sequencer)\.} $name]} {
     $group addInst $inst
     incr count
   }
 }
-utl::info FLW 907 "$count cells of the combiner, sequencer, decomposer and recombiner held in the corridor and east strip"
+utl::info FLW 907 "$count cells of the MAC combiner and sequencer held in the corridor"
+
