@@ -34,7 +34,7 @@ include tools/tools.mk
 
 # TESTS
 test:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	scripts/run_lanes.sh 1
 	scripts/run_lanes.sh 3
 
