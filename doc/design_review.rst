@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and later read again for cases that the first
+round missed. Each finding below gives the failing case, its severity, the fix
+that is now part of the specification, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``). A finding whose cover
+has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Digit polynomial X^256 times key half X^256 gave X^0 instead of
+       X^512, because the first forward pass pairs z_n with z_{n+256},
+       whose twist is psi^n e^{i pi/4}, and the tables hold only psi^n
+       and psi^n W^n.
+     - serious
+     - The upper folded input is rotated by the constant (1 + i)/sqrt 2
+       before the first forward butterfly, and the inverse's last
+       difference by (1 - i)/sqrt 2. The rotator's rounding point is in
+       the arithmetic table of the specification.
+     - Model tests of monomial products and of random products against
+       exact negacyclic arithmetic; bench runs ``test=monomial`` and
+       ``test=workload`` against the model's results.
+   * - R2
+     - A radix-4 butterfly needs eight complex additions over two cycles,
+       and one butterfly gives two a cycle. The last pass took 512
+       cycles and a single product 15,872 of the 16,000.
+     - serious
+     - Each lane has a second add/subtract stage, used with the
+       butterfly in the radix-4 pass.
+     - ``FIGURE cycles_per_product`` and ``FIGURE latency_cycles`` of
+       ``test=workload``.
+   * - R3
+     - ``core_rst_n`` falls 100 ps after an edge with ``key_valid`` and
+       ``key_ready`` high. The ready flop stays high until the next edge,
+       so the key cache retires a beat that the reset discards.
+     - serious
+     - ``key_ready``, ``ct_tready`` and ``res_tvalid`` are gated after
+       their flops by the reset synchronizer's output, which is asserted
+       asynchronously.
+     - ``test=core_reset`` and ``test=both_resets`` check that no
+       handshake completes while a reset is asserted.
+   * - R4
+     - With a release synchronizer on the fabric reset, the first
+       NONSEQ write after reset was sampled in reset and ended OKAY with
+       no effect.
+     - serious
+     - The fabric domain uses ``ahb_hresetn`` directly as its synchronous
+       reset. Only its copy into the core domain is synchronized.
+     - ``test=fabric_reset`` writes in the first cycle after
+       ``ahb_hresetn`` rises and reads the value back.
+   * - R5
+     - With ``res_tready`` low the output register's clock gate is
+       closed. A core reset pulse then never reaches the register, which
+       offers a stale beat and is X in four-state simulation.
+     - serious
+     - Every clock gate's enable is forced high while its domain's reset
+       is asserted.
+     - ``test=result_stall_reset``, and the four-state simulation in
+       which no control output is unknown after reset.
+   * - R6
+     - ``core_rst_n`` pulses after key beat 1,000 while the key cache
+       keeps running, and every later product is shifted with no error.
+     - serious
+     - ``core_rst_n`` also resets the key cache and the rotation
+       controller (integration notes). ``key_last`` and ``ct_tlast`` are
+       checked against the beat count, and a wrong marker sets a status
+       bit and can raise ``irq``.
+     - ``test=markers``.
+   * - R7
+     - All 267 pins of a 256x128 macro lie on one M4 edge. In a row of
+       four banks facing west, three face another macro's back, and 800
+       to 940 wires would cross a macro on M6.
+     - serious
+     - Macros stand in pairs whose pin edges face one shared channel,
+       which holds the port muxes, read registers and hold buffers. The
+       floorplan notes give the M6 track budget over each column.
+     - Global routing of the placed design with no overflow, and the
+       congestion map in the run record.
+   * - R8
+     - At three lanes the fourth transform ran alone in each FFT phase,
+       so the interval was 12,800 cycles against about 11,500.
+     - minor
+     - First-free-lane dispatch across product boundaries, digit banks
+       placed by MAC lane, and bank paths from every lane at three lanes.
+     - ``scripts/run_lanes.sh`` at one and three lanes, in the project's
+       test target.
+   * - R9
+     - The accumulator loop was given 560 ps. With the scan flop's 75 ps
+       clock-to-output and 24 ps setup it has
+       (680 - 20 - 24) / 1.05 - 75, about 530 ps.
+     - minor
+     - The plan uses 530 ps, and its 10% trigger applies to that.
+     - The placed timing report of the accumulator loop at SS.
+   * - R10
+     - The 14 um rule for rows beside macros came from sky130 and left a
+       36 um logic column.
+     - minor
+     - ASAP7's tap cells end every row segment, with a tap distance of
+       30 um.
+     - ``signoff run --early`` on the placed design.
+   * - R11
+     - Twelve macros share ``fakeram_256x128``, so a query by master name
+       cannot tell a digit bank from a scratch.
+     - minor
+     - The floorplan finds each macro by its wrapper's instance path and
+       checks its master.
+     - The floorplan target check in CI.
+   * - R12
+     - The fabric chain's flops sit by the AHB pins at the north edge,
+       while its scan pins were on the south edge, 180 um away.
+     - minor
+     - ``scan_in[15]`` and ``scan_out[15]`` are on the north edge.
+     - The floorplan target check in CI.
+   * - R13
+     - Sign-off was thought to read only ``FIGURE cycles``.
+     - rejected
+     - Sign-off turns every ``FIGURE NAME value`` line into
+       ``bench_NAME``, so no change was made.
+     - The ``goals`` check reads ``bench_cycles_per_product``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A table load over AHB meets a transform on the single port of a
+       twiddle or twist table, and the plan gave no winner. A wrong
+       factor silently spoils a product, and a lost or stalled write is
+       just as bad.
+     - serious
+     - A table access while any product is in progress ends with an ERROR
+       response and leaves the table untouched. The decision is made in
+       the core domain, and ``STATUS.IDLE`` tells the host when loads are
+       allowed.
+     - ``test=ahb``.
+   * - S2
+     - No minimum reset length was given. A two-cycle core reset let the
+       crossing perform a write after the reset although the host had
+       received ERROR, and a pulse shorter than a core cycle could be
+       missed by the fabric side and stall the bus.
+     - serious
+     - The interface specification gives each reset's minimum length,
+       long enough for both synchronizers and for the fabric side to drop
+       its request before the core side leaves reset.
+     - ``test=reset_sweep`` at the minimum length.
+   * - S3
+     - The plan did not tie digit banks and key terms to a ciphertext
+       polynomial and decomposition level. Two customary orders exist,
+       and a mismatch with the key precomputation spoils every product
+       while the block's own tests pass.
+     - serious
+     - The specification tabulates the polynomial, level and weight of
+       D0 to D3 and of key terms 0 to 3, and the order of the
+       polynomials in the ciphertext stream.
+     - Model tests that build keys from the table, and the bench's
+       results against the model.
