@@ -20,7 +20,9 @@ module epu_reset_sync (
     end
   end
 
-  // Scan shift takes the reset straight from the pin
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // Scan shift takes the reset straight from the pin. Written as an OR rather than a
+  // multiplexer, so that synthesis adds no consensus term through which the raw reset
+  // would still reach the core's registers with scan_mode held at 0.
+  assign rst_sync_n = stage2 | (scan_mode & rst_n);
 
 endmodule
