@@ -293,6 +293,11 @@ sums terms 0 and 2, lane 1 terms 1 and 3, and the combiner adds both partials.
 At one lane, lane 0 sums terms 0, 1, 2 and 3. Both give the same bits, so the
 result is the same for every lane count.
 
+Each lane holds the running sum of a component as a carry-save pair of 48-bit
+words, which takes both rounded products in one 4:2 compression a cycle and is
+resolved once per group by a 48-bit addition in the next stage. The pair is exact
+modulo 2^48, so the partials are the same bits as those of a plain sum.
+
 Key precomputation
 ~~~~~~~~~~~~~~~~~~
 
