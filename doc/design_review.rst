@@ -102,8 +102,13 @@ First review
        clock-to-output and 24 ps setup it has
        (680 - 20 - 24) / 1.05 - 75, about 530 ps.
      - minor
-     - The plan uses 530 ps, and its 10% trigger applies to that.
-     - The placed timing report of the accumulator loop at SS.
+     - The plan uses 530 ps, and its 10% trigger applies to that. The
+       first placement left the loop 41 ps short before repair and 28 ps
+       over after the clock tree, under the trigger, so the running sum is
+       now a carry-save pair resolved once per group. A trial synthesis of
+       the lane then gave the loop 243 ps of slack.
+     - The placed timing report of the accumulator loop at SS, and the
+       bench's results, which are unchanged bit for bit.
    * - R10
      - The 14 um rule for rows beside macros came from sky130 and left a
        36 um logic column.
