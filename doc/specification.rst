@@ -114,6 +114,13 @@ Each product passes through five phases. The figures are for two lanes.
   the two partial sums and writes the result word. At one lane, lane 0 takes both
   words and the key stream runs at half rate. At three lanes, lane 2 is idle
   during MAC.
+- A key word reaches its lane's carry-save accumulator 6 cycles after it is
+  accepted at the west edge, and the resolved partial sum 7 cycles after, within
+  the key cache's bound of 8. ``key_ready`` is high only while the lanes take a
+  word every cycle, and it is decided a cycle ahead from registered state. The
+  west register therefore holds every accepted beat until its words are gone,
+  and the plan's two-entry skid buffer would never be loaded, so the key ingress
+  has none.
 - The next ciphertext is decomposed during the inverse transforms, because the
   digit banks are free once MAC ends. A result is recombined during the next
   product's forward transforms, because the result banks stay free until the
