@@ -29,9 +29,27 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 
 LAYOUT_STAGES = floorplan place place_repair_timing cts grt route finish
 
-.PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) $(addprefix layout-redo-,$(LAYOUT_STAGES)) layout-clean
-$(addprefix layout-,$(LAYOUT_STAGES)): layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+.PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) $(addprefix layout-redo-,$(LAYOUT_STAGES)) layout-clean layout-final
+$(addprefix layout-,$(filter-out finish,$(LAYOUT_STAGES))): layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) $*
+
+# FINAL VIEWS
+# Sign-off reads the routed DEF and GDS from one fixed folder.
+LAYOUT_FINAL = $(CURDIR)/build/layout/final
+
+define layout_final_copy
+	mkdir -p $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/ilex_epu.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/ilex_epu.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/ilex_epu.v
+endef
+
+layout-finish: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) finish
+	$(layout_final_copy)
+
+layout-final:
+	$(layout_final_copy)
 
 # The hooks are no prerequisites of the flow's stages, so a changed hook
 # needs its stage run again by hand. Later stages follow by date.
