@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # UNGATED LEAVES
-# Flops whose clock reaches the port through buffers only, with the net that
-# clocks each. A clock gate on the way would stop the SRAM clock.
+# Leaf nets that reach the clock port through buffers only. A clock gate on
+# the way would stop the SRAM clock.
 proc ungated_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -30,17 +30,25 @@ proc ungated_root {net} {
   return ""
 }
 
+# Leaf buffers of the ungated tree, by the location of each.
 set leaves [dict create]
+set seen [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
     continue
   }
-  if {[ungated_root $net] eq "core_clk"} {
-    dict set leaves [$net getName] [$inst getLocation]
+  dict set seen [$net getName] 1
+  if {[ungated_root $net] ne "core_clk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves [[$iterm getInst] getName] [[$iterm getInst] getLocation]
+    }
   }
 }
 if {[dict size $leaves] == 0} {
@@ -48,7 +56,17 @@ if {[dict size $leaves] == 0} {
 }
 
 # SRAM CLOCK PINS
-# Each macro takes the leaf net whose nearest flop lies closest to its pin.
+# Each macro gets a buffer of its own beside its clock pin, on the input net
+# of the nearest leaf buffer. The macro then sits at the depth of the leaves
+# and loads none of them. Hung on the leaf nets themselves, four macros of
+# 25 fF each shared one leaf, and its flops saw a clock slew of 0.45 ns at
+# the slow corner. Copies of small leaf buffers left two macro
+# pins at 78 ps at the typical corner, over the 60 ps that sign-off allows,
+# so the buffer is a BUFx4f whatever the leaf.
+set sram_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(2.5 * $dbu)}]
+set count 0
 foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst sram_clock_net]
   if {$property eq "NULL"} {
@@ -68,10 +86,29 @@ foreach inst [$block getInsts] {
       set best $name
     }
   }
-  $pin connect [$block findNet $best]
+  set leaf [$block findInst $best]
+  set feed [[$leaf findITerm A] getNet]
+
+  # The buffer stands in the channel that the pin edge faces.
+  set outline [$inst getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set buffer_x [expr {[$outline xMin] - $clearance - [$sram_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$outline xMax] + $clearance}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
   odb::dbProperty_destroy $property
-  utl::info FLW 933 [format "%s clocked from %s, %.1f um away" [$inst getName] $best [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  utl::info FLW 933 [format "%s clocked by %s, beside %s %.1f um away" [$inst getName] [$buffer getName] $best [expr {$distance / double($dbu)}]]
+  incr count
 }
+global_connect
 
 # TIMING AFTER THE TREE
 # The constraints are read again with the tree built, so the port budgets
