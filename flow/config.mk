@@ -45,6 +45,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.65
+# Repair aims at 90% of the slew and capacitance limits, because the routed
+# wires that sign-off extracts run longer than the estimates.
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
@@ -56,13 +60,19 @@ export PRE_CTS_TCL            = $(HOOK_DIR)pre_cts.tcl
 export POST_CTS_TCL           = $(HOOK_DIR)post_cts.tcl
 export CONSTRAINTS_FILE       = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off read hold 12 ps worse at the fast corner than the flow's last
+# report, on a path into an SRAM input, so repair keeps 15 ps in hand.
+export HOLD_SLACK_MARGIN      = 15
+# Setup after detailed routing and extraction came out 8 ps below the
+# global-route estimate (+5.4 ps to -2.4 ps), so repair keeps 10 ps in hand.
+export SETUP_SLACK_MARGIN     = 10
 export MIN_CLK_ROUTING_LAYER  = M5
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)post_global_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_report.tcl
