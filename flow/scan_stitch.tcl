@@ -107,6 +107,109 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains 15 fab_clk [u_chain [dict get $domains fab_clk] $band 0]
 
+# RESET FLOPS
+# A flop has a synchronous reset when its data input reaches the domain's
+# reset through gates alone. Synthesis merges the reset into the next-state
+# logic, so the register's name does not tell.
+proc has_reset {inst reset} {
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq $reset} {
+        return 1
+      }
+      if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict size $seen] > 400} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isOutputSignal] || [regexp {^(SDF|DFF|ICG)} [[$gate getMaster] getName]]} {
+          continue
+        }
+        foreach input [$gate getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+set reset_nets [dict create fab_clk [[$block findBTerm ahb_hresetn] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match {u_reset_sync.stage2*} [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
+    dict set reset_nets core_clk [[$inst findITerm QN] getNet]
+  }
+}
+if {![dict exists $reset_nets core_clk]} {
+  utl::error FLW 925 "no core reset synchronizer found"
+}
+
+# CHAIN ENDS
+# A chain that ends on a datapath flop without reset leaves scan_out
+# unknown after reset in functional mode. The reset flop nearest the end
+# of each chain is moved to its end, which adds no logic. A slab of the lane
+# datapath can hold no reset flop at all, and then takes the nearest spare
+# one of another chain of its domain.
+set ends [dict create]
+set spares {}
+foreach {chain domain flops} $chains {
+  set reset [dict get $reset_nets $domain]
+  set found {}
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[has_reset [lindex $flops $index 2] $reset]} {
+      lappend found $index
+    }
+  }
+  if {[llength $found] > 0} {
+    dict set ends $chain [lindex $flops [lindex $found 0] 2]
+  }
+  foreach index [lrange $found 1 end] {
+    lappend spares [list $domain $chain {*}[lindex $flops $index]]
+  }
+}
+foreach {chain domain flops} $chains {
+  if {[dict exists $ends $chain]} {
+    continue
+  }
+  lassign [lindex $flops end] end_x end_y
+  set best -1
+  set distance 1e18
+  for {set index 0} {$index < [llength $spares]} {incr index} {
+    lassign [lindex $spares $index] spare_domain spare_chain x y
+    set here [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    if {$spare_domain eq $domain && $here < $distance} {
+      set best $index
+      set distance $here
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 924 "chain $chain in $domain has no flop with a reset to end on"
+  }
+  dict set ends $chain [lindex $spares $best 4]
+  utl::info FLW 926 [format "chain %d ends on %s of chain %d, %.1f um away" $chain \
+    [[lindex $spares $best 4] getName] [lindex $spares $best 1] $distance]
+  set spares [lreplace $spares $best $best]
+}
+set ordered {}
+foreach {chain domain flops} $chains {
+  set kept {}
+  foreach flop $flops {
+    if {[lsearch -exact [dict values $ends] [lindex $flop 2]] < 0} {
+      lappend kept $flop
+    }
+  }
+  lappend kept [list 0 0 [dict get $ends $chain]]
+  lappend ordered $chain $domain $kept
+}
+set chains $ordered
+
 # STITCH
 # Every scan flop has only QN, so each stage inverts the shifted data.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -114,6 +217,7 @@ foreach {chain domain flops} $chains {
   if {[llength $flops] == 0} {
     utl::error FLW 922 "chain $chain in $domain has no flops"
   }
+
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
