@@ -25,8 +25,8 @@ if {$congestion} {
 
 # PICTURES
 proc draw {congestion} {
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 800.0}]
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  set resolution [expr {$width / 1000.0}]
 
   gui::fit
   gui::set_display_controls "*" visible false
