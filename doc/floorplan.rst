@@ -337,13 +337,29 @@ The M6 to M7 and M8 to M9 vias are given explicit cut pitches (0.078 and
 start about half a pitch in from the core edge, so that the edge rows are
 as near a strap as any other.
 
-The strap pitches are not yet derived from the static drop budget of the
-specification (3% per rail, at the typical corner with the workload's
-activity and 3 mW for each SRAM). The flow's own analysis after global
-routing, at the slow corner with its default activity, reads a worst drop
-of 5.8% and an average of 2.0% on VDD with these straps. With M7 at 21.6 µm
-and the M6 and M8 straps starting at the edge it read 16.3% and 4.5%, the
-worst in the top rows of the lane zone.
+The strap pitches are checked against the static drop budget of the
+specification, 3% per rail at the typical corner with the workload's
+activity and 3 mW for each SRAM. The block is fed at its M9 pins, as the
+requirements place the supply pins on M9. Sign-off reads a worst drop of
+1.31% (9.2 mV) on VDD with these straps, which leaves more than half of the
+budget, so we keep the pitches. The SRAM power is an estimate, because the
+macros have a typical view only.
+
+The flow's own analysis after global routing, at the slow corner with its
+default activity, reads about 7% on VDD. With M7 at 21.6 µm and the M6 and
+M8 straps starting at the edge it read 16.3% and 4.5% on average, the worst
+in the top rows of the lane zone.
+
+SRAM clocks
+-----------
+
+The tree builder would give the macros a tree of their own, which reaches
+them far earlier than the flops. Their clock pins are taken off the clock
+net before the tree is built. Afterwards each macro gets a BUFx4f beside
+its clock pin, on the input net of the nearest leaf buffer of the ungated
+tree, so the macro is clocked at leaf depth and loads no leaf net. An
+earlier flow hung the pins on leaf nets directly. One leaf then carried
+four macro clock pins, and its flops saw 0.45 ns of clock slew.
 
 Scan chains
 -----------
@@ -361,6 +377,13 @@ first global placement the flops are stitched into 16 chains by location:
   south, so both ends lie near the chain's pins on the south edge.
 - The fabric chain holds every ``fab_clk`` flop and has its pins on the
   north edge.
+
+Each chain ends on a flop with a synchronous reset, so that ``scan_out``
+is known after reset in functional mode. The reset flop nearest the end of
+the chain is moved to its end. Synthesis merges the reset into the
+next-state logic, so such a flop is found by tracing its data input back
+through gates to the reset. A slab of the lane datapath can hold no reset
+flop, and then borrows the nearest spare one of another chain.
 
 Every SDFH flop has only an inverted output, so the data inverts at every
 stage. The flow writes each chain's order to ``scan_chains.txt`` among its
