@@ -13,6 +13,7 @@ module ilex_epu_tb;
   localparam int FAB_RESET_FAB_CYCLES = 8;     // ahb_hresetn low at least this long
   localparam int FAB_RESET_CORE_CYCLES = 8;
   localparam int RELEASE_EDGES = 2;            // core_clk edges from core_rst_n rising to the engine's release
+  localparam int FIRST_BEAT_EDGE = 8;          // core_clk edge after core_rst_n rises that takes the first beat
   localparam real FAB_PERIOD = 1.25;
   localparam real NOMINAL_CORE_PERIOD = 0.68;
 
@@ -337,6 +338,7 @@ module ilex_epu_tb;
   int key_stall;
   int res_stall;       // percent of cycles with res_tready low
   bit res_block;       // holds res_tready low
+  bit key_pair_pause;  // more key stalls where a bin pair starts or ends
   bit scramble;        // random stream inputs, for the start before any reset
 
   // Restart requests come from the test, and each source answers at its next core_clk edge.
@@ -371,6 +373,7 @@ module ilex_epu_tb;
     key_stall = 0;
     res_stall = 0;
     res_block = 1'b0;
+    key_pair_pause = 1'b0;
     scramble = 1'b0;
     restart_serial = 0;
     restart_slot = 0;
@@ -519,7 +522,8 @@ module ilex_epu_tb;
     r = next_random(key_random);
     key_random <= r;
     if (!hold) begin
-      if (streams_on && slot < feed_total && (r % 100) >= key_stall) begin
+      if (streams_on && slot < feed_total && (r % 100) >= key_stall
+          && !(key_pair_pause && (beat % 16 == 0 || beat % 16 == 15) && r[21:20] != 2'b00)) begin
         key_valid <= 1'b1;
         key_data <= key_mem[feed_product[slot] * KEY_BEATS + beat];
         key_last <= key_last_for(slot, beat);
@@ -594,7 +598,9 @@ module ilex_epu_tb;
   // STREAM RULES
   int core_reset_events;
   int stream_reset_seen;
-  int release_edges;
+  int release_edges;   // core_clk edges since core_rst_n rose, up to FIRST_BEAT_EDGE
+  bit first_beat_due;  // a ciphertext beat on offer must be taken at FIRST_BEAT_EDGE
+  int first_beat_checks;
   bit res_pending;
   logic [127:0] res_held_data;
   logic res_held_last;
@@ -602,7 +608,9 @@ module ilex_epu_tb;
   initial begin
     core_reset_events = 0;
     stream_reset_seen = 0;
-    release_edges = RELEASE_EDGES;
+    release_edges = FIRST_BEAT_EDGE;
+    first_beat_due = 1'b0;
+    first_beat_checks = 0;
     res_pending = 1'b0;
     res_held_data = '0;
     res_held_last = 1'b0;
@@ -625,8 +633,15 @@ module ilex_epu_tb;
           fail("ciphertext beat taken while core_rst_n is low");
         if (res_tvalid && res_tready)
           fail("result beat taken while core_rst_n is low");
-      end else if (release_edges < RELEASE_EDGES && handshake) begin
-        fail("stream handshake before the reset synchronizer released the engine");
+      end else if (release_edges < FIRST_BEAT_EDGE - 1 && handshake) begin
+        fail($sformatf("stream handshake at core_clk edge %0d after core_rst_n rose, before edge %0d",
+                       release_edges + 1, FIRST_BEAT_EDGE));
+      end
+      // with CTRL.RUN set, a ciphertext beat on offer is taken at the first edge that may take it
+      if (first_beat_due && core_rst_n && release_edges == FIRST_BEAT_EDGE - 1 && ct_tvalid) begin
+        first_beat_checks = first_beat_checks + 1;
+        if (ct_tready !== 1'b1)
+          fail($sformatf("ciphertext beat not taken at core_clk edge %0d after core_rst_n rose", FIRST_BEAT_EDGE));
       end
       if (core_rst_n && res_tvalid === 1'b1) begin
         if ($isunknown({res_tdata, res_tlast}))
@@ -643,7 +658,7 @@ module ilex_epu_tb;
       end
     end
     stream_reset_seen <= core_reset_events;
-    release_edges <= !core_rst_n ? 0 : release_edges < RELEASE_EDGES ? release_edges + 1 : RELEASE_EDGES;
+    release_edges <= !core_rst_n ? 0 : release_edges < FIRST_BEAT_EDGE ? release_edges + 1 : FIRST_BEAT_EDGE;
     res_pending <= core_rst_n && res_tvalid === 1'b1 && res_tready !== 1'b1;
     res_held_data <= res_tdata;
     res_held_last <= res_tlast;
@@ -1242,12 +1257,16 @@ module ilex_epu_tb;
     ct_stall = 10 + r % 40;
     key_stall = 10 + (r >> 8) % 40;
     res_stall = 10 + (r >> 16) % 50;
-    $display("stalls: ciphertext %0d%%, key %0d%%, result %0d%%", ct_stall, key_stall, res_stall);
+    key_pair_pause = seed[0];
+    $display("stalls: ciphertext %0d%%, key %0d%%, result %0d%%, key pauses at bin pairs %0d", ct_stall, key_stall,
+             res_stall, key_pair_pause);
     load_case("workload");
     run_engine();
+    // the second ciphertext arrives during the first product's inverse transforms
     feed_product[0] = seed % case_products;
-    start_products(1);
-    wait_res(1, 0);
+    feed_product[1] = (seed + 1) % case_products;
+    start_products(2);
+    wait_res(2, 0);
   endtask
 
   task automatic test_single(input string name);
@@ -1280,6 +1299,7 @@ module ilex_epu_tb;
     for (int i = 0; i < 6; i++)
       feed_product[i] = i % case_products;
     start_products(6);
+    first_beat_due = 1'b1;
 
     // decompose
     wait_ct(0, 300);
@@ -1317,6 +1337,10 @@ module ilex_epu_tb;
       fail("irq still high at the end of a core reset");
     access_after_core_reset();
     write_irq_enable(32'h0, 1'b0);
+
+    // the five resets in mid-traffic each had a ciphertext beat on offer at the release
+    if (first_beat_checks < 5)
+      fail($sformatf("the first beat after a core reset was judged only %0d times", first_beat_checks));
   endtask
 
   // The write in the first cycle after ahb_hresetn rises must be taken.
