@@ -1,0 +1,269 @@
+Ilex-EPU verification
+=====================
+
+Ilex-EPU is checked at its ports by one self-checking testbench,
+``tb/ilex_epu_tb.sv``, written from the Ilex-EPU interface and the Ilex-EPU
+specification. It drives the three streams, the AHB-Lite port and both resets,
+and compares every result beat with the beats that the fixed-point model wrote
+into ``tests/cases``. The model itself is tested against exact integer
+arithmetic, as the specification's section Verification describes.
+
+The bench has twelve runs, named by their plusargs in ``design.json``. Sign-off
+builds it with the simulator and runs each of them on the RTL, and the
+coverage and mutant checks repeat them. All twelve together simulate 400 us
+and take about 7 s.
+
+Rules checked in every run
+--------------------------
+
+Besides what each run checks, the bench watches the ports in every cycle once
+the first reset has acted:
+
+- no stream transfers a beat while ``core_rst_n`` is low, nor before the
+  eighth ``core_clk`` edge after it rises,
+- ``key_ready``, ``ct_tready`` and ``res_tvalid`` are never unknown, and
+  ``res_tdata`` and ``res_tlast`` are known while ``res_tvalid`` is high,
+- an offered result beat stays unchanged until it is taken,
+- ``res_tvalid`` is high only while a product is outstanding, a ciphertext is
+  taken only once the previous product's key has been taken and with at most
+  one other product in progress, and a key only after its ciphertext,
+- every result beat equals the model's, and ``res_tlast`` marks beat 1,023
+  only,
+- the AHB-Lite slave gives a zero-wait OKAY outside a transfer, a two-cycle
+  ERROR, the data phase length of each access class, and ``ahb_hreadyout`` at 1
+  and ``irq`` at 0 from the first edge of a fabric reset,
+- ``STATUS.IDLE`` agrees with the products that the bench has started and
+  completed, whenever the streams have been still for a few cycles.
+
+A run fails when it waits 30,000 cycles without a stream beat, and after
+400,000 cycles in all.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - What it drives
+     - What it checks
+   * - ``test=workload``
+     - the table load over AHB-Lite, then four products back to back with
+       every stream ready
+     - results, ``PRODUCT_COUNT``, ``STATUS``, one key beat a cycle, and the
+       interval between products (``FIGURE cycles_per_product``, at most
+       12,800 at two lanes), with ``FIGURE latency_cycles`` and the steady
+       window for power
+   * - ``test=stalls`` ``seed=1``, ``seed=2``
+     - two products with random stalls on all three streams (10% to 59%), so
+       the second ciphertext arrives during the first product's inverse
+       transforms. Seed 1 also pauses the key stream where a bin pair starts
+       or ends.
+     - results and the stream rules under stalls
+   * - ``test=monomial``
+     - the ``monomial`` case, ``2047 X^256`` times ``X^256``
+     - results, which land on ``X^512`` only if the pass-1 rotation is right
+   * - ``test=extremes``
+     - the ``extremes`` case, digits and key halves at their limits and ties in
+       the decomposition
+     - results, so no pass overflows and ties round up
+   * - ``test=core_reset``
+     - six products, with a core reset of minimum length in each phase
+       (decompose, forward, MAC, inverse, recombine) and after a full product,
+       each at another point of the ``core_clk`` cycle, and a core-side read in
+       the first fabric cycle after each release
+     - the read ends OKAY with 0 or ERROR within 8 cycles, ``PRODUCT_COUNT``
+       and ``STATUS`` are cleared, CTRL and the tables are kept, the products
+       after each reset are right, ``irq`` falls, and the first ciphertext beat
+       is taken exactly at the eighth ``core_clk`` edge after ``core_rst_n``
+       rises
+   * - ``test=fabric_reset``
+     - fabric resets in a ciphertext, a key and a result, with CTRL.RUN set
+       again at once or left clear
+     - a write in the first cycle after each reset is taken, the fabric
+       registers are cleared, products in progress complete, a clear RUN holds
+       the next ciphertext, and ``irq`` follows DONE
+   * - ``test=reset_sweep``
+     - a TABLE_CMD read or write with a core or a fabric reset started in each
+       cycle of it, with the phase of ``fab_clk`` moved at each step
+     - OKAY only for a command that acted, ERROR where the interface requires
+       it, a transfer sampled in reset does nothing, and nothing acts after the
+       reset
+   * - ``test=both_resets`` ``seed=3``
+     - random inputs on every port before any reset, both resets together at
+       their minimum length, and both again during a key
+     - reset values from an unknown start, a write in the first cycle after,
+       and the product restarted after the reset
+   * - ``test=result_stall_reset``
+     - a core reset with ``res_tready`` held low (design review case R5)
+     - no stale beat is offered after the reset, and ``STATUS`` and
+       ``PRODUCT_COUNT`` are cleared
+   * - ``test=markers``
+     - ``ct_tlast`` and ``key_last`` early, extra and missing
+     - the error bits, ``irq`` with and without its enable, clearing by a
+       written 1 only, and DONE
+   * - ``test=ahb``
+     - every register, unused bits, wrong sizes, unmapped offsets, SEQ, IDLE,
+       BUSY and unselected transfers, the table load and read-back, CTRL.RUN,
+       and TABLE_CMD during a product
+     - reset values, read-back, ERROR with no effect, the RUN latency, and a
+       refused TABLE_CMD that changes no table and no staging register
+
+The core reset's release is counted in ``core_clk`` edges from the rise of
+``core_rst_n``, which the bench places between edges. A rise close to an edge
+can take one edge more in silicon, which no simulation shows.
+
+Lane counts
+-----------
+
+Sign-off runs the bench at the default of two lanes. ``scripts/run_lanes.sh``
+copies the top with another ``LANES`` default and runs ``test=workload`` on it,
+and ``make test`` runs it at one and three lanes. The results are the same bits
+at every lane count, so the same vectors serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - ``cycles_per_product``
+     - ``latency_cycles``
+     - limit on the interval
+   * - 1
+     - 25,423
+     - 27,483
+     - 26,368
+   * - 2
+     - 12,724
+     - 14,785
+     - 12,800
+   * - 3
+     - 10,568
+     - 14,783
+     - 10,918
+
+The limits at one and three lanes are the interface's approximate figures plus
+3%.
+
+Coverage and mutants
+--------------------
+
+The figures below come from
+``signoff run signoff/ilex_epu.toml -j 4 --only coverage,mutants`` on the RTL
+and bench of this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - lines
+     - 98.65% (1,024 of 1,038)
+     - 90%
+   * - branches
+     - 98.00% (538 of 549)
+     - 90%
+   * - mutants over all modules
+     - 29 of 30 caught (96.7%), 5 more proved equivalent
+     - 85%
+   * - mutants in control logic
+     - 16 of 20 caught (80%), 1 more proved equivalent
+     - 70%
+
+The lines not reached are the add/subtract stage's rounding shifts of 2 and 3,
+which no pass uses, the default arms of four state machines, the combiner's
+path for a missing second partial, which only one lane takes, and the
+sequencer's wait for the result banks before a MAC, because no run holds a
+result back for longer than the next product's forward transforms.
+
+An earlier run of the same command, before the first-beat check and before the
+accumulator became a carry-save pair, caught 28 of 30 over all modules and 16
+of 20 in control logic. Mutant 21 below was the difference.
+
+Survivors
+---------
+
+The numbers are those of the run above. A survivor gets a better test where a
+behaviour at the ports can show it. The design and the draw are not changed to
+remove one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 50
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Reason
+   * - 21
+     - ``rtl/epu_reset_sync.v:13``, the reset synchronizer's first flop is
+       never reset
+     - caught by ``test=core_reset``
+     - The engine leaves reset one edge early, and the first ciphertext beat
+       is taken at the seventh ``core_clk`` edge after ``core_rst_n`` rises.
+       The Ilex-EPU interface gives the eighth (section Resets).
+   * - 13
+     - ``rtl/epu_bank_array.v:75``, bit 112 of a word that the decomposer
+       writes into D0 is set
+     - no port can show it
+     - Bit 112 is bit 16 of digit 3's sign extension in the raw layout. The
+       first forward pass reads only the low 12 bits of each digit, and
+       nothing else reads a raw word.
+   * - 94
+     - ``rtl/epu_lane_ctrl.v:230``, lane 0 starts its next digit prefetch
+       without waiting for its MAC phase and its ready
+     - no port can show it
+     - Lane 0 sees key words only once the key ingress has started, which
+       waits for ``mac_go``, and ``mac_go`` needs the ready of both lanes. The
+       removed term is true whenever the others are.
+   * - 95
+     - ``rtl/epu_clock_gate.v:11``, lane 1's data clock is never gated
+     - no port can show it
+     - The gate only saves power. Every register behind it either loads on an
+       enable from ungated control (accumulator, digit buffers, partial sums)
+       or is loaded within a job before it is read.
+   * - 103
+     - ``rtl/epu_lane_ctrl.v:251``, bit 1 of lane 1's prefetch slot is held at
+       0 during MAC
+     - no port can show it
+     - At two lanes the slot is 0 or 1 while a fetch is active. Bit 1 is set
+       only after the last slot, when nothing reads it, and the buffer index
+       and the bank select use bit 0 alone.
+   * - 109
+     - ``rtl/epu_bank_array.v:71``, bank D2 is requested in every cycle
+     - no port can show it
+     - Only the request is stuck, not the write enable, so D2 reads word 0 in
+       every cycle in which nothing else uses it. A read changes no stored
+       word, and D2's read register is reloaded at the edge at which the lane
+       takes the word of its own read, so the lane never sees the extra read.
+
+For each of the five we also simulated the mutated design beside the unmutated
+one on the same inputs, through the twelve runs and nine more runs of three
+overlapping products with random stalls on every stream, some with key pauses
+at bin pairs. No output differed in any cycle. That harness is built on
+sign-off's own mutated netlist and is not kept in the repository.
+
+Own checks
+----------
+
+The four-state reset simulation, the SLVT share and the scan shift through
+every chain are checks of our own, described in the Ilex-EPU own checks.
+
+Not verified
+------------
+
+- The reset, stall, marker and AHB-Lite runs run at two lanes only. At one and
+  three lanes only the workload runs.
+- Simulation resolves every synchronizer in a fixed number of cycles. The
+  extra cycle that a synchronizer can add is reached only by the moving
+  ``fab_clk`` phase in ``test=reset_sweep``.
+- ``PRODUCT_COUNT`` is never driven to its wrap.
+- The table read-back returns lane 0's entry only. The other lanes' tables are
+  checked only through the products.
+- The error bound of random products is the model's test, and the bench
+  compares bits with the model rather than with exact arithmetic.
+- The clock gates are checked for function only. Their saving is the power
+  analysis's concern.
+- Mutants 13, 94, 95, 103 and 109 change nothing at the ports, so no test
+  can catch them.
