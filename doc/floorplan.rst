@@ -383,7 +383,8 @@ is known after reset in functional mode. The reset flop nearest the end of
 the chain is moved to its end. Synthesis merges the reset into the
 next-state logic, so such a flop is found by tracing its data input back
 through gates to the reset. A slab of the lane datapath can hold no reset
-flop, and then borrows the nearest spare one of another chain.
+flop. It then swaps its last flop for the nearest spare reset flop of
+another chain, so that the chains keep their lengths.
 
 Every SDFH flop has only an inverted output, so the data inverts at every
 stage. The flow writes each chain's order to ``scan_chains.txt`` among its

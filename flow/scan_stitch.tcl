@@ -155,8 +155,9 @@ if {![dict exists $reset_nets core_clk]} {
 # A chain that ends on a datapath flop without reset leaves scan_out
 # unknown after reset in functional mode. The reset flop nearest the end
 # of each chain is moved to its end, which adds no logic. A slab of the lane
-# datapath can hold no reset flop at all, and then takes the nearest spare
-# one of another chain of its domain.
+# datapath can hold no reset flop at all. It then swaps its last flop for
+# the nearest spare reset flop of another chain of its domain, so that the
+# chains keep their lengths.
 set ends [dict create]
 set spares {}
 foreach {chain domain flops} $chains {
@@ -174,6 +175,8 @@ foreach {chain domain flops} $chains {
     lappend spares [list $domain $chain {*}[lindex $flops $index]]
   }
 }
+
+set swaps [dict create]
 foreach {chain domain flops} $chains {
   if {[dict exists $ends $chain]} {
     continue
@@ -192,20 +195,31 @@ foreach {chain domain flops} $chains {
   if {$best < 0} {
     utl::error FLW 924 "chain $chain in $domain has no flop with a reset to end on"
   }
-  dict set ends $chain [lindex $spares $best 4]
+  set spare [lindex $spares $best 4]
+  dict set ends $chain $spare
+  dict set swaps $spare [lindex $flops end]
   utl::info FLW 926 [format "chain %d ends on %s of chain %d, %.1f um away" $chain \
-    [[lindex $spares $best 4] getName] [lindex $spares $best 1] $distance]
+    [$spare getName] [lindex $spares $best 1] $distance]
   set spares [lreplace $spares $best $best]
+}
+
+set moved [dict create]
+dict for {spare flop} $swaps {
+  dict set moved [lindex $flop 2] 1
 }
 set ordered {}
 foreach {chain domain flops} $chains {
+  set end [dict get $ends $chain]
   set kept {}
   foreach flop $flops {
-    if {[lsearch -exact [dict values $ends] [lindex $flop 2]] < 0} {
+    set inst [lindex $flop 2]
+    if {[dict exists $swaps $inst]} {
+      lappend kept [dict get $swaps $inst]
+    } elseif {$inst ne $end && ![dict exists $moved $inst]} {
       lappend kept $flop
     }
   }
-  lappend kept [list 0 0 [dict get $ends $chain]]
+  lappend kept [list 0 0 $end]
   lappend ordered $chain $domain $kept
 }
 set chains $ordered
