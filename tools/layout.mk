@@ -1,3 +1,4 @@
+LAYOUT_MK      := $(lastword $(MAKEFILE_LIST))
 FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_PNR     ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
@@ -74,7 +75,7 @@ $(LAYOUT_DEF): $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb
 	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(@D)/write_def.tcl
 	$(LAYOUT_PNR) -exit $(@D)/write_def.tcl
 
-.PHONY: layout-def layout-check layout-picture
+.PHONY: layout-def layout-check layout-picture layout-doc-pictures
 layout-def: $(LAYOUT_DEF)
 
 layout-check: $(LAYOUT_DEF)
@@ -84,3 +85,12 @@ layout-picture: $(LAYOUT_DEF)
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(basename $(LAYOUT_DEF)).png \
 	LAYOUT_CONGESTION=$(basename $(LAYOUT_DEF))_congestion.png \
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# COMMITTED PICTURES
+# The final layout for the documents and the global-route congestion for the
+# run records, cut to 1000 pixels and 64 colours so that they stay small.
+layout-doc-pictures:
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-picture LAYOUT_STAGE=6_final
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-picture LAYOUT_STAGE=5_1_grt
+	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/6_final.png -resize 1000x -colors 64 PNG8:doc/layout.png
+	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/5_1_grt_congestion.png -resize 1000x -colors 64 PNG8:runs/congestion_grt.png
