@@ -60,7 +60,7 @@ export PRE_CTS_TCL            = $(HOOK_DIR)pre_cts.tcl
 export POST_CTS_TCL           = $(HOOK_DIR)post_cts.tcl
 export CONSTRAINTS_FILE       = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-# Sign-off read hold 12 ps worse at the fast corner than the flow's last
+# Sign-off read hold about 12 ps worse at the fast corner than the flow's last
 # report, on a path into an SRAM input, so repair keeps 15 ps in hand.
 export HOLD_SLACK_MARGIN      = 15
 # Setup after detailed routing and extraction came out 8 ps below the
