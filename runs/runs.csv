@@ -13,4 +13,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 10_setup_margin,2026-12-25 22:13,22:08 synthesis (carry-save accumulator),final report,-2.4,-23.9,,10,0,33549,global-route repair reached +5.4 ps; extraction lost 8 ps
 10_setup_margin,2026-12-25 22:26,22:08 synthesis (carry-save accumulator),final report,15.7,0,,6,0,33662,repair keeps 10 ps of setup in hand
 11_final,2026-12-25 22:31,22:08 synthesis (carry-save accumulator),final report,7.8,0,,9,0,33600,chain ends by moving a flop; core chains differed by two flops; not signed off
-11_final,2026-12-25 22:37,22:08 synthesis (carry-save accumulator),final report,9.4,0,,21,0,33602,chain ends by swapping; floorplan check 50 of 50; whole sign-off
+11_final,2026-12-25 22:37,22:08 synthesis (carry-save accumulator),final report,9.4,0,2.5,21,0,33602,chain ends by swapping; SIGNOFF PASS (setup +5.7 ps and hold +2.5 ps at sign-off)
