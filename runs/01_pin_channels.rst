@@ -7,14 +7,14 @@ and no region for the read registers, overflowed by 27,628 tracks.
 Cause
 -----
 
-Left free, each macro's read register and read clock gate followed its far
-reader. Every bank's read bus then crossed the digit bank column on M6, the
+Left free, the read register and read clock gate of each macro followed its
+far reader. The read bus of each bank then crossed the digit bank column on M6, the
 only horizontal layer over a macro, instead of one merged bus for each lane.
 
 Fix
 ---
 
-Each macro's read register, read clock gate and the bank port multiplexers
+The read register and read clock gate of each macro and the bank port multiplexers
 two gates deep are held in the channel that its pins face. Read
 multiplexers up to three gates deep join the channel of their source. The
 regions are removed before the clock tree, so that hold buffers can stand
@@ -33,5 +33,5 @@ next to the pins.
 Unchecked
 ---------
 
-No timing or detailed routing was run at this stage. The run's log was not
+No timing or detailed routing was run at this stage. The log of the run was not
 kept, so the layers of the overflow are not known.

@@ -17,4 +17,4 @@ column.
 Unchecked
 ---------
 
-The figure comes from placed timing only. The run's log was not kept.
+The figure comes from placed timing only. The log of the run was not kept.

@@ -14,7 +14,7 @@ Cause
 
 Synthesis merged the ``scan_mode`` multiplexer of the reset synchronizer
 with the gating of ``key_ready``. Case analysis of ``scan_mode`` = 0 then no
-longer cut the path from the raw reset, and sign-off's crossing check later
+longer cut the path from the raw reset, and the crossing check of sign-off later
 counted 472 paths from ``core_rst_n`` into core registers.
 
 Fix

@@ -2,9 +2,9 @@ First global routes of the full netlist
 =======================================
 
 Three global routes of the 19:36 netlist (75,000 cells) with the pin
-channel and lane regions, 19:50 to 19:58. The figure is the router's final
-congestion report, in tracks over the adjusted capacity. Every overflowing
-edge still had free tracks.
+channel and lane regions, 19:50 to 19:58. The figure comes from the final
+congestion report of the router, in tracks over the adjusted capacity. All overflowing
+edges still had free tracks.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Power straps
 ============
 
-The flow's own static analysis after global routing, at the slow corner
+The static analysis of the flow after global routing, at the slow corner
 with its default activity, read the drop on VDD.
 
 .. list-table::
@@ -32,7 +32,7 @@ about half a pitch in from the core edge.
 
 Sign-off later read 1.31% (9.19 mV) on the routed layout of run 08, fed at
 the 26 M9 pin shapes of each rail at the typical corner with the workload's
-activity and 3 mW for each SRAM, against the limit of 3%. The flow's figure
+activity and 3 mW for each SRAM, against the limit of 3%. The figure of the flow
 is higher because it takes the slow corner and a default activity. The
 SRAM power is an estimate, since the macros have a typical view only.
 

@@ -56,12 +56,12 @@ Causes
 - Of the other 12 slew misses, all are scan enable pins of lane 0 at up to
   327 ps. The functional constraints hold ``scan_en`` at 0, and repair
   passes over a net that case analysis holds constant. With the case
-  analysis lifted, the flow's own timer read 23 such pins at up to 359 ps.
+  analysis lifted, the timer of the flow read 23 such pins at up to 359 ps.
 - Timing repair merged the port buffers of ``ct_tvalid`` and ``res_tvalid``
   into the gates behind them.
 - The flow repaired hold to 10 ps with global-route parasitics. After
-  detailed routing and extraction the path into the scratch macro's write
-  data lost 12.9 ps at the fast corner.
+  detailed routing and extraction the path into the write data of the
+  scratch macro lost 12.9 ps at the fast corner.
 - The crossings came from the reset bypass (run 03), and the unread inputs
   of the structure check were then allowed in the configuration.
 

@@ -2,17 +2,17 @@ SRAM clocks, scan enable and port buffers
 =========================================
 
 Run of 21:50 on the netlist of the reset bypass change (75,228 cells), with
-the fixes for the failures of run 08. Sign-off's crossing, electrical,
-slack and clock checks were run on it alone.
+the fixes for the failures of run 08. The crossing, electrical, slack
+and clock checks of sign-off were run on it alone.
 
 Fixes
 -----
 
-- Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+- Each SRAM clock pin gets a separate buffer beside the pin, fed from the
   input net of the nearest ungated leaf buffer. The macro sits at leaf depth
   and loads no leaf.
 - After global routing, the scan enable tree is repaired with the case
-  analysis of ``scan_en`` and ``scan_mode`` lifted, and every port that
+  analysis of ``scan_en`` and ``scan_mode`` lifted, and each port that
   meets logic gets a buffer again (31 ports, 16 of them ``ct_tdata`` bits
   whose buffers repair had merged away).
 - Repair aims at 90% of the slew and capacitance limits, and hold repair
@@ -62,10 +62,10 @@ Results
      - 33,245 um2
      - 33,385 um2
 
-The timer's table still showed two SRAM clock pins at 78.7 and 77.7 ps at
+The timing table still showed two SRAM clock pins at 78.7 and 77.7 ps at
 the typical corner (twiddle table W1 and result bank R1), which the clock
 check passed. Their buffers were copies of BUFx2 leaf buffers, weak for a
-25 fF pin, so the next run gives every SRAM clock a BUFx4f.
+25 fF pin, so the next run gives each SRAM clock a BUFx4f.
 
 The carry-save accumulator landed during the run, so the layout was
 repeated on the new netlist (run 10).
@@ -76,4 +76,4 @@ Unchecked
 The remaining overflow lies at the pin edge of digit bank D2 near the north
 core edge (x 200 to 202 um, y 170 to 175 um) and in the corridor at
 (169.3, 100.3). A global route of the same database without the pin access
-step read no overflow, so these few edges are within the router's noise.
+step read no overflow, so these few edges are within the noise of the router.

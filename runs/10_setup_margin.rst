@@ -3,7 +3,7 @@ Setup margin after the carry-save accumulator
 
 The carry-save accumulator changed the netlist to 75,883 cells and 16,779
 registers. Its first layout, with the fixes of run 09, closed with a small
-setup miss in the flow's final report on extracted parasitics.
+setup miss in the final report of the flow on extracted parasitics.
 
 .. code-block:: text
 

@@ -3,7 +3,7 @@ Final layout and sign-off
 
 The layout of 22:37 on the netlist of the carry-save accumulator (75,883
 cells, 16,779 registers) is the one that sign-off reads from
-``build/layout/final``. It carries every fix of runs 09 and 10, and each
+``build/layout/final``. It carries all fixes of runs 09 and 10, and each
 scan chain now ends on a flop with a synchronous reset.
 
 Scan chain ends
@@ -14,7 +14,7 @@ without reset, so their ``scan_out`` stayed unknown after reset in the
 four-state check of the final netlist. The stitch step now moves the reset
 flop nearest the end of each chain to its end. Synthesis merges the reset
 into the next-state logic, so a reset flop is one whose data input reaches
-the core reset synchronizer's output (or ``ahb_hresetn`` in the fabric
+the output of the core reset synchronizer (or ``ahb_hresetn`` in the fabric
 chain) through gates alone. This adds no logic, and the flops keep their
 function. Only chain 2, a slab of lane datapath, holds no such flop. It
 swaps its last flop for a spare reset flop of chain 1, 21.8 um away.
@@ -57,8 +57,8 @@ Flow figures
      - 7.06%
      - 6.42%
 
-Own checks
-----------
+Project checks
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +83,14 @@ Overflow
 --------
 
 Global-route overflow stays at a few tracks over the adjusted capacity,
-with free tracks on every edge, and moves between runs of nearly the same
+with free tracks on all edges, and moves between runs of nearly the same
 design (4 to 21 in runs 09 to 11). The edges lie at macro pin edges near
 the north and south core edges (digit banks D2 and D3 at x = 200 um, the
 twist table T1 at x = 48 um, the twiddle table W0 at x = 80 um) and at the
 east end of the lane zone by the centre line (x = 160 um). Lowering the
 reserve in the pin strips by a region adjustment cut capacity further and
 raised the overflow from 0 to 36 in a trial global route, so it was not
-used. The detailed router finishes with no violation in every run. We have
+used. The detailed router finishes with no violation in each run. We have
 not found the cause. The hold buffers of the SRAM inputs, which sit at
 those pin edges, are the first suspect.
 
@@ -153,4 +153,4 @@ Paths into and out of the SRAMs, their power and the static drop rest on
 the macros' typical view and are estimates. Sign-off checked the
 functional and shift modes only. The setup and hold margins at sign-off
 are thin (5.7 and 2.5 ps), so any change to the netlist or the flow needs
-its own whole run.
+a new whole run.
