@@ -56,7 +56,7 @@ if {[dict size $leaves] == 0} {
 }
 
 # SRAM CLOCK PINS
-# Each macro gets a buffer of its own beside its clock pin, on the input net
+# Each macro gets a separate buffer beside its clock pin, on the input net
 # of the nearest leaf buffer. The macro then sits at the depth of the leaves
 # and loads none of them. Hung on the leaf nets themselves, four macros of
 # 25 fF each shared one leaf, and its flops saw a clock slew of 0.45 ns at

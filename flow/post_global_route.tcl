@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # PORT BUFFERS
 # Timing repair can merge a port buffer into the gate behind it, as it did
-# on ct_tvalid and res_tvalid. Every port that meets logic gets a buffer
+# on ct_tvalid and res_tvalid. Each port that meets logic gets a buffer
 # again here, after the last repair. Clock ports and unread inputs are left.
 set block [ord::get_db_block]
 set clock_ports {}
