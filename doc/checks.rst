@@ -172,6 +172,31 @@ data port, and a scan output joined by an assignment.
        functional enable that is high in shift
      - tracer fails
 
+Clock tree
+----------
+
+``scripts/clock_tree_report.tcl`` reads the final routed layout
+(``build/layout/final/ilex_epu.def``), the ASAP7 Liberty of the flavours that
+its cells use (LVT and SLVT in the current layout), the parasitics that
+sign-off extracted for the corner (``build/signoff/ilex_epu/parasitics``) and
+the functional constraints, with clocks propagated. ``check-clock-tree`` runs
+it in one OpenROAD session per corner: slow (SS), typical (TT) and fast (FF).
+For ``core_clk`` and ``fab_clk`` it gives the number of register clock pins,
+the least, mean and greatest insertion delay (late arrival of the rising edge
+at the clock pin, derates included), the skew (greatest minus least), and the
+worst offset from the mean of a port register, one whose ``D`` or output
+reaches a port through buffers alone. Clock gates are not counted as
+registers, and the macros' clock pins are listed on their own.
+
+The check fails when ``core_clk`` at SS has an insertion above 300 ps or a
+skew above 40 ps, the plan's aims (``CLOCK_TREE_MAX_INSERTION`` and
+``CLOCK_TREE_MAX_SKEW`` set them), and when a file is missing, a corner's
+Liberty, parasitics or constraints do not load, a used cell has no Liberty,
+or a clock reaches no register. The offset of port registers is shown
+against its aim of 30 ps but does not fail the check.
+``check-clock-tree-selftest`` must fail twice: on a SPEF path that does not
+exist, and with the skew aim lowered to 1 ps.
+
 Running
 -------
 
@@ -198,6 +223,10 @@ Running
      - the final netlist (``CHECKS_FINAL``)
    * - ``check-scan-selftest``
      - the seven sample netlists
+   * - ``check-clock-tree``
+     - the final layout and sign-off's parasitics, three corners
+   * - ``check-clock-tree-selftest``
+     - a missing SPEF and a 1 ps skew aim, must fail
    * - ``checks``
      - all of the above
 

@@ -9,11 +9,11 @@ CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
 .PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
-	check-scan check-scan-selftest
+	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest
 
 # Every check runs even when an earlier one fails, and the summary names the failures.
 CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
-	check-scan-selftest
+	check-scan-selftest check-clock-tree check-clock-tree-selftest
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -145,3 +145,29 @@ check-scan-selftest:
 	elif grep -q '^SCAN chain 7 .* wrong [1-9]' $(SCAN_SAMPLES)/wrong_length.log; \
 	then echo "shift bench fails on a wrong chain length as it must"; \
 	else echo "shift bench failed on a wrong chain length for another reason"; exit 1; fi
+
+# CLOCK TREE
+# One session per corner, on the final layout with sign-off's parasitics. The aims bind core_clk at SS.
+CLOCK_TREE_DIR = $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree_report.tcl
+
+check-clock-tree:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@failed=0; \
+	for corner in slow typical fast; do \
+		CLOCK_TREE_CORNER=$$corner $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/$$corner.log 2>&1 || failed=1; \
+		grep -A3 '^clock ' $(CLOCK_TREE_DIR)/$$corner.log; grep '^CLOCK TREE' $(CLOCK_TREE_DIR)/$$corner.log || echo "$$corner: no result"; \
+	done; \
+	test $$failed -eq 0
+
+# A wrong SPEF path and a lowered skew aim must both fail.
+check-clock-tree-selftest:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@if CLOCK_TREE_SPEF=$(CLOCK_TREE_DIR)/missing.spef $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/bad_spef.log 2>&1; \
+	then echo "clock tree check passed a missing SPEF"; exit 1; \
+	else grep '^CLOCK TREE FAIL' $(CLOCK_TREE_DIR)/bad_spef.log; fi
+	@if CLOCK_TREE_MAX_SKEW=1 $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/low_aim.log 2>&1; \
+	then echo "clock tree check passed a skew aim of 1 ps"; exit 1; \
+	elif grep -q '^CLOCK TREE FAIL core_clk skew' $(CLOCK_TREE_DIR)/low_aim.log; \
+	then grep '^CLOCK TREE FAIL' $(CLOCK_TREE_DIR)/low_aim.log; \
+	else echo "clock tree check failed a skew aim of 1 ps for another reason"; exit 1; fi
