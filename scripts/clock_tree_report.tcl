@@ -58,17 +58,13 @@ if {[catch {
 puts "corner $corner ($pvt), flavours [dict keys $flavours]"
 
 # Every cell with logic must have its Liberty.
+set modelled {}
+foreach cell [get_lib_cells */*] { dict set modelled [get_name $cell] 1 }
 set missing {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
-    if {[get_lib_cells -quiet */$name] eq ""} { dict set unmodelled $name 1 }
-  }
-}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[info exists unmodelled] && [dict exists $unmodelled $name]} { dict set missing $name 1 }
+  if {[dict exists $modelled $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  dict set missing $name 1
 }
 if {[dict size $missing]} { fail "no Liberty for [dict keys $missing]" }
 
