@@ -197,6 +197,14 @@ against its aim of 30 ps but does not fail the check.
 ``check-clock-tree-selftest`` must fail twice: on a SPEF path that does not
 exist, and with the skew aim lowered to 1 ps.
 
+The report has not completed a session yet. On the final layout it stops
+making progress after the Liberty is read, before the parasitics are loaded,
+and the cause is not found. Only the missing-SPEF case of the self-test has
+been seen to fail as it should. Until the report runs, it is left out of
+``make checks``, and the clock figures come from sign-off's clocks check on the
+recorded run (insertion 299 ps and skew 40.3 ps for ``core_clk`` at SS, port
+registers within 17.3 ps of the mean).
+
 Running
 -------
 

@@ -39,8 +39,11 @@ set block [ord::get_db_block]
 
 # Liberty only for the flavours that the layout uses.
 set flavours {}
+set masters {}
 foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} { dict set flavours $vt 1 }
+  set name [[$inst getMaster] getName]
+  dict set masters $name 1
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt]} { dict set flavours $vt 1 }
 }
 if {![dict size $flavours]} { fail "no standard cell in $def" }
 set lib_dir $platform/lib/NLDM
@@ -58,13 +61,10 @@ if {[catch {
 puts "corner $corner ($pvt), flavours [dict keys $flavours]"
 
 # Every cell with logic must have its Liberty.
-set modelled {}
-foreach cell [get_lib_cells */*] { dict set modelled [get_name $cell] 1 }
 set missing {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[dict exists $modelled $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
-  dict set missing $name 1
+foreach name [dict keys $masters] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  if {![llength [get_lib_cells -quiet */$name]]} { dict set missing $name 1 }
 }
 if {[dict size $missing]} { fail "no Liberty for [dict keys $missing]" }
 
