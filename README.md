@@ -19,6 +19,9 @@ four-state reset simulation, the SLVT share and the floorplan targets) pass on
 the same layout. The RTL is frozen at the commit that made the MAC accumulator
 a carry-save pair, and the outline was fixed from it. Open points:
 
+- The project's own clock-tree report has not completed a session on the
+  final layout, so it is left out of `make checks` and listed in
+  `signoff/pending`. The clock figures below are sign-off's.
 - Global routing ends a few tracks over the adjusted capacity on some gcell
   edges (8 in the final run), with free tracks on every edge, and detailed
   routing is clean. The cause has not been found.
@@ -56,7 +59,7 @@ specification's 3 mW per macro, so those figures are estimates.
 | static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 171.6 mW |
 | throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product |
 | size | about 85,000 cells | 75,869 synthesized, 93,315 placed with taps, tree and repair |
-| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 299 ps insertion, 40.3 ps skew (sign-off's figures) |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 299 ps insertion, 40.3 ps skew (sign-off's figures), 0.3 ps over the skew aim |
 
 ## Using the repository
 
