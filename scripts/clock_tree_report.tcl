@@ -1,5 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set project [file normalize [file join [file dirname [info script]] ..]]
+set started [clock milliseconds]
+
+# Line buffering, so that the log shows how far a session got.
+fconfigure stdout -buffering line
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -9,6 +13,10 @@ proc env_or {name default} {
 proc fail {text} {
   puts "CLOCK TREE FAIL $text"
   exit 1
+}
+
+proc step {text} {
+  puts [format "%-30s %6.1f s" $text [expr {([clock milliseconds] - $::started) / 1000.0}]]
 }
 
 # INPUTS
@@ -23,6 +31,9 @@ set sdc [env_or CLOCK_TREE_SDC $project/constraints/ilex_epu_func.sdc]
 set max_insertion [env_or CLOCK_TREE_MAX_INSERTION 300]
 set max_skew [env_or CLOCK_TREE_MAX_SKEW 40]
 set port_aim [env_or CLOCK_TREE_PORT_AIM 30]
+foreach aim [list $max_insertion $max_skew $port_aim] {
+  if {![string is double -strict $aim]} { fail "aim $aim is no number" }
+}
 foreach file [list $def $spef $sdc] {
   if {![file readable $file]} { fail "cannot read $file" }
 }
@@ -36,6 +47,7 @@ if {[catch {
   read_def $def
 } error]} { fail "layout did not load: $error" }
 set block [ord::get_db_block]
+step "layout read"
 
 # Liberty only for the flavours that the layout uses.
 set flavours {}
@@ -67,23 +79,39 @@ foreach name [dict keys $masters] {
   if {![llength [get_lib_cells -quiet */$name]]} { dict set missing $name 1 }
 }
 if {[dict size $missing]} { fail "no Liberty for [dict keys $missing]" }
+step "Liberty read"
 
 # PARASITICS AND CONSTRAINTS
 if {[catch { read_spef $spef } error]} { fail "parasitics did not load: $error" }
+step "parasitics read"
 set ::clock_tree_built 1
 if {[catch { read_sdc $sdc } error]} { fail "constraints did not load: $error" }
 set_propagated_clock [all_clocks]
+step "constraints read"
 
-# Late arrival of the clock's rising edge at a pin, in ps; empty if the edge does not arrive.
+# A clock net left out of the SPEF, as with a SPEF of another layout, would be timed without its wire.
+set sources [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
+set unannotated ""
+foreach line [split [string trim $text] \n] {
+  set name [string trim $line]
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $name -> count]} { lappend unannotated $count; continue }
+  if {$name in $sources} { fail "clock port $name has no parasitics in $spef" }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 && ![llength [get_ports -quiet $name]]} { fail "unannotated driver $name not found in the layout" }
+  if {[llength $pin] == 1 && [sta::is_clock $pin]} { fail "clock driver $name has no parasitics in $spef" }
+}
+if {[llength $unannotated] != 2} { fail "no parasitic annotation report" }
+puts "[tcl::mathop::+ {*}$unannotated] drivers without parasitics, none on a clock"
+step "annotation checked"
+
+# Late arrival of the clock's rising edge at a pin, in ps, derates included; empty if that edge does not reach
+# the pin or another clock does.
 proc rise_arrival {pin clock} {
-  set text [with_output_to_variable report_arrival -digits 3 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0} { return "" }
-  if {[scan [string range $text [expr {$at + [string length $head]}] end] {%f:%f} early late] == 2} { return $late }
-  # The pin sees the rising edge inverted.
-  if {[regexp {f\s+([-0-9.]+):([-0-9.]+)} [string range $text $at end] -> early late]} { return $late }
-  return ""
+  if {[lmap other [get_property $pin clocks] { get_name $other }] ne [list $clock]} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![string match "* $clock ^ (clock prop) *" "[$path tag] "]} { return "" }
+  expr {[$path arrival] * 1e12}
 }
 
 # REGISTERS
@@ -94,7 +122,7 @@ foreach clock {core_clk fab_clk} {
   set unclocked 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell ref_name] in $macros} continue
     if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} continue
     set time [rise_arrival $pin $clock]
     if {$time eq ""} { incr unclocked; continue }
@@ -103,19 +131,25 @@ foreach clock {core_clk fab_clk} {
     dict set clock_of $name $clock
   }
   if {![dict exists $arrivals $clock]} { fail "no register of $clock found" }
-  if {$unclocked} { fail "$unclocked registers of $clock see no rising edge" }
+  if {$unclocked} { fail "$unclocked registers of $clock see no rising edge of $clock alone" }
 }
+step "register arrivals"
 
 # MACROS
 set macro_arrivals {}
-foreach cell [get_cells -quiet -filter is_macro *] {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"] {
-    foreach clock {core_clk fab_clk} {
-      set time [rise_arrival $pin $clock]
-      if {$time ne ""} { lappend macro_arrivals [list [get_full_name $pin] $clock $time] }
+foreach macro $macros {
+  foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"] {
+      set found 0
+      foreach clock {core_clk fab_clk} {
+        set time [rise_arrival $pin $clock]
+        if {$time ne ""} { lappend macro_arrivals [list [get_full_name $pin] $clock $time]; incr found }
+      }
+      if {$found != 1} { fail "macro clock pin [get_full_name $pin] sees no rising edge of one clock alone" }
     }
   }
 }
+if {![llength $macro_arrivals]} { fail "no macro clock pin found" }
 
 # PORT REGISTERS
 # A register whose D or output reaches a port through buffers alone.
@@ -149,6 +183,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+step "port registers traced"
 
 # TABLE
 puts [format "%-9s %-8s %9s %8s %8s %8s %8s %9s %s" clock corner registers min mean max skew port_off port_register]
@@ -167,13 +202,18 @@ foreach clock {core_clk fab_clk} {
     if {$worst_off eq "" || $off > $worst_off} { set worst_off $off; set worst_name $name }
   }
   set shown [expr {$worst_off eq "" ? "-" : [format %.1f $worst_off]}]
-  puts [format "%-9s %-8s %9d %8.1f %8.1f %8.1f %8.1f %9s %s" $clock $corner [llength $times] $low $mean $high $skew $shown $worst_name]
+  puts [format "%-9s %-8s %9d %8.1f %8.1f %8.1f %8.1f %9s %s" $clock $corner [llength $times] $low $mean $high $skew $shown \
+    [string map {\\ {}} $worst_name]]
   set ports [llength [lmap name [dict keys $port_registers] { if {[dict get $clock_of $name] ne $clock} continue; set name }]]
   puts "  $ports port registers; aims at SS: insertion < $max_insertion ps, skew < $max_skew ps, port registers within $port_aim ps of the mean"
   # The aims bind core_clk at SS.
   if {$clock eq "core_clk" && $pvt eq "SS"} {
-    if {$high > $max_insertion} { lappend failed "$clock insertion [format %.1f $high] ps above $max_insertion ps" }
-    if {$skew > $max_skew} { lappend failed "$clock skew [format %.1f $skew] ps above $max_skew ps" }
+    if {$high > $max_insertion} {
+      lappend failed [format "%s insertion %.1f ps above the aim of %s ps at %s" $clock $high $max_insertion $pvt]
+    }
+    if {$skew > $max_skew} {
+      lappend failed [format "%s skew %.1f ps above the aim of %s ps at %s" $clock $skew $max_skew $pvt]
+    }
   }
 }
 puts "macro clock pins"
@@ -181,7 +221,11 @@ foreach entry [lsort -index 0 $macro_arrivals] {
   lassign $entry pin clock time
   puts [format "  %-60s %-9s %8.1f" $pin $clock $time]
 }
-if {![llength $macro_arrivals]} { fail "no macro clock pin found" }
+step "done"
 
-if {[llength $failed]} { fail [join $failed {; }] }
+# One line for each missed aim, so that every miss shows.
+if {[llength $failed]} {
+  foreach text $failed { puts "CLOCK TREE FAIL $text" }
+  exit 1
+}
 puts "CLOCK TREE PASS $corner"
