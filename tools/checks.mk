@@ -12,9 +12,8 @@ CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECK
 	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest
 
 # Every check runs even when an earlier one fails, and the summary names the failures.
-# The clock tree report is left out of the list until it completes a session (see the checks notes).
 CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
-	check-scan-selftest
+	check-scan-selftest check-clock-tree check-clock-tree-selftest
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -149,26 +148,53 @@ check-scan-selftest:
 
 # CLOCK TREE
 # One session per corner, on the final layout with sign-off's parasitics. The aims bind core_clk at SS.
-CLOCK_TREE_DIR = $(CHECKS_DIR)/clock_tree
-CLOCK_TREE_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree_report.tcl
+# A session takes about ten seconds, so one that runs into the time-out has stalled, and fails.
+CLOCK_TREE_DIR     = $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_TIMEOUT ?= 300
+CLOCK_TREE_RUN     = FLOW_HOME=$(FLOW_HOME) timeout -k 10 $(CLOCK_TREE_TIMEOUT) \
+	laypnr -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree_report.tcl
+
+# $(1) log; sets status to the session's exit status
+clock_tree_session = $(CLOCK_TREE_RUN) > $(1) 2>&1; status=$$?; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "CLOCK TREE FAIL timed out after $(CLOCK_TREE_TIMEOUT) s" >> $(1); fi
 
 check-clock-tree:
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@failed=0; \
 	for corner in slow typical fast; do \
-		CLOCK_TREE_CORNER=$$corner $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/$$corner.log 2>&1 || failed=1; \
-		grep -A3 '^clock ' $(CLOCK_TREE_DIR)/$$corner.log; grep '^CLOCK TREE' $(CLOCK_TREE_DIR)/$$corner.log || echo "$$corner: no result"; \
+		log=$(CLOCK_TREE_DIR)/$$corner.log; \
+		export CLOCK_TREE_CORNER=$$corner; $(call clock_tree_session,$$log); \
+		grep -A4 '^clock ' $$log; grep '^done ' $$log; \
+		if [ $$status -eq 0 ] && grep -q "^CLOCK TREE PASS $$corner$$" $$log; then grep '^CLOCK TREE' $$log; \
+		else grep '^CLOCK TREE FAIL' $$log || echo "$$corner: no result, exit status $$status, see $$log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
-# A wrong SPEF path and a lowered skew aim must both fail.
+# A missing SPEF, a SPEF without the clock nets and a lowered skew aim must fail, and generous aims must
+# pass, so that the skew failure comes from the comparison itself.
+CLOCK_TREE_SPEF_SS = $(CURDIR)/build/signoff/ilex_epu/parasitics/SS.spef
+
 check-clock-tree-selftest:
 	@mkdir -p $(CLOCK_TREE_DIR)
-	@if CLOCK_TREE_SPEF=$(CLOCK_TREE_DIR)/missing.spef $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/bad_spef.log 2>&1; \
-	then echo "clock tree check passed a missing SPEF"; exit 1; \
-	else grep '^CLOCK TREE FAIL' $(CLOCK_TREE_DIR)/bad_spef.log; fi
-	@if CLOCK_TREE_MAX_SKEW=1 $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/low_aim.log 2>&1; \
-	then echo "clock tree check passed a skew aim of 1 ps"; exit 1; \
-	elif grep -q '^CLOCK TREE FAIL core_clk skew' $(CLOCK_TREE_DIR)/low_aim.log; \
-	then grep '^CLOCK TREE FAIL' $(CLOCK_TREE_DIR)/low_aim.log; \
-	else echo "clock tree check failed a skew aim of 1 ps for another reason"; exit 1; fi
+	@export CLOCK_TREE_CORNER=slow CLOCK_TREE_SPEF=$(CLOCK_TREE_DIR)/missing.spef; $(call clock_tree_session,$(CLOCK_TREE_DIR)/bad_spef.log); \
+	if [ $$status -eq 0 ]; then echo "clock tree check passed a missing SPEF"; exit 1; \
+	elif grep -q '^CLOCK TREE FAIL cannot read .*missing.spef' $(CLOCK_TREE_DIR)/bad_spef.log; \
+	then echo "clock tree check fails on a missing SPEF as it must"; \
+	else echo "clock tree check failed a missing SPEF for another reason"; tail -3 $(CLOCK_TREE_DIR)/bad_spef.log; exit 1; fi
+	@# The first 2,000 nets of the slow SPEF leave the clock tree without parasitics.
+	@awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(CLOCK_TREE_SPEF_SS) > $(CLOCK_TREE_DIR)/partial.spef
+	@export CLOCK_TREE_CORNER=slow CLOCK_TREE_SPEF=$(CLOCK_TREE_DIR)/partial.spef; \
+	$(call clock_tree_session,$(CLOCK_TREE_DIR)/partial_spef.log); \
+	if [ $$status -eq 0 ]; then echo "clock tree check passed a SPEF without the clock nets"; exit 1; \
+	elif grep -q '^CLOCK TREE FAIL clock driver .* has no parasitics' $(CLOCK_TREE_DIR)/partial_spef.log; \
+	then echo "clock tree check fails on a SPEF without the clock nets as it must"; \
+	else echo "clock tree check failed a SPEF without the clock nets for another reason"; tail -3 $(CLOCK_TREE_DIR)/partial_spef.log; exit 1; fi
+	@export CLOCK_TREE_CORNER=slow CLOCK_TREE_MAX_SKEW=1; $(call clock_tree_session,$(CLOCK_TREE_DIR)/low_aim.log); \
+	if [ $$status -eq 0 ]; then echo "clock tree check passed a skew aim of 1 ps"; exit 1; \
+	elif grep -q '^CLOCK TREE FAIL core_clk skew .* above the aim of 1 ps' $(CLOCK_TREE_DIR)/low_aim.log; \
+	then echo "clock tree check fails on a skew aim of 1 ps as it must"; grep '^CLOCK TREE FAIL core_clk skew' $(CLOCK_TREE_DIR)/low_aim.log; \
+	else echo "clock tree check failed a skew aim of 1 ps for another reason"; tail -3 $(CLOCK_TREE_DIR)/low_aim.log; exit 1; fi
+	@export CLOCK_TREE_CORNER=slow CLOCK_TREE_MAX_SKEW=1000 CLOCK_TREE_MAX_INSERTION=1000; $(call clock_tree_session,$(CLOCK_TREE_DIR)/high_aim.log); \
+	if [ $$status -eq 0 ] && grep -q '^CLOCK TREE PASS slow$$' $(CLOCK_TREE_DIR)/high_aim.log; \
+	then echo "clock tree check passes aims of 1000 ps as it must"; \
+	else echo "clock tree check failed aims of 1000 ps"; grep '^CLOCK TREE' $(CLOCK_TREE_DIR)/high_aim.log || tail -3 $(CLOCK_TREE_DIR)/high_aim.log; exit 1; fi
