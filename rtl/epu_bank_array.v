@@ -109,7 +109,8 @@ module epu_bank_array #(
     for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin : g_read
       reg [2:0]   select_d1;
       reg [2:0]   select_d2;
-      reg [127:0] rdata;
+      reg [127:0] digit_rdata;
+      reg [127:0] result_pick;
       integer     source;
 
       always @(posedge clk) begin
@@ -124,14 +125,24 @@ module epu_bank_array #(
       end
 
       always @* begin
-        rdata = 128'd0;
+        digit_rdata = 128'd0;
+        result_pick = 128'd0;
         for (source = 0; source < 8; source = source + 1) begin
-          if (REACH[LANES*source+lane_index] && select_d2 == source[2:0])
-            rdata = rdata | bank_rdata[128*source+:128];
+          if (REACH[LANES*source+lane_index] && select_d2 == source[2:0]) begin
+            if (source < 4)
+              digit_rdata = digit_rdata | bank_rdata[128*source+:128];
+            else
+              result_pick = result_pick | bank_rdata[128*source+:128];
+          end
         end
       end
 
-      assign lane_rdata[128*lane_index+:128] = rdata;
+      // The result banks are merged on a net of their own, so that this
+      // merge is placed in the result channel and only one word a lane
+      // crosses the digit and result columns.
+      (* keep *) wire [127:0] result_rdata = result_pick;
+
+      assign lane_rdata[128*lane_index+:128] = digit_rdata | result_rdata;
     end
   endgenerate
 
