@@ -138,12 +138,23 @@ foreach half {north south} {
 }
 
 # READ MULTIPLEXERS
-# A gate that merges read data from one channel joins that channel, up to
-# three gates deep. A gate that merges the digit and result channels joins
-# the digit channel, which is nearer the lane, so each lane's bank reads
-# cross the digit bank column as one bus instead of one per bank. A gate
-# that also takes the scratch channel stays with the lane between them.
-set frontier [dict keys $channel_of]
+# A gate that merges bank read data from one channel joins that channel, up
+# to three gates deep. A gate that merges the digit and result channels
+# joins the digit channel, which is nearer the lane, so each lane's bank
+# reads cross the digit bank column as one bus instead of one per bank.
+# The scratch and twist read words feed the lane's arithmetic directly, so
+# the gates behind them stay in the lane. Held in the scratch channel, the
+# twiddle multiplier's first gates sent their partial products back across
+# the twist and twiddle columns, several nets for each read bit.
+set frontier {}
+set lane_side [dict create]
+dict for {inst entry} $channel_of {
+  if {[lindex $entry 0] >= [lsearch $column_order digit0]} {
+    lappend frontier $inst
+  } else {
+    dict set lane_side $inst 1
+  }
+}
 for {set level 0} {$level < 3} {incr level} {
   set candidates [dict create]
   foreach inst $frontier {
@@ -165,7 +176,20 @@ for {set level 0} {$level < 3} {incr level} {
   dict for {gate sources} $candidates {
     set sources [lsort -unique -index 0 -integer $sources]
     set first [lindex $sources 0]
-    if {[llength $sources] > 1 && [lindex $first 0] < [lsearch $column_order digit0]} {
+
+    # A gate that also takes the scratch channel stays with the lane between them.
+    set scratch_input 0
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$input getNet] getITerms] {
+        if {[$driver isOutputSignal] && [dict exists $lane_side [$driver getInst]]} {
+          set scratch_input 1
+        }
+      }
+    }
+    if {$scratch_input} {
       continue
     }
     [lindex $first 1] addInst $gate
