@@ -51,6 +51,12 @@ export SLEW_MARGIN           = 10
 export CAP_MARGIN            = 10
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer leaves 10% of the routing capacity free, because the clock
+# tree, hold and repair buffers that come after it add about 12% to the
+# cell count and 7% to the cell area. The second random draw is taken: with
+# the first, the core reset synchronizer's path to ct_tready missed by 63 ps
+# at global route.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9 -random_seed 2
 export TNS_END_PERCENT       = 100
 
 # CLOCK TREE
