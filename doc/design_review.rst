@@ -85,10 +85,12 @@ First review
        to 940 wires would cross a macro on M6.
      - serious
      - Macros stand in pairs whose pin edges face one shared channel,
-       which holds the port muxes, read registers and hold buffers. The
-       floorplan notes give the M6 track budget over each column.
-     - Global routing of the placed design with no overflow, and the
-       congestion map in the run record.
+       which holds the port muxes, read registers and hold buffers. Each
+       lane's two result banks are merged in the result channel. The
+       floorplan notes give the M6 track budget over each column, and
+       every column is within it.
+     - Run 12: global routing ends with no overflow, and the congestion
+       map is in the run records.
    * - R8
      - At three lanes the fourth transform ran alone in each FFT phase,
        so the interval was 12,800 cycles against about 11,500.

@@ -74,7 +74,7 @@ Positions are from the core's west edge.
    * - scratch channel
      - 30.72
      - 14.00
-     - scratch and twist read registers and read multiplexers
+     - scratch and twist read registers
    * - twist T0, T1
      - 44.72
      - 16.72
@@ -106,7 +106,8 @@ Positions are from the core's west edge.
    * - result channel
      - 230.68
      - 14.00
-     - bank port multiplexers, read registers, recombiner read multiplexers
+     - bank port multiplexers, read registers, the merge of each lane's two
+       result banks, recombiner read multiplexers
    * - result R2, R3
      - 244.68
      - 16.72
@@ -200,11 +201,18 @@ Keep-outs and regions
   bottom, which keeps cells off the pin edges.
 - Each macro's read register, read clock gate and, for the banks, the port
   multiplexers two gates deep behind its inputs are held in the channel
-  that its pins face. The read multiplexers up to three gates deep join the
-  channel of their source. Where they merge a result bank with a digit bank
-  they join the digit channel, which is nearer the lane. Without this the
-  read registers followed their far readers, every bank's read bus crossed
-  the digit column, and global routing overflowed by 27,628.
+  that its pins face. The bank read multiplexers up to three gates deep
+  join the channel of their source. Where they merge a result bank with a
+  digit bank they join the digit channel, which is nearer the lane. Without
+  this the read registers followed their far readers, every bank's read bus
+  crossed the digit column, and global routing overflowed by 27,628.
+- Each lane merges its two result banks on a net of its own, so that this
+  merge stays in the result channel and one read word crosses the digit and
+  result columns instead of two.
+- The gates behind the scratch and twist read registers belong to the lane
+  and stay in it. Held in the scratch channel, the first gates of the
+  twiddle multiplier sent their partial products back over the twist and
+  twiddle tables, several nets for each read bit.
 - Each lane is held in its half of the lane zone. Without it the placer
   spread both lanes over the whole core. The rows below the twiddle tables
   stay outside the zone, because lane cells there drew the scratch traffic
@@ -227,9 +235,12 @@ carry buses across. The twiddle tables are 42 µm tall and leave 304, but no
 bus has to cross them, because the rows below them are open.
 
 The estimate counts the ports of the units on both sides of each column.
-The measured count is the number of nets of the globally routed design with
-pins on both sides of the column in the north half, repair and hold buffers
-included. Some of these run round the macro through the corridor instead.
+The measured count is the number of nets of the globally routed design
+with pins on both sides of the column, both in the north half, repair and
+hold buffers included (``scripts/column_crossings.tcl`` on the DEF of
+global route). The twist and twiddle tables stand back to back and are
+counted as one column, and so are D2 and R0. Some of these nets run round
+the macros through the corridor instead.
 
 .. list-table::
    :header-rows: 1
@@ -237,37 +248,46 @@ included. Some of these run round the macro through the corridor instead.
    * - column (north)
      - buses that cross it
      - estimate
-     - measured
+     - measured, run 11
+     - measured, run 12
    * - S0
      - key words to lane 0, table writes to lane 0's tables
      - 187
-     - 308
-   * - T0
+     - 153
+     - 71
+   * - T0 and W0
      - key words, table writes, scratch write and read data, twist read data
      - 549
-     - 708
+     - 656
+     - 413
    * - D0
      - lane 0's bank port (write and read data, address, select)
      - 269
-     - 528
+     - 610
+     - 504
    * - D2 and R0
      - lane 0's bank port, decomposer writes to D0 and D2
      - 407
-     - 542
+     - 535
+     - 445
    * - R2
      - decomposer writes, recombiner reads of R0 and R2
      - 276
-     - 108
+     - 106
+     - 148
 
-The twist column is over its budget, by estimate and by count. Its traffic
-is set by the scratch channel's position west of the twist table, since the
-scratch port carries a read and a write bus each cycle. The digit column is
-near its budget because the lane's read multiplexer merges the scratch read
-data with the bank read data inside the lane.
+In run 11 the twist and first digit columns were over their budget of 608. The first gates of the twiddle multiplier stood in the scratch
+channel, so their partial products crossed the twist and twiddle tables,
+and both result banks' read words crossed the second digit bank. With the
+bank read multiplexers alone in the channels and the result banks merged
+in the result channel (run 12), every column is within its budget.
 
 We cut the global router's reserve on M6 from the flow's 25% to 20%. M6
 carries straight wires over the macros, which neither end nor change layer
-there.
+there. The placer aims at 90% of the routing capacity instead of all of
+it, because the clock tree, the hold buffers and timing repair add about
+12% to the cell count and 7% to the cell area after placement, mostly in
+the channels and the lane zone where the routes are tightest.
 
 Pins
 ----
