@@ -105,10 +105,9 @@ if {[llength $unannotated] != 2} { fail "no parasitic annotation report" }
 puts "[tcl::mathop::+ {*}$unannotated] drivers without parasitics, none on a clock"
 step "annotation checked"
 
-# Late arrival of the clock's rising edge at a pin, in ps, derates included; empty if that edge does not reach
-# the pin or another clock does.
-# The early and late derates are symmetric, so the mean of the early and late
-# arrival is the tree's own delay, without the margin that the derates add.
+# Arrival of the clock's rising edge at a pin, in ps; empty if that edge does not reach the pin or another
+# clock does. The early and late derates are symmetric, so the mean of the early and late arrival is the
+# tree's own delay, without the margin that the derates add.
 proc rise_arrival {pin clock} {
   if {[lmap other [get_property $pin clocks] { get_name $other }] ne [list $clock]} { return "" }
   set times {}
