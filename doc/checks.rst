@@ -177,33 +177,39 @@ Clock tree
 
 ``scripts/clock_tree_report.tcl`` reads the final routed layout
 (``build/layout/final/ilex_epu.def``), the ASAP7 Liberty of the flavours that
-its cells use (LVT and SLVT in the current layout), the parasitics that
-sign-off extracted for the corner (``build/signoff/ilex_epu/parasitics``) and
-the functional constraints, with clocks propagated. ``check-clock-tree`` runs
-it in one OpenROAD session per corner: slow (SS), typical (TT) and fast (FF).
-For ``core_clk`` and ``fab_clk`` it gives the number of register clock pins,
-the least, mean and greatest insertion delay (late arrival of the rising edge
-at the clock pin, derates included), the skew (greatest minus least), and the
-worst offset from the mean of a port register, one whose ``D`` or output
-reaches a port through buffers alone. Clock gates are not counted as
-registers, and the macros' clock pins are listed on their own.
+its cells use, the parasitics that sign-off extracted for the corner
+(``build/signoff/ilex_epu/parasitics``) and the functional constraints, with
+clocks propagated. ``check-clock-tree`` runs it in the layout tool, one
+session per corner (slow, typical and fast), each under a time-out of 300 s.
+A clock pin's arrival is the mean of its early and late arrival of the
+rising edge, which is the tree's own delay without the margin of the
+derates. For ``core_clk`` and ``fab_clk`` the report gives the number of
+register clock pins, the least, mean and greatest arrival, the skew
+(greatest minus least) and the worst offset from the mean of a port
+register, one whose ``D`` or output reaches a port through buffers alone.
+Clock gates are not counted as registers, and the macros' clock pins are
+listed on their own. The insertion delay is the mean arrival, the figure
+that sign-off's clocks check gives as latency.
 
-The check fails when ``core_clk`` at SS has an insertion above 300 ps or a
-skew above 40 ps, the plan's aims (``CLOCK_TREE_MAX_INSERTION`` and
-``CLOCK_TREE_MAX_SKEW`` set them), and when a file is missing, a corner's
-Liberty, parasitics or constraints do not load, a used cell has no Liberty,
-or a clock reaches no register. The offset of port registers is shown
+The check fails when ``core_clk`` at SS has an insertion delay above 300 ps
+or a skew above 40 ps, the plan's aims (``CLOCK_TREE_MAX_INSERTION`` and
+``CLOCK_TREE_MAX_SKEW`` set them). It also fails when a file is missing, a
+corner's Liberty, parasitics or constraints do not load, a used cell has no
+Liberty, a clock driver has no parasitics, a line of the annotation report
+is not understood, a register or macro clock pin sees no single clock, or a
+session runs into the time-out. The offset of port registers is shown
 against its aim of 30 ps but does not fail the check.
-``check-clock-tree-selftest`` must fail twice: on a SPEF path that does not
-exist, and with the skew aim lowered to 1 ps.
+``check-clock-tree-selftest`` must see the check fail on a SPEF path that
+does not exist, on a slow-corner SPEF cut after 2,000 nets (no clock
+parasitics) and with the skew aim lowered to 1 ps, where the failure must
+come from the skew comparison, and must see it pass with both aims at
+1,000 ps.
 
-The report has not completed a session yet. On the final layout it stops
-making progress after the Liberty is read, before the parasitics are loaded,
-and the cause is not found. Only the missing-SPEF case of the self-test has
-been seen to fail as it should. Until the report runs, it is left out of
-``make checks``, and the clock figures come from sign-off's clocks check on the
-recorded run (insertion 299 ps and skew 40.3 ps for ``core_clk`` at SS, port
-registers within 17.3 ps of the mean).
+The earlier version read each arrival through a report command whose
+first argument it gave wrongly. Every one of 16,779 calls failed inside
+the command handler at about 0.1 s, so a corner would have taken half an
+hour and then found no arrival at all. It now reads the timer's worst path
+at each clock pin, and a corner takes about 9 s.
 
 Running
 -------
@@ -234,7 +240,8 @@ Running
    * - ``check-clock-tree``
      - the final layout and sign-off's parasitics, three corners
    * - ``check-clock-tree-selftest``
-     - a missing SPEF and a 1 ps skew aim, must fail
+     - a missing SPEF, a SPEF without the clock nets and a 1 ps skew aim,
+       which must fail, and aims of 1,000 ps, which must pass
    * - ``checks``
      - all of the above
 
@@ -244,57 +251,95 @@ log to ``build/checks`` and ends with the list of failures.
 Status
 ------
 
+``make checks`` on the layout of run 12 (01:59), with sign-off's parasitics
+of the same layout:
+
 .. list-table::
    :header-rows: 1
 
    * - check
      - input
      - result
-   * - ``check-vt-selftest``
-     - test cases
-     - pass, both 60% inputs rejected
-   * - ``check-scan-selftest``
-     - sample netlists
-     - pass, all six faults and the wrong length caught
-   * - ``check-xrtl-fault``
-     - patched RTL
-     - pass, ``ct_tready`` reported unknown
    * - ``check-xrtl``
      - RTL with both lanes
-     - fails, ``res_tlast`` unknown in all six runs, every other output known
+     - pass, all six runs
+   * - ``check-xrtl-fault``
+     - patched RTL
+     - pass, the bench fails on the patch
    * - ``check-xnetlist``
-     - synthesized netlist, 77,578 cells
-     - fails, ``res_tlast`` unknown in all six runs, every other output known
+     - synthesized netlist, 76,064 cells
+     - pass, all six runs
+   * - ``check-xfinal``
+     - final netlist
+     - pass, 0 of 6 runs failed
+   * - ``check-vt``
+     - final netlist, 92,309 cells
+     - pass, 12.15% SLVT
    * - ``check-vt-synth``
      - synthesized netlist
-     - pass, 12.35% SLVT (9,579 of 77,578 cells)
-   * - ``check-vt``
-     - trial layout after global routing, 101,746 cells
-     - pass, 15.92% SLVT (16,197 cells)
+     - pass, 9.26% SLVT
+   * - ``check-vt-selftest``
+     - test cases
+     - pass, both heavy inputs rejected
    * - ``check-scan``
-     - the same trial layout
-     - fails, 871 of the 890 clock gates on the chains have their test enable
-       tied low
-   * - ``check-xfinal``
-     - the same trial layout
-     - fails, ``res_tlast`` and 8 of the bits of ``scan_out[14:0]`` unknown
-       in all six runs
+     - final netlist
+     - pass, 16 chains of 16,769 flops traced and shifted
+   * - ``check-scan-selftest``
+     - sample netlists
+     - pass, every fault and the wrong length caught
+   * - ``check-clock-tree``
+     - final layout, three corners
+     - pass
+   * - ``check-clock-tree-selftest``
+     - missing and cut SPEF, aims of 1 ps and 1,000 ps
+     - pass
 
-``res_tlast`` is unknown after reset because the recombiner's last-beat
-register loads bit 128 of the output queue's entry 0, which has no reset,
-whenever the output register is free, and it is free after reset. All six RTL
-runs passed on a copy in which that register loads the bit only with a valid
-entry behind it (``out_last <= next_valid & next_entry[128]``). The fix belongs
-in the recombiner, and the miss stands until then.
+.. list-table:: Clock tree report, run 12 (ps)
+   :header-rows: 1
 
-The clock gates that synthesis infers leave it with their test enable tied low,
-and the trial layout had not yet joined them to ``scan_en``. Its sixteen chains
-trace whole, 15 of 1,092 flops and the fabric chain of 400, 16,780 flops in all.
-In the shift simulation of that netlist every chain returned X. A scratch copy
-with the 871 test enables joined to ``scan_en`` shifted every bit of every chain
-correctly, and the whole scan check took about 14 s at this size.
+   * - clock
+     - corner
+     - registers
+     - least
+     - mean
+     - greatest
+     - skew
+     - worst port register offset
+   * - ``core_clk``
+     - SS
+     - 16,374
+     - 242.9
+     - 255.4
+     - 274.4
+     - 31.6
+     - 9.0
+   * - ``core_clk``
+     - TT
+     - 16,374
+     - 181.6
+     - 190.5
+     - 205.7
+     - 24.1
+     - 5.2
+   * - ``core_clk``
+     - FF
+     - 16,374
+     - 146.7
+     - 154.2
+     - 168.5
+     - 21.8
+     - 4.8
+   * - ``fab_clk``
+     - SS
+     - 405
+     - 146.8
+     - 148.3
+     - 151.1
+     - 4.3
+     - 1.0
 
-In functional mode a scan output shows the last flop of its chain. In the trial
-layout eight of the core chains end on a datapath flop without reset, so those
-scan outputs stay unknown after reset. Each chain must end on a flop that the
-reset clears, or its scan output must be held low outside shift.
+Sign-off's clocks check on the same layout gives a latency of 255 ps, a
+skew of 31.5 ps and port registers within 15.7 ps of the mean for
+``core_clk`` at SS. The report counts 177 core and 24 fabric port
+registers, fewer than sign-off's 344 and 199, because it takes only those
+that reach a port through buffers alone.
