@@ -361,13 +361,14 @@ The strap pitches are checked against the static drop budget of the
 specification, 3% per rail at the typical corner with the workload's
 activity and 3 mW for each SRAM. The block is fed at its M9 pins, as the
 requirements place the supply pins on M9. Sign-off reads a worst drop of
-1.26% (8.8 mV) on VDD with these straps, which leaves more than half of the
-budget, so we keep the pitches. The SRAM power is an estimate, because the
+1.20% (8.4 mV) on VDD and 1.22% (8.6 mV) on VSS with these straps in run 12,
+which leaves more than half of the budget, so we keep the pitches. The SRAM power is an estimate, because the
 macros have a typical view only.
 
-The flow's own analysis after global routing, at the slow corner with its
-default activity, reads 6.4% to 7.1% on VDD. With M7 at 21.6 µm and the M6 and
-M8 straps starting at the edge it read 16.3% and 4.5% on average, the worst
+The flow's own analysis in its final report, at the slow corner with its
+default activity, reads 7.2% on VDD and 7.7% on VSS in run 12 (6.4% to 7.1%
+on VDD in earlier runs). With M7 at 21.6 µm and the M6 and M8 straps
+starting at the edge it read 16.3% and 4.5% on average, the worst
 in the top rows of the lane zone.
 
 SRAM clocks

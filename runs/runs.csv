@@ -14,3 +14,17 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 10_setup_margin,2026-12-25 22:26,22:08 synthesis (carry-save accumulator),final report,15.7,0,,6,0,33662,repair keeps 10 ps of setup in hand
 11_final,2026-12-25 22:31,22:08 synthesis (carry-save accumulator),final report,7.8,0,,9,0,33600,chain ends by moving a flop; core chains differed by two flops; not signed off
 11_final,2026-12-25 22:37,22:08 synthesis (carry-save accumulator),final report,9.4,0,2.5,21,0,33602,chain ends by swapping; SIGNOFF PASS (setup +5.7 ps and hold +2.5 ps at sign-off)
+12_zero_overflow,2026-12-26 00:30,22:08 synthesis (carry-save accumulator),global route,10.3,0,6.0,8,,33598,repeat of run 11's global route
+12_zero_overflow,2026-12-26 00:30,22:08 synthesis (carry-save accumulator),global route,15.9,0,15.0,1,,33634,placer aims at 90% of routing capacity
+12_zero_overflow,2026-12-26 00:35,22:08 synthesis (carry-save accumulator),global route,25.8,0,15.0,4,,33591,placer aims at 85%
+12_zero_overflow,2026-12-26 00:35,22:08 synthesis (carry-save accumulator),global route,19.5,0,15.0,8,,33564,placer at 90%; second draw
+12_zero_overflow,2026-12-26 00:40,22:08 synthesis (carry-save accumulator),global route,10.2,0,9.9,12,,33734,every macro flipped in y; not kept
+12_zero_overflow,2026-12-26 00:40,22:08 synthesis (carry-save accumulator),global route,14.1,0,15.0,15,,33675,every macro flipped in y; placer at 90%; not kept
+12_zero_overflow,2026-12-26 00:46,22:08 synthesis (carry-save accumulator),global route,16.9,0,15.0,1,,33591,scratch twist and twiddle tables flipped in y; not kept
+12_zero_overflow,2026-12-26 00:46,22:08 synthesis (carry-save accumulator),global route,12.7,0,15.0,1,,33583,tables flipped; placer at 90%; not kept
+12_zero_overflow,2026-12-26 00:54,00:49 synthesis (result merge),global route,-5.9,-10.3,15.0,15,,33592,result banks merged in the result channel; placer at 90%; multiplier gates still in the scratch channel
+12_zero_overflow,2026-12-26 00:54,00:49 synthesis (result merge),global route,10.4,0,7.0,7,,33691,result merge; tables flipped; placer at 90%
+12_zero_overflow,2026-12-26 00:54,00:49 synthesis (result merge),global route,0.2,0,15.0,27,,33685,result merge; tables flipped; placer at 90%; second draw
+12_zero_overflow,2026-12-26 00:59,00:49 synthesis (result merge),global route,-52.3,-5750.9,3.7,1,,33458,result merge; bank read multiplexers alone in the channels; placer at 100%
+12_zero_overflow,2026-12-26 00:59,00:49 synthesis (result merge),global route,-63.1,-389.1,6.0,0,,33508,result merge; channel rule; placer at 90%; reset synchronizer to ct_tready missed
+12_zero_overflow,2026-12-26 01:06,00:49 synthesis (result merge),final report,21.6,0,6.1,0,0,33545,result merge; channel rule; placer at 90%; second draw; SIGNOFF PASS (setup +24.4 ps and hold +8.4 ps at sign-off)
