@@ -13,53 +13,55 @@ configuration and table loads.
 ![Routed layout](doc/layout.png)
 
 **Status: signed off at two lanes.** The whole sign-off run on the routed
-layout gave SIGNOFF PASS in both modes at every corner, and the project's own
-checks (routed-netlist equivalence, scan shift through all 16 chains, the
-four-state reset simulation, the SLVT share and the floorplan targets) pass on
-the same layout. The RTL is frozen at the commit that made the MAC accumulator
-a carry-save pair, and the outline was fixed from it. Open points:
+layout of run 12 gave SIGNOFF PASS in both modes at every corner, and the
+project's own checks (routed-netlist equivalence, scan shift through all 16
+chains, the four-state reset simulation, the SLVT share, the clock tree
+report and the floorplan targets) pass on the same layout. Global routing
+ends with no overflow. The RTL was frozen at the commit that made the MAC
+accumulator a carry-save pair, and the outline was fixed from it. One change
+followed for routing alone: each lane's two result banks are merged before
+the digit banks, on a net of their own, which leaves the function as it was
+and adds 195 cells. Open points:
 
-- The project's own clock-tree report has not completed a session on the
-  final layout, so it is left out of `make checks` and listed in
-  `signoff/pending`. The clock figures below are sign-off's.
-- Global routing ends a few tracks over the adjusted capacity on some gcell
-  edges (8 in the final run), with free tracks on every edge, and detailed
-  routing is clean. The cause has not been found.
-- Setup and hold margins at sign-off are 5.7 ps and 2.5 ps, so any change to
-  the netlist or the flow needs a new whole run.
+- The path from the core reset synchronizer to `ct_tready` depends on
+  placement. It missed by 63 ps on the placer's first draw, so the flow
+  takes the second, which meets it with room.
+- Setup and hold margins at sign-off are 24.4 ps and 8.4 ps.
 - The fixed formats of the specification (2x32-bit spectra for 64-bit keys)
   bound the result's error at about 2^61 for random keys, as the
   specification's Arithmetic section derives and measures. That is far above
   the noise that bootstrapping tolerates, and wider spectrum words would be
   needed to lower it.
 - The sign-off limits state a planned size of 170,000 cells, twice the
-  requirements' estimate of 85,000. The block has 75,869 synthesized cells.
+  requirements' estimate of 85,000. The block has 76,064 synthesized cells.
+- Five mutants survive the testbench. The verification notes give the
+  reason for each.
 
 ## Targets and results
 
 Figures are from the whole sign-off run recorded in `runs/signoff.csv`
-(record `runs/11_final.rst`), on the routed layout of the frozen RTL at two
-lanes. SRAM timing and power rest on the macros' typical-only views and the
+(record `runs/12_zero_overflow.rst`), on the routed layout at two lanes. SRAM timing and power rest on the macros' typical-only views and the
 specification's 3 mW per macro, so those figures are estimates.
 
 | target | required | measured |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 5 not applicable |
-| core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup slack +5.7 ps at SS, hold slack +2.5 ps at FF |
+| core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup slack +24.4 ps at SS, hold slack +8.4 ps at FF |
 | fabric clock | 1,250 ps, asynchronous | met in the same run, crossings bounded and listed |
 | modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.66 ns |
 | scan | 16 chains, clock gating throughout | 16 chains stitched by location, scan shift checked by `make checks` |
 | key stream, west | input and ready output 440 ps | budgets met from the mean clock arrival |
 | ciphertext and result, east | input 300 ps, output 340 ps | budgets met |
 | AHB-Lite and irq, north | 690 ps of 1,250 ps | budgets met |
-| port registers | within 30 ps of the mean arrival | 17.3 ps worst |
-| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 66.5% after clock tree and repair |
+| port registers | within 30 ps of the mean arrival | 15.7 ps worst |
+| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 66.3% after clock tree and repair |
 | layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check |
-| Vt mix | SLVT on at most 25% of cells | 10.4% in the synthesized netlist |
-| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 171.6 mW |
+| routability | global routing without overflow | 0 gcell edges over capacity at the end of global routing, 0 router violations |
+| Vt mix | SLVT on at most 25% of cells | 9.3% in the synthesized netlist, 12.2% in the final one |
+| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.20% on VDD, 1.22% on VSS, at 171.3 mW |
 | throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product |
-| size | about 85,000 cells | 75,869 synthesized, 93,315 placed with taps, tree and repair |
-| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 299 ps insertion, 40.3 ps skew (sign-off's figures), 0.3 ps over the skew aim |
+| size | about 85,000 cells | 76,064 synthesized, 92,309 after clock tree and repair (101,375 with taps) |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 255 ps insertion, 31.5 ps skew |
 
 ## Using the repository
 
@@ -71,7 +73,7 @@ specification's 3 mW per macro, so those figures are estimates.
 | `make early` | sign-off's early check of constraints and taps on the placed design |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, constraints and the model in `build/handoff/` |
-| `make checks` | the project's own checks (four-state reset, scan shift, SLVT share) |
+| `make checks` | the project's own checks (four-state reset, scan shift, SLVT share, clock tree report) |
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
