@@ -41,6 +41,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 set_max_delay 680 -ignore_clock_latency -from [get_ports core_rst_n]
 # The assertion of core_rst_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]
+# The synchronized reset gates key_ready, ct_tready and res_tvalid. The register at each gate's other input is cleared by the same reset, so it is still 0 in the cycle after the release, and the release reaches these ports one cycle later. The testbench checks that they are low in that cycle.
+set_multicycle_path -setup 2 -from [get_cells u_reset_sync.stage2*] -to [get_ports {key_ready ct_tready res_tvalid}]
+# Hold is checked at the launch edge, as without the multicycle path.
+set_multicycle_path -hold 1 -from [get_cells u_reset_sync.stage2*] -to [get_ports {key_ready ct_tready res_tvalid}]
 
 # CLOCK CROSSINGS
 # Core to fabric paths end in two-flop synchronizers or in registers whose payload the handshake holds stable, so one core period bounds them.

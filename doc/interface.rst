@@ -567,7 +567,8 @@ First access after a reset
   An earlier one may end in ERROR.
 - ``ct_tready``, ``key_ready`` and ``res_tvalid`` stay low until the reset
   synchronizer has released the engine, two ``core_clk`` edges after
-  ``core_rst_n`` rises. No stream transfers a beat before the eighth
+  ``core_rst_n`` rises, and through the cycle that follows, because the
+  register behind each of them is cleared by the same reset. No stream transfers a beat before the eighth
   ``core_clk`` edge after ``core_rst_n`` rises. With CTRL.RUN at 1 a
   ciphertext beat on offer is taken at exactly that edge, because the RUN
   synchronizer, the sequencer's enable, the decomposer's enable and the

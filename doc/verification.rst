@@ -21,6 +21,12 @@ the first reset has acted:
 
 - no stream transfers a beat while ``core_rst_n`` is low, nor before the
   eighth ``core_clk`` edge after it rises,
+- ``key_ready``, ``ct_tready`` and ``res_tvalid`` are low up to the third
+  ``core_clk`` edge after ``core_rst_n`` rises, which is the cycle after the
+  reset synchronizer's release. The functional constraints' multicycle path
+  from the synchronizer to these ports rests on this rule. A copy of the RTL
+  in which ``key_ready`` is the synchronized reset alone fails it in run
+  ``test=core_reset``,
 - ``key_ready``, ``ct_tready`` and ``res_tvalid`` are never unknown, and
   ``res_tdata`` and ``res_tlast`` are known while ``res_tvalid`` is high,
 - an offered result beat stays unchanged until it is taken,

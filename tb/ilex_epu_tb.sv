@@ -637,6 +637,10 @@ module ilex_epu_tb;
         fail($sformatf("stream handshake at core_clk edge %0d after core_rst_n rose, before edge %0d",
                        release_edges + 1, FIRST_BEAT_EDGE));
       end
+      // The timing constraints give the release two cycles to reach these ports.
+      if (core_rst_n && release_edges <= RELEASE_EDGES && (key_ready || ct_tready || res_tvalid))
+        fail($sformatf("key_ready %b ct_tready %b res_tvalid %b in the cycle before core_clk edge %0d after core_rst_n rose",
+                       key_ready, ct_tready, res_tvalid, release_edges + 1));
       // with CTRL.RUN set, a ciphertext beat on offer is taken at the first edge that may take it
       if (first_beat_due && core_rst_n && release_edges == FIRST_BEAT_EDGE - 1 && ct_tvalid) begin
         first_beat_checks = first_beat_checks + 1;
