@@ -165,10 +165,10 @@ and bench of this revision.
      - result
      - bar
    * - lines
-     - 98.65% (1,024 of 1,038)
+     - 98.66% (1,027 of 1,041)
      - 90%
    * - branches
-     - 98.00% (538 of 549)
+     - 98.00% (540 of 551)
      - 90%
    * - mutants over all modules
      - 29 of 30 caught (96.7%), 5 more proved equivalent
