@@ -53,11 +53,8 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The placer leaves 10% of the routing capacity free, because the clock
 # tree, hold and repair buffers that come after it add about 12% to the
-# cell count and 7% to the cell area. Both of its first two random draws
-# route without overflow and meet timing. The second is taken, because it
-# leaves 25 ps of setup at global route against 10 ps for the first, both
-# on a key_data input.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9 -random_seed 2
+# cell count and 7% to the cell area.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export TNS_END_PERCENT       = 100
 
 # CLOCK TREE

@@ -13,6 +13,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Timing repair can merge a port buffer into the gate behind it, as it did
 # on ct_tvalid and res_tvalid. Each port that meets logic gets a buffer
 # again here, after the last repair. Clock ports and unread inputs are left.
+# No repair follows, so an output gets a BUFx6f for the 10 fF load and the
+# pin's wire: with a BUFx4 the key_ready path kept 1 ps of setup after
+# routing, with a BUFx6f 16 ps.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -36,7 +39,8 @@ foreach bterm [$block getBTerms] {
   if {!$logic || [llength [$net getITerms]] == 0} {
     continue
   }
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
     -buffer_name port_buffer -net_name port_net
   utl::info FLW 941 "buffer put back on port [$bterm getName]"
   incr buffered
