@@ -77,6 +77,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)post_detail_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_report.tcl
