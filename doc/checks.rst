@@ -251,7 +251,7 @@ log to ``build/checks`` and ends with the list of failures.
 Status
 ------
 
-``make checks`` on the layout of run 12 (01:59), with sign-off's parasitics
+``make checks`` on the layout of run 13 (03:52), with sign-off's parasitics
 of the same layout:
 
 .. list-table::
@@ -271,10 +271,11 @@ of the same layout:
      - pass, all six runs
    * - ``check-xfinal``
      - final netlist
-     - pass, 0 of 6 runs failed
+     - fails, ``scan_out[8]`` unknown after the resets release in all six
+       runs
    * - ``check-vt``
-     - final netlist, 92,309 cells
-     - pass, 12.15% SLVT
+     - final netlist, 92,353 cells
+     - pass, 13.19% SLVT
    * - ``check-vt-synth``
      - synthesized netlist
      - pass, 9.26% SLVT
@@ -294,7 +295,7 @@ of the same layout:
      - missing and cut SPEF, aims of 1 ps and 1,000 ps
      - pass
 
-.. list-table:: Clock tree report, run 12 (ps)
+.. list-table:: Clock tree report, run 13 (ps)
    :header-rows: 1
 
    * - clock
@@ -308,38 +309,48 @@ of the same layout:
    * - ``core_clk``
      - SS
      - 16,374
-     - 242.9
-     - 255.4
-     - 274.4
-     - 31.6
-     - 9.0
+     - 257.2
+     - 270.8
+     - 287.2
+     - 30.0
+     - 13.6
    * - ``core_clk``
      - TT
      - 16,374
-     - 181.6
-     - 190.5
-     - 205.7
-     - 24.1
-     - 5.2
+     - 192.1
+     - 202.5
+     - 217.4
+     - 25.3
+     - 7.4
    * - ``core_clk``
      - FF
      - 16,374
-     - 146.7
-     - 154.2
-     - 168.5
-     - 21.8
-     - 4.8
+     - 154.1
+     - 164.0
+     - 178.1
+     - 24.0
+     - 6.5
    * - ``fab_clk``
      - SS
      - 405
-     - 146.8
-     - 148.3
-     - 151.1
-     - 4.3
+     - 149.4
+     - 151.7
+     - 154.6
+     - 5.2
      - 1.0
 
-Sign-off's clocks check on the same layout gives a latency of 255 ps, a
-skew of 31.5 ps and port registers within 15.7 ps of the mean for
-``core_clk`` at SS. The report counts 177 core and 24 fabric port
-registers, fewer than sign-off's 344 and 199, because it takes only those
+Sign-off's clocks check on the same layout gives a latency of 271 ps, a
+skew of 29.9 ps and port registers within 13.6 ps of the mean for
+``core_clk`` at SS. The report counts 165 core and 25 fabric port
+registers, fewer than sign-off's 345 and 199, because it takes only those
 that reach a port through buffers alone.
+
+The four-state check of the final netlist passed on the layouts of runs 11
+and 12 and fails on that of run 13. Chain 8 now ends on
+``g_lane[1].u_lane.mac_restart[1]``, which the reset clears and which then
+loads ``mac_first[2]`` in every cycle, so ``scan_out[8]`` is unknown from
+about 4 ns after the resets release. The stitch step takes a flop as a
+reset flop when its data input reaches the reset through gates, which does
+not show that the flop stays known after the release. The miss is listed in
+``signoff/pending``.
+

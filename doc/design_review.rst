@@ -49,9 +49,11 @@ First review
      - serious
      - ``key_ready``, ``ct_tready`` and ``res_tvalid`` are gated after
        their flops by the reset synchronizer's output, which is asserted
-       asynchronously.
+       asynchronously. Its release reaches them a cycle later, which the
+       constraints give as a multicycle path.
      - ``test=core_reset`` and ``test=both_resets`` check that no
-       handshake completes while a reset is asserted.
+       handshake completes while a reset is asserted. Every run checks
+       that the three ports stay low through the cycle after the release.
    * - R4
      - With a release synchronizer on the fabric reset, the first
        NONSEQ write after reset was sampled in reset and ended OKAY with
@@ -89,8 +91,8 @@ First review
        lane's two result banks are merged in the result channel. The
        floorplan notes give the M6 track budget over each column, and
        every column is within it.
-     - Run 12: global routing ends with no overflow, and the congestion
-       map is in the run records.
+     - Runs 12 and 13: global routing ends with no overflow, and the
+       congestion map is in the run records.
    * - R8
      - At three lanes the fourth transform ran alone in each FFT phase,
        so the interval was 12,800 cycles against about 11,500.

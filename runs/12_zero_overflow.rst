@@ -148,8 +148,8 @@ The first draw missed setup by 63 ps on the path from the core reset
 synchronizer to ``ct_tready``. The synchronizer stands near the west end of
 the lane zone (x = 76 um), 206 um from the east edge, and its output reaches
 the port through the reset distribution buffers. The second draw met it,
-and the flow takes that draw. This path stays a weak point of the floor
-plan, since a small change of placement can move it by 80 ps.
+and this run takes that draw. Run 13 gives the path the two cycles that it
+has and goes back to the first draw.
 
 Flow figures
 ------------
@@ -249,6 +249,5 @@ M6 and 25% of the other layers in reserve. The congestion reports that the
 flow writes after the last three reroutes still hold the marker of an
 earlier route, so the log is the record here (excerpt in the tools notes).
 Paths into and out of the SRAMs, their power and the static drop rest on
-the macros' typical view and are estimates. The placement that the flow
-now takes is the placer's second draw, and the reset synchronizer's path
-to ``ct_tready`` was seen to miss by 63 ps on the first.
+the macros' typical view and are estimates. This layout is the placer's
+second draw.

@@ -28,3 +28,11 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 12_zero_overflow,2026-12-26 00:59,00:49 synthesis (result merge),global route,-52.3,-5750.9,3.7,1,,33458,result merge; bank read multiplexers alone in the channels; placer at 100%
 12_zero_overflow,2026-12-26 00:59,00:49 synthesis (result merge),global route,-63.1,-389.1,6.0,0,,33508,result merge; channel rule; placer at 90%; reset synchronizer to ct_tready missed
 12_zero_overflow,2026-12-26 01:06,00:49 synthesis (result merge),final report,21.6,0,6.1,0,0,33545,result merge; channel rule; placer at 90%; second draw; SIGNOFF PASS (setup +24.4 ps and hold +8.4 ps at sign-off)
+13_reset_release,2026-12-26 02:12,00:49 synthesis (result merge),global route,10.3,0,12.3,0,,33538,multicycle path from the reset synchronizer to the stream ports; first draw
+13_reset_release,2026-12-26 02:12,00:49 synthesis (result merge),global route,25.1,0,15.0,0,,33571,multicycle path; second draw
+13_reset_release,2026-12-26 02:18,00:49 synthesis (result merge),final report,0.9,0,9.1,0,0,33579,multicycle path; second draw; key_ready from its ready register
+13_reset_release,2026-12-26 02:20,00:49 synthesis (result merge),final report,5.1,0,5.5,0,0,33545,multicycle path; first draw; key_ready from its ready register
+13_reset_release,2026-12-26 02:22,00:49 synthesis (result merge),final report,16.1,0,7.3,0,0,33579,second draw; BUFx6f on output ports
+13_reset_release,2026-12-26 02:31,00:49 synthesis (result merge),final report,16.2,0,7.4,0,0,33546,first draw; BUFx6f on output ports; sign-off failed electrical (three scan enable pins at 327 ps of slew)
+13_reset_release,2026-12-26 02:56,00:49 synthesis (result merge),final report,14.3,0,7.6,1,0,33550,scan enable buffers of drive 2 and 3 raised to 4 at global route; one edge over capacity; not kept
+13_reset_release,2026-12-26 03:07,00:49 synthesis (result merge),final report,16.2,0,7.4,0,0,33546,first draw; BUFx6f on output ports; scan enable buffers of drive 2 and 3 swapped to SLVT after routing; SIGNOFF PASS (setup +12.8 ps and hold +8.1 ps at sign-off); own four-state check fails on scan_out[8]
