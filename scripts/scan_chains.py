@@ -14,6 +14,7 @@ OTHER_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+AND_GATE = re.compile(r"^AND2x")
 
 
 class TraceError(Exception):
@@ -92,7 +93,7 @@ class Design:
         return self.find(bits[0])
 
     def forward(self, net):
-        # scan inputs and output ports behind buffers and inverters
+        # scan inputs and output ports behind buffers, inverters and gates that scan_en opens
         found = []
         stack = [(net, 0)]
         seen = set()
@@ -110,6 +111,14 @@ class Design:
                 elif BUFFER.match(target.cell) or INVERTER.match(target.cell):
                     output = self.pin_net(target, "Y")
                     stack.append((output, inversions + (1 if INVERTER.match(target.cell) else 0)))
+                elif AND_GATE.match(target.cell) and pin in ("A", "B"):
+                    # A chain's output gate passes the chain only if scan_en opens it.
+                    try:
+                        opener, opener_inversions = self.source(self.pin_net(target, "B" if pin == "A" else "A"))
+                    except TraceError:
+                        continue
+                    if opener == "scan_en" and not opener_inversions % 2:
+                        stack.append((self.pin_net(target, "Y"), inversions))
         return found
 
     def source(self, net, gates=None):

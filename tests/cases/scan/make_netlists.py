@@ -24,6 +24,7 @@ VARIANTS = {
     "loose": ("fail", "a scan flop is on no chain"),
     "gated": ("fail", "chain 4 is clocked through a gate that stays closed in shift"),
     "gate_test_low": ("fail", "the clock gate of chain 1 has its test enable tied low and opens only by its function"),
+    "out_gate_mode": ("fail", "the output gate of chain 9 is opened by scan_mode instead of scan_en"),
 }
 
 
@@ -90,6 +91,9 @@ def build(variant):
             port = 5 - chain
         if chain == 7:
             body.append(f"  assign scan_out[{port}] = {previous};")
+        elif chain == 9:
+            opener = "scan_mode" if variant == "out_gate_mode" else "scan_en_buffered"
+            cell("AND2x2_ASAP7_75t_L", f"u_chain{chain}_out", A=previous, B=opener, Y=f"scan_out[{port}]")
         else:
             cell("BUFx2_ASAP7_75t_L", f"u_chain{chain}_out", A=previous, Y=f"scan_out[{port}]")
 
