@@ -152,12 +152,11 @@ if {![dict exists $reset_nets core_clk]} {
 }
 
 # CHAIN ENDS
-# A chain that ends on a datapath flop without reset leaves scan_out
-# unknown after reset in functional mode. The reset flop nearest the end
-# of each chain is moved to its end, which adds no logic. A slab of the lane
-# datapath can hold no reset flop at all. It then swaps its last flop for
-# the nearest spare reset flop of another chain of its domain, so that the
-# chains keep their lengths.
+# Each chain ends on a flop that the reset clears, so that its last stage
+# is known when reset is released. The reset flop nearest the end of each
+# chain is moved to its end. A slab of the lane datapath can hold no reset
+# flop at all. It then swaps its last flop for the nearest spare reset flop
+# of another chain of its domain, so that the chains keep their lengths.
 set ends [dict create]
 set spares {}
 foreach {chain domain flops} $chains {
@@ -226,6 +225,11 @@ set chains $ordered
 
 # STITCH
 # Every scan flop has only QN, so each stage inverts the shifted data.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$and_master eq "NULL" || $scan_enable eq "NULL"} {
+  utl::error FLW 927 "no AND2x2_ASAP7_75t_L or no scan_en net for the scan output gates"
+}
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach {chain domain flops} $chains {
   if {[llength $flops] == 0} {
@@ -269,7 +273,17 @@ foreach {chain domain flops} $chains {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $previous
+
+  # The end flop loads functional data after reset, so the scan output
+  # passes an AND with scan_en and stays low outside shift.
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  $gate setLocation {*}[[lindex $flops end 2] getLocation]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
 
   utl::info FLW 923 "scan chain $chain ($domain): [llength $flops] flops"
 }
