@@ -317,6 +317,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
     continue
   }
   lassign [driver_of [$scan_out getNet]] source inversions
+
+  # The output gate, which scan_en must open.
+  set gated ""
+  if {$source ne "" && [lindex $source 0] eq "inst" && [regexp {^AND2x} [[[lindex $source 1] getMaster] getName]]} {
+    set gate [lindex $source 1]
+    set chain_input ""
+    foreach pin {A B} other {B A} {
+      lassign [driver_of [[$gate findITerm $other] getNet]] opener opener_inversions
+      if {$opener eq [list port scan_en] && $opener_inversions % 2 == 0} {
+        set chain_input [[$gate findITerm $pin] getNet]
+      }
+    }
+    if {$chain_input ne ""} {
+      lassign [driver_of $chain_input] source extra
+      incr inversions $extra
+      set gated ", through [plain [$gate getName]]"
+    }
+  }
   set length 0
   set domains {}
   set broken ""
@@ -345,7 +363,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set domains [lsort -unique $domains]
   result [expr {$broken eq "" && $length > 0 && $domains eq [list $domain]}] \
-    "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] in $domain ($length flops, $inversions inversions, clocks $domains $broken)"
+    "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] in $domain ($length flops, $inversions inversions, clocks $domains$gated $broken)"
   if {$chain < 15} {
     lappend lengths $length
   }
