@@ -109,8 +109,10 @@ Scan shift
 ``scripts/scan_chains.py`` traces each chain of the final netlist from
 ``scan_in[i]`` to ``scan_out[i]``. From the port it follows the net through
 buffers and inverters to the ``SI`` pin of a scan flop, then from that flop's
-``QN`` to the next, until it reaches the scan output. Other loads of a flop's
-output are ignored. The tracer fails on a chain that:
+``QN`` to the next, until it reaches the scan output. It passes a two-input
+AND gate only where the gate's other input is driven from ``scan_en``, which
+is how each chain reaches its scan output in the layout. Other loads of a
+flop's output are ignored. The tracer fails on a chain that:
 
 - stops at a net that reaches no scan input and no scan output,
 - forks into more than one scan input,
@@ -138,10 +140,11 @@ the longest chain. A wrong length or polarity shows within a few bits, and
 ``check-scan-selftest`` also gives the bench one chain length that is one flop
 too long, which it must reject.
 
-``tests/cases/scan/make_netlists.py`` writes seven small stitched netlists with
+``tests/cases/scan/make_netlists.py`` writes eight small stitched netlists with
 the macro's ports. They use buffers, an inverter and a hold buffer in the scan
 path, a clock gate opened by ``scan_en``, a flop output that also drives a
-data port, and a scan output joined by an assignment.
+data port, a scan output joined by an assignment and one behind an AND gate
+that ``scan_en`` opens.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +173,10 @@ data port, and a scan output joined by an assignment.
    * - ``gate_test_low``
      - chain 1 behind a clock gate whose test enable is tied low, opened by a
        functional enable that is high in shift
+     - tracer fails
+   * - ``out_gate_mode``
+     - the output gate of chain 9 opened by ``scan_mode`` instead of
+       ``scan_en``
      - tracer fails
 
 Clock tree
@@ -236,7 +243,7 @@ Running
    * - ``check-scan``
      - the final netlist (``CHECKS_FINAL``)
    * - ``check-scan-selftest``
-     - the seven sample netlists
+     - the eight sample netlists
    * - ``check-clock-tree``
      - the final layout and sign-off's parasitics, three corners
    * - ``check-clock-tree-selftest``

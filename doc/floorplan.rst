@@ -399,9 +399,13 @@ first global placement the flops are stitched into 16 chains by location:
 - The fabric chain holds every ``fab_clk`` flop and has its pins on the
   north edge.
 
-Each chain ends on a flop with a synchronous reset, so that ``scan_out``
-is known after reset in functional mode. The reset flop nearest the end of
-the chain is moved to its end. Synthesis merges the reset into the
+Each scan output passes an AND gate with ``scan_en`` at the end of its
+chain, so that it stays low in functional mode whatever the last flop
+loads. In run 13, without the gate, chain 8 ended on a flop that the reset
+clears and that then loads data, and ``scan_out[8]`` turned unknown a few
+cycles after reset. Each chain also ends on a flop with a synchronous
+reset, so that its last stage is known when reset is released. The reset
+flop nearest the end of the chain is moved to its end. Synthesis merges the reset into the
 next-state logic, so such a flop is found by tracing its data input back
 through gates to the reset. A slab of the lane datapath can hold no reset
 flop. It then swaps its last flop for the nearest spare reset flop of
