@@ -258,7 +258,7 @@ log to ``build/checks`` and ends with the list of failures.
 Status
 ------
 
-``make checks`` on the layout of run 13 (03:52), with sign-off's parasitics
+``make checks`` on the layout of run 14 (04:48), with sign-off's parasitics
 of the same layout:
 
 .. list-table::
@@ -278,11 +278,10 @@ of the same layout:
      - pass, all six runs
    * - ``check-xfinal``
      - final netlist
-     - fails, ``scan_out[8]`` unknown after the resets release in all six
-       runs
+     - pass, 0 of 6 runs failed
    * - ``check-vt``
-     - final netlist, 92,353 cells
-     - pass, 13.19% SLVT
+     - final netlist, 92,496 cells
+     - pass, 13.10% SLVT
    * - ``check-vt-synth``
      - synthesized netlist
      - pass, 9.26% SLVT
@@ -302,7 +301,7 @@ of the same layout:
      - missing and cut SPEF, aims of 1 ps and 1,000 ps
      - pass
 
-.. list-table:: Clock tree report, run 13 (ps)
+.. list-table:: Clock tree report, run 14 (ps)
    :header-rows: 1
 
    * - clock
@@ -316,48 +315,45 @@ of the same layout:
    * - ``core_clk``
      - SS
      - 16,374
-     - 257.2
-     - 270.8
-     - 287.2
-     - 30.0
-     - 13.6
+     - 272.5
+     - 288.0
+     - 305.1
+     - 32.7
+     - 8.8
    * - ``core_clk``
      - TT
      - 16,374
-     - 192.1
-     - 202.5
-     - 217.4
-     - 25.3
-     - 7.4
+     - 196.4
+     - 211.7
+     - 222.8
+     - 26.4
+     - 9.4
    * - ``core_clk``
      - FF
      - 16,374
-     - 154.1
-     - 164.0
-     - 178.1
-     - 24.0
-     - 6.5
+     - 153.6
+     - 169.2
+     - 177.0
+     - 23.4
+     - 10.2
    * - ``fab_clk``
      - SS
      - 405
-     - 149.4
-     - 151.7
-     - 154.6
-     - 5.2
-     - 1.0
+     - 141.4
+     - 149.1
+     - 154.2
+     - 12.8
+     - 1.7
 
-Sign-off's clocks check on the same layout gives a latency of 271 ps, a
-skew of 29.9 ps and port registers within 13.6 ps of the mean for
-``core_clk`` at SS. The report counts 165 core and 25 fabric port
-registers, fewer than sign-off's 345 and 199, because it takes only those
+Sign-off's clocks check on the same layout gives a latency of 288 ps, a
+skew of 32.6 ps and port registers within 13.5 ps of the mean for
+``core_clk`` at SS. The report counts 151 core and 24 fabric port
+registers, fewer than sign-off's 331 and 199, because it takes only those
 that reach a port through buffers alone.
 
-The four-state check of the final netlist passed on the layouts of runs 11
-and 12 and fails on that of run 13. Chain 8 now ends on
-``g_lane[1].u_lane.mac_restart[1]``, which the reset clears and which then
-loads ``mac_first[2]`` in every cycle, so ``scan_out[8]`` is unknown from
-about 4 ns after the resets release. The stitch step takes a flop as a
-reset flop when its data input reaches the reset through gates, which does
-not show that the flop stays known after the release. The miss is listed in
-``signoff/pending``.
-
+The four-state check of the final netlist failed on the layout of run 13.
+Chain 8 ended there on ``g_lane[1].u_lane.mac_restart[1]``, which the reset
+clears and which then loads ``mac_first[2]`` in every cycle, so
+``scan_out[8]`` was unknown from about 4 ns after the resets release. Since
+run 14 every scan output passes an AND gate with ``scan_en``, and the check
+passes.

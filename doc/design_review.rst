@@ -91,7 +91,7 @@ First review
        lane's two result banks are merged in the result channel. The
        floorplan notes give the M6 track budget over each column, and
        every column is within it.
-     - Runs 12 and 13: global routing ends with no overflow, and the
+     - Runs 12 to 14: global routing ends with no overflow, and the
        congestion map is in the run records.
    * - R8
      - At three lanes the fourth transform ran alone in each FFT phase,

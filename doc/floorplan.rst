@@ -249,38 +249,39 @@ the macros through the corridor instead.
      - buses that cross it
      - estimate
      - measured, run 11
-     - measured, run 13
+     - measured, run 14
    * - S0
      - key words to lane 0, table writes to lane 0's tables
      - 187
      - 153
-     - 84
+     - 131
    * - T0 and W0
      - key words, table writes, scratch write and read data, twist read data
      - 549
      - 656
-     - 419
+     - 475
    * - D0
      - lane 0's bank port (write and read data, address, select)
      - 269
      - 610
-     - 482
+     - 539
    * - D2 and R0
      - lane 0's bank port, decomposer writes to D0 and D2
      - 407
      - 535
-     - 429
+     - 470
    * - R2
      - decomposer writes, recombiner reads of R0 and R2
      - 276
      - 106
-     - 138
+     - 139
 
-In run 11 the twist and first digit columns were over their budget of 608. The first gates of the twiddle multiplier stood in the scratch
-channel, so their partial products crossed the twist and twiddle tables,
+In run 11 the twist and first digit columns were over their budget of 608.
+The first gates of the twiddle multiplier stood in the scratch channel, so
+their partial products crossed the twist and twiddle tables,
 and both result banks' read words crossed the second digit bank. With the
 bank read multiplexers alone in the channels and the result banks merged
-in the result channel (runs 12 and 13), every column is within its budget.
+in the result channel (runs 12 to 14), every column is within its budget.
 
 We cut the global router's reserve on M6 from the flow's 25% to 20%. M6
 carries straight wires over the macros, which neither end nor change layer
@@ -361,12 +362,12 @@ The strap pitches are checked against the static drop budget of the
 specification, 3% per rail at the typical corner with the workload's
 activity and 3 mW for each SRAM. The block is fed at its M9 pins, as the
 requirements place the supply pins on M9. Sign-off reads a worst drop of
-1.14% (8.0 mV) on VDD and 1.20% (8.4 mV) on VSS with these straps in run 13,
+1.14% (8.0 mV) on VDD and 1.20% (8.4 mV) on VSS with these straps in run 14,
 which leaves more than half of the budget, so we keep the pitches. The SRAM power is an estimate, because the
 macros have a typical view only.
 
 The flow's own analysis in its final report, at the slow corner with its
-default activity, reads 7.1% on VDD and 7.6% on VSS in run 13 (6.4% to 7.1%
+default activity, reads 6.9% on VDD and 7.1% on VSS in run 14 (6.4% to 7.2%
 on VDD in earlier runs). With M7 at 21.6 µm and the M6 and M8 straps
 starting at the edge it read 16.3% and 4.5% on average, the worst
 in the top rows of the lane zone.

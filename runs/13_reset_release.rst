@@ -191,10 +191,8 @@ core reset through gates, and the reset does clear it, but after the
 release it loads ``mac_first[2]`` in every cycle, and the check sees it
 unknown from then on. We did not trace where the unknown value enters
 ``mac_first``. In runs 11 and 12 the chains ended on other flops and the
-check passed. The miss is listed in ``signoff/pending``. Holding each
-``scan_out`` low outside shift (an AND with ``scan_en`` at the end of the
-chain) would remove it, and needs the chain tracer of the scan check to
-pass that gate.
+check passed. Run 14 holds each ``scan_out`` low outside shift with an
+AND gate and ``scan_en`` at the end of the chain.
 
 Unchecked
 ---------

@@ -36,3 +36,6 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 13_reset_release,2026-12-26 02:31,00:49 synthesis (result merge),final report,16.2,0,7.4,0,0,33546,first draw; BUFx6f on output ports; sign-off failed electrical (three scan enable pins at 327 ps of slew)
 13_reset_release,2026-12-26 02:56,00:49 synthesis (result merge),final report,14.3,0,7.6,1,0,33550,scan enable buffers of drive 2 and 3 raised to 4 at global route; one edge over capacity; not kept
 13_reset_release,2026-12-26 03:07,00:49 synthesis (result merge),final report,16.2,0,7.4,0,0,33546,first draw; BUFx6f on output ports; scan enable buffers of drive 2 and 3 swapped to SLVT after routing; SIGNOFF PASS (setup +12.8 ps and hold +8.1 ps at sign-off); own four-state check fails on scan_out[8]
+14_scan_output_gates,2026-12-26 03:58,00:49 synthesis (result merge),final report,25.2,0,9.5,3,0,33549,scan outputs gated by scan_en; first draw; 3 gcell edges over capacity at the end of global route
+14_scan_output_gates,2026-12-26 03:59,00:49 synthesis (result merge),final report,23.1,0,8.5,1,0,33556,scan output gates; first draw; M6 reserve 15%; not kept
+14_scan_output_gates,2026-12-26 04:06,00:49 synthesis (result merge),final report,26.1,0,6.7,0,0,33559,scan output gates; second draw; SIGNOFF PASS (setup +29.6 ps and hold +7.4 ps at sign-off); every own check passes

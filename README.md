@@ -13,25 +13,22 @@ configuration and table loads.
 ![Routed layout](doc/layout.png)
 
 **Status: signed off at two lanes.** The whole sign-off run on the routed
-layout of run 13 gave SIGNOFF PASS in both modes at every corner. Of the
-project's own checks, routed-netlist equivalence, scan shift through all 16
-chains, the SLVT share, the clock tree report and the floorplan targets pass
-on the same layout, and the four-state reset simulation of the final
-netlist fails on one scan output (listed in `signoff/pending`). Global
-routing ends with no overflow. The RTL was frozen at the commit that made the MAC
+layout of run 14 gave SIGNOFF PASS in both modes at every corner, and the
+project's own checks (routed-netlist equivalence, scan shift through all 16
+chains, the four-state reset simulation, the SLVT share, the clock tree
+report and the floorplan targets) pass on the same layout. Global routing
+ends with no overflow. The RTL was frozen at the commit that made the MAC
 accumulator a carry-save pair, and the outline was fixed from it. One change
 followed for routing alone: each lane's two result banks are merged before
 the digit banks, on a net of their own, which leaves the function as it was
 and adds 195 cells. Open points:
 
-- In functional mode `scan_out[8]` turns unknown a few cycles after reset,
-  because scan chain 8 ends on a flop that the reset clears but that then
-  loads data. The four-state check of the final netlist fails on it. Holding
-  each scan output low outside shift would remove it.
-- Setup and hold margins at sign-off are 12.8 ps and 8.1 ps.
-- Global routing reaches no overflow only in its last reroutes (3 gcell
-  edges over capacity after the first route, then 2, 1, 1 and 0), so a small
-  change of the netlist or the flow can leave an edge or two over.
+- Global routing reaches no overflow only in its last reroutes (4 gcell
+  edges over capacity after the first route, then 3, 1, 1 and 0), and only
+  on the placer's second draw, so a small change of the netlist or the flow
+  can leave an edge or two over.
+- Setup and hold margins at sign-off are 29.6 ps and 7.4 ps. The worst hold
+  path ends at an SRAM input, whose timing rests on a typical-only view.
 - The fixed formats of the specification (2x32-bit spectra for 64-bit keys)
   bound the result's error at about 2^61 for random keys, as the
   specification's Arithmetic section derives and measures. That is far above
@@ -45,29 +42,29 @@ and adds 195 cells. Open points:
 ## Targets and results
 
 Figures are from the whole sign-off run recorded in `runs/signoff.csv`
-(record `runs/13_reset_release.rst`), on the routed layout at two lanes.
+(record `runs/14_scan_output_gates.rst`), on the routed layout at two lanes.
 SRAM timing and power rest on the macros' typical-only views and the
 specification's 3 mW per macro, so those figures are estimates.
 
 | target | required | measured |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 5 not applicable |
-| core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup slack +12.8 ps at SS, hold slack +8.1 ps at FF |
+| core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup slack +29.6 ps at SS, hold slack +7.4 ps at FF |
 | fabric clock | 1,250 ps, asynchronous | met in the same run, crossings bounded and listed |
-| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.61 ns |
-| scan | 16 chains, clock gating throughout | 16 chains stitched by location, scan shift checked by `make checks` |
+| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.53 ns |
+| scan | 16 chains, clock gating throughout | 16 chains stitched by location, each scan output gated by `scan_en`, scan shift checked by `make checks` |
 | key stream, west | input and ready output 440 ps | budgets met from the mean clock arrival |
 | ciphertext and result, east | input 300 ps, output 340 ps | budgets met |
 | AHB-Lite and irq, north | 690 ps of 1,250 ps | budgets met |
-| port registers | within 30 ps of the mean arrival | 13.6 ps worst |
-| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 66.3% after clock tree and repair |
+| port registers | within 30 ps of the mean arrival | 13.5 ps worst |
+| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 66.4% after clock tree and repair |
 | layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check |
 | routability | global routing without overflow | 0 gcell edges over capacity at the end of global routing, 0 router violations |
-| Vt mix | SLVT on at most 25% of cells | 9.3% in the synthesized netlist, 13.2% in the final one |
+| Vt mix | SLVT on at most 25% of cells | 9.3% in the synthesized netlist, 13.1% in the final one |
 | static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.20% on VSS, at 171.0 mW |
 | throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product |
-| size | about 85,000 cells | 76,064 synthesized, 92,353 after clock tree and repair (101,419 with taps) |
-| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 271 ps insertion, 29.9 ps skew |
+| size | about 85,000 cells | 76,064 synthesized, 92,496 after clock tree and repair (101,562 with taps) |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 288 ps insertion, 32.6 ps skew |
 
 ## Using the repository
 
