@@ -72,3 +72,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_product"
 max = 16000
+
+# OUTLINE
+# Fixed at RTL freeze from 63% utilization: die 281.88 x 187.92 um (3:2).
+[[goal]]
+figure = "die_area_um2"
+min = 52970
+max = 52971
