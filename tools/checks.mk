@@ -9,11 +9,11 @@ CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
 .PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
-	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest
+	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
 
 # Every check runs even when an earlier one fails, and the summary names the failures.
 CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
-	check-scan-selftest check-clock-tree check-clock-tree-selftest
+	check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -198,3 +198,31 @@ check-clock-tree-selftest:
 	if [ $$status -eq 0 ] && grep -q '^CLOCK TREE PASS slow$$' $(CLOCK_TREE_DIR)/high_aim.log; \
 	then echo "clock tree check passes aims of 1000 ps as it must"; \
 	else echo "clock tree check failed aims of 1000 ps"; grep '^CLOCK TREE' $(CLOCK_TREE_DIR)/high_aim.log || tail -3 $(CLOCK_TREE_DIR)/high_aim.log; exit 1; fi
+
+# CLOCK GATING
+# The share binds the final netlist. Each sample in tests/cases/clock_gating must fail with the text
+# that expected.tsv gives, and the good one must pass.
+GATING_DIR     = $(CHECKS_DIR)/clock_gating
+GATING_CASES   = tests/cases/clock_gating
+GATING_OPTIONS = --kit $(CHECKS_KIT) --models $(CHECKS_MACROS)
+
+check-clock-gating:
+	python3 scripts/clock_gating.py $(CHECKS_FINAL) $(GATING_OPTIONS)
+
+check-clock-gating-selftest:
+	@mkdir -p $(GATING_DIR)
+	@test -s $(GATING_CASES)/expected.tsv
+	@failed=0; samples=0; \
+	while IFS='	' read sample reasons expected; do \
+		samples=$$((samples + 1)); \
+		log=$(GATING_DIR)/$${sample%.v}_$${reasons%.tsv}.log; \
+		options=""; [ "$$reasons" = "-" ] || options="--reasons $(GATING_CASES)/$$reasons"; \
+		if python3 scripts/clock_gating.py $(GATING_CASES)/$$sample $(GATING_OPTIONS) $$options > $$log 2>&1; then outcome=pass; else outcome=fail; fi; \
+		if [ "$$expected" = pass ]; then \
+			if [ $$outcome = pass ] && grep -q '^GATING PASS' $$log; then echo "clock gating sample $$sample: pass as it must"; \
+			else echo "clock gating sample $$sample: failed, see $$log"; failed=1; fi; \
+		elif [ $$outcome = pass ]; then echo "clock gating sample $$sample ($$reasons): passed, expected a failure"; failed=1; \
+		elif grep '^GATING FAIL' $$log | grep -qF "$$expected"; then echo "clock gating sample $$sample ($$reasons): fails as it must, $$expected"; \
+		else echo "clock gating sample $$sample ($$reasons): failed for another reason, see $$log"; failed=1; fi; \
+	done < $(GATING_CASES)/expected.tsv; \
+	test $$samples -gt 1 && test $$failed -eq 0
