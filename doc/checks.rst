@@ -218,6 +218,173 @@ the command handler at about 0.1 s, so a corner would have taken half an
 hour and then found no arrival at all. It now reads the timer's worst path
 at each clock pin, and a corner takes about 9 s.
 
+Clock gating
+------------
+
+Clock gating throughout is one of the block's targets. The RTL instantiates a clock
+gate in front of the port registers (``u_west_gate``, ``u_east_gate``),
+each SRAM wrapper's read register (``u_read_gate``) and each lane's
+datapath (``u_data_gate``), and synthesis infers one for every other
+register enable that it can time. ``scripts/clock_gating.py`` counts how
+many flops of a flat netlist end up behind a gate. From the ``CLK`` pin of
+every flop it follows the clock net back through buffers and inverters to
+the nearest ``ICG`` output, which makes the flop gated, or to a clock port,
+which makes it ungated. The unit of a flop is the first level of its
+instance name (both lanes are kept apart, as ``g_lane[0].u_lane`` and
+``g_lane[1].u_lane``). The macros' clock pins are traced the same way and
+listed on their own, outside the share.
+
+Every ungated flop must match a row of ``scripts/clock_gating_reasons.tsv``,
+which gives register name patterns and the design reason for each group
+(for example a synchronizer stage, the enable of a clock gate, or a valid
+bit that a bubble must clear). The script fails when:
+
+- an ungated flop matches no reason,
+- a clock pin traces to a net without a driver, a constant, a data port or
+  a cell other than a buffer, inverter or clock gate,
+- the netlist or the reasons table cannot be read, or the netlist is
+  hierarchical,
+- the netlist holds no flop or no clock gate,
+- fewer than 95% of the flops are gated.
+
+The floor of 95% comes from the run 14 figures below. The reasons table
+excuses 482 flops (2.9%), all of them control. The floor allows 838
+ungated flops, so it fails once about 360 more lose their gate. That is
+fewer than a lane's digit buffers (512 flops) or the eight bank read
+registers (1,024), which would be lost together if a gate wrapper or gate
+inference dropped out. It leaves room for control logic to grow by about
+three quarters. A lane adds about 6,000 flops with 116 of them ungated, so
+one lane (about 96.6% by the same counts) and three lanes stay above the
+floor. The one- and three-lane netlists were not run.
+
+``check-clock-gating`` runs the script on the final netlist
+(``CHECKS_FINAL``). ``make -f tools/checks.mk check-clock-gating
+CHECKS_FINAL=build/synth/ilex_epu.v`` gives the synthesized netlist.
+``check-clock-gating-selftest`` runs the samples in
+``tests/cases/clock_gating``, and ``expected.tsv`` there gives the text of
+the failure that each bad sample must show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - fault
+     - outcome
+   * - ``good.v``
+     - none, two stacked gates, a clock through two inverters, one
+       synchronizer stage ungated
+     - pass
+   * - ``no_reason.v``
+     - a data flop on the ungated clock
+     - fails, no reason
+   * - ``undriven_clock.v``
+     - a clock pin on a net without a driver
+     - fails
+   * - ``logic_clock.v``
+     - a clock gate made of an AND gate
+     - fails
+   * - ``data_clock.v``
+     - a flop clocked from a data port
+     - fails
+   * - ``no_gate.v``
+     - both clock gates replaced by buffers
+     - fails, no clock gate
+   * - ``low_share.v``
+     - three excused flops of 23
+     - fails, below the floor
+   * - ``unreadable.v``
+     - no ``endmodule``
+     - fails, cannot read
+   * - ``good.v`` with ``bad_reasons.tsv``
+     - a reasons row without a tab
+     - fails, cannot read the reasons
+
+Figures
+~~~~~~~
+
+The script was run on the final netlist of run 14
+(``6_final.v``, written at 04:06) and on the synthesized netlist that run
+14's layout started from (``build/synth/ilex_epu.v``, written at 02:08).
+Both give the same figures, because the clock tree adds only buffers and
+inverters. Both pass.
+
+.. list-table:: Flops behind a clock gate, run 14
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - gated
+     - share
+   * - ``g_lane[0].u_lane``
+     - 6,064
+     - 5,947
+     - 98.1%
+   * - ``g_lane[1].u_lane``
+     - 5,996
+     - 5,881
+     - 98.1%
+   * - ``u_ahb_slave``
+     - 189
+     - 177
+     - 93.7%
+   * - ``u_bank_array``
+     - 1,046
+     - 1,024
+     - 97.9%
+   * - ``u_cdc``
+     - 430
+     - 412
+     - 95.8%
+   * - ``u_core_regs``
+     - 86
+     - 32
+     - 37.2%
+   * - ``u_decomposer``
+     - 286
+     - 262
+     - 91.6%
+   * - ``u_key_ingress``
+     - 317
+     - 283
+     - 89.3%
+   * - ``u_mac_combine``
+     - 836
+     - 831
+     - 99.4%
+   * - ``u_recombiner``
+     - 1,484
+     - 1,448
+     - 97.6%
+   * - ``u_reset_sync``
+     - 2
+     - 0
+     - 0%
+   * - ``u_sequencer``
+     - 43
+     - 0
+     - 0%
+   * - total
+     - 16,779
+     - 16,297
+     - 97.13%
+
+The netlists hold 908 clock gates. Every one of them is the nearest gate
+of some flop, and 424 sit behind another gate (mostly gates inferred behind
+a lane's data gate). The largest ungated groups are the lane control (190
+flops), the beat and request counters (59) and the phase control of the
+sequencer and stream units (50).
+
+All 14 SRAM macros are clocked from ``core_clk`` without a gate, because
+the flow hangs their clock pins on the ungated tree (floorplan notes,
+section SRAM clocks). Each macro's ``ce_in`` carries its request, which
+keeps an idle macro from reading or writing.
+
+44 ungated flops have an enable of their own in the RTL that synthesis
+did not turn into a gate: ``u_core_regs.product_count`` (32 bits), the
+table address, select and write bits, and the AHB slave's ``write`` and
+``ctrl_run``. They change at most once per product, transfer or table
+load. The check counts structure only and gives no power figure.
+
 Running
 -------
 
