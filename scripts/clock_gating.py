@@ -8,7 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 from scan_chains import Design, TraceError, name_of  # noqa: E402
 
-FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 MACRO = re.compile(r"^fakeram_")
@@ -140,10 +140,9 @@ def main():
             counts[1] += 1
             used_gates.add(gate.name)
             continue
-        family = ungated.setdefault((family_of(flop.name), clock), [0, None])
-        family[0] += 1
-        if family[1] is None:
-            family[1] = next((reason for reason in reasons if reason.matches(register_of(flop.name))), False)
+        reason = next((reason for reason in reasons if reason.matches(register_of(flop.name))), None)
+        key = (family_of(flop.name), clock, reason.line if reason else 0)
+        ungated.setdefault(key, [0, reason])[0] += 1
 
     # MACROS
     macros = []
@@ -167,15 +166,15 @@ def main():
     stacked = 0
     for gate in gates:
         try:
-            behind, _ = trace_clock(design, gate, "CLK", arguments.clocks)
+            upstream, _ = trace_clock(design, gate, "CLK", arguments.clocks)
         except TraceError as error:
             failures.append(str(error))
             continue
-        stacked += behind is not None
+        stacked += upstream is not None
     print(f"GATING {len(gates)} clock gates, {len(used_gates)} of them the nearest gate of a flop, {stacked} behind another gate")
 
     listed = {}
-    for (family, clock), (count, reason) in sorted(ungated.items()):
+    for (family, clock, _), (count, reason) in sorted(ungated.items()):
         if reason:
             reason.flops += count
             listed.setdefault(reason.line, []).append(f"{count:5d} {family} on {clock}")
