@@ -369,8 +369,8 @@ inverters. Both pass.
      - 97.13%
 
 The netlists hold 908 clock gates. Every one of them is the nearest gate
-of some flop, and 424 sit behind another gate (mostly gates inferred behind
-a lane's data gate). The largest ungated groups are the lane control (190
+of some flop, and 424 sit behind another gate, all of them inferred gates
+behind a lane's data gate (214 in lane 0 and 210 in lane 1). The largest ungated groups are the lane control (190
 flops), the beat and request counters (59) and the phase control of the
 sequencer and stream units (50).
 
