@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "tb/ilex_epu_power.sv"
 
 module ilex_epu_tb;
 
@@ -700,6 +701,21 @@ module ilex_epu_tb;
       data_phase <= 1'b0;
     else if (ahb_hready === 1'b1)
       data_phase <= ahb_hsel && ahb_htrans[1];
+  end
+
+  // POWER RULES
+  // The macro models check these flags at every core_clk edge, so they change only at the falling edge. A
+  // product is in progress from the edge that takes its first ciphertext beat up to the edge that takes its
+  // last result beat, and the models judge every edge from the one after that up to the next first beat.
+  always @(negedge core_clk) begin : power_flags
+    ilex_epu_power::engine_idle = checks_on && core_rst_n && started_count <= res_slot;
+  end
+
+  // A table command reaches the core after its address phase and is done before its response ends. One cut
+  // short by a fabric reset may still be carried out until the reset ends.
+  always @(posedge fab_clk) begin : table_command_flag
+    if (ahb_hresetn && ahb_hready === 1'b1)
+      ilex_epu_power::table_command <= ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_TABLE_CMD;
   end
 
   // AHB MASTER

@@ -1,4 +1,6 @@
 // Simulation model of the fakeram_256x64 macro.
+`include "tb/ilex_epu_power.sv"
+
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -43,6 +45,13 @@ module fakeram_256x64 (
         mem[index] <= {BITS{1'bx}};
       rd_out <= {BITS{1'bx}};
     end
+  end
+
+  // POWER RULE
+  // While the engine is idle, only a table command may select a macro.
+  always @(posedge clk) begin
+    if (ilex_epu_power::engine_idle && !ilex_epu_power::table_command && ce_in !== 1'b0)
+      $error("%m selected (ce_in %b, we_in %b, addr_in %h) while the engine is idle", ce_in, we_in, addr_in);
   end
 
 endmodule
