@@ -51,12 +51,10 @@ export SLEW_MARGIN           = 10
 export CAP_MARGIN            = 10
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The placer leaves 10% of the routing capacity free, because the clock
-# tree, hold and repair buffers that come after it add about 12% to the
-# cell count and 7% to the cell area. With the scan output gates, its first
-# random draw ended global routing with 3 gcell edges over capacity and the
-# second with none, so the second is taken.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9 -random_seed 2
+# The placer leaves 10% of the routing capacity free for the clock tree,
+# hold and repair buffers that come after it. It takes its default random
+# draw.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export TNS_END_PERCENT       = 100
 
 # CLOCK TREE

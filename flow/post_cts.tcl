@@ -89,6 +89,15 @@ foreach inst [$block getInsts] {
   set leaf [$block findInst $best]
   set feed [[$leaf findITerm A] getNet]
 
+  # The macros need 50 ps of hold at every input, so each one is clocked
+  # one level above the leaves, one buffer delay ahead of the registers
+  # that write it.
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
   # The buffer stands in the channel that the pin edge faces.
   set outline [$inst getBBox]
   if {$x - [$outline xMin] < [$outline xMax] - $x} {
