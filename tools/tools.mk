@@ -63,25 +63,27 @@ $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv,$(SYNTH_DIR)/ilex_epu.v,))
 $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv_layout,$(LAYOUT_NETLIST_FINAL),scan_out))
 
 # HAND-OFF VIEWS
-# Timing views and the SPEF come from the routed database, one corner a session. The slow session also writes the
-# SPEF and the LEF, which the others read.
+# Timing views come from the routed database, one corner a session. The slow session also extracts the SPEF
+# and writes the abstract, which the other corners read.
 VIEW_TOOL := $(LAYOUT_PNR) -threads $(TOOL_THREADS) -no_splash -exit
-LIBERTY_slow := $(LIBERTY_SS)
-LIBERTY_typical := $(subst _SS_,_TT_,$(LIBERTY_SS))
-LIBERTY_fast := $(subst _SS_,_FF_,$(LIBERTY_SS))
-VIEW_ODB = $(LAYOUT_RESULTS)/6_final.odb
+LIBERTY_TT := $(subst _SS_,_TT_,$(LIBERTY_SS))
+LIBERTY_FF := $(subst _SS_,_FF_,$(LIBERTY_SS))
+VIEW_ODB = $(HANDOFF_LAYOUT)/6_final.odb
 
+# $(1) corner, $(2) 1 for the session that extracts, $(3) targets beside the Liberty, $(4) prerequisites
 define view_rule
-$(HANDOFF_DIR)/ilex_epu_$(1).lib: $(VIEW_ODB) $(SDC_FUNC) tools/views.tcl $(2)
-	mkdir -p $(HANDOFF_DIR)
-	VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(SDC_FUNC) \
-	  VIEW_LIBERTY="$(strip $(LIBERTY_$(1)))" $(VIEW_TOOL) tools/views.tcl > $(HANDOFF_DIR)/views_$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_DIR)/views_$(1).log; exit 1; }
+$(HANDOFF_DIR)/ilex_epu_$(1).lib $(3) &: $(VIEW_ODB) $(SDC_FUNC) tools/views.tcl $(4)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) VIEW_EXTRACT=$(2) VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(SDC_FUNC) \
+	  VIEW_SPEF=$(HANDOFF_DIR)/ilex_epu_SS.spef VIEW_LEF=$(HANDOFF_WORK)/abstract.lef \
+	  VIEW_LIBERTY="$(strip $(LIBERTY_$(1)))" VIEW_LIBERTY_OUT=$(HANDOFF_DIR)/ilex_epu_$(1).lib \
+	  $(VIEW_TOOL) tools/views.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
 endef
 
-$(eval $(call view_rule,slow,))
-$(eval $(call view_rule,typical,$(HANDOFF_DIR)/ilex_epu_slow.lib))
-$(eval $(call view_rule,fast,$(HANDOFF_DIR)/ilex_epu_slow.lib))
+$(eval $(call view_rule,SS,1,$(HANDOFF_DIR)/ilex_epu_SS.spef $(HANDOFF_WORK)/abstract.lef,))
+$(eval $(call view_rule,TT,0,,$(HANDOFF_DIR)/ilex_epu_SS.spef))
+$(eval $(call view_rule,FF,0,,$(HANDOFF_DIR)/ilex_epu_SS.spef))
 
 # OWN CHECKS
 CHECKS_THREADS := $(TOOL_THREADS)
