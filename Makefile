@@ -11,9 +11,12 @@ SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := build/synth
 HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR)_work
+# The routed layout that the views come from: the flow's own results unless a folder with the same files is named.
+HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth equiv equiv-layout layout early signoff handoff clean FORCE
+.PHONY: all test synth equiv equiv-layout layout early signoff handoff handoff-views handoff-checks clean FORCE
 
 all: synth
 
@@ -64,15 +67,169 @@ signoff: layout
 	$(MAKE) --no-print-directory checks
 
 # HAND-OFF
-# GDS, LEF, Liberty at three corners, netlist, SPEF, both modes' constraints and the fixed-point model.
-HANDOFF_VIEWS := $(foreach corner,slow typical fast,$(HANDOFF_DIR)/ilex_epu_$(corner).lib)
+# GDS, LEF, netlist, the fixed-point model, and SPEF, Liberty and both modes' constraints at three corners.
+# The views are built first and then checked, and a failed check fails the hand-off.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ilex_epu.gds ilex_epu.lef ilex_epu.v model/README.rst) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilex_epu_$(corner).lib $(HANDOFF_DIR)/ilex_epu_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilex_epu_$(mode)_$(corner).sdc))
+HANDOFF_FROM_FLOW := $(if $(filter $(LAYOUT_RESULTS),$(HANDOFF_LAYOUT)),layout)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-handoff: layout $(HANDOFF_VIEWS)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/ilex_epu.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/ilex_epu.v
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
-	cp model/arith.py model/epu_model.py $(HANDOFF_DIR)/
+handoff: $(HANDOFF_FROM_FLOW)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-checks
 	ls -l $(HANDOFF_DIR)
+
+.NOTPARALLEL: handoff-views
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/ilex_epu.gds: $(HANDOFF_LAYOUT)/6_final.gds scripts/handoff_views.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_views.py gds $< $@ --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  --macro-lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+
+$(HANDOFF_DIR)/ilex_epu.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.py
+	python3 scripts/handoff_views.py lef $< $@
+
+$(HANDOFF_DIR)/ilex_epu.v: $(HANDOFF_LAYOUT)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
+$(HANDOFF_DIR)/ilex_epu_TT.spef $(HANDOFF_DIR)/ilex_epu_FF.spef: $(HANDOFF_DIR)/ilex_epu_SS.spef
+	cp $< $@
+
+# Constraints are written for each mode and corner, in a session with the routed tree, because the register
+# that the port budgets count from is chosen at each corner, as in sign-off.
+# $(1) mode, $(2) corner
+define handoff_sdc_rule
+$(HANDOFF_DIR)/ilex_epu_$(1)_$(2).sdc: constraints/ilex_epu_$(1).sdc $(HANDOFF_DIR)/ilex_epu_$(2).spef $(VIEW_ODB) scripts/handoff_sdc.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_SDC_OUT=$$@ HANDOFF_ODB=$(VIEW_ODB) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/ilex_epu_$(2).spef HANDOFF_LIBERTY="$(strip $(LIBERTY_$(2)))" \
+	  $(VIEW_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/model/README.rst: model/arith.py model/epu_model.py scripts/handoff_model.py
+	python3 scripts/handoff_model.py model $(@D)
+
+# HAND-OFF CHECKS
+# Every check runs even when an earlier one fails, and the summary names the failures.
+HANDOFF_CHECKS := handoff-check-pins handoff-check-timing handoff-check-sdc \
+	handoff-selftest-pins handoff-selftest-timing handoff-selftest-sdc
+.PHONY: $(HANDOFF_CHECKS)
+
+handoff-checks:
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(HANDOFF_WORK)/$$check.log 2>&1; \
+		then echo "$$check: pass"; else echo "$$check: FAIL, see $(HANDOFF_WORK)/$$check.log"; failed="$$failed $$check"; fi; \
+		grep '^HANDOFF ' $(HANDOFF_WORK)/$$check.log | head -40; \
+	done; \
+	test -z "$$failed" || { echo "hand-off checks failed:$$failed"; exit 1; }
+
+# Pins: the LEF against the netlist's ports and the GDS's labels.
+HANDOFF_PINS = python3 scripts/check_handoff_pins.py --netlist $(HANDOFF_DIR)/ilex_epu.v --gds $(HANDOFF_DIR)/ilex_epu.gds
+
+handoff-check-pins:
+	$(HANDOFF_PINS) --lef $(HANDOFF_DIR)/ilex_epu.lef
+
+# A renamed pin and a turned direction in copies of the LEF must fail.
+handoff-selftest-pins:
+	sed 's/\<key_ready\>/key_ready_n/' $(HANDOFF_DIR)/ilex_epu.lef > $(HANDOFF_WORK)/renamed.lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /DIRECTION/ { sub(/OUTPUT/, "INPUT"); pin = 0 } { print }' \
+	  $(HANDOFF_DIR)/ilex_epu.lef > $(HANDOFF_WORK)/turned.lef
+	@for case in renamed turned; do \
+		if $(HANDOFF_PINS) --lef $(HANDOFF_WORK)/$$case.lef > $(HANDOFF_WORK)/pins_$$case.log 2>&1; \
+		then echo "pin check passed $$case.lef"; exit 1; fi; \
+		grep -m1 '^HANDOFF PINS FAIL' $(HANDOFF_WORK)/pins_$$case.log; \
+	done
+	@grep -q 'key_ready_n' $(HANDOFF_WORK)/pins_renamed.log && grep -q 'irq: LEF direction input' $(HANDOFF_WORK)/pins_turned.log \
+	  && echo "HANDOFF PINS SELFTEST both copies fail as they must"
+
+# Timing: each corner's model against the flat layout. The flat session writes the budgets counted from the
+# clock pins, which the model session reads. core_rst_n is bounded by a maximum delay that ignores the clock
+# tree, while the model's arcs include the tree, so it is listed and not compared.
+HANDOFF_TOLERANCE := 1.0
+HANDOFF_WRAPPER := $(HANDOFF_WORK)/wrapper.v
+
+$(HANDOFF_WRAPPER): $(HANDOFF_DIR)/ilex_epu.v scripts/handoff_views.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_views.py wrapper $< $@
+
+# $(1) corner, $(2) side, $(3) work folder, $(4) model
+handoff_timing_session = mkdir -p $(3) && FLOW_HOME=$(FLOW_HOME) HANDOFF_SIDE=$(2) HANDOFF_WORK=$(3) HANDOFF_MODEL=$(4) \
+	HANDOFF_LIBERTY="$(strip $(LIBERTY_$(1)))" HANDOFF_NETLIST=$(HANDOFF_DIR)/ilex_epu.v HANDOFF_SPEF=$(HANDOFF_DIR)/ilex_epu_$(1).spef \
+	HANDOFF_WRAPPER=$(HANDOFF_WRAPPER) IMPLEMENTATION_SDC=$(SDC_FUNC) $(VIEW_TOOL) scripts/check_handoff_timing.tcl > $(3)/$(2).log 2>&1
+handoff_timing_compare = python3 scripts/check_handoff_timing.py --flat $(1)/flat.tsv --model $(1)/model.tsv --corner $(2) \
+	--tolerance $(HANDOFF_TOLERANCE) --asynchronous core_rst_n
+
+# $(1) corner
+handoff_timing_corner = \
+	$(call handoff_timing_session,$(1),flat,$(HANDOFF_WORK)/timing_$(1),) || echo "flat session of $(1) failed"; \
+	$(call handoff_timing_session,$(1),model,$(HANDOFF_WORK)/timing_$(1),$(HANDOFF_DIR)/ilex_epu_$(1).lib) || echo "model session of $(1) failed"; \
+	$(call handoff_timing_compare,$(HANDOFF_WORK)/timing_$(1),$(1)) || failed=1;
+
+handoff-check-timing: $(HANDOFF_WRAPPER)
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing_corner,$(corner))) \
+	test $$failed -eq 0
+
+# The FF model against the SS flat timing must fail on the comparison, and a report cut short on its end.
+# The SS reports come from handoff-check-timing, which runs first.
+handoff-selftest-timing: $(HANDOFF_WRAPPER)
+	rm -rf $(HANDOFF_WORK)/timing_wrong_corner
+	cp -r $(HANDOFF_WORK)/timing_SS $(HANDOFF_WORK)/timing_wrong_corner
+	$(call handoff_timing_session,FF,model,$(HANDOFF_WORK)/timing_wrong_corner,$(HANDOFF_DIR)/ilex_epu_FF.lib)
+	@if $(call handoff_timing_compare,$(HANDOFF_WORK)/timing_wrong_corner,SS) > $(HANDOFF_WORK)/timing_wrong_corner.log; \
+	then echo "timing check passed the FF model against SS"; exit 1; \
+	elif grep -q '^HANDOFF TIMING FAIL SS: .* model .* flat .* ps$$' $(HANDOFF_WORK)/timing_wrong_corner.log; \
+	then grep -m2 '^HANDOFF TIMING FAIL' $(HANDOFF_WORK)/timing_wrong_corner.log; \
+	else echo "timing check failed the FF model for another reason"; tail -3 $(HANDOFF_WORK)/timing_wrong_corner.log; exit 1; fi
+	head -n 400 $(HANDOFF_WORK)/timing_SS/flat.tsv > $(HANDOFF_WORK)/timing_wrong_corner/flat.tsv
+	@if $(call handoff_timing_compare,$(HANDOFF_WORK)/timing_wrong_corner,SS) > $(HANDOFF_WORK)/timing_cut.log; \
+	then echo "timing check passed a report cut short"; exit 1; \
+	elif grep -q 'report ends early' $(HANDOFF_WORK)/timing_cut.log; \
+	then grep -m1 '^HANDOFF TIMING FAIL' $(HANDOFF_WORK)/timing_cut.log; echo "HANDOFF TIMING SELFTEST both cases fail as they must"; \
+	else echo "timing check failed a cut report for another reason"; tail -3 $(HANDOFF_WORK)/timing_cut.log; exit 1; fi
+
+# Constraints: each hand-off SDC in a fresh session of its corner with the netlist and SPEF, then the
+# implementation SDC of the same mode in the same session.
+# $(1) corner, $(2) mode, $(3) hand-off SDC, $(4) label
+handoff_sdc_check = mkdir -p $(HANDOFF_WORK)/sdc && FLOW_HOME=$(FLOW_HOME) HANDOFF_LIBERTY="$(strip $(LIBERTY_$(1)))" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/ilex_epu.v HANDOFF_SPEF=$(HANDOFF_DIR)/ilex_epu_$(1).spef HANDOFF_SDC=$(3) \
+	IMPLEMENTATION_SDC=constraints/ilex_epu_$(2).sdc HANDOFF_REPORT=$(HANDOFF_WORK)/sdc/$(4).tsv \
+	$(VIEW_TOOL) scripts/check_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(4).log 2>&1; \
+	python3 scripts/check_handoff_sdc.py --sdc $(3) --log $(HANDOFF_WORK)/sdc/$(4).log \
+	  --report $(HANDOFF_WORK)/sdc/$(4).tsv --label "$(4)"
+
+handoff-check-sdc:
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+		$(call handoff_sdc_check,$(corner),$(mode),$(HANDOFF_DIR)/ilex_epu_$(mode)_$(corner).sdc,$(mode)_$(corner)) || failed=1;)) \
+	test $$failed -eq 0
+
+# Copies of the functional SDC at SS that source a file, name a missing port, or give key_data 400 ps instead of
+# 440 ps must each fail at SS.
+handoff-selftest-sdc:
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	(echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/ilex_epu_func_SS.sdc) > $(HANDOFF_WORK)/sdc/sources.sdc
+	(cat $(HANDOFF_DIR)/ilex_epu_func_SS.sdc; echo 'set_load -pin_load 10 [get_ports key_readyy]') > $(HANDOFF_WORK)/sdc/missing_port.sdc
+	sed '/-max .*get_ports {key_data\[/s/^set_input_delay 440\.0000 /set_input_delay 400.0000 /' \
+	  $(HANDOFF_DIR)/ilex_epu_func_SS.sdc > $(HANDOFF_WORK)/sdc/budget.sdc
+	@for case in sources missing_port budget; do \
+		if ( $(call handoff_sdc_check,SS,func,$(HANDOFF_WORK)/sdc/$$case.sdc,bad_$$case) ) > $(HANDOFF_WORK)/sdc/bad_$$case.out; \
+		then echo "SDC check passed $$case.sdc"; exit 1; fi; \
+		grep -m1 '^HANDOFF SDC FAIL' $(HANDOFF_WORK)/sdc/bad_$$case.out || { echo "SDC check failed $$case.sdc for another reason"; exit 1; }; \
+	done
+	@grep -q 'reads or names another file' $(HANDOFF_WORK)/sdc/bad_sources.out \
+	  && grep -q 'while reading: \|not read to its end' $(HANDOFF_WORK)/sdc/bad_missing_port.out \
+	  && grep -q 'port slacks differ' $(HANDOFF_WORK)/sdc/bad_budget.out \
+	  && echo "HANDOFF SDC SELFTEST all three copies fail as they must"
 
 clean:
 	rm -rf $(SYNTH_DIR)
