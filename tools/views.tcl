@@ -30,7 +30,7 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # The model keeps no exception with -to, so the reset release into key_ready, ct_tready and res_tvalid would
-# bind them in one cycle instead of the two of the SDC (-57 ps on res_tvalid at SS). The synchronizer's last
+# bind them in one cycle instead of the two of the SDC (-87 ps on res_tvalid at SS). The synchronizer's last
 # stage is taken out of the model, and sign-off times that path flat.
 set_disable_timing [get_cells u_reset_sync.stage2*]
 
