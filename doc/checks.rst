@@ -524,3 +524,231 @@ clears and which then loads ``mac_first[2]`` in every cycle, so
 ``scan_out[8]`` was unknown from about 4 ns after the resets release. Since
 run 14 every scan output passes an AND gate with ``scan_en``, and the check
 passes.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for chip integration into
+``build/handoff`` (``HANDOFF_DIR``) and then checks them. A failed check
+fails the target. The views come from the flow's routed results, or from a
+folder with the same files that ``HANDOFF_LAYOUT`` names. Intermediate files
+and logs go to ``build/handoff_work``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``ilex_epu.gds``
+     - the routed layout with the kit's cells. The SRAM macros are LEF only
+       in the kit, so each gets its outline and its pin shapes and labels
+       from its LEF. Their obstructions are left out, since a drawn
+       obstruction would join all pins of its layer.
+   * - ``ilex_epu.lef``
+     - the abstract with the 529 signal pins as placed (west and east edges
+       on M4, north and south on M5), ``VDD`` and ``VSS`` on M9, and
+       obstructions over the whole die on M1 to M8. M8 is blocked as well
+       because the block's own M8 straps cover the core, and M9 stays open
+       for the top's straps onto the supply pins.
+   * - ``ilex_epu.v``
+     - the final netlist with the 16 scan chains
+   * - ``ilex_epu_SS.spef``, ``_TT``, ``_FF``
+     - one extraction of the routed layout with the kit's rules
+       (``rcx_patterns.rules``) and the database's cut resistances. The
+       rules hold one process corner, so the three files are the same.
+   * - ``ilex_epu_SS.lib``, ``_TT``, ``_FF``
+     - the timing model of mode ``func``, library ``ilex_epu_SS`` (and so
+       on), cell ``ilex_epu``, written one corner a session
+   * - ``ilex_epu_func_SS.sdc`` to ``ilex_epu_shift_FF.sdc``
+     - the constraints of each mode at each corner
+   * - ``model/``
+     - ``arith.py``, ``epu_model.py`` and a note on how to run them
+
+The models are written from the functional SDC with the tree built and
+``views`` set, so there is no input driver and the input slew is an index of
+the model's tables. The arcs refer to the clock pins and include the tree.
+We checked what the model does with clock latency on the SS session: a
+source latency of 100 ps on ``core_clk`` left the model unchanged, and a
+network latency of 50 ps replaced the tree in every arc. The clocks are
+therefore propagated and carry no latency. The setup and hold checks of the
+model include the 5% derates, but its clock-to-output arcs are nominal
+delays, so the top must apply its own derates to the macro, as sign-off
+does. The model keeps no exception with ``-to``, and the two-cycle path of
+the reset release into ``key_ready``, ``ct_tready`` and ``res_tvalid``
+would bind those outputs in one cycle (-87 ps on ``res_tvalid`` at SS). The
+synchronizer's last stage is disabled for the model, and the flat timing of
+sign-off covers that path.
+
+The implementation SDCs choose the register nearest the mean clock arrival
+again at each corner, so the hand-off SDCs are written for each mode and
+corner, in a session of that corner. ``write_sdc`` names the chosen register
+as ``-reference_pin``, so the files source nothing. With the SS file timed
+at TT and FF, the worst hold slack was 1.2 ps and 1.0 ps off the
+implementation SDC's, which is why one file per corner is handed off.
+
+Clock insertion that each model carries for its clock pins, at 0 ps of
+clock slew (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - library
+     - ``core_clk`` min
+     - ``core_clk`` max
+     - ``fab_clk`` min
+     - ``fab_clk`` max
+   * - ``ilex_epu_SS``
+     - 233.6
+     - 288.4
+     - 105.6
+     - 128.2
+   * - ``ilex_epu_TT``
+     - 171.8
+     - 214.5
+     - 83.0
+     - 97.4
+   * - ``ilex_epu_FF``
+     - 136.3
+     - 172.3
+     - 69.2
+     - 80.9
+
+Pins
+~~~~
+
+``scripts/check_handoff_pins.py`` compares the LEF's pins with the
+netlist's ports and with the labels of the top cell in the GDS. It fails
+when a port has no pin or a pin no port, when a direction differs, when a
+pin has no label or a label no pin, when a label is not on its pin's layer,
+when a pin lies inside the die, or when ``VDD`` and ``VSS`` are not power
+and ground pins on M9 with M9 labels. It prints the pins by edge and layer.
+The self-test renames ``key_ready`` in a copy of the LEF and turns ``irq``
+into an input in another, and both must fail.
+
+Timing models
+~~~~~~~~~~~~~
+
+``scripts/check_handoff_timing.tcl`` times each corner twice. The flat
+session reads the netlist and the SPEF, times the functional SDC, and
+converts every port budget into a delay at the clock port: the budget plus
+the reference register's late arrival for input setup and its early arrival
+for input hold, and the other way round for outputs. It then times the flat
+layout with the converted budgets. The model session wraps the model's cell
+in a top with the same ports and times it with the same converted budgets,
+without the constraints that name inner cells (the SRAM derates and the
+reset synchronizer's multicycle path). Both are done once without the input
+driver and once with it.
+``scripts/check_handoff_timing.py`` then compares each port's setup and
+hold slack:
+
+- Without the driver, model and flat must agree within 1 ps. The model has
+  one arc per port and edge, with no common clock path at a port, so it
+  leaves nothing out there but table interpolation. The largest difference
+  was 0.4 ps.
+- The flat timing with the reference register gives back the pessimism of
+  the clock path that the register shares with each output's launch
+  register. The model cannot, so its slack may be lower by at most the
+  reference register's spread of early and late arrival.
+- With the driver, every model slack must be at least 0, which holds every
+  budget of the SDC. The difference to the flat layout is printed but not
+  judged, because the model sees the port net as one capacitance.
+
+``core_rst_n`` is bounded by a maximum delay that ignores the clock tree,
+while the model's arcs include the tree, so it is listed and not compared.
+The self-test times the FF model with the SS budgets against the SS flat
+layout, which must fail on the comparison, and cuts the SS report short,
+which must fail as a session that did not finish.
+
+Constraints
+~~~~~~~~~~~
+
+``scripts/check_handoff_sdc.tcl`` reads the kit's LEFs, the corner's
+Liberty, the netlist and the SPEF, and then the hand-off SDC, in a fresh
+session. It records the worst setup and hold slack and every port's slack,
+changes to a new mode, which starts without constraints, and does the same
+with the implementation SDC. ``scripts/check_handoff_sdc.py`` fails when the
+hand-off SDC sources or names another file, when anything warns before the
+end of its read, when a worst slack or a port slack differs by more than
+0.01 ps, or when both files count a clock's budgets from different
+registers. The self-test gives three copies of the functional SS file that
+must fail: one that sources sign-off's ``sdc.tcl``, one that names a
+missing port, and one with 400 ps instead of 440 ps on ``key_data``.
+
+Results
+~~~~~~~
+
+``make handoff`` on a copy of the routed layout of run 14
+(``HANDOFF_LAYOUT=build/handoff_dev/src/layout``) took about two minutes
+with four threads. Every check and self-test passed.
+
+.. list-table:: Model against the flat layout (ps)
+   :header-rows: 1
+
+   * - corner
+     - port checks
+     - largest model - flat
+     - largest shortfall against the reference register, and its bound
+     - worst setup with the driver
+     - worst hold with the driver
+   * - SS
+     - 828
+     - -0.40 (``ct_tready`` setup)
+     - 10.6 of 44.3
+     - 33.2 (``key_data``)
+     - 16.0 (``scan_in``)
+   * - TT
+     - 828
+     - -0.28 (``ct_tready`` hold)
+     - 15.5 of 34.4
+     - 85.7 (``key_data``)
+     - 13.2 (``scan_in``)
+   * - FF
+     - 828
+     - -0.24 (``res_tdata[53]`` setup)
+     - 10.0 of 23.4
+     - 115.2 (``key_data``)
+     - 6.8 (``ahb_hwdata``)
+
+With the driver, model and flat slacks differed by -8.4 ps to +6.5 ps at
+SS on every port but ``ahb_hresetn`` (the extremes on ``ct_tdata`` bits),
+and by less at TT and FF. The setup slack of ``ahb_hresetn`` was 23.4 ps
+higher in the model than flat at SS (16.7 ps at TT, 11.1 ps at FF), so the
+top should keep that margin on it or time it flat. ``core_rst_n`` had 603 ps
+of setup slack flat at SS against 850 ps in the model.
+
+.. list-table:: Hand-off SDC against the implementation SDC (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+   * - SS
+     - 26.07
+     - 16.77
+     - 4,481.71
+     - 16.77
+   * - TT
+     - 85.71
+     - 13.64
+     - 4,622.87
+     - 13.64
+   * - FF
+     - 115.12
+     - 6.84
+     - 4,710.33
+     - 6.84
+
+Both SDCs gave these worst slacks, and every port slack agreed to 0.00 ps.
+The pin check found 529 ports, 529 signal pins and 529 labels, with 131 pins
+on the west edge and 262 on the east on M4, and 102 on the north edge and 34
+on the south on M5.
+
+These sessions use the hand-off SPEF. Sign-off extracts its own with the
+same rules and another extractor, and reports +29.6 ps of setup at SS and
++7.4 ps of hold at FF on the same layout. The hand-off SPEF has 104,609
+nets against sign-off's 104,515, and timed with sign-off's SPEF in the same
+kind of session the SS setup slack was 31.1 ps instead of 26.1 ps. The GDS
+and the LEF were not run through DRC or LVS, and no top-level placement of
+the abstract was tried.
