@@ -679,7 +679,8 @@ Results
 
 ``make handoff`` on a copy of the routed layout of run 14
 (``HANDOFF_LAYOUT=build/handoff_dev/src/layout``) took about two minutes
-with four threads. Every check and self-test passed.
+with four threads (under three minutes from an empty folder). Every check and
+self-test passed.
 
 .. list-table:: Model against the flat layout (ps)
    :header-rows: 1
