@@ -133,23 +133,31 @@ handoff-checks:
 	test -z "$$failed" || { echo "hand-off checks failed:$$failed"; exit 1; }
 
 # Pins: the LEF against the netlist's ports and the GDS's labels.
-HANDOFF_PINS = python3 scripts/check_handoff_pins.py --netlist $(HANDOFF_DIR)/ilex_epu.v --gds $(HANDOFF_DIR)/ilex_epu.gds
+HANDOFF_PINS = python3 scripts/check_handoff_pins.py --netlist $(HANDOFF_DIR)/ilex_epu.v
 
 handoff-check-pins:
-	$(HANDOFF_PINS) --lef $(HANDOFF_DIR)/ilex_epu.lef
+	$(HANDOFF_PINS) --lef $(HANDOFF_DIR)/ilex_epu.lef --gds $(HANDOFF_DIR)/ilex_epu.gds
 
-# A renamed pin and a turned direction in copies of the LEF must fail.
+# A renamed pin and a turned direction in copies of the LEF, and a copy of the GDS without the label of
+# key_valid (on M4), must fail.
 handoff-selftest-pins:
 	sed 's/\<key_ready\>/key_ready_n/' $(HANDOFF_DIR)/ilex_epu.lef > $(HANDOFF_WORK)/renamed.lef
 	awk '/^  PIN irq$$/ { pin = 1 } pin && /DIRECTION/ { sub(/OUTPUT/, "INPUT"); pin = 0 } { print }' \
 	  $(HANDOFF_DIR)/ilex_epu.lef > $(HANDOFF_WORK)/turned.lef
-	@for case in renamed turned; do \
-		if $(HANDOFF_PINS) --lef $(HANDOFF_WORK)/$$case.lef > $(HANDOFF_WORK)/pins_$$case.log 2>&1; \
-		then echo "pin check passed $$case.lef"; exit 1; fi; \
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  shapes = layout.cell("ilex_epu").shapes(layout.layer(40, 2)); \
+	  [shapes.erase(text) for text in list(shapes.each(db.Shapes.STexts)) if text.text.string == "key_valid"]; \
+	  layout.write(sys.argv[2])' $(HANDOFF_DIR)/ilex_epu.gds $(HANDOFF_WORK)/unlabelled.gds
+	@for case in renamed turned unlabelled; do \
+		lef=$(HANDOFF_WORK)/$$case.lef; gds=$(HANDOFF_WORK)/$$case.gds; \
+		test -f $$lef || lef=$(HANDOFF_DIR)/ilex_epu.lef; test -f $$gds || gds=$(HANDOFF_DIR)/ilex_epu.gds; \
+		if $(HANDOFF_PINS) --lef $$lef --gds $$gds > $(HANDOFF_WORK)/pins_$$case.log 2>&1; \
+		then echo "pin check passed the $$case copy"; exit 1; fi; \
 		grep -m1 '^HANDOFF PINS FAIL' $(HANDOFF_WORK)/pins_$$case.log; \
 	done
 	@grep -q 'key_ready_n' $(HANDOFF_WORK)/pins_renamed.log && grep -q 'irq: LEF direction input' $(HANDOFF_WORK)/pins_turned.log \
-	  && echo "HANDOFF PINS SELFTEST both copies fail as they must"
+	  && grep -q 'LEF pin key_valid has no GDS label' $(HANDOFF_WORK)/pins_unlabelled.log \
+	  && echo "HANDOFF PINS SELFTEST all three copies fail as they must"
 
 # Timing: each corner's model against the flat layout. The flat session writes the budgets counted from the
 # clock pins, which the model session reads. core_rst_n is bounded by a maximum delay that ignores the clock

@@ -622,8 +622,9 @@ when a port has no pin or a pin no port, when a direction differs, when a
 pin has no label or a label no pin, when a label is not on its pin's layer,
 when a pin lies inside the die, or when ``VDD`` and ``VSS`` are not power
 and ground pins on M9 with M9 labels. It prints the pins by edge and layer.
-The self-test renames ``key_ready`` in a copy of the LEF and turns ``irq``
-into an input in another, and both must fail.
+The self-test renames ``key_ready`` in a copy of the LEF, turns ``irq``
+into an input in another, and takes the label of ``key_valid`` out of a copy
+of the GDS, and all three must fail.
 
 Timing models
 ~~~~~~~~~~~~~
