@@ -478,6 +478,22 @@ while the next product's forward transforms run.
 The figures are ``core_clk`` cycles with every stream ready. The requirement
 for two lanes is 16,000 cycles or fewer per external product.
 
+Idle
+----
+
+The engine is idle while no product is in progress. Counted in ``core_clk``
+edges, an idle time starts at the edge after the one that takes a product's
+last result beat, unless another product has started by then, or at the first
+edge after ``core_rst_n`` rises. It lasts up to and including the edge that
+takes the first beat of the next ciphertext. STATUS.IDLE shows the same state
+two cycles later.
+
+While the engine is idle, no SRAM macro is selected, except the factor tables
+by a table command (a write to TABLE_CMD). Each lane's datapath clock is stopped too, except
+at the first two edges after ``core_rst_n`` rises, which still belong to the
+reset. The Ilex-EPU specification (section Power) gives the clock gates, the
+SRAM selects and the margins at both ends of the idle time.
+
 Resets
 ------
 

@@ -457,6 +457,89 @@ check also runs once on a wrong model and must fail there.
      - digits at -2048 and 2047, key halves at their limits aligned on one bin,
        and ties in the decomposition
 
+Power
+-----
+
+The engine saves dynamic power in two ways. Clock gates stop registers that
+have no work, and each SRAM macro is selected only for the accesses listed
+below. The Ilex-EPU interface defines from the ports when the engine is idle
+(section Idle).
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate below is an ``epu_clock_gate``. Its enable is forced high while the core
+reset is asserted, and ``scan_en`` opens it in ``shift`` mode. Synthesis adds
+gates of its own for registers with a load enable, which are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - gate
+     - registers behind it
+     - open while
+   * - ``u_data_gate``, one per lane
+     - the lane's datapath: read register, word holds, fold gather, rotator,
+       butterfly, multipliers, add/subtract stage, write collector, MAC tags and
+       the accumulator's carry-save pairs and partial sums
+     - the lane has a transform job or is in its MAC phase, and until its last
+       MAC products have left the four-stage product pipeline
+   * - ``u_read_gate``, one per SRAM wrapper
+     - the wrapper's read data register
+     - the cycle after a read
+   * - decomposer ``u_east_gate``
+     - the ``ct_tdata`` and ``ct_tlast`` port registers
+     - the ``ct_tready`` register is high
+   * - key ingress ``u_west_gate``
+     - the ``key_data`` and ``key_last`` port registers
+     - the ``key_ready`` register is high
+   * - recombiner ``u_east_gate``
+     - the ``res_tdata`` and ``res_tlast`` registers
+     - the output register is empty or ``res_tready`` is high
+
+Lane control, the valid bits of the MAC pipeline and every SRAM macro run on
+``core_clk`` itself. No macro is clocked by a lane's data clock.
+
+After a core reset, each lane's data clock gives its last edge at the second
+``core_clk`` edge after ``core_rst_n`` rises, when the reset synchronizer
+releases the engine, and then stays stopped until the lane's first transform
+job. A lane ends its last inverse transform before the result of that product
+is recombined, so its data clock is also stopped through the idle time that
+follows a product.
+
+SRAM selects
+~~~~~~~~~~~~
+
+A macro is selected (``ce_in`` high) only at the edges at which one of these
+units reads or writes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - accesses
+   * - D0 to D3
+     - digit writes by the decomposer, transform reads and writes by the bank's
+       lane, digit reads for the MAC phase
+   * - R0 to R3
+     - result writes by the MAC combiner, transform reads and writes by the
+       bank's lane, reads by the recombiner
+   * - scratch
+     - transform reads and writes by its lane
+   * - twist and twiddle tables
+     - factor reads by their lane's transforms, table commands
+
+While the engine is idle, no macro is selected except by a table command. A
+table write selects the addressed table's macro in every lane, and a table
+read selects lane 0's. The margins at the ends of the idle time are these:
+
+- The recombiner's last read of a product is taken by its macro at the sixth
+  ``core_clk`` edge before the edge that takes the last result beat, or
+  earlier when ``res_tready`` stalls.
+- The decomposer's first digit write of a product is taken at the third edge
+  after the edge that takes the second ciphertext beat.
+
 Floorplan
 ---------
 
