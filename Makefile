@@ -16,7 +16,7 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth equiv equiv-layout layout early signoff handoff handoff-views handoff-checks clean FORCE
+.PHONY: all test synth equiv equiv-layout layout early signoff handoff handoff-views handoff-checks hold-report clean FORCE
 
 all: synth
 
@@ -62,8 +62,9 @@ early: synth
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/ilex_epu.v; \
 	fi
 
+# SIGNOFF_FLAGS takes --record or --release.
 signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 # HAND-OFF
@@ -238,6 +239,16 @@ handoff-selftest-sdc:
 	  && grep -q 'while reading: \|not read to its end' $(HANDOFF_WORK)/sdc/bad_missing_port.out \
 	  && grep -q 'port slacks differ' $(HANDOFF_WORK)/sdc/bad_budget.out \
 	  && echo "HANDOFF SDC SELFTEST all three copies fail as they must"
+
+# HOLD BUFFERS
+# Hold buffers of the final netlist by the endpoints that they delay, with their share of the workload power when
+# the sign-off run has written its instance power.
+HOLD_POWER := build/signoff/ilex_epu/power/instances.tsv
+
+hold-report:
+	python3 scripts/hold_buffers.py $(LAYOUT_RESULTS)/6_final.v \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(if $(wildcard $(HOLD_POWER)),--power $(HOLD_POWER))
 
 clean:
 	rm -rf $(SYNTH_DIR)
