@@ -489,10 +489,11 @@ takes the first beat of the next ciphertext. STATUS.IDLE shows the same state
 two cycles later.
 
 While the engine is idle, no SRAM macro is selected, except the factor tables
-by a table command (a write to TABLE_CMD). Each lane's datapath clock is stopped too, except
-at the first two edges after ``core_rst_n`` rises, which still belong to the
-reset. The Ilex-EPU specification (section Power) gives the clock gates, the
-SRAM selects and the margins at both ends of the idle time.
+by a table command (a write to TABLE_CMD). Each lane's datapath clock is
+stopped too, except at the first two edges after ``core_rst_n`` rises, which
+still belong to the reset. The Ilex-EPU specification (section Power) gives
+the clock gates, the SRAM selects and the margins at both ends of the idle
+time.
 
 Resets
 ------
