@@ -5,19 +5,20 @@ Ilex-EPU is checked at its ports by one self-checking testbench,
 ``tb/ilex_epu_tb.sv``, written from the Ilex-EPU interface and the Ilex-EPU
 specification. It drives the three streams, the AHB-Lite port and both resets,
 and compares every result beat with the beats that the fixed-point model wrote
-into ``tests/cases``. The model itself is tested against exact integer
-arithmetic, as the specification's section Verification describes.
+into ``tests/cases``. Its SRAM models also check one power rule at the macro
+pins. The model itself is tested against exact integer arithmetic, as the
+specification's section Verification describes.
 
 The bench has twelve runs, named by their plusargs in ``design.json``. Sign-off
 builds it with the simulator and runs each of them on the RTL, and the
-coverage and mutant checks repeat them. All twelve together simulate 400 us
-and take about 7 s.
+coverage and mutant checks repeat them. All twelve together simulate 400 us,
+in 5.5 s in the bench check of the run named under Coverage and mutants.
 
 Rules checked in every run
 --------------------------
 
-Besides what each run checks, the bench watches the ports in every cycle once
-the first reset has acted:
+Besides what each run checks, the bench watches the ports, and the SRAM
+models their own pins, in every cycle once the first reset has acted:
 
 - no stream transfers a beat while ``core_rst_n`` is low, nor before the
   eighth ``core_clk`` edge after it rises,
@@ -39,10 +40,48 @@ the first reset has acted:
   ERROR, the data phase length of each access class, and ``ahb_hreadyout`` at 1
   and ``irq`` at 0 from the first edge of a fabric reset,
 - ``STATUS.IDLE`` agrees with the products that the bench has started and
-  completed, whenever the streams have been still for a few cycles.
+  completed, whenever the streams have been still for a few cycles,
+- no SRAM macro is selected while the engine is idle as the interface defines
+  it (section Idle), unless a table command is in flight.
 
 A run fails when it waits 30,000 cycles without a stream beat, and after
 400,000 cycles in all.
+
+The SRAM rule is checked by the macro models at their own pins, so it applies
+alike to the RTL and to the netlists. The bench sets two flags in the
+package ``ilex_epu_power`` (``tb/ilex_epu_power.sv``), which the models
+include:
+
+- ``engine_idle`` is set at each falling edge of ``core_clk`` while the core is
+  out of reset and every product that the bench has started is complete. The
+  models judge the rising edges that follow, so the first edge after a result
+  and the edge that takes the next first ciphertext beat are both judged.
+  After a core reset the first judged edge is the first rising edge after a
+  falling edge with ``core_rst_n`` high, which can be the second edge of the
+  idle time.
+- ``table_command`` is set from the address phase of a write to TABLE_CMD to
+  the end of its response. A fabric reset holds it until the reset ends,
+  because a command that has reached the core is still carried out.
+
+A macro selected against the rule stops the run with an ``$error`` that names
+it. Both flags stay 0 in the four-state and scan benches, which compile the
+same models. A copy of the RTL in which bank D2 is requested in every cycle
+(mutant 109 below) fails every one of the twelve runs at the first idle edge.
+In ``test=workload`` it stops with::
+
+  [16000] %Error: fakeram_256x128.v:54: Assertion failed in ilex_epu_tb.dut.u_bank_array.g_bank[2].u_sram.u_macro: ilex_epu_tb.dut.u_bank_array.g_bank[2].u_sram.u_macro selected (ce_in 1, we_in 0, addr_in 00) while the engine is idle
+
+On the netlists, ``signoff run signoff/ilex_epu.toml --only gatesim -j 4``
+passed all twelve runs with the rule, on the synthesized netlist and on the
+final layout in ``build/layout/final`` at that time, each from three random
+starts and from all ones. To see that the models judge a netlist's own macro
+pins, we also ran ``test=workload`` on the synthesized netlist with a copy of
+the bench that takes the engine as idle at every edge. It stopped at the
+first digit write, into D0 at 14,749 ns. That copy is not kept.
+
+The lanes' data clocks are not checked by the bench. No port and no macro pin
+is clocked by them, and the clock gate cell is the PDK's, which sign-off models
+itself.
 
 Runs
 ----
@@ -155,8 +194,8 @@ Coverage and mutants
 --------------------
 
 The figures below come from
-``signoff run signoff/ilex_epu.toml -j 4 --only coverage,mutants`` on the RTL
-and bench of this revision.
+``signoff run signoff/ilex_epu.toml --only design,bench,coverage,mutants -j 4``
+on the RTL and bench of this revision, the first run with the SRAM rule.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +213,7 @@ and bench of this revision.
      - 29 of 30 caught (96.7%), 5 more proved equivalent
      - 85%
    * - mutants in control logic
-     - 16 of 20 caught (80%), 1 more proved equivalent
+     - 17 of 20 caught (85%), 1 more proved equivalent
      - 70%
 
 The lines not reached are the add/subtract stage's rounding shifts of 2 and 3,
@@ -183,9 +222,10 @@ path for a missing second partial, which only one lane takes, and the
 sequencer's wait for the result banks before a MAC, because no run holds a
 result back for longer than the next product's forward transforms.
 
-An earlier run of the same command, before the first-beat check and before the
-accumulator became a carry-save pair, caught 28 of 30 over all modules and 16
-of 20 in control logic. Mutant 21 below was the difference.
+The run before the SRAM rule caught 16 of 20 in control logic, with the same
+figures otherwise, and mutant 109 below was the difference. An earlier run,
+before the first-beat check and before the accumulator became a carry-save
+pair, caught 28 of 30 over all modules. Mutant 21 was the difference there.
 
 Survivors
 ---------
@@ -223,12 +263,21 @@ remove one.
      - Lane 0 sees key words only once the key ingress has started, which
        waits for ``mac_go``, and ``mac_go`` needs the ready of both lanes. The
        removed term is true whenever the others are.
+   * - 109
+     - ``rtl/epu_bank_array.v:71``, bank D2 is requested in every cycle
+     - caught by the SRAM rule
+     - D2 is selected while the engine is idle. Sign-off names
+       ``test=reset_sweep``, and every run fails at its first idle edge.
    * - 95
      - ``rtl/epu_clock_gate.v:11``, lane 1's data clock is never gated
-     - no port can show it
-     - The gate only saves power. Every register behind it either loads on an
-       enable from ungated control (accumulator, digit buffers, partial sums)
-       or is loaded within a job before it is read.
+     - no port or macro pin can show it
+     - The gate only saves power, as the specification states (section
+       Power), and the bench cannot see it. Every register behind it either
+       loads on an enable from ungated control (accumulator, digit buffers,
+       partial sums) or is loaded within a job before it is read. No macro is
+       clocked by it. The extra edges change only the write data that lane 1
+       offers its scratch and its banks, in the few cycles after each of its
+       jobs and while no macro writes that data.
    * - 103
      - ``rtl/epu_lane_ctrl.v:251``, bit 1 of lane 1's prefetch slot is held at
        0 during MAC
@@ -236,19 +285,22 @@ remove one.
      - At two lanes the slot is 0 or 1 while a fetch is active. Bit 1 is set
        only after the last slot, when nothing reads it, and the buffer index
        and the bank select use bit 0 alone.
-   * - 109
-     - ``rtl/epu_bank_array.v:71``, bank D2 is requested in every cycle
-     - no port can show it
-     - Only the request is stuck, not the write enable, so D2 reads word 0 in
-       every cycle in which nothing else uses it. A read changes no stored
-       word, and D2's read register is reloaded at the edge at which the lane
-       takes the word of its own read, so the lane never sees the extra read.
 
-For each of the five we also simulated the mutated design beside the unmutated
-one on the same inputs, through the twelve runs and nine more runs of three
-overlapping products with random stalls on every stream, some with key pauses
-at bin pairs. No output differed in any cycle. That harness is built on
-sign-off's own mutated netlist and is not kept in the repository.
+For each survivor of the run before the SRAM rule (13, 94, 95, 103 and 109)
+we also simulated the mutated design beside the unmutated one on the same
+inputs, through the twelve runs and nine more runs of three overlapping
+products with random stalls on every stream, some with key pauses at bin
+pairs. No output differed in any cycle. That harness is built on sign-off's
+own mutated netlist and is not kept in the repository.
+
+For mutant 95 we also compared the pins of every 256x128 macro, in
+``test=workload``, ``test=core_reset`` and ``test=stalls`` ``seed=1`` on a
+copy of the RTL with the gate's enable tied high. Only write data pins
+differed: those of lane 1's scratch while it was not selected, in 19, 15 and
+9 short bursts after lane 1's jobs and across one core reset, and those of
+lane 1's banks (D1, D3, R1 and R3) while they were read. In an idle time
+neither design changed a pin that the other held. That comparison is not kept
+either.
 
 Own checks
 ----------
@@ -269,7 +321,10 @@ Not verified
   checked only through the products.
 - The error bound of random products is the model's test, and the bench
   compares bits with the model rather than with exact arithmetic.
-- The clock gates are checked for function only. Their saving is the power
-  analysis's concern.
-- Mutants 13, 94, 95, 103 and 109 change nothing at the ports, so no test
-  can catch them.
+- The clock gates are checked for function only, and the lanes' data clocks
+  are not checked against the specification's section Power. Their saving is
+  the power analysis's concern.
+- The SRAM rule is not judged while a table command is in flight, for any
+  macro, nor in the reset itself.
+- Mutants 13, 94, 95 and 103 change nothing at the ports, so no test can
+  catch them.
