@@ -8,11 +8,11 @@ CHECKS_SYNTH    ?= $(CURDIR)/build/synth/ilex_epu.v
 CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
-.PHONY: checks check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
+.PHONY: checks check-idle-fault check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
 	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
 
 # Every check runs even when an earlier one fails, and the summary names the failures.
-CHECKS = check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
+CHECKS = check-xrtl check-xrtl-fault check-idle-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
 	check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
 
 checks:
@@ -67,6 +67,27 @@ check-xrtl-fault:
 		echo "four-state check fails on $(XCHECK_FAULT) as it must"; \
 	else \
 		echo "four-state check missed $(XCHECK_FAULT)"; exit 1; \
+	fi
+
+# IDLE SELECTION FAULT
+# The testbench's macro models must stop a copy of the RTL whose digit bank D2 is requested in every cycle, and
+# name that macro while the engine is idle. The bench also passes on the unpatched RTL, which sign-off runs.
+IDLE_FAULT = tests/faults/bank_request_idle.patch
+check-idle-fault:
+	rm -rf $(CHECKS_DIR)/idle_fault
+	mkdir -p $(CHECKS_DIR)/idle_fault
+	cp -r rtl $(CHECKS_DIR)/idle_fault/rtl
+	patch -p1 -d $(CHECKS_DIR)/idle_fault < $(IDLE_FAULT)
+	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/idle_fault > $(CHECKS_DIR)/idle_fault/rtl.f
+	@if $(CHECKS_SIM) -f $(CHECKS_DIR)/idle_fault/rtl.f tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+		tb/models/icg_model.v tb/ilex_epu_tb.sv --top ilex_epu_tb +test=workload +period_ns=0.68 \
+		> $(CHECKS_DIR)/idle_fault/workload.log 2>&1; then \
+		echo "testbench passed $(IDLE_FAULT)"; exit 1; \
+	elif grep -q 'g_bank\[2\].u_sram.u_macro.*while the engine is idle' $(CHECKS_DIR)/idle_fault/workload.log; then \
+		grep -m1 'while the engine is idle' $(CHECKS_DIR)/idle_fault/workload.log; \
+		echo "testbench fails on $(IDLE_FAULT) as it must"; \
+	else \
+		echo "testbench failed on $(IDLE_FAULT) for another reason"; tail -n 5 $(CHECKS_DIR)/idle_fault/workload.log; exit 1; \
 	fi
 
 # $(1) netlist, $(2) work folder, $(3) label
