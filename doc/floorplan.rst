@@ -378,10 +378,15 @@ SRAM clocks
 The tree builder would give the macros a tree of their own, which reaches
 them far earlier than the flops. Their clock pins are taken off the clock
 net before the tree is built. Afterwards each macro gets a BUFx4f beside
-its clock pin, on the input net of the nearest leaf buffer of the ungated
-tree, so the macro is clocked at leaf depth and loads no leaf net. An
-earlier flow hung the pins on leaf nets directly. One leaf then carried
-four macro clock pins, and its flops saw 0.45 ns of clock slew.
+its clock pin, fed from the net one level above the nearest leaf buffer of
+the ungated tree, so the macro is clocked one buffer delay ahead of the
+flops and loads no leaf net. The macros need 50 ps of hold at every input
+against about 25 ps of clock-to-output from the flops that write them, so
+at leaf depth each input needed hold buffers (1,444 in run 14, 19% of all
+hold buffers). One level up they fell to 349 in run 15, and the read paths
+gain the same time. An earlier flow hung the pins on leaf nets directly.
+One leaf then carried four macro clock pins, and its flops saw 0.45 ns of
+clock slew.
 
 Scan chains
 -----------
@@ -395,10 +400,19 @@ core reset synchronizer stay plain flops and are on no chain. After the
 first global placement the flops are stitched into 16 chains by location:
 
 - The 15 core chains take vertical slabs of equal flop count, from west to
-  east. In each slab the western half runs north and the eastern half back
-  south, so both ends lie near the chain's pins on the south edge.
+  east, with their pins on the south edge.
 - The fabric chain holds every ``fab_clk`` flop and has its pins on the
   north edge.
+
+Within a chain the flops are taken in nearest-neighbour order from the pin
+edge. A hop to a flop behind another clock gate counts 10 µm on top of its
+length, because the tree's skew between gated branches is what makes a
+shift path miss hold. In run 14, stitched in bands by location, a hop
+between two gates needed 0.89 hold buffers on average, a hop between two
+leaves of one gate 0.36, and a hop on one leaf 0.06. The new order cut the
+hops between gates from 4,148 to 1,248, shortened the chains from 68 mm to
+about 38 mm, and cut the shift-path hold buffers from 5,392 to 2,934 (run
+15, ``scripts/hold_buffers.py`` on the netlist after global routing).
 
 Each scan output passes an AND gate with ``scan_en`` at the end of its
 chain, so that it stays low in functional mode whatever the last flop
@@ -406,11 +420,11 @@ loads. In run 13, without the gate, chain 8 ended on a flop that the reset
 clears and that then loads data, and ``scan_out[8]`` turned unknown a few
 cycles after reset. Each chain also ends on a flop with a synchronous
 reset, so that its last stage is known when reset is released. The reset
-flop nearest the end of the chain is moved to its end. Synthesis merges the reset into the
+flop nearest the pin edge ends the chain. Synthesis merges the reset into the
 next-state logic, so such a flop is found by tracing its data input back
 through gates to the reset. A slab of the lane datapath can hold no reset
-flop. It then swaps its last flop for the nearest spare reset flop of
-another chain, so that the chains keep their lengths.
+flop. It then trades its flop nearest the pin edge for the nearest spare
+reset flop of another chain, so that the chains keep their lengths.
 
 Every SDFH flop has only an inverted output, so the data inverts at every
 stage. The flow writes each chain's order to ``scan_chains.txt`` among its

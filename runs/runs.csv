@@ -39,3 +39,17 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 14_scan_output_gates,2026-12-26 03:58,00:49 synthesis (result merge),final report,25.2,0,9.5,3,0,33549,scan outputs gated by scan_en; first draw; 3 gcell edges over capacity at the end of global route
 14_scan_output_gates,2026-12-26 03:59,00:49 synthesis (result merge),final report,23.1,0,8.5,1,0,33556,scan output gates; first draw; M6 reserve 15%; not kept
 14_scan_output_gates,2026-12-26 04:06,00:49 synthesis (result merge),final report,26.1,0,6.7,0,0,33559,scan output gates; second draw; SIGNOFF PASS (setup +29.6 ps and hold +7.4 ps at sign-off); every own check passes
+15_hold_buffers,2026-12-26 05:24,00:49 synthesis (result merge),global route,20.5,0,15.0,1,,33416,scan chains in nearest-neighbour order with a penalty between clock gates; default draw; hold buffers 5961
+15_hold_buffers,2026-12-26 05:30,00:49 synthesis (result merge),global route,22.4,0,15.0,0,,33296,chain order and SRAMs clocked one level above the leaves; default draw; hold buffers 4454; kept
+15_hold_buffers,2026-12-26 05:30,00:49 synthesis (result merge),global route,11.3,0,7.0,1,,33252,chain order and SRAM clock; second draw; hold buffers 4087
+15_hold_buffers,2026-12-26 05:30,00:49 synthesis (result merge),global route,19.7,0,15.0,1,,33229,placer density 0.60; default draw; not kept
+15_hold_buffers,2026-12-26 05:35,00:49 synthesis (result merge),global route,17.5,0,15.0,5,,33264,placer density 0.60; second draw; not kept
+15_hold_buffers,2026-12-26 05:45,00:49 synthesis (result merge),global route,24.0,0,1.2,8,,33439,lane regions take the rows below the twiddle tables; default draw; not kept
+15_hold_buffers,2026-12-26 05:45,00:49 synthesis (result merge),global route,21.4,0,15.0,3,,33276,lane regions below the twiddle tables; second draw; not kept
+15_hold_buffers,2026-12-26 05:55,00:49 synthesis (result merge),global route,18.4,0,15.0,1,,33279,strips and pin channels 12 um wide; default draw; not kept
+15_hold_buffers,2026-12-26 05:55,00:49 synthesis (result merge),global route,15.4,0,10.7,2,,33370,strips and pin channels 12 um wide; second draw; not kept
+15_hold_buffers,2026-12-26 05:41,00:49 synthesis (result merge),final report,20.9,0,6.6,0,0,33296,chain order and SRAM clock; default draw; sign-off passed all but record (setup +28.9 ps and hold +6.7 ps at sign-off)
+15_hold_buffers,2026-12-26 06:25,00:49 synthesis (result merge),global route,10.1,0,,4,,,placer density 0.70; default draw; not kept
+15_hold_buffers,2026-12-26 06:25,00:49 synthesis (result merge),global route,15.3,0,,3,,,placer density 0.70; second draw; not kept
+15_hold_buffers,2026-12-26 06:25,00:49 synthesis (result merge),global route,26.1,0,,2,,,placer density 0.72; default draw; not kept
+15_hold_buffers,2026-12-26 06:25,00:49 synthesis (result merge),global route,18.5,0,,6,,,placer density 0.72; second draw; not kept
