@@ -913,7 +913,7 @@ module ilex_epu_tb;
   endfunction
 
   // A core-side access is carried out once its address phase comes two core_clk and two fab_clk cycles
-  // after core_rst_n rises. The helpers below wait for that and then expect OKAY.
+  // after core_rst_n rises. The tasks below wait for that and then expect OKAY.
   task automatic wait_core_ready(input logic [15:0] address);
     if (address == REG_STATUS || address == REG_PRODUCT_COUNT || address == REG_TABLE_CMD)
       while ($realtime < core_release_time + RELEASE_EDGES * core_period + 2 * FAB_PERIOD || !core_rst_n)
