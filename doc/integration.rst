@@ -4,45 +4,125 @@ Ilex-EPU integration notes
 Ilex-EPU is delivered as a flat hard macro, ``ilex_epu``, at two lanes. The
 chip stacks 32 copies from north to south in its engine column. Each copy is
 fed by its key cache on the west edge and exchanges ciphertexts and results
-with its rotation controller on the east edge. The AHB-Lite
-port, ``fab_clk`` and the fabric scan chain are on the north edge, and
+with its rotation controller on the east edge. The AHB-Lite port,
+``fab_clk`` and the fabric scan chain are on the north edge, and
 ``core_clk``, the core reset and the other scan pins on the south edge.
 
-Figures that depend on the layout are from run 14, the layout of 04:06 that
-the whole sign-off run passed. The layout may be rebuilt with small changes,
-and each such figure names its run so that it can be updated.
+Figures that depend on the layout are from run 16, the clean-checkout
+sign-off run. Run 15 changed the layout: the scan chains are ordered
+nearest-neighbour from the pin edge with a penalty for a hop between clock
+gates, and the SRAMs are clocked one tree level above the leaves. Run 16
+rebuilt that flow from a clean checkout and ran the whole sign-off and the
+project's own checks on it. Sign-off gave SIGNOFF PASS with 28 checks passed
+and the rest not applicable, and every own check passed. The final DEF,
+netlist and scan order of run 16 are identical to those of run 15. The
+layout may be rebuilt with small changes, and each figure names its run so
+that it can be updated.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/``. All of them must
-come from one layout run, and the release notes name it.
+``make handoff`` builds the views into ``build/handoff/`` from one routed
+layout, the flow's own unless ``HANDOFF_LAYOUT`` names a folder with the
+same files, and then checks them. A failed check fails the target. The views
+that the chip takes must all come from one run of the target, and the
+hand-off must name the layout that they came from.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
    * - ``ilex_epu.gds``
-     - layout with the kit's cells merged. The 14 SRAMs are empty cells named
-       ``fakeram_256x128`` and ``fakeram_256x64``
+     - the routed layout with the kit's cells merged. Each SRAM macro is
+       drawn from its LEF: outline, pin shapes and pin labels
    * - ``ilex_epu.lef``
-     - abstract: outline, signal pins on M4 and M5, supply pins on M9, every
-       layer from M1 to M9 obstructed
-   * - ``ilex_epu_slow.lib``, ``ilex_epu_typical.lib``, ``ilex_epu_fast.lib``
-     - timing views of the ``func`` mode, one corner each
+     - abstract with the 529 signal pins as placed (west 131 and east 262 on
+       M4, north 102 and south 34 on M5), ``VDD`` and ``VSS`` on M9, and
+       obstructions over the whole outline on M1 to M8
    * - ``ilex_epu.v``
-     - final netlist with the scan chains
-   * - ``ilex_epu.spef``
-     - parasitics, one extraction for every corner, because the kit has one
-       set of extraction rules
-   * - ``ilex_epu_func.sdc``, ``ilex_epu_shift.sdc``
-     - the block's own constraints by mode
-   * - ``arith.py``, ``epu_model.py``
-     - the bit-exact fixed-point model and its key precomputation
+     - final netlist with the 16 scan chains
+   * - ``ilex_epu_SS.spef``, ``ilex_epu_TT.spef``, ``ilex_epu_FF.spef``
+     - parasitics from one extraction by the place-and-route tool. The kit's
+       extraction rules have a single corner, so the three files are
+       identical
+   * - ``ilex_epu_SS.lib``, ``ilex_epu_TT.lib``, ``ilex_epu_FF.lib``
+     - timing models of the ``func`` mode, libraries ``ilex_epu_SS``,
+       ``ilex_epu_TT`` and ``ilex_epu_FF``, cell ``ilex_epu``
+   * - ``ilex_epu_func_SS.sdc`` to ``ilex_epu_shift_FF.sdc``
+     - the block's own constraints, one file for each mode and corner
+   * - ``model/``
+     - ``arith.py``, ``epu_model.py`` and a ``README.rst`` on how to run them
 
-The order of the scan chains is written by the layout flow to
-``scan_chains.txt`` among its results. ``make handoff`` does not copy it yet.
+The order of the scan chains is not in the folder (see Scan below).
+
+``make handoff`` checks the views against each other and against the
+layout:
+
+- Pins. The LEF pins, the netlist ports and the GDS labels must agree in
+  name, direction and layer, 529 of each.
+- Timing. Each corner's model is timed against the flat netlist with the
+  SPEF, with the port budgets referred to the clock pins. Without the input
+  driver the two must agree within 1 ps on all 828 port checks of the
+  corner.
+- Constraints. Each hand-off SDC is timed against the implementation SDC of
+  its mode in one session of its corner, and the worst slacks and every
+  port slack must agree to 0.01 ps.
+
+Each check also has a self-test on broken copies of the views. The Ilex-EPU
+own checks (section Hand-off views) describe the checks and give the figures
+of ``make handoff`` on a copy of run 14's layout, where every check and
+self-test passed.
+
+On the layout of run 16 (``HANDOFF_LAYOUT`` set to that run's results, and
+the views written to a scratch folder) ``make handoff`` failed with exit
+status 2. The pin check passed with 529 netlist ports, LEF pins and GDS
+labels, the SDC check passed in both modes at every corner, and the three
+self-tests passed. The timing check failed on two ports, where the model
+gives more slack than flat timing even without the input driver:
+
+.. list-table:: Model slack less flat slack on the layout of run 16 (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``ahb_hresetn`` setup, no driver
+     - ``ahb_hresetn`` setup, with the driver
+     - ``key_ready`` hold, no driver
+   * - SS
+     - +38.4
+     - +66.3
+     - +4.6
+   * - TT
+     - +31.3
+     - +48.7
+     - +2.1
+   * - FF
+     - +24.6
+     - +36.7
+     - -0.1
+
+On run 14's layout both ports agreed within 1 ps without the driver, and
+``ahb_hresetn`` was 23.4 ps optimistic at SS with it. We have not traced the
+cause. Until it is fixed, the views of run 16 have not passed their own
+checks, and the top must time ``ahb_hresetn`` and ``key_ready`` flat or keep
+these margins on them.
+
+Other known limits of the views:
+
+- ``core_rst_n`` is not compared, because the block bounds it by a maximum
+  delay that ignores the clock tree, while the model's arcs include the
+  tree.
+- The SPEF is the place-and-route tool's extraction, not sign-off's.
+  Sign-off extracts its own with the same rules and another extractor. On
+  run 14's layout the SS setup slack was 26.1 ps with the hand-off SPEF and
+  31.1 ps with sign-off's, in the same timer. On the layout of run 16 the
+  SDC check's sessions, which read the hand-off SPEF, gave worst slacks of
+  +20.9 ps setup at SS and +5.7 ps hold at FF, where sign-off reports
+  +28.9 ps and +6.7 ps.
+- M8 is blocked in the LEF over the whole outline, although the block's own
+  M8 straps leave gaps between them.
+- The GDS and the LEF have not been through DRC or LVS, and no top-level
+  placement of the abstract has been tried.
 
 The macro in the column
 -----------------------
@@ -63,20 +143,21 @@ The macro in the column
      - M4 on the west and east edges, M5 on the north and south edges, each
        0.024 µm wide and 0.084 µm deep at the outline
    * - supply pins
-     - VDD and VSS, M9 straps
+     - ``VDD`` and ``VSS``, M9 straps
    * - signal layers inside
      - M1 to M7
    * - layers for power alone
-     - M8 and M9, with no signal wire on either (run 14)
+     - M8 and M9, with no signal wire on either (run 16)
 
 The sides and layers of the pins are fixed by the flow's pin constraints and
 held by the floorplan check. Positions along an edge are chosen by the pin
-placer in each layout run, and the top level takes them from the LEF of the
-same run as the GDS. The table below is generated by
-``scripts/pin_table.py`` from the final DEF of run 14
-(``build/layout/final/ilex_epu.def``). Positions are pin centres along the
-edge, in µm from the south-west corner of the outline (x on the north and
-south edges, y on the west and east edges).
+placer in each layout run, so the top level must take them from the LEF of
+the same run as the GDS. The table below was generated by
+``scripts/pin_table.py`` from the final DEF of run 16
+(``build/layout/final/ilex_epu.def`` of that run). Positions are pin centres
+along the edge, in µm from the south-west corner of the outline (x on the
+north and south edges, y on the west and east edges). The same script gives
+the same table from the LEF that ``make handoff`` wrote from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -88,41 +169,41 @@ south edges, y on the west and east edges).
      - from (µm)
      - to (µm)
    * - west
-     - ``key_data[127:0]``
-     - M4
-     - 128
-     - 2.892
-     - 101.196
-   * - west
      - ``key_ready``
      - M4
      - 1
-     - 81.996
-     - 81.996
+     - 83.340
+     - 83.340
    * - west
-     - ``key_valid``
+     - ``key_data[127:0]``
      - M4
-     - 1
-     - 86.796
-     - 86.796
+     - 128
+     - 85.932
+     - 101.484
    * - west
      - ``key_last``
      - M4
      - 1
-     - 88.332
-     - 88.332
+     - 89.100
+     - 89.100
+   * - west
+     - ``key_valid``
+     - M4
+     - 1
+     - 89.388
+     - 89.388
    * - north
      - ``ahb_hwdata[31:0]``
      - M5
      - 32
      - 4.332
-     - 32.844
+     - 33.516
    * - north
      - ``ahb_htrans[1:0]``
      - M5
      - 2
      - 5.100
-     - 29.484
+     - 29.388
    * - north
      - ``ahb_hprot[3:0]``
      - M5
@@ -139,34 +220,34 @@ south edges, y on the west and east edges).
      - ``ahb_haddr[15:0]``
      - M5
      - 16
-     - 11.244
-     - 14.412
+     - 8.940
+     - 12.876
    * - north
-     - ``scan_in[15]``
+     - ``scan_out[15]``
      - M5
      - 1
-     - 11.628
-     - 11.628
+     - 10.860
+     - 10.860
    * - north
      - ``ahb_hsize[2:0]``
      - M5
      - 3
-     - 13.164
-     - 13.548
-   * - north
-     - ``fab_clk``
-     - M5
-     - 1
-     - 23.628
-     - 23.628
+     - 12.396
+     - 13.740
    * - north
      - ``ahb_hresetn``
      - M5
      - 1
+     - 17.580
+     - 17.580
+   * - north
+     - ``fab_clk``
+     - M5
+     - 1
      - 23.724
      - 23.724
    * - north
-     - ``scan_out[15]``
+     - ``scan_in[15]``
      - M5
      - 1
      - 27.852
@@ -184,35 +265,35 @@ south edges, y on the west and east edges).
      - 28.044
      - 28.044
    * - north
+     - ``ahb_hsel``
+     - M5
+     - 1
+     - 29.484
+     - 29.484
+   * - north
      - ``ahb_hready``
      - M5
      - 1
      - 29.580
      - 29.580
    * - north
-     - ``ahb_hsel``
-     - M5
-     - 1
-     - 29.676
-     - 29.676
-   * - north
      - ``ahb_hrdata[31:0]``
      - M5
      - 32
-     - 29.772
+     - 29.676
      - 33.900
    * - north
      - ``ahb_hresp``
      - M5
      - 1
-     - 32.940
-     - 32.940
+     - 33.612
+     - 33.612
    * - north
      - ``ahb_hreadyout``
      - M5
      - 1
-     - 33.036
-     - 33.036
+     - 33.708
+     - 33.708
    * - east
      - ``ct_tdata[127:0]``
      - M4
@@ -223,68 +304,68 @@ south edges, y on the west and east edges).
      - ``res_tdata[127:0]``
      - M4
      - 128
-     - 55.788
-     - 177.516
-   * - east
-     - ``ct_tready``
-     - M4
-     - 1
-     - 86.220
-     - 86.220
-   * - east
-     - ``ct_tlast``
-     - M4
-     - 1
-     - 88.140
-     - 88.140
-   * - east
-     - ``res_tvalid``
-     - M4
-     - 1
-     - 89.292
-     - 89.292
-   * - east
-     - ``res_tready``
-     - M4
-     - 1
-     - 89.484
-     - 89.484
+     - 55.308
+     - 172.236
    * - east
      - ``res_tlast``
      - M4
      - 1
-     - 89.580
-     - 89.580
+     - 76.428
+     - 76.428
+   * - east
+     - ``res_tready``
+     - M4
+     - 1
+     - 76.716
+     - 76.716
+   * - east
+     - ``res_tvalid``
+     - M4
+     - 1
+     - 77.676
+     - 77.676
+   * - east
+     - ``ct_tready``
+     - M4
+     - 1
+     - 85.452
+     - 85.452
+   * - east
+     - ``ct_tlast``
+     - M4
+     - 1
+     - 92.268
+     - 92.268
    * - east
      - ``ct_tvalid``
      - M4
      - 1
-     - 171.852
-     - 171.852
+     - 186.060
+     - 186.060
    * - south
      - ``scan_in[14:0]``
      - M5
      - 15
-     - 11.532
-     - 272.940
+     - 44.460
+     - 273.708
    * - south
      - ``scan_mode``
      - M5
      - 1
-     - 72.012
-     - 72.012
+     - 72.108
+     - 72.108
    * - south
      - ``core_rst_n``
      - M5
      - 1
-     - 72.108
-     - 72.108
+     - 72.204
+     - 72.204
    * - south
      - ``scan_out[14:0]``
      - M5
      - 15
-     - 73.836
-     - 270.156
+     - 77.388
+     - 271.020
    * - south
      - ``core_clk``
      - M5
@@ -305,19 +386,20 @@ column, where the fabric logic is placed.
 Keep-out and routing over the macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The LEF obstructs M1 to M9 over the whole outline. The top level can route
-  across a copy only on the layer above M9 (``Pad`` in the kit's technology
-  LEF). A signal that must cross the column goes round
-  it, through the channels between copies, or on that layer.
-- Inside the block, M8 carries horizontal VDD and VSS straps and M9 the
-  vertical supply pins. The M8 straps leave 6.0 µm gaps at their 10.8 µm
-  pitch, but the abstract does not offer them, and we have not tried a
-  top-level wire there.
-- The block's margin between the outline and its rows (3.24 µm at the
-  west and east, 2.16 µm at the north and south) holds only the wires that
-  leave its pins. We ask for a placement halo of 2 µm round each copy, the
-  same that the block leaves round its SRAMs. The top's router then reaches
-  the pins straight on M4 and M5, the preferred directions at those edges.
+- The LEF obstructs M1 to M8 over the whole outline. M9 holds only the
+  supply pins, which are vertical like M9 itself. The gaps between them are
+  1.6 µm from each ``VSS`` strap to the next ``VDD`` strap and 6.0 µm from
+  each ``VDD`` strap to the next ``VSS`` strap.
+- A signal that must cross the column from west to east goes round it,
+  through the channels between copies, or on the layer above M9 (``Pad`` in
+  the kit's technology LEF). Vertical top-level wires can run on M9 in the
+  gaps. Inside the block, M8 carries horizontal supply straps with 6.0 µm
+  gaps at their 10.8 µm pitch, but the LEF does not offer them.
+- The margin between the outline and the block's rows (3.24 µm at the west
+  and east, 2.16 µm at the north and south) holds only the wires that leave
+  its pins. We ask for a placement halo of 2 µm round each copy, the same
+  that the block leaves round its SRAMs. The top's router then reaches the
+  pins straight on M4 and M5, the preferred directions at those edges.
 - Stacked from north to south, the channel between two copies carries the
   102 north pins of one copy and the 34 south pins of the next. The block
   was built and checked in R0 only. MX keeps the key port on the west and
@@ -330,8 +412,9 @@ Supplies
 
 The block is fed at its M9 pins only. Every supply strap below them (M1 and
 M2 rails, M5, M6, M7 and M8 straps, and the macros' M4 bars reached from M5)
-is internal, and the floorplan notes (section Power grid) give the widths and
-pitches. The M9 straps of run 14 are:
+is internal, and the floorplan notes (section Power grid) give the widths
+and pitches. The M9 straps of run 16 are listed below, generated by
+``scripts/pin_table.py`` from the same DEF.
 
 .. list-table::
    :header-rows: 1
@@ -364,53 +447,75 @@ pitches. The M9 straps of run 14 are:
      - 275.240
      - 2.151 to 185.769
 
-The table is generated by ``scripts/pin_table.py`` from the same DEF. The
-top level connects from above, with straps on the layer above M9 that cross
-the column and take vias down onto all M9 straps of each copy. The M9
-straps stop 2.151 µm inside the north and south edges and cannot be reached
-by M9 wires from outside the outline.
+The M9 straps stop 2.151 µm inside the north and south edges. Because the
+LEF leaves M9 open, the top can connect either with M9 straps of its own
+that run along the column over the block's straps, or from the layer above
+with vias onto every strap. Neither has been tried.
 
-.. list-table:: Power and static drop, run 14 (workload, typical corner, 0.70 V)
+.. list-table:: Power and static drop, run 16 (workload, typical corner, 0.70 V)
    :header-rows: 1
 
    * - figure
      - value
    * - power
-     - 171.0 mW, estimate
+     - 170.7 mW, estimate
    * - of which the 14 SRAM macros
      - 99.4 mW, estimate
    * - clock network
-     - 12.1 mW
+     - 12.6 mW
    * - registers
      - 28.3 mW
    * - other logic
-     - 31.2 mW
+     - 30.4 mW
    * - leakage, within the above
      - 2.0 mW
    * - mean supply current
      - 244 mA
-   * - worst static drop, VDD
-     - 1.14% (7.98 mV), at the twiddle table of lane 1
-   * - worst static drop, VSS
-     - 1.20% (8.41 mV), at the twiddle table of lane 0
+   * - worst static drop, ``VDD``
+     - 1.14% (7.98 mV), the twiddle table of lane 1
+   * - worst static drop, ``VSS``
+     - 1.26% (8.81 mV), an SRAM clock buffer at (236.79, 102.6) µm
 
 Power is the mean over the steady back-to-back products of the workload run.
-Sign-off puts 99.4 mW in the SRAMs, the 57.4 mW of their typical view and
-the specification's 3 mW for each macro. The total and the drop are
-therefore estimates. The activity comes from a simulation without cell delays,
-which leaves out glitch power. For 32 copies the column draws about 5.5 W
-and 7.8 A at the typical corner under this workload.
+Sign-off puts 99.4 mW in the SRAMs, the 57.4 mW of their typical
+view and the specification's 3 mW for each macro, so the total and the drop
+are estimates. The activity comes from a simulation without cell delays,
+which leaves out glitch power. For 32 copies the column draws about
+5.5 W and 7.8 A at the typical corner under this workload.
 
-The drop analysis of sign-off is static and takes an ideal supply on all 26
-M9 straps of each net. The chip's drop must be counted to all straps of all
-copies, not to a few of them.
-The specification limits the static drop to 3% per rail, and the drops of
-the levels add. If the chip keeps the same 3% from its bumps to the cells,
-its grid may drop at most 1.86% (13.0 mV) on VDD and 1.80% (12.6 mV) on VSS
-up to the M9 pins, at the current above. The flow's drop analysis at the
-slow corner with its default activity reads 6.9% and 7.1% on the same
-layout (the floorplan notes, section Power grid), and the block's share
-depends on the activity that the chip assumes.
+Sign-off's drop analysis is static and takes an ideal supply on all 26 M9
+straps of each net. The chip's drop must therefore be counted to all straps
+of all copies, not to a few of them. The specification limits the static
+drop to 3% per rail, and the drops of the levels add. If the chip keeps the
+same 3% from its bumps to the cells, its grid may drop at most 1.86% (13.0 mV)
+on ``VDD`` and 1.74% (12.2 mV) on ``VSS`` up to the M9 pins, at the current
+above. The flow's own drop analysis at the slow corner with its default
+activity read 6.9% and 7.1% on run 14's layout (the floorplan notes, section
+Power grid), so the block's share depends on the activity that the chip
+assumes.
+
+Power in idle time
+~~~~~~~~~~~~~~~~~~
+
+The Ilex-EPU interface (section Idle) defines from the ports when the engine
+is idle, and the Ilex-EPU specification (section Power) states what the
+engine does then:
+
+- No SRAM macro is selected while the engine is idle, except a factor table
+  by a table command (a write to TABLE_CMD). A table write selects the
+  addressed table's macro in every lane, and a table read selects lane 0's.
+- Each lane's data clock is stopped, except at the first two ``core_clk``
+  edges after ``core_rst_n`` rises, which still belong to the reset.
+
+The top can rely on the deselected macros as the specification states
+them. The testbench's SRAM models check that rule at the macro pins in
+every run, on the RTL and on the netlists, except while a table command is
+in flight (Ilex-EPU verification, section Rules checked in every run). The
+stopped data clocks are specified but not checked. Mutant 95, which never
+gates lane 1's data clock, changes nothing at the ports or at a macro pin in
+an idle time and survives (same document, section Survivors). We have not
+measured power in idle time, and the figures above are the workload's
+mean.
 
 Clocks and timing
 -----------------
@@ -434,91 +539,111 @@ Clocks and timing
 The clocks are asynchronous. The block's constraints take 20 ps of setup and
 8 ps of hold uncertainty on both, and 5% derates on cells and wires.
 
-.. list-table:: Clock insertion and skew, run 14 (ps)
+.. list-table:: Clock insertion and skew, run 16 (ps)
    :header-rows: 1
 
    * - clock
      - corner
      - insertion
      - skew
+     - port registers from the mean
    * - ``core_clk``
      - SS
-     - 288.1
-     - 32.7
+     - 282.4
+     - 24.8
+     - 8.9
    * - ``core_clk``
      - TT
-     - 211.6
-     - 26.4
+     - 208.2
+     - 21.5
+     - 7.5
    * - ``core_clk``
      - FF
-     - 169.2
-     - 23.4
+     - 166.8
+     - 20.3
+     - 8.5
    * - ``fab_clk``
      - SS
-     - 149.1
-     - 12.8
+     - 160.3
+     - 16.7
+     - 10.5
    * - ``fab_clk``
      - TT
-     - 110.7
-     - not reported
+     - 119.5
+     - 15.4
+     - 9.5
    * - ``fab_clk``
      - FF
-     - 89.1
-     - not reported
+     - 96.3
+     - 14.2
+     - 8.5
 
-Insertion is the mean arrival at the registers, from sign-off's clocks check.
-Skew is the greatest less the least arrival, from the clock tree report (the
-own checks notes, section Clock tree). Sign-off gives 32.6 ps for
-``core_clk`` at SS and places the port registers within 13.5 ps of the
-mean. The SRAM clock pins hang on the register tree at leaf depth.
+Insertion is the mean clock arrival at the registers, and the last column
+the largest distance of a port register from that mean, both from sign-off's
+clocks check. Skew is the greatest less the least arrival at the registers,
+from the clock tree report of the Ilex-EPU own checks (section Clock tree).
+The SRAM clock pins are fed one tree level above the nearest leaf, so the
+macros are clocked one buffer delay ahead of the flops (the floorplan notes,
+section SRAM clocks).
 
-Timing views
-~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-- ``ilex_epu_slow.lib`` (0.63 V, 100 C), ``ilex_epu_typical.lib`` (0.70 V,
-  25 C) and ``ilex_epu_fast.lib`` (0.77 V, 0 C) each hold one corner. They
-  are written from the ``func`` constraints with propagated clocks and
-  without the input driver. An arc counts from the block's clock
-  pin, and the insertion above lies inside each input check and
-  clock-to-output arc. The inputs then need a large hold after the edge at
-  the pin and a small or negative setup. Figures: see the release notes.
+- Each model is written from the ``func`` constraints with the tree built
+  and without the input driver, so the input slew is an index of its
+  tables. Its arcs refer to the block's clock pins and include the
+  propagated tree, and it carries no clock latency. The inputs therefore
+  need a large hold after the edge at the pin and a small or negative
+  setup.
+- The model's setup and hold checks include the 5% derates, but its
+  clock-to-output arcs are nominal delays. The top must apply its own
+  derate to them, as it does to its own cells.
 - The block's port budgets count from the mean clock arrival at its port
-  registers. The top's tree should reach each copy's ``core_clk`` pin
-  earlier than the key cache's and the rotation controller's registers by
-  about the insertion, and ``fab_clk`` alike. The insertion falls from
-  288 ps at SS to 169 ps at FF. A tree balanced at one corner leaves the
-  difference as skew at the other, and the interface must be timed at both.
-- The views hold the ``func`` mode only. ``scan_en``, ``scan_mode`` and the
+  registers. The top's tree should therefore reach each copy's ``core_clk``
+  pin earlier than the key cache's and the rotation controller's registers
+  by about the insertion above, and ``fab_clk`` alike. The insertion falls
+  from 282 ps at SS to 167 ps at FF. A tree balanced at one corner
+  leaves the difference as skew at the other, so the interface must be
+  timed at both.
+- The two-cycle path of the reset release into ``key_ready``,
+  ``ct_tready`` and ``res_tvalid`` is taken out of the model, because the
+  model keeps no exception that ends at a port and would bind those outputs
+  in one cycle. Sign-off's flat timing covers that path.
+- The models hold the ``func`` mode only. ``scan_en``, ``scan_mode`` and the
   scan outputs are constant there and have no arcs. Scan shift must be
-  timed flat at the top. We have not written views from the ``shift``
+  timed flat at the top. We have not written models from the ``shift``
   constraints.
-- The views carry no exceptions. ``ahb_hresetn`` has setup and hold arcs
-  against ``core_clk`` as well, from its copy into the core, which the block
-  bounds by one fabric period. The top must declare the two clocks
-  asynchronous (``set_clock_groups -asynchronous``), or these arcs are timed
-  as a synchronous crossing. ``core_rst_n`` has a setup arc against
-  ``core_clk``, which comes from the block's bound of one period on the
-  reset's assertion. Its release passes the reset synchronizer and needs no
-  more than that bound at the top.
-- Timing by views leaves out the paths inside the block. For a flat check
+- ``ahb_hresetn`` also has setup and hold arcs against ``core_clk``, from
+  its copy into the core, which the block bounds by one fabric period. The
+  top must declare the two clocks asynchronous (``set_clock_groups
+  -asynchronous``), or these arcs are timed as a synchronous crossing.
+  ``core_rst_n`` has a setup arc against ``core_clk`` from the block's bound
+  of one period on the reset's assertion. Its release passes the reset
+  synchronizer and needs no more than that bound at the top.
+- Timing by models leaves out the paths inside the block. For a flat check
   of the interface, read ``ilex_epu.v`` for each copy with the top's netlist
-  and ``ilex_epu.spef`` once per copy (``read_spef -path`` with the copy's
-  instance name). We have not run such a check.
+  and the SPEF once per copy (``read_spef -path`` with the copy's instance
+  name). We have not run such a check.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
 
-``ilex_epu_func.sdc`` and ``ilex_epu_shift.sdc`` are the block's own
-constraints, for timing the block alone from its netlist and SPEF as
-sign-off does. They are not the top's constraints. They set the port budgets
-through a procedure of the sign-off command (``at_mean_arrival``) and run
-only where that command is installed. Clocks are propagated only when
-``::clock_tree_built`` is set to 1 before they are read, and the budgets
-then count from the mean arrival. Unless ``::views`` is set, the inputs get
-the ``BUFx4_ASAP7_75t_L`` driver of the Ilex-EPU interface. Outputs have
-10 fF.
+The six hand-off SDCs are the block's own constraints, for timing the block
+alone from its netlist and SPEF as sign-off does. They are not the top's
+constraints. Each was written by ``write_sdc`` in a session of its corner
+with the routed tree, from the implementation SDC of its mode, and sources
+no other file. The clocks are propagated, the inputs have the
+``BUFx4_ASAP7_75t_L`` driver and the outputs 10 fF.
 
-.. list-table:: Port budgets in ``func`` and the worst slack of run 14 (ps)
+The port budgets count from the clock pin of the register nearest the mean
+clock arrival, which each file names with ``-reference_pin``. That register
+is chosen again at each corner, so each corner has a file of its own. Timed
+at TT and FF, the SS file gave worst hold slacks 1.2 ps and 1.0 ps away from
+the implementation SDC's on run 14's layout. The implementation SDCs in
+``constraints/`` set the budgets through a procedure of the sign-off command
+and need that command installed. The hand-off SDCs do not.
+
+.. list-table:: Port budgets in ``func`` and the worst slack of run 16 (ps)
    :header-rows: 1
 
    * - ports
@@ -527,48 +652,58 @@ the ``BUFx4_ASAP7_75t_L`` driver of the Ilex-EPU interface. Outputs have
      - hold slack, FF
    * - ``key_valid``, ``key_data``, ``key_last``
      - 440 of 680
-     - +29.6
-     - +13.9
+     - +28.9
+     - +14.7
    * - ``key_ready``
      - 440 of 680
-     - +85.5
-     - +52.9
+     - +80.2
+     - +59.0
    * - ``ct_tvalid``, ``ct_tdata``, ``ct_tlast``, ``res_tready``
      - 300 of 680
-     - +48.3
-     - +17.0
+     - +40.0
+     - +19.3
    * - ``ct_tready``, ``res_tvalid``, ``res_tdata``, ``res_tlast``
      - 340 of 680
-     - +117.0
+     - +96.3
      - +47.2
-   * - AHB-Lite inputs with ``ahb_hresetn``
+   * - AHB-Lite inputs
      - 690 of 1,250
-     - +223.8
-     - +8.1
+     - +336.7
+     - +7.2
+   * - ``ahb_hresetn``
+     - 690 of 1,250
+     - +226.7
+     - +35.2
    * - AHB-Lite outputs and ``irq``
      - 690 of 1,250
-     - +365.9
-     - +61.0
-   * - ``scan_in[14:0]`` (``scan_in[15]``)
-     - 340 of 680 (625 of 1,250)
-     - +101.7
-     - +12.3
+     - +363.7
+     - +62.6
+   * - ``scan_in[14:0]``
+     - 340 of 680
+     - +63.4
+     - +6.7
+   * - ``scan_in[15]``
+     - 625 of 1,250
+     - +474.3
+     - +11.1
 
-The slacks are the worst of the paths from or to each group, read from
-sign-off's timing reports of run 14. Minimum delays are 0 on both sides, so
-an input must not change before the mean clock arrival at the port
-registers. On the key stream the block keeps 240 ps of the cycle in each
-direction, and the key cache's SRAM read and bank mux have the other 440 ps.
-In ``shift`` each port has 5 ns of the 10 ns period, and the worst setup
-slack of run 14 there is +4.53 ns.
+The slacks are the worst of the paths from or to each group, taken from
+sign-off's timing reports of run 16. The setup slack of ``ahb_hresetn`` is
+that of its copy into the core half's synchronizer, which the block bounds
+by one fabric period. Minimum delays are 0 on both sides, so an input must
+not change before the mean clock arrival at the port registers. On the key
+stream the block keeps 240 ps of the cycle in each direction, and the key
+cache's SRAM read and bank mux have the other 440 ps. In ``shift`` each port
+has 5 ns of the 10 ns period, and the worst setup slack of run 16 there is
++4.49 ns.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
 
 Every crossing is inside the block, and each port belongs to one clock
 (``core_rst_n`` is asynchronous). The sign-off configuration lists each
-crossing with its reason, and sign-off's crossings check of run 14 found 216,
-all of them listed.
+crossing with its reason, and sign-off's crossings check of run 16 found
+216, all of them listed.
 
 .. list-table::
    :header-rows: 1
@@ -618,17 +753,20 @@ The SRAM macros, ``fakeram_256x128`` and ``fakeram_256x64``, have a typical
 view only, and the block's constraints derate their arcs by 10%, twice the
 5% of the cells. These figures rest on that view and are estimates:
 
-- every path into and out of an SRAM at SS and FF, among them the worst hold
-  path of run 14 (+7.4 ps at FF, from a crossing register to the write data
-  of a twiddle table),
+- every path into and out of an SRAM at SS and FF,
 - the SRAM power and the static drop.
 
-The arcs of the block's views end at the port registers and pass no SRAM.
-The GDS holds the SRAMs as empty cells, and sign-off's DRC and LVS took them
-as black boxes. The chip's memories must be merged under the same names,
-with the pins of the LEF that the block was built with. Their timing and
-power then replace the estimates, and the block must be timed again with
-them.
+In run 16 the worst hold slack at an SRAM input is +9.1 ps
+(``g_lane[0].u_lane.u_twiddle.u_macro/wd_in[16]``) at FF, and the worst
+setup slack at an SRAM input is +70.6 ps
+(``g_lane[1].u_lane.u_twiddle.u_macro/addr_in[4]``) at SS.
+
+The arcs of the block's models end at the port registers and pass no SRAM.
+The hand-off GDS draws each SRAM from its LEF only, and sign-off's DRC and
+LVS took the macros as black boxes. The chip's memories must be merged
+under the same names, with the pins of the LEF that the block was built
+with. Their timing and power then replace the estimates, and the block must
+be timed again with them.
 
 Resets
 ------
@@ -666,7 +804,7 @@ that figure and have not measured it.
 Scan
 ----
 
-.. list-table:: Chains of run 14
+.. list-table:: Chains of run 16
    :header-rows: 1
 
    * - chains
@@ -682,8 +820,8 @@ Scan
      - ``scan_in[15]``, ``scan_out[15]``, north edge
      - 400
 
-The chains hold 16,769 flops. The reset synchronizer's two flops and the
-first stages of eight synchronizers are on no chain.
+The chains hold 16,769 flops. The reset synchronizer's two flops and
+the first stages of eight synchronizers are on no chain.
 
 - Shift: ``scan_en`` and ``scan_mode`` at 1, both clocks at 100 MHz or
   slower, both resets held released. In ``func`` both pins must be 0.
@@ -695,16 +833,23 @@ first stages of eight synchronizers are on no chain.
   clock.
 - The chains are stitched by location after the first global placement.
   The 15 core chains take vertical slabs of equal flop count from west to
-  east. In each slab the western half runs north and the eastern half back
-  south, so both ends lie near the south edge. Chain 15 holds every
-  ``fab_clk`` flop. Each chain ends on a flop with a synchronous reset.
+  east, and chain 15 holds every ``fab_clk`` flop. Within each chain the
+  flops are taken in nearest-neighbour order from the pin edge, and a hop
+  to a flop behind another clock gate counts 10 µm more than its length
+  (the floorplan notes, section Scan chains). Each chain ends on a flop
+  with a synchronous reset.
 - Each scan output passes an AND gate with ``scan_en`` at the end of its
   chain and is low in ``func`` whatever the last flop holds.
 - Every scan flop has an inverted output only, and repair may add buffers
   and inverter pairs on the chain nets, so each chain's polarity must be
-  taken from the final netlist. The order of run 14 is in the flow's
-  ``scan_chains.txt``. The project's scan check traced all 16 chains of run
-  14's final netlist and shifted a random stream through them.
+  taken from the final netlist.
+- The order is not in the hand-off folder. The flow writes it to
+  ``scan_chains.txt`` in its results folder
+  (``build/layout/results/asap7/ilex_epu/base/``), one line per flop with
+  the chain, the position counted from ``scan_in`` and the instance name,
+  and ``make handoff`` does not copy it yet. The project's scan check traced
+  all 16 chains of run 16's final netlist and shifted a random stream
+  through them.
 - The SRAMs are on no chain and have no test of their own. Their enables
   are not blocked in test. Shift and capture can therefore write into them,
   and the tables must be loaded again after any scan test.
@@ -716,16 +861,17 @@ The key cache sends each product's key as 4,096 beats of two key words, in
 the bin order in which the forward transform leaves the digit spectra in the
 banks. The Ilex-EPU interface (section Key) gives the order of beats and
 words, and the Ilex-EPU specification (section Key precomputation) the
-words themselves. ``model/epu_model.py`` computes them (``split_key``,
-``key_spectrum``, ``key_words`` and ``key_beats``), and the loader must
-reproduce its bits. A key word that is rounded or ordered any other
-way gives a wrong result and no error at the ports.
+words themselves. ``epu_model.py`` in the hand-off's ``model/`` folder
+computes them (``split_key``, ``key_spectrum``, ``key_words`` and
+``key_beats``), and the loader must reproduce its bits. A key word that is
+rounded or ordered any other way gives a wrong result and no error at the
+ports.
 
 A key is 64 KiB per product. At the sustained 12,724 cycles per product of
-run 14's workload, that is 7.6 GB/s per copy on average and 23.5 GB/s while
-the multiplications run, when ``key_ready`` is high in every cycle. The
-column of 32 copies needs 242 GB/s on average. A ciphertext and a result
-are 16 KiB each.
+the workload run, that is 7.6 GB/s per copy on average and 23.5 GB/s
+while the multiplications run, when ``key_ready`` is high in every cycle.
+The column of 32 copies needs 242 GB/s on average. A ciphertext and a
+result are 16 KiB each.
 
 Arithmetic error
 ----------------
@@ -752,7 +898,15 @@ Not checked
 - No top-level layout has been made. The halo, the channel between copies,
   the connection of the supplies from above and the routing into the pins
   are untried.
-- The views hold ``func`` only. Shift at the top and capture in the block are
-  untimed, and no flat check across a copy and the top has been run.
+- The hand-off GDS and LEF have not been through DRC or LVS, and no
+  top-level placement of the abstract has been tried.
+- The views of run 16 fail the hand-off timing check on ``ahb_hresetn``
+  and ``key_ready``, as described under Hand-off views.
+- The models hold ``func`` only. Shift at the top and capture in the block
+  are untimed, and no flat check across a copy and the top has been run.
+- The hand-off SPEF is not sign-off's, and ``core_rst_n`` is not compared
+  between model and flat timing.
 - SRAM timing, power and drop are estimates until the chip's memories
   replace the placeholders.
+- The stopped data clocks of idle time are not checked, and no idle power
+  has been measured.
