@@ -3,17 +3,17 @@ ilex_epu,bench_cycles_per_product,12724
 ilex_epu,bench_latency_cycles,14785
 ilex_epu,bench_steady_end_ns,50757
 ilex_epu,bench_steady_start_ns,24800
-ilex_epu,cell_area_um2,15035.9
+ilex_epu,cell_area_um2,14782.5
 ilex_epu,core_area_um2,50563.4
 ilex_epu,die_area_um2,52970.9
 ilex_epu,excepted_endpoints,1828
 ilex_epu,exceptions,18
-ilex_epu,hold_slack_ns,0.007444
+ilex_epu,hold_slack_ns,0.006714
 ilex_epu,max_delays_ns,11.93
 ilex_epu,multicycles,3
 ilex_epu,period_ns,0.68
-ilex_epu,power_mw,171.037
-ilex_epu,setup_slack_ns,0.029574
+ilex_epu,power_mw,170.724
+ilex_epu,setup_slack_ns,0.028896
 ilex_epu,synth_cells,76064
 ilex_epu,timed_endpoints,72397
-ilex_epu,wire_length_um,833781
+ilex_epu,wire_length_um,788000
