@@ -72,6 +72,10 @@ def main():
             if flat is None or model is None:
                 failures.append(f"{label}: timed on one side only (flat {flat}, model {model})")
                 continue
+            signed_off = flat_report.get(("signoff_bare", limit, port))
+            if signed_off is not None and implementation is not None and signed_off < implementation - arguments.tolerance:
+                print(f"  {label}: {signed_off:.2f} ps with the crossing or reset release paths that the model "
+                      f"leaves out, {implementation:.2f} ps without them, timed flat at sign-off")
             compared += 1
             difference = model - flat
             if abs(difference) > abs(largest[0]):
