@@ -586,8 +586,9 @@ as ``-reference_pin``, so the files source nothing. With the SS file timed
 at TT and FF, the worst hold slack was 1.2 ps and 1.0 ps off the
 implementation SDC's, which is why one file per corner is handed off.
 
-Clock insertion that each model carries for its clock pins, at 0 ps of
-clock slew (ps):
+Clock insertion that each model carries for its clock pins, for a rising
+clock edge at the smallest clock slew of the tables, on the layout of run 16
+(ps):
 
 .. list-table::
    :header-rows: 1
@@ -598,20 +599,20 @@ clock slew (ps):
      - ``fab_clk`` min
      - ``fab_clk`` max
    * - ``ilex_epu_SS``
-     - 233.6
-     - 288.4
-     - 105.6
-     - 128.2
+     - 226.7
+     - 268.0
+     - 116.0
+     - 143.9
    * - ``ilex_epu_TT``
-     - 171.8
-     - 214.5
-     - 83.0
-     - 97.4
+     - 166.8
+     - 202.2
+     - 89.3
+     - 112.4
    * - ``ilex_epu_FF``
-     - 136.3
-     - 172.3
-     - 69.2
-     - 80.9
+     - 133.0
+     - 166.1
+     - 74.0
+     - 94.0
 
 Pins
 ~~~~
@@ -638,7 +639,15 @@ layout with the converted budgets. The model session wraps the model's cell
 in a top with the same ports and times it with the same converted budgets,
 without the constraints that name inner cells (the SRAM derates and the
 reset synchronizer's multicycle path). Both are done once without the input
-driver and once with it.
+driver and once with it. Both sides leave out the paths that the model
+leaves out: the reset synchronizer's last stage is disabled, as it is when
+the views are written, and the paths between the two asynchronous clocks
+are false, because their maximum delays ignore the clock tree while the
+model's arcs include it. A first timing of the flat layout with every path
+gives the slack of the ports that those paths bind, which is printed and
+not compared. Without that, ``ahb_hresetn`` showed 38 ps more setup slack
+in the model than flat at SS (its copy into the core half's reset
+synchronizer), and ``key_ready`` 4.6 ps more hold (the reset release).
 ``scripts/check_handoff_timing.py`` then compares each port's setup and
 hold slack:
 
@@ -678,12 +687,12 @@ missing port, and one with 400 ps instead of 440 ps on ``key_data``.
 Results
 ~~~~~~~
 
-``make handoff`` on a copy of the routed layout of run 14
-(``HANDOFF_LAYOUT=build/handoff_dev/src/layout``) took about two minutes
-with four threads (under three minutes from an empty folder). Every check and
+``make handoff`` on the routed layout of run 16 (the flow's own results in
+the working folder, byte for byte the layout of the clean-checkout run)
+took 5.4 minutes with four threads from an empty folder. Every check and
 self-test passed.
 
-.. list-table:: Model against the flat layout (ps)
+.. list-table:: Model against the flat layout, run 16 (ps)
    :header-rows: 1
 
    * - corner
@@ -694,31 +703,30 @@ self-test passed.
      - worst hold with the driver
    * - SS
      - 828
-     - -0.40 (``ct_tready`` setup)
-     - 10.6 of 44.3
-     - 33.2 (``key_data``)
-     - 16.0 (``scan_in``)
+     - -0.65 (``ct_tready`` setup)
+     - 5.9 of 39.2
+     - 30.1 (``key_data``)
+     - 16.9 (``scan_in``)
    * - TT
      - 828
-     - -0.28 (``ct_tready`` hold)
-     - 15.5 of 34.4
-     - 85.7 (``key_data``)
-     - 13.2 (``scan_in``)
+     - -0.38 (``ct_tready`` setup)
+     - 16.9 of 28.2
+     - 84.3 (``key_data``)
+     - 9.5 (``ahb_hwdata``)
    * - FF
      - 828
-     - -0.24 (``res_tdata[53]`` setup)
-     - 10.0 of 23.4
-     - 115.2 (``key_data``)
-     - 6.8 (``ahb_hwdata``)
+     - -0.30 (``ct_tready`` setup)
+     - 10.6 of 22.9
+     - 112.4 (``key_data``)
+     - 5.5 (``ahb_hwdata``)
 
-With the driver, model and flat slacks differed by -8.4 ps to +6.5 ps at
-SS on every port but ``ahb_hresetn`` (the extremes on ``ct_tdata`` bits),
-and by less at TT and FF. The setup slack of ``ahb_hresetn`` was 23.4 ps
-higher in the model than flat at SS (16.7 ps at TT, 11.1 ps at FF), so the
-top should keep that margin on it or time it flat. ``core_rst_n`` had 603 ps
-of setup slack flat at SS against 850 ps in the model.
+With the driver, model and flat slacks differed by up to 6.2 ps at SS, 4.4
+ps at TT and 3.5 ps at FF (``ct_tdata`` bits). The paths left out of the
+comparison bound two ports flat: ``ahb_hresetn`` setup at 262.6, 331.6 and
+367.7 ps against 301.1, 363.0 and 392.3 ps without them, and ``key_ready``
+hold at 63.4 ps against 68.1 ps at SS and 47.1 against 49.2 ps at TT.
 
-.. list-table:: Hand-off SDC against the implementation SDC (ps)
+.. list-table:: Hand-off SDC against the implementation SDC, run 16 (ps)
    :header-rows: 1
 
    * - corner
@@ -727,20 +735,20 @@ of setup slack flat at SS against 850 ps in the model.
      - ``shift`` setup
      - ``shift`` hold
    * - SS
-     - 26.07
-     - 16.77
-     - 4,481.71
-     - 16.77
+     - 20.88
+     - 16.22
+     - 4,467.03
+     - 16.22
    * - TT
-     - 85.71
-     - 13.64
-     - 4,622.87
-     - 13.64
+     - 84.51
+     - 9.95
+     - 4,586.78
+     - 9.95
    * - FF
-     - 115.12
-     - 6.84
-     - 4,710.33
-     - 6.84
+     - 112.76
+     - 5.69
+     - 4,664.45
+     - 5.69
 
 Both SDCs gave these worst slacks, and every port slack agreed to 0.00 ps.
 The pin check found 529 ports, 529 signal pins and 529 labels, with 131 pins
@@ -748,9 +756,10 @@ on the west edge and 262 on the east on M4, and 102 on the north edge and 34
 on the south on M5.
 
 These sessions use the hand-off SPEF. Sign-off extracts its own with the
-same rules and another extractor, and reports +29.6 ps of setup at SS and
-+7.4 ps of hold at FF on the same layout. The hand-off SPEF has 104,609
-nets against sign-off's 104,515, and timed with sign-off's SPEF in the same
-kind of session the SS setup slack was 31.1 ps instead of 26.1 ps. The GDS
+same rules and another extractor, and reports +28.9 ps of setup at SS and
++6.7 ps of hold at FF on the same layout (run 16). On run 14's layout the
+hand-off SPEF had 104,609 nets against sign-off's 104,515, and timed with
+sign-off's SPEF in the same kind of session the SS setup slack was 31.1 ps
+instead of 26.1 ps. The GDS
 and the LEF were not run through DRC or LVS, and no top-level placement of
 the abstract was tried.
