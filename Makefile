@@ -72,7 +72,7 @@ signoff: layout
 # The views are built first and then checked, and a failed check fails the hand-off.
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ilex_epu.gds ilex_epu.lef ilex_epu.v model/README.rst) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ilex_epu.gds ilex_epu.lef ilex_epu.v scan_chains.txt model/README.rst) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilex_epu_$(corner).lib $(HANDOFF_DIR)/ilex_epu_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilex_epu_$(mode)_$(corner).sdc))
 HANDOFF_FROM_FLOW := $(if $(filter $(LAYOUT_RESULTS),$(HANDOFF_LAYOUT)),layout)
@@ -95,6 +95,11 @@ $(HANDOFF_DIR)/ilex_epu.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.
 	python3 scripts/handoff_views.py lef $< $@
 
 $(HANDOFF_DIR)/ilex_epu.v: $(HANDOFF_LAYOUT)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Chain, position and flop of every scan stage, as the layout stitched them.
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -561,6 +561,8 @@ and logs go to ``build/handoff_work``.
        on), cell ``ilex_epu``, written one corner a session
    * - ``ilex_epu_func_SS.sdc`` to ``ilex_epu_shift_FF.sdc``
      - the constraints of each mode at each corner
+   * - ``scan_chains.txt``
+     - chain, position and flop of every scan stage, as the layout stitched them
    * - ``model/``
      - ``arith.py``, ``epu_model.py`` and a note on how to run them
 

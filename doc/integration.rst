@@ -51,10 +51,10 @@ hand-off must name the layout that they came from.
        ``ilex_epu_TT`` and ``ilex_epu_FF``, cell ``ilex_epu``
    * - ``ilex_epu_func_SS.sdc`` to ``ilex_epu_shift_FF.sdc``
      - the block's own constraints, one file for each mode and corner
+   * - ``scan_chains.txt``
+     - chain, position and flop of every scan stage, as stitched
    * - ``model/``
      - ``arith.py``, ``epu_model.py`` and a ``README.rst`` on how to run them
-
-The order of the scan chains is not in the folder (see Scan below).
 
 ``make handoff`` checks the views against each other and against the
 layout:
@@ -847,13 +847,10 @@ the first stages of eight synchronizers are on no chain.
 - Every scan flop has an inverted output only, and repair may add buffers
   and inverter pairs on the chain nets, so each chain's polarity must be
   taken from the final netlist.
-- The order is not in the hand-off folder. The flow writes it to
-  ``scan_chains.txt`` in its results folder
-  (``build/layout/results/asap7/ilex_epu/base/``), one line per flop with
-  the chain, the position counted from ``scan_in`` and the instance name,
-  and ``make handoff`` does not copy it yet. The project's scan check traced
-  all 16 chains of run 16's final netlist and shifted a random stream
-  through them.
+- ``scan_chains.txt`` in the hand-off folder gives the order, one line per
+  flop with the chain, the position counted from ``scan_in`` and the
+  instance name. The project's scan check traced all 16 chains of run 16's
+  final netlist and shifted a random stream through them.
 - The SRAMs are on no chain and have no test of their own. Their enables
   are not blocked in test. Shift and capture can therefore write into them,
   and the tables must be loaded again after any scan test.
