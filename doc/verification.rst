@@ -71,6 +71,11 @@ In ``test=workload`` it stops with::
 
   [16000] %Error: fakeram_256x128.v:54: Assertion failed in ilex_epu_tb.dut.u_bank_array.g_bank[2].u_sram.u_macro: ilex_epu_tb.dut.u_bank_array.g_bank[2].u_sram.u_macro selected (ce_in 1, we_in 0, addr_in 00) while the engine is idle
 
+That copy is kept as ``tests/faults/bank_request_idle.patch``, and
+``make checks`` runs ``test=workload`` on it in the simulator
+(``check-idle-fault``), which passes only when the run stops on the rule at
+D2. It passed in run 16.
+
 On the netlists, ``signoff run signoff/ilex_epu.toml --only gatesim -j 4``
 passed all twelve runs with the rule, on the synthesized netlist and on the
 final layout in ``build/layout/final`` at that time, each from three random
