@@ -1,0 +1,98 @@
+Ilex-EPU release notes
+======================
+
+Release 1.0
+-----------
+
+Release 1.0 is the hard macro ``ilex_epu`` at two lanes, as the layout flow
+builds it from commit ``1e71e7a`` and every later commit up to the release
+commit. Those changed documents, the hand-off Makefile rules and the
+hand-off timing check, one comment of the testbench and the wording of one
+reason of the clock gating check, and not the RTL, the constraints or the
+flow. The layout is the one of
+runs 15 and 16, which came out byte for byte the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - sign-off run
+     - run 16, ``make signoff`` from a fresh clone of ``1e71e7a`` with an
+       empty ``build/``: SIGNOFF PASS, 28 checks passed, the rest not
+       applicable, figures written to ``runs/signoff.csv``
+   * - release run
+     - see Release run below
+   * - hand-off views
+     - ``make handoff`` on the layout of run 16, every view built and every
+       check passed (the Ilex-EPU own checks, section Hand-off views)
+   * - outline
+     - 281.88 × 187.92 µm, pins on M4 (west and east) and M5 (north and
+       south), supplies on M9
+   * - core clock
+     - 680 ps, setup slack +28.9 ps at SS, hold slack +6.7 ps at FF
+   * - throughput
+     - 12,724 cycles per external product sustained, 14,785 for one
+   * - power
+     - 170.7 mW at the workload, 99.4 mW of it in the SRAMs (an estimate)
+   * - static IR drop
+     - 1.14% on VDD, 1.26% on VSS
+   * - cells
+     - 76,064 synthesized, 89,339 placed after clock tree and repair
+
+What was run
+------------
+
+- Run 16: synthesis, the layout and every sign-off check in both modes at
+  SS, TT and FF, then ``make checks``, from a clean checkout (record
+  ``runs/16_clean_signoff.rst``).
+- ``make handoff`` on the same layout: GDS, LEF, netlist, scan chain order,
+  SPEF, Liberty and standalone SDCs at SS, TT and FF, the model, and the
+  checks of pins, timing models and constraints with their self-tests.
+- CI (``.ci/run``) on a clean checkout, see CI below.
+- The release run, see below.
+
+What was not run
+----------------
+
+- No top-level placement of the abstract, no flat timing of the block in
+  the engine column, and no DRC or LVS of the hand-off GDS and LEF outside
+  sign-off's own checks of the block's GDS.
+- No timing model of the ``shift`` mode. Scan shift must be timed flat at
+  the top.
+- The SRAM macros have typical-only timing views and no layout of their
+  own. Their timing and power figures are estimates, and sign-off takes
+  them as black boxes with their LEF pins.
+- No power figure of the idle engine, and no check that the lanes' data
+  clocks stop (mutant 95).
+
+Listed misses
+-------------
+
+- Global routing on the placer's second random draw ends with one gcell
+  edge one track over the adjusted capacity (``signoff/pending``, row
+  ``grt_overflow_second_draw``). The flow takes the default draw, which
+  ends with none. Three attempts at the cause are in run 15.
+- Four mutants survive the testbench: 13, 94, 95 and 103. The verification
+  notes give the reason for each.
+- The hand-off Liberty views leave out the reset release into
+  ``key_ready``, ``ct_tready`` and ``res_tvalid`` and the paths between the
+  two clocks, which sign-off times flat. ``key_ready`` has up to 4.7 ps less
+  hold flat than in the model at SS and TT, and the same at FF. The
+  integration notes give the figures.
+- The hand-off SPEF is the place-and-route tool's extraction, not
+  sign-off's, and gave 5 ps less setup slack at SS on run 14's layout.
+- The fixed formats of the specification bound the result's error at about
+  2^61 for random keys.
+- The locked limits state 170,000 planned cells against the requirements'
+  85,000. No row can stand for it, since the size check passes.
+
+CI
+--
+
+See the CI section of the README for the wall time of ``.ci/run``.
+
+Release run
+-----------
+
+The release run is recorded in ``runs/17_release.rst``.
