@@ -901,8 +901,8 @@ Not checked
   are untried.
 - The hand-off GDS and LEF have not been through DRC or LVS, and no
   top-level placement of the abstract has been tried.
-- The views of run 16 fail the hand-off timing check on ``ahb_hresetn``
-  and ``key_ready``, as described under Hand-off views.
+- The models leave out the paths between the two clocks and the reset
+  release into the stream ports, as described under Hand-off views.
 - The models hold ``func`` only. Shift at the top and capture in the block
   are untimed, and no flat check across a copy and the top has been run.
 - The hand-off SPEF is not sign-off's, and ``core_rst_n`` is not compared
