@@ -90,7 +90,11 @@ Listed misses
 CI
 --
 
-See the CI section of the README for the wall time of ``.ci/run``.
+``.ci/run`` on a clean checkout of ``2a7d3e3`` passed every step (the test
+command, synthesis and its equivalence check, the layout, the flow's
+figures against the pending list, the routed netlist's equivalence check,
+the early check and the floorplan check) in 18 min 20 s, from 07:15:19 to
+07:33:39, with no other long run alongside.
 
 Release run
 -----------

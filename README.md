@@ -91,6 +91,18 @@ specification's 3 mW per macro, so those figures are estimates.
 | `make checks` | the project's own checks (four-state reset, idle selection fault, scan shift, SLVT share, clock tree report, clock gating share) |
 | `make hold-report` | the final netlist's hold buffers by the endpoints that they delay, with area and workload power |
 
+`make handoff` builds the views from the flow's routed layout, or from a
+folder with the same files named by `HANDOFF_LAYOUT`, and fails when a
+check of the views fails. The integration notes (`doc/integration.rst`)
+tell how to use them.
+
+CI runs `.ci/run` on a clean checkout: `make test`, synthesis and its
+equivalence check, the layout to GDS with the flow's DRC and slack figures
+against `signoff/pending`, the routed netlist's equivalence check, the early
+sign-off check on the placed design and the floorplan check. On commit
+`2a7d3e3` it passed in 18 min 20 s on this machine, with no other long run
+running.
+
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
 command, which is its sign-off, OpenROAD-flow-scripts with the ASAP7 platform
