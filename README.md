@@ -101,7 +101,7 @@ equivalence check, the layout to GDS with the flow's DRC and slack figures
 against `signoff/pending`, the routed netlist's equivalence check, the early
 sign-off check on the placed design and the floorplan check. On commit
 `2a7d3e3` it passed in 18 min 20 s on this machine, with no other long run
-running.
+alongside.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
