@@ -411,8 +411,9 @@ shift path miss hold. In run 14, stitched in bands by location, a hop
 between two gates needed 0.89 hold buffers on average, a hop between two
 leaves of one gate 0.36, and a hop on one leaf 0.06. The new order cut the
 hops between gates from 4,148 to 1,248, shortened the chains from 68 mm to
-about 38 mm, and cut the shift-path hold buffers from 5,392 to 2,934 (run
-15, ``scripts/hold_buffers.py`` on the netlist after global routing).
+57 mm (flop to flop in the final placement), and cut the shift-path hold
+buffers from 5,392 to 2,934 (run 15, ``scripts/hold_buffers.py`` on the
+netlist after global routing).
 
 Each scan output passes an AND gate with ``scan_en`` at the end of its
 chain, so that it stays low in functional mode whatever the last flop

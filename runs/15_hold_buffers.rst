@@ -90,7 +90,7 @@ Fixes
 - Each chain is taken in nearest-neighbour order from its pin edge, and a
   hop to a flop behind another clock gate counts 10 µm on top of its
   length. The hops between gates fell from 4,148 to 1,248 and the chains
-  from 68 mm to about 38 mm.
+  from 68 mm to 57 mm (flop to flop, final placement).
 - Each SRAM's clock buffer is fed from the net one level above the nearest
   leaf, so the macro is clocked one buffer delay ahead of the flops.
 - The flow's hold margin stays at 15 ps. We compared every endpoint's hold

@@ -45,7 +45,7 @@ notes:
   requirements' estimate of 85,000. The block has 76,064 synthesized cells.
 - Four mutants survive the testbench (13, 94, 95 and 103). Mutant 95 stops
   the gating of lane 1's data clock, which the specification now states,
-  but no port or macro pin shows it.
+  but no port or macro pin shows it. It is listed in `signoff/pending`.
 - The hand-off Liberty views leave out the reset release into the stream
   ports and the paths between the two clocks, which sign-off times flat. The
   integration notes give their flat slacks.
