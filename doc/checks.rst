@@ -397,6 +397,9 @@ Running
      - the RTL that ``design.json`` lists
    * - ``check-xrtl-fault``
      - a patched copy of the RTL, must fail
+   * - ``check-idle-fault``
+     - a copy of the RTL with bank D2 requested in every cycle, on which the
+       testbench must stop at the SRAM rule
    * - ``check-xnetlist``
      - ``build/synth/ilex_epu.v`` (``CHECKS_SYNTH``)
    * - ``check-xfinal``
@@ -416,6 +419,10 @@ Running
    * - ``check-clock-tree-selftest``
      - a missing SPEF, a SPEF without the clock nets and a 1 ps skew aim,
        which must fail, and aims of 1,000 ps, which must pass
+   * - ``check-clock-gating``
+     - the final netlist (``CHECKS_FINAL``)
+   * - ``check-clock-gating-selftest``
+     - ``tests/cases/clock_gating``
    * - ``checks``
      - all of the above
 
@@ -425,8 +432,8 @@ log to ``build/checks`` and ends with the list of failures.
 Status
 ------
 
-``make checks`` on the layout of run 14 (04:48), with sign-off's parasitics
-of the same layout:
+``make checks`` on the layout of run 16, the clean-checkout sign-off run
+(07:01 to 07:02), with sign-off's parasitics of the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -440,15 +447,18 @@ of the same layout:
    * - ``check-xrtl-fault``
      - patched RTL
      - pass, the bench fails on the patch
+   * - ``check-idle-fault``
+     - RTL with bank D2 requested in every cycle
+     - pass, the testbench stops at the rule on D2
    * - ``check-xnetlist``
      - synthesized netlist, 76,064 cells
      - pass, all six runs
    * - ``check-xfinal``
      - final netlist
-     - pass, 0 of 6 runs failed
+     - pass, all six runs
    * - ``check-vt``
-     - final netlist, 92,496 cells
-     - pass, 13.10% SLVT
+     - final netlist, 89,339 cells
+     - pass, 12.20% SLVT
    * - ``check-vt-synth``
      - synthesized netlist
      - pass, 9.26% SLVT
@@ -467,8 +477,14 @@ of the same layout:
    * - ``check-clock-tree-selftest``
      - missing and cut SPEF, aims of 1 ps and 1,000 ps
      - pass
+   * - ``check-clock-gating``
+     - final netlist
+     - pass, 16,297 of 16,779 flops gated (97.13%)
+   * - ``check-clock-gating-selftest``
+     - sample netlists
+     - pass
 
-.. list-table:: Clock tree report, run 14 (ps)
+.. list-table:: Clock tree report, run 16 (ps)
    :header-rows: 1
 
    * - clock
@@ -482,41 +498,41 @@ of the same layout:
    * - ``core_clk``
      - SS
      - 16,374
-     - 272.5
-     - 288.0
-     - 305.1
-     - 32.7
-     - 8.8
+     - 270.5
+     - 282.4
+     - 295.3
+     - 24.8
+     - 6.0
    * - ``core_clk``
      - TT
      - 16,374
-     - 196.4
-     - 211.7
-     - 222.8
-     - 26.4
-     - 9.4
+     - 198.9
+     - 208.2
+     - 220.4
+     - 21.5
+     - 3.9
    * - ``core_clk``
      - FF
      - 16,374
-     - 153.6
-     - 169.2
-     - 177.0
-     - 23.4
-     - 10.2
+     - 158.7
+     - 166.9
+     - 179.0
+     - 20.3
+     - 3.6
    * - ``fab_clk``
      - SS
      - 405
-     - 141.4
-     - 149.1
-     - 154.2
-     - 12.8
-     - 1.7
+     - 149.8
+     - 160.3
+     - 166.5
+     - 16.7
+     - 4.8
 
-Sign-off's clocks check on the same layout gives a latency of 288 ps, a
-skew of 32.6 ps and port registers within 13.5 ps of the mean for
-``core_clk`` at SS. The report counts 151 core and 24 fabric port
-registers, fewer than sign-off's 331 and 199, because it takes only those
-that reach a port through buffers alone.
+Sign-off's clocks check on the same layout gives a latency of 282 ps, a
+skew of 24.8 ps and port registers within 10.5 ps of the mean for
+``core_clk`` at SS. The report counts 155 core and 24 fabric port
+registers, fewer than sign-off, because it takes only those that reach a
+port through buffers alone.
 
 The four-state check of the final netlist failed on the layout of run 13.
 Chain 8 ended there on ``g_lane[1].u_lane.mac_restart[1]``, which the reset
