@@ -2,8 +2,8 @@ Ilex-EPU own checks
 ===================
 
 The macro must leave reset with every control output at a known level, use
-SLVT on at most 25% of its cells, and shift all sixteen scan chains. Sign-off
-measures none of these, so we check them with short scripts of our own. Each
+SLVT on at most 25% of its cells, shift all sixteen scan chains, and keep
+its flops behind clock gates. Sign-off measures none of these, so we check them with short scripts of our own. Each
 check also runs on an input that it must reject, and a check that cannot run
 (a missing file, tool or report line, a crash or a time-out) fails.
 
