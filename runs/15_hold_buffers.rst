@@ -132,8 +132,10 @@ Hold buffers after the fixes (run 15, same netlist, first draw):
      - 7,645
      - 4,454
 
-The flop-to-flop and port groups moved with the placement, which is a new
-draw. The SRAM read paths gain the time that the inputs lose, and the
+Area went from 605.7 µm² to 354.7 µm², and workload power from 1.416 mW
+to 0.865 mW of the cells' power (the power of the same layout in run 16's
+sign-off run, ``make hold-report``). The flop-to-flop and port groups moved
+with the placement, which is a new draw. The SRAM read paths gain the time that the inputs lose, and the
 worst setup path did not move (``key_data`` into the key ingress).
 
 Global routing on both draws
