@@ -4,13 +4,13 @@ Ilex-EPU release notes
 Release 1.0
 -----------
 
-Release 1.0 is the hard macro ``ilex_epu`` at two lanes, as the layout flow
-builds it from commit ``1e71e7a`` and every later commit up to the release
-commit. Those changed documents, the hand-off Makefile rules and the
+Release 1.0 is the hard macro ``ilex_epu`` at two lanes, built from the
+release commit ``9c32d1e``. The commits after the sign-off run's commit
+``1e71e7a`` up to it changed documents, the hand-off Makefile rules and the
 hand-off timing check, one comment of the testbench and the wording of one
 reason of the clock gating check, and not the RTL, the constraints or the
-flow. The layout is the one of
-runs 15 and 16, which came out byte for byte the same.
+flow. The layout is the one of runs 15, 16 and 17, which came out the same
+each time.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +22,13 @@ runs 15 and 16, which came out byte for byte the same.
        empty ``build/``: SIGNOFF PASS, 28 checks passed, the rest not
        applicable, figures written to ``runs/signoff.csv``
    * - release run
-     - see Release run below
+     - run 17, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
+       of ``9c32d1e``: SIGNOFF PASS with the release bars, 29 checks passed
+       (``record`` compared with run 16), nothing open
    * - hand-off views
-     - ``make handoff`` on the layout of run 16, every view built and every
-       check passed (the Ilex-EPU own checks, section Hand-off views)
+     - ``make handoff`` in run 17's clone, every view built and every check
+       and self-test passed (the Ilex-EPU own checks, section Hand-off
+       views)
    * - outline
      - 281.88 × 187.92 µm, pins on M4 (west and east) and M5 (north and
        south), supplies on M9
@@ -50,7 +53,9 @@ What was run
   SPEF, Liberty and standalone SDCs at SS, TT and FF, the model, and the
   checks of pins, timing models and constraints with their self-tests.
 - CI (``.ci/run``) on a clean checkout, see CI below.
-- The release run, see below.
+- Run 17, the release run: the same rebuild and sign-off with the release
+  bars, ``make checks`` and ``make handoff`` from a clean checkout of the
+  release commit.
 
 What was not run
 ----------------
@@ -99,4 +104,12 @@ the early check and the floorplan check) in 18 min 20 s, from 07:15:19 to
 Release run
 -----------
 
-The release run is recorded in ``runs/17_release.rst``.
+Run 17 (record ``runs/17_release.rst``) rebuilt synthesis and the layout
+from a fresh clone of ``9c32d1e``, the release commit, and ran sign-off
+with ``--release``: SIGNOFF PASS, 29 checks passed and 5 not applicable
+(frozen, antenna, rebuilt, levels, faults), nothing open, and ``record``
+equal to run 16's figures. Every own check passed. ``make handoff`` in the
+same clone then built every view and passed every check and self-test. The
+final DEF equals run 16's, and the GDS differs from it only in the dates
+that GDS keeps. The release was built from ``9c32d1e``; the commits after
+it add the run records and these notes.

@@ -17,8 +17,11 @@ fresh clone with an empty `build/` (run 16, commit `1e71e7a`) rebuilt
 synthesis and the layout and gave SIGNOFF PASS in both modes at every
 corner, with the outline and throughput goals, and every own check of
 `make checks` passed on the same layout. Its figures are recorded in
-`runs/signoff.csv`. The release notes (`doc/release_notes.rst`) give the
-release run, `make handoff` and what was and was not run. The RTL was frozen
+`runs/signoff.csv`. The release run (run 17, release commit `9c32d1e`)
+repeated it from another fresh clone with the release bars: SIGNOFF PASS
+with nothing open and every figure equal to run 16's, every own check
+passing, and `make handoff` building and checking every view. The release
+notes (`doc/release_notes.rst`) say what was and was not run. The RTL was frozen
 at the commit that made the MAC accumulator a carry-save pair, and the
 outline was fixed from it. One change followed for routing alone: each
 lane's two result banks are merged before the digit banks, on a net of
@@ -53,7 +56,9 @@ notes:
 ## Targets and results
 
 Figures are from the clean-checkout sign-off run (run 16, commit `1e71e7a`,
-record `runs/16_clean_signoff.rst`), on the routed layout at two lanes.
+record `runs/16_clean_signoff.rst`), on the routed layout at two lanes. The
+release run (run 17, commit `9c32d1e`) built the same layout and gave the
+same figures.
 SRAM timing and power rest on the macros' typical-only views and the
 specification's 3 mW per macro, so those figures are estimates.
 
