@@ -15,9 +15,10 @@ gates, and the SRAMs are clocked one tree level above the leaves. Run 16
 rebuilt that flow from a clean checkout and ran the whole sign-off and the
 project's own checks on it. Sign-off gave SIGNOFF PASS with 28 checks passed
 and the rest not applicable, and every own check passed. The final DEF,
-netlist and scan order of run 16 are identical to those of run 15. The
-layout may be rebuilt with small changes, and each figure names its run so
-that it can be updated.
+netlist and scan order of run 16 are identical to those of run 15, and the
+release run (run 17, release 1.0) built the same layout again and handed
+off the views from it. Each figure names its run so that it can be updated
+when the layout changes.
 
 Hand-off views
 --------------
