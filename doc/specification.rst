@@ -501,6 +501,15 @@ gates of its own for registers with a load enable, which are not listed.
 Lane control, the valid bits of the MAC pipeline and every SRAM macro run on
 ``core_clk`` itself. No macro is clocked by a lane's data clock.
 
+The lane's write collector is behind ``u_data_gate`` and drives the write data
+of its scratch, so the gate can be seen at the scratch's ``wd_in``. The last
+pass of a forward transform is the only pass that reads the scratch in word
+order. The collector takes its last value of the job 10 cycles after the edge
+that takes that pass's read of word 255, and the sequencer can start the
+lane's next job or MAC phase no earlier than 5 cycles after that. The scratch
+therefore sees the same ``wd_in`` from the 10th to the 14th ``core_clk`` edge
+after that read.
+
 After a core reset, each lane's data clock gives its last edge at the second
 ``core_clk`` edge after ``core_rst_n`` rises, when the reset synchronizer
 releases the engine, and then stays stopped until the lane's first transform

@@ -5,7 +5,7 @@ Ilex-EPU is checked at its ports by one self-checking testbench,
 ``tb/ilex_epu_tb.sv``, written from the Ilex-EPU interface and the Ilex-EPU
 specification. It drives the three streams, the AHB-Lite port and both resets,
 and compares every result beat with the beats that the fixed-point model wrote
-into ``tests/cases``. Its SRAM models also check one power rule at the macro
+into ``tests/cases``. Its SRAM models also check two power rules at the macro
 pins. The model itself is tested against exact integer arithmetic, as the
 specification's section Verification describes.
 
@@ -42,13 +42,16 @@ models their own pins, in every cycle once the first reset has acted:
 - ``STATUS.IDLE`` agrees with the products that the bench has started and
   completed, whenever the streams have been still for a few cycles,
 - no SRAM macro is selected while the engine is idle as the interface defines
-  it (section Idle), unless a table command is in flight.
+  it (section Idle), unless a table command is in flight,
+- a lane's scratch keeps its ``wd_in`` from the 11th to the 14th ``core_clk``
+  edge after the last read of a forward transform, as the specification
+  derives (section Power), unless a table command is in flight.
 
 A run fails when it waits 30,000 cycles without a stream beat, and after
 400,000 cycles in all.
 
 The SRAM rule is checked by the macro models at their own pins, so it applies
-alike to the RTL and to the netlists. The bench sets two flags in the
+alike to the RTL and to the netlists. The bench sets three flags in the
 package ``ilex_epu_power`` (``tb/ilex_epu_power.sv``), which the models
 include:
 
@@ -62,10 +65,12 @@ include:
 - ``table_command`` is set from the address phase of a write to TABLE_CMD to
   the end of its response. A fabric reset holds it until the reset ends,
   because a command that has reached the core is still carried out.
+- ``core_active`` is set at each falling edge of ``core_clk`` while
+  ``core_rst_n`` is high, once the first reset has acted.
 
 A macro selected against the rule stops the run with an ``$error`` that names
-it. Both flags stay 0 in the four-state and scan benches, which compile the
-same models. A copy of the RTL in which bank D2 is requested in every cycle
+it. All three flags stay 0 in the four-state and scan benches, which compile
+the same models. A copy of the RTL in which bank D2 is requested in every cycle
 (mutant 109 below) fails every one of the twelve runs at the first idle edge.
 In ``test=workload`` it stops with::
 
@@ -77,16 +82,33 @@ That copy is kept as ``tests/faults/bank_request_idle.patch``, and
 D2. It passed in run 16.
 
 On the netlists, ``signoff run signoff/ilex_epu.toml --only gatesim -j 4``
-passed all twelve runs with the rule, on the synthesized netlist and on the
-final layout in ``build/layout/final`` at that time, each from three random
+passed all twelve runs with the SRAM rule, on the synthesized netlist and on
+the final layout in ``build/layout/final`` at that time, each from three random
 starts and from all ones. To see that the models judge a netlist's own macro
 pins, we also ran ``test=workload`` on the synthesized netlist with a copy of
 the bench that takes the engine as idle at every edge. It stopped at the
 first digit write, into D0 at 14,749 ns. That copy is not kept.
 
-The lanes' data clocks are not checked by the bench. No port and no macro pin
-is clocked by them, and the clock gate cell is the PDK's, which sign-off models
-itself.
+The write data rule is checked by the 256x128 model at its own pins too. The
+model takes a read of word 255 at the edge after a read of word 254 as the end
+of a forward transform. While the macro then stays deselected, ``wd_in`` must
+keep at the 11th to 14th edge the value that it had at the 10th. The twist
+tables are read in word order as well, and their write data changes only with
+a table command, which the rule skips. Every edge with ``core_active`` at 0
+clears the model's record of the read, so the rule is not judged across a core
+reset. A copy of the RTL whose lane 1 data gate is always enabled (mutant 95
+below) fails ten of the twelve runs in the simulator, all but
+``test=monomial`` and ``test=reset_sweep``. In ``test=workload`` it stops
+with::
+
+  ERROR: tb/models/fakeram_256x128.v:81: ilex_epu_tb.dut.g_lane[1].u_lane.u_scratch.u_macro wd_in changed 11 cycles after the last read of a forward transform
+
+The unmutated RTL passes all twelve runs with the rule, and
+``signoff run signoff/ilex_epu.toml --only gatesim -j 4`` passed them on the
+synthesized netlist and on the final layout's netlist, each from three random
+starts and from all ones. Apart from this rule, the lanes' data clocks are not
+checked by the bench, and the clock gate cell is the PDK's, which sign-off
+models itself.
 
 Runs
 ----
@@ -198,9 +220,12 @@ The limits at one and three lanes are the interface's approximate figures plus
 Coverage and mutants
 --------------------
 
-The figures below come from
+The line and branch figures below come from
 ``signoff run signoff/ilex_epu.toml --only design,bench,coverage,mutants -j 4``
-on the RTL and bench of this revision, the first run with the SRAM rule.
+with the SRAM rule. The mutant figures come from
+``signoff run signoff/ilex_epu.toml --only design,bench,mutants -j 4`` on the
+RTL and bench of this revision, the first run with the write data rule, which
+adds no stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +243,7 @@ on the RTL and bench of this revision, the first run with the SRAM rule.
      - 29 of 30 caught (96.7%), 5 more proved equivalent
      - 85%
    * - mutants in control logic
-     - 17 of 20 caught (85%), 1 more proved equivalent
+     - 18 of 20 caught (90%), 1 more proved equivalent
      - 70%
 
 The lines not reached are the add/subtract stage's rounding shifts of 2 and 3,
@@ -227,10 +252,12 @@ path for a missing second partial, which only one lane takes, and the
 sequencer's wait for the result banks before a MAC, because no run holds a
 result back for longer than the next product's forward transforms.
 
-The run before the SRAM rule caught 16 of 20 in control logic, with the same
-figures otherwise, and mutant 109 below was the difference. An earlier run,
-before the first-beat check and before the accumulator became a carry-save
-pair, caught 28 of 30 over all modules. Mutant 21 was the difference there.
+The run before the write data rule caught 17 of 20 in control logic, and
+mutant 95 below was the difference. The run before the SRAM rule caught 16 of
+20, with the same figures otherwise, and mutant 109 below was the difference.
+An earlier run, before the first-beat check and before the accumulator became
+a carry-save pair, caught 28 of 30 over all modules. Mutant 21 was the
+difference there.
 
 Survivors
 ---------
@@ -275,14 +302,13 @@ remove one.
        ``test=reset_sweep``, and every run fails at its first idle edge.
    * - 95
      - ``rtl/epu_clock_gate.v:11``, lane 1's data clock is never gated
-     - no port or macro pin can show it
-     - The gate only saves power, as the specification states (section
-       Power), and the bench cannot see it. Every register behind it either
-       loads on an enable from ungated control (accumulator, digit buffers,
-       partial sums) or is loaded within a job before it is read. No macro is
-       clocked by it. The extra edges change only the write data that lane 1
-       offers its scratch and its banks, in the few cycles after each of its
-       jobs and while no macro writes that data.
+     - caught by the write data rule
+     - The write collector keeps running after lane 1's forward transforms,
+       and lane 1's scratch sees ``wd_in`` change at the 11th edge after the
+       last read. Sign-off names ``test=extremes``. No port shows the
+       mutant, because every other register behind the gate either loads on
+       an enable from ungated control or is loaded within a job before it is
+       read.
    * - 103
      - ``rtl/epu_lane_ctrl.v:251``, bit 1 of lane 1's prefetch slot is held at
        0 during MAC
@@ -326,10 +352,13 @@ Not verified
   checked only through the products.
 - The error bound of random products is the model's test, and the bench
   compares bits with the model rather than with exact arithmetic.
-- The clock gates are checked for function only, and the lanes' data clocks
-  are not checked against the specification's section Power. Their saving is
-  the power analysis's concern.
+- The clock gates are checked for function only. The lanes' data clocks are
+  checked against the specification's section Power only at the end of a
+  forward transform, by the write data rule. The end of an inverse transform
+  is not judged. The collector keeps its value there even with the gate open,
+  so the rule would not see a fault there. Their saving is the power
+  analysis's concern.
 - The SRAM rule is not judged while a table command is in flight, for any
   macro, nor in the reset itself.
-- Mutants 13, 94, 95 and 103 change nothing at the ports, so no test can
-  catch them.
+- Mutants 13, 94 and 103 change nothing at the ports or the macro pins, so no
+  test can catch them.

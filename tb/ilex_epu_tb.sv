@@ -709,6 +709,7 @@ module ilex_epu_tb;
   // last result beat, and the models judge every edge from the one after that up to the next first beat.
   always @(negedge core_clk) begin : power_flags
     ilex_epu_power::engine_idle = checks_on && core_rst_n && started_count <= res_slot;
+    ilex_epu_power::core_active = checks_on && core_rst_n;
   end
 
   // A table command reaches the core after its address phase and is done before its response ends. One cut
