@@ -8,11 +8,11 @@ CHECKS_SYNTH    ?= $(CURDIR)/build/synth/ilex_epu.v
 CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
-.PHONY: checks check-idle-fault check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
+.PHONY: checks check-idle-fault check-clock-stop-fault check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
 	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
 
 # Every check runs even when an earlier one fails, and the summary names the failures.
-CHECKS = check-xrtl check-xrtl-fault check-idle-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
+CHECKS = check-xrtl check-xrtl-fault check-idle-fault check-clock-stop-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest check-scan \
 	check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
 
 checks:
@@ -88,6 +88,27 @@ check-idle-fault:
 		echo "testbench fails on $(IDLE_FAULT) as it must"; \
 	else \
 		echo "testbench failed on $(IDLE_FAULT) for another reason"; tail -n 5 $(CHECKS_DIR)/idle_fault/workload.log; exit 1; \
+	fi
+
+# CLOCK STOP FAULT
+# The scratch model must stop a copy of the RTL whose lane 1 data clock gate is always open, because the write
+# data then move after a forward transform, when the lane's clock must be stopped.
+CLOCK_STOP_FAULT = tests/faults/lane_clock_ungated.patch
+check-clock-stop-fault:
+	rm -rf $(CHECKS_DIR)/clock_stop_fault
+	mkdir -p $(CHECKS_DIR)/clock_stop_fault
+	cp -r rtl $(CHECKS_DIR)/clock_stop_fault/rtl
+	patch -p1 -d $(CHECKS_DIR)/clock_stop_fault < $(CLOCK_STOP_FAULT)
+	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/clock_stop_fault > $(CHECKS_DIR)/clock_stop_fault/rtl.f
+	@if $(CHECKS_SIM) -f $(CHECKS_DIR)/clock_stop_fault/rtl.f tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+		tb/models/icg_model.v tb/ilex_epu_tb.sv --top ilex_epu_tb +test=workload +period_ns=0.68 \
+		> $(CHECKS_DIR)/clock_stop_fault/workload.log 2>&1; then \
+		echo "testbench passed $(CLOCK_STOP_FAULT)"; exit 1; \
+	elif grep -q 'g_lane\[1\].u_lane.u_scratch.u_macro wd_in changed' $(CHECKS_DIR)/clock_stop_fault/workload.log; then \
+		grep -m1 'wd_in changed' $(CHECKS_DIR)/clock_stop_fault/workload.log; \
+		echo "testbench fails on $(CLOCK_STOP_FAULT) as it must"; \
+	else \
+		echo "testbench failed on $(CLOCK_STOP_FAULT) for another reason"; tail -n 5 $(CHECKS_DIR)/clock_stop_fault/workload.log; exit 1; \
 	fi
 
 # $(1) netlist, $(2) work folder, $(3) label
