@@ -400,6 +400,9 @@ Running
    * - ``check-idle-fault``
      - a copy of the RTL with bank D2 requested in every cycle, on which the
        testbench must stop at the SRAM rule
+   * - ``check-clock-stop-fault``
+     - a copy of the RTL with lane 1's data clock gate always open, on which
+       the testbench must stop at the scratch's write data rule
    * - ``check-xnetlist``
      - ``build/synth/ilex_epu.v`` (``CHECKS_SYNTH``)
    * - ``check-xfinal``
@@ -433,7 +436,9 @@ Status
 ------
 
 ``make checks`` on the layout of run 16, the clean-checkout sign-off run
-(07:01 to 07:02), with sign-off's parasitics of the same layout:
+(07:01 to 07:02), with sign-off's parasitics of the same layout. The clock
+stop fault was added after it and passed in the release run (run 18), as
+did every other check:
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +455,9 @@ Status
    * - ``check-idle-fault``
      - RTL with bank D2 requested in every cycle
      - pass, the testbench stops at the rule on D2
+   * - ``check-clock-stop-fault``
+     - RTL with lane 1's data clock gate always open
+     - pass in run 18, the testbench stops at the scratch's write data
    * - ``check-xnetlist``
      - synthesized netlist, 76,064 cells
      - pass, all six runs

@@ -16,7 +16,7 @@ rebuilt that flow from a clean checkout and ran the whole sign-off and the
 project's own checks on it. Sign-off gave SIGNOFF PASS with 28 checks passed
 and the rest not applicable, and every own check passed. The final DEF,
 netlist and scan order of run 16 are identical to those of run 15, and the
-release run (run 17, release 1.0) built the same layout again and handed
+release run (run 18, release 1.0) built the same layout again and handed
 off the views from it. Each figure names its run so that it can be updated
 when the layout changes.
 
@@ -515,12 +515,12 @@ engine does then:
 The top can rely on the deselected macros as the specification states
 them. The testbench's SRAM models check that rule at the macro pins in
 every run, on the RTL and on the netlists, except while a table command is
-in flight (Ilex-EPU verification, section Rules checked in every run). The
-stopped data clocks are specified but not checked. Mutant 95, which never
-gates lane 1's data clock, changes nothing at the ports or at a macro pin in
-an idle time and survives (same document, section Survivors). We have not
-measured power in idle time, and the figures above are the workload's
-mean.
+in flight (Ilex-EPU verification, section Rules checked in every run). A lane's
+stopped data clock is checked only where it shows at a macro pin: the
+scratch's write data must hold in the four cycles after a forward transform
+in which the lane's clock is stopped. Sign-off's mutant 95, which never
+gates lane 1's data clock, is caught there. We have not measured power in
+idle time, and the figures above are the workload's mean.
 
 Clocks and timing
 -----------------

@@ -5,12 +5,12 @@ Release 1.0
 -----------
 
 Release 1.0 is the hard macro ``ilex_epu`` at two lanes, built from the
-release commit ``9c32d1e``. The commits after the sign-off run's commit
+release commit ``f36a69d``. The commits after the sign-off run's commit
 ``1e71e7a`` up to it changed documents, the hand-off Makefile rules and the
-hand-off timing check, one comment of the testbench and the wording of one
-reason of the clock gating check, and not the RTL, the constraints or the
-flow. The layout is the one of runs 15, 16 and 17, which came out the same
-each time.
+hand-off timing check, the own checks, and the testbench, whose scratch
+model gained the check that catches mutant 95. They did not change the RTL,
+the constraints or the flow. The layout is the one of runs 15 to 18, which
+came out the same each time.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ each time.
        empty ``build/``: SIGNOFF PASS, 28 checks passed, the rest not
        applicable, figures written to ``runs/signoff.csv``
    * - release run
-     - run 17, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
-       of ``9c32d1e``: SIGNOFF PASS with the release bars, 29 checks passed
+     - run 18, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
+       of ``f36a69d``: SIGNOFF PASS with the release bars, 29 checks passed
        (``record`` compared with run 16), nothing open
    * - hand-off views
-     - ``make handoff`` in run 17's clone, every view built and every check
+     - ``make handoff`` in run 18's clone, every view built and every check
        and self-test passed (the Ilex-EPU own checks, section Hand-off
        views)
    * - outline
@@ -53,7 +53,9 @@ What was run
   SPEF, Liberty and standalone SDCs at SS, TT and FF, the model, and the
   checks of pins, timing models and constraints with their self-tests.
 - CI (``.ci/run``) on a clean checkout, see CI below.
-- Run 17, the release run: the same rebuild and sign-off with the release
+- Run 17, a first release run on ``9c32d1e`` with the same result, before
+  the testbench gained the clock stop check.
+- Run 18, the release run: the same rebuild and sign-off with the release
   bars, ``make checks`` and ``make handoff`` from a clean checkout of the
   release commit.
 
@@ -68,8 +70,9 @@ What was not run
 - The SRAM macros have typical-only timing views and no layout of their
   own. Their timing and power figures are estimates, and sign-off takes
   them as black boxes with their LEF pins.
-- No power figure of the idle engine, and no check that the lanes' data
-  clocks stop (mutant 95).
+- No power figure of the idle engine. That the lanes' data clocks stop is
+  checked only in the four cycles after a forward transform, where it shows
+  at the scratch's write data.
 
 Listed misses
 -------------
@@ -78,7 +81,7 @@ Listed misses
   edge one track over the adjusted capacity (``signoff/pending``, row
   ``grt_overflow_second_draw``). The flow takes the default draw, which
   ends with none. Three attempts at the cause are in run 15.
-- Four mutants survive the testbench: 13, 94, 95 and 103. The verification
+- Three mutants survive the testbench: 13, 94 and 103. The verification
   notes give the reason for each.
 - The hand-off Liberty views leave out the reset release into
   ``key_ready``, ``ct_tready`` and ``res_tvalid`` and the paths between the
@@ -104,12 +107,12 @@ the early check and the floorplan check) in 18 min 20 s, from 07:15:19 to
 Release run
 -----------
 
-Run 17 (record ``runs/17_release.rst``) rebuilt synthesis and the layout
-from a fresh clone of ``9c32d1e``, the release commit, and ran sign-off
+Run 18 (record ``runs/18_release.rst``) rebuilt synthesis and the layout
+from a fresh clone of ``f36a69d``, the release commit, and ran sign-off
 with ``--release``: SIGNOFF PASS, 29 checks passed and 5 not applicable
 (frozen, antenna, rebuilt, levels, faults), nothing open, and ``record``
-equal to run 16's figures. Every own check passed. ``make handoff`` in the
-same clone then built every view and passed every check and self-test. The
-final DEF equals run 16's, and the GDS differs from it only in the dates
-that GDS keeps. The release was built from ``9c32d1e``; the commits after
-it add the run records and these notes.
+equal to run 16's figures. The mutant check caught 29 of 30 over all
+modules and 18 of 20 in control logic. Every own check passed. ``make
+handoff`` in the same clone then built every view and passed every check
+and self-test. The final DEF equals that of runs 15 to 17. The commits
+after ``f36a69d`` add the run records and these notes.

@@ -77,3 +77,6 @@ gives the rest.
 
 Not run: a top-level placement of the abstract, flat timing in the engine
 column, and DRC or LVS of the hand-off GDS and LEF outside sign-off.
+
+This run did not stay the release run. The testbench then gained the check
+that catches mutant 95, and run 18 repeated the release on that commit.

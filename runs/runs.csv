@@ -55,3 +55,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 15_hold_buffers,2026-12-26 06:25,00:49 synthesis (result merge),global route,18.5,0,,6,,,placer density 0.72; second draw; not kept
 16_clean_signoff,2026-12-26 06:24,06:24 synthesis (clean checkout of 1e71e7a),sign-off,28.9,0,6.7,0,0,33296,make signoff from an empty build folder; SIGNOFF PASS with the outline and throughput goals; record written; every own check passes
 17_release,2026-12-26 07:36,07:36 synthesis (clean checkout of 9c32d1e),sign-off with the release bars,28.9,0,6.7,0,0,33296,make signoff with --release from an empty build folder: SIGNOFF PASS with record compared; make handoff built and checked every view
+18_release,2026-12-26 08:57,08:57 synthesis (clean checkout of f36a69d),sign-off with the release bars,28.9,0,6.7,0,0,33296,release repeated with the clock stop check: SIGNOFF PASS with record compared; mutant 95 caught (18 of 20 control); every own check and hand-off check passes

@@ -17,7 +17,7 @@ fresh clone with an empty `build/` (run 16, commit `1e71e7a`) rebuilt
 synthesis and the layout and gave SIGNOFF PASS in both modes at every
 corner, with the outline and throughput goals, and every own check of
 `make checks` passed on the same layout. Its figures are recorded in
-`runs/signoff.csv`. The release run (run 17, release commit `9c32d1e`)
+`runs/signoff.csv`. The release run (run 18, release commit `f36a69d`)
 repeated it from another fresh clone with the release bars: SIGNOFF PASS
 with nothing open and every figure equal to run 16's, every own check
 passing, and `make handoff` building and checking every view. The release
@@ -46,9 +46,8 @@ notes:
   needed to lower it.
 - The sign-off limits state a planned size of 170,000 cells, twice the
   requirements' estimate of 85,000. The block has 76,064 synthesized cells.
-- Four mutants survive the testbench (13, 94, 95 and 103). Mutant 95 stops
-  the gating of lane 1's data clock, which the specification now states,
-  but no port or macro pin shows it. It is listed in `signoff/pending`.
+- Three mutants survive the testbench (13, 94 and 103). The verification
+  notes give the reason for each.
 - The hand-off Liberty views leave out the reset release into the stream
   ports and the paths between the two clocks, which sign-off times flat. The
   integration notes give their flat slacks.
@@ -57,7 +56,7 @@ notes:
 
 Figures are from the clean-checkout sign-off run (run 16, commit `1e71e7a`,
 record `runs/16_clean_signoff.rst`), on the routed layout at two lanes. The
-release run (run 17, commit `9c32d1e`) built the same layout and gave the
+release run (run 18, commit `f36a69d`) built the same layout and gave the
 same figures.
 SRAM timing and power rest on the macros' typical-only views and the
 specification's 3 mW per macro, so those figures are estimates.
