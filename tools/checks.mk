@@ -1,11 +1,12 @@
 CHECKS_MK       := $(lastword $(MAKEFILE_LIST))
+include $(dir $(CHECKS_MK))../grade.mk
 FLOW_HOME       ?= /opt/orfs/flow
-CHECKS_DIR      ?= $(CURDIR)/build/checks
+CHECKS_DIR      ?= $(CURDIR)/$(GRADE_BUILD)/checks
 CHECKS_THREADS  ?= 4
 CHECKS_KIT      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_MACROS    = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-CHECKS_SYNTH    ?= $(CURDIR)/build/synth/ilex_epu.v
-CHECKS_FINAL    ?= $(CURDIR)/build/layout/results/asap7/ilex_epu/base/6_final.v
+CHECKS_SYNTH    ?= $(CURDIR)/$(GRADE_BUILD)/synth/ilex_epu.v
+CHECKS_FINAL    ?= $(CURDIR)/$(GRADE_BUILD)/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
 .PHONY: checks check-idle-fault check-clock-stop-fault check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
@@ -193,7 +194,8 @@ check-scan-selftest:
 # A session takes about ten seconds, so one that runs into the time-out has stalled, and fails.
 CLOCK_TREE_DIR     = $(CHECKS_DIR)/clock_tree
 CLOCK_TREE_TIMEOUT ?= 300
-CLOCK_TREE_RUN     = FLOW_HOME=$(FLOW_HOME) timeout -k 10 $(CLOCK_TREE_TIMEOUT) \
+CLOCK_TREE_RUN     = FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_DEF=$(CURDIR)/$(GRADE_BUILD)/layout/final/ilex_epu.def \
+	CLOCK_TREE_SIGNOFF=$(CURDIR)/build/signoff/$(GRADE_NAME) timeout -k 10 $(CLOCK_TREE_TIMEOUT) \
 	laypnr -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree_report.tcl
 
 # $(1) log; sets status to the session's exit status
@@ -214,7 +216,7 @@ check-clock-tree:
 
 # A missing SPEF, a SPEF without the clock nets and a lowered skew aim must fail, and generous aims must
 # pass, so that the skew failure comes from the comparison itself.
-CLOCK_TREE_SPEF_SS = $(CURDIR)/build/signoff/ilex_epu/parasitics/SS.spef
+CLOCK_TREE_SPEF_SS = $(CURDIR)/build/signoff/$(GRADE_NAME)/parasitics/SS.spef
 
 check-clock-tree-selftest:
 	@mkdir -p $(CLOCK_TREE_DIR)

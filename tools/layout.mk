@@ -1,10 +1,11 @@
 LAYOUT_MK      := $(lastword $(MAKEFILE_LIST))
+include $(dir $(LAYOUT_MK))../grade.mk
 FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_PNR     ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
-LAYOUT_WORK    ?= $(CURDIR)/build/layout
+LAYOUT_WORK    ?= $(CURDIR)/$(GRADE_BUILD)/layout
 LAYOUT_VARIANT ?= base
-LAYOUT_NETLIST ?= $(CURDIR)/build/synth/ilex_epu.v
+LAYOUT_NETLIST ?= $(CURDIR)/$(GRADE_BUILD)/synth/ilex_epu.v
 LAYOUT_SDC     ?= $(CURDIR)/constraints/ilex_epu_func.sdc
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/ilex_epu/$(LAYOUT_VARIANT)
 
@@ -36,7 +37,7 @@ $(addprefix layout-,$(filter-out finish,$(LAYOUT_STAGES))): layout-%: $(LAYOUT_R
 
 # FINAL VIEWS
 # Sign-off reads the routed DEF and GDS from one fixed folder.
-LAYOUT_FINAL = $(CURDIR)/build/layout/final
+LAYOUT_FINAL = $(CURDIR)/$(GRADE_BUILD)/layout/final
 
 define layout_final_copy
 	mkdir -p $(LAYOUT_FINAL)
