@@ -1,7 +1,9 @@
 LANES ?= 2
 
+include grade.mk
+
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/ilex_epu.toml
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_CORES := 4
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -9,8 +11,8 @@ RTL_DIRS := $(sort $(dir $(RTL_FILES)))
 RTL_LIBRARY := $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.v,$(RTL_DIRS)) $(addsuffix *.sv,$(RTL_DIRS))))
 SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
-SYNTH_DIR := build/synth
-HANDOFF_DIR ?= build/handoff
+SYNTH_DIR := $(GRADE_BUILD)/synth
+HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 # The routed layout that the views come from: the flow's own results unless a folder with the same files is named.
 HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
@@ -31,12 +33,28 @@ $(1): FORCE
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(RTL_LIBRARY) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
-$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),LANES=$(LANES)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS)))
 
 include tools/tools.mk
 
+# GRADE DESCRIPTION
+# The grade's design description is generated from design.json, and make test fails when it is not current.
+# A copy that runs the bench at the nominal clock must fail the comparison.
+GRADE_DESIGN := python3 scripts/grade_design.py design.json design_1600.json --period-ns 0.625
+.PHONY: grade-design grade-design-check
+grade-design:
+	$(GRADE_DESIGN)
+
+grade-design-check:
+	$(GRADE_DESIGN) --check
+	@mkdir -p build/grade_design
+	sed 's/ +period_ns=0.625//' design_1600.json > build/grade_design/nominal_bench.json
+	@if python3 scripts/grade_design.py design.json build/grade_design/nominal_bench.json --period-ns 0.625 --check; \
+	then echo "grade description check passed a copy with the bench at the nominal clock"; exit 1; \
+	else echo "grade description check fails on a copy with the bench at the nominal clock, as it must"; fi
+
 # TESTS
-test:
+test: grade-design-check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	scripts/run_lanes.sh 1
 	scripts/run_lanes.sh 3
@@ -248,7 +266,7 @@ handoff-selftest-sdc:
 # HOLD BUFFERS
 # Hold buffers of the final netlist by the endpoints that they delay, with their share of the workload power when
 # the sign-off run has written its instance power.
-HOLD_POWER := build/signoff/ilex_epu/power/instances.tsv
+HOLD_POWER := build/signoff/$(GRADE_NAME)/power/instances.tsv
 
 hold-report:
 	python3 scripts/hold_buffers.py $(LAYOUT_RESULTS)/6_final.v \

@@ -1,5 +1,17 @@
+# CORE PERIOD
+# The core clock's period in ps: 680 for release 1.0, and the grade's period where a sign-off mode's variables or the
+# environment give CORE_PERIOD_PS (625 for the 1.6 GHz grade). Every bound below that is one core period or half of one
+# follows it; the port budgets in picoseconds do not.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 680
+}
+
 # CLOCKS
-create_clock -name core_clk -period 680 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -38,7 +50,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 # CORE RESET
 # core_rst_n is asserted asynchronously and released through the reset synchronizer, so it gets a bound of one core period instead of an input delay.
-set_max_delay 680 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The assertion of core_rst_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]
 # The synchronized reset gates key_ready, ct_tready and res_tvalid. The register at each gate's other input is cleared by the same reset, so it is still 0 in the cycle after the release, and the release reaches these ports one cycle later. The testbench checks that they are low in that cycle.
@@ -48,7 +60,7 @@ set_multicycle_path -hold 1 -from [get_cells u_reset_sync.stage2*] -to [get_port
 
 # CLOCK CROSSINGS
 # Core to fabric paths end in two-flop synchronizers or in registers whose payload the handshake holds stable, so one core period bounds them.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Fabric to core paths end in synchronizers or held payload registers as well. One fabric period bounds them, which leaves ahb_hresetn room after its AHB input budget to reach its core-side synchronizer.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
@@ -79,9 +91,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 340 [get_ports $core_scan_in]
+# The scan pins carry no functional data, so they take half a core period, as in shift mode.
+set_input_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 340 [get_ports $core_scan_out]
+set_output_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # FAB_CLK PORTS

@@ -26,7 +26,8 @@ set corners {slow SS typical TT fast FF}
 if {![dict exists $corners $corner]} { fail "corner $corner is none of [dict keys $corners]" }
 set pvt [dict get $corners $corner]
 set def [env_or CLOCK_TREE_DEF $project/build/layout/final/ilex_epu.def]
-set spef [env_or CLOCK_TREE_SPEF $project/build/signoff/ilex_epu/parasitics/$pvt.spef]
+set signoff_dir [env_or CLOCK_TREE_SIGNOFF $project/build/signoff/ilex_epu]
+set spef [env_or CLOCK_TREE_SPEF $signoff_dir/parasitics/$pvt.spef]
 set sdc [env_or CLOCK_TREE_SDC $project/constraints/ilex_epu_func.sdc]
 set max_insertion [env_or CLOCK_TREE_MAX_INSERTION 300]
 set max_skew [env_or CLOCK_TREE_MAX_SKEW 40]
