@@ -81,3 +81,9 @@ export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)post_detail_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_report.tcl
+
+# GRADES
+# A faster grade adds its own settings; GRADE comes from the project's make files.
+ifeq ($(GRADE),1600)
+include $(HOOK_DIR)grade_1600.mk
+endif

@@ -31,3 +31,9 @@ while {[llength $nets] > 0} {
   }
 }
 utl::info FLW 952 "$swapped scan enable buffers swapped to SLVT"
+
+# HOLD ECO
+# A grade that sets ECO_HOLD_MARGIN repairs the hold misses that routing left, on the routed wires.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] eco_hold.tcl]
+}

@@ -3,10 +3,14 @@ include = ["signoff/ilex_epu_1600.limits.toml", "signoff/include/project.toml"]
 design = "design_1600.json"
 patience = 3
 
+# A layout variant is judged with -D layout=FOLDER.
+[vars]
+layout = "build/grade_1600/layout/final"
+
 [files]
 synth = "build/grade_1600/synth/ilex_epu.v"
-def = "build/grade_1600/layout/final/ilex_epu.def"
-gds = "build/grade_1600/layout/final/ilex_epu.gds"
+def = "$layout/ilex_epu.def"
+gds = "$layout/ilex_epu.gds"
 
 # MODES
 [[mode]]
