@@ -1,17 +1,23 @@
 # THE 1.6 GHZ GRADE
-# Settings that the grade's 625 ps core clock adds to release 1.0's. The run records name the runs that decided
-# each of them.
+# Settings that the grade's 625 ps core clock adds to release 1.0's. Runs 19 to 21 decided them; their records
+# give the figures.
 
 # CLOCK TREE
 # The tree is built of SLVT buffers. Port budgets count from the registers' mean clock arrival, and the 5% derates
 # act in opposite directions on the whole tree from the root to the reference register and to the port register,
 # with no common path to credit, so every picosecond of insertion costs a port path 0.1 ps of setup and of hold.
-# SLVT buffers took the mean insertion at SS from 259 to 221 ps.
+# SLVT buffers took the mean insertion at SS from 259 to 221 ps (run 20); with LVT buffers the same flow missed
+# setup by 9 ps at the routed stage (run 21).
 SLVT_CLOCK_BUFFERS = $(foreach size,2 3 4 5 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(SLVT_CLOCK_BUFFERS)}
 
-# HOLD ECO
-# Hold that the routed wires break is repaired on the routed database, until each end keeps this much in ps.
+# HOLD MARGIN AND ECO
+# Hold that the routed wires break is repaired on the routed database (flow/eco_hold.tcl), until each end keeps
+# ECO_HOLD_MARGIN ps by the extracted wires, which read the worst hold end within 0.2 ps of sign-off (run 21).
+# The repairs before routing then keep 5 ps in hand instead of 1.0's 15. At 15 ps the key stream inputs kept up
+# to 16 ps of hold at FF and only 4.1 ps of setup at SS, and scan shift took 2,739 hold buffers; at 5 ps they
+# kept 7.6 ps of setup, and scan shift took 947 (run 21).
+export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 4
 # The routed timing is read as sign-off reads it, so the ECO keeps only a small setup reserve.
 export ECO_SETUP_MARGIN = 2
