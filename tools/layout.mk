@@ -87,11 +87,26 @@ layout-picture: $(LAYOUT_DEF)
 	LAYOUT_CONGESTION=$(basename $(LAYOUT_DEF))_congestion.png \
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
+# UNIT PICTURE
+# The placement with the macros' outlines and each unit's cells in a colour of its own, without routing.
+.PHONY: layout-unit-picture
+layout-unit-picture: $(LAYOUT_DEF)
+	LAYOUT_DEF=$(LAYOUT_DEF) UNIT_IMAGE=$(basename $(LAYOUT_DEF))_units.png \
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/unit_picture.tcl
+
 # COMMITTED PICTURES
-# The final layout for the documents and the global-route congestion for the
-# run records, cut to 1000 pixels and 64 colours so that they stay small.
+# The final layout's units for the documents, with a legend in the viewer's highlight colours in the order that
+# scripts/unit_picture.tcl gives the units, and the global-route congestion for the run records, cut to 1000
+# pixels and 64 colours so that they stay small. The grade's pictures carry its name.
+PICTURE_SUFFIX = $(if $(filter 1470,$(GRADE)),,_$(GRADE))
+UNIT_LEGEND = -fill '\#00ff00' -annotate +10+7 'lane 0' -fill '\#ffff00' -annotate +75+7 'lane 1' \
+	-fill '\#00a0a0' -annotate +140+7 'bank array' -fill '\#ff00ff' -annotate +240+7 'key ingress, decomposer' \
+	-fill '\#ff0000' -annotate +450+7 'MAC combine' -fill '\#00a000' -annotate +560+7 'recombiner' \
+	-fill '\#b000b0' -annotate +660+7 'sequencer, registers' -fill '\#4040ff' -annotate +835+7 'AHB, crossing'
+
 layout-doc-pictures:
-	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-picture LAYOUT_STAGE=6_final
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-unit-picture LAYOUT_STAGE=6_final
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-picture LAYOUT_STAGE=5_1_grt
-	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/6_final.png -resize 1000x -colors 64 PNG8:doc/layout.png
-	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/5_1_grt_congestion.png -resize 1000x -colors 64 PNG8:runs/congestion_grt.png
+	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/6_final_units.png -resize 1000x -background black -gravity south -splice 0x30 \
+	  -font DejaVu-Sans -pointsize 15 -gravity southwest $(UNIT_LEGEND) -colors 64 PNG8:doc/layout$(PICTURE_SUFFIX).png
+	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/5_1_grt_congestion.png -resize 1000x -colors 64 PNG8:runs/congestion_grt$(PICTURE_SUFFIX).png
