@@ -16,3 +16,9 @@ sdc = ["constraints/ilex_epu_func.sdc"]
 name = "shift"
 sdc = ["constraints/ilex_epu_shift.sdc"]
 
+# POWER
+# Average over the steady back-to-back products, after the table load.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

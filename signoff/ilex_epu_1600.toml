@@ -22,3 +22,9 @@ vars = { CORE_PERIOD_PS = "625" }
 name = "shift"
 sdc = ["constraints/ilex_epu_shift.sdc"]
 
+# POWER
+# Average over the steady back-to-back products, after the table load, with the bench at the grade's clock.
+[power]
+workload = "test=workload,period_ns=0.625"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

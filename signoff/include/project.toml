@@ -1,4 +1,4 @@
-# The project's part of both grades' sign-off configurations: macros, scan, unread inputs, crossings and power.
+# The project's part of both grades' sign-off configurations: macros, scan, unread inputs and crossings.
 # Each grade's configuration adds its locked limits, design description, build files and modes.
 
 # MACROS
@@ -114,10 +114,3 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 reason = "core reset asserted asynchronously and released through two flops on core_clk"
-
-# POWER
-# Average over the steady back-to-back products, after the table load.
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
