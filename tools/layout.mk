@@ -101,8 +101,8 @@ layout-unit-picture: $(LAYOUT_DEF)
 PICTURE_SUFFIX = $(if $(filter 1470,$(GRADE)),,_$(GRADE))
 UNIT_LEGEND = -fill '\#00ff00' -annotate +10+7 'lane 0' -fill '\#ffff00' -annotate +75+7 'lane 1' \
 	-fill '\#00a0a0' -annotate +140+7 'bank array' -fill '\#ff00ff' -annotate +240+7 'key ingress, decomposer' \
-	-fill '\#ff0000' -annotate +450+7 'MAC combine' -fill '\#00a000' -annotate +560+7 'recombiner' \
-	-fill '\#b000b0' -annotate +660+7 'sequencer, registers' -fill '\#4040ff' -annotate +835+7 'AHB, crossing'
+	-fill '\#ff0000' -annotate +450+7 'MAC combine' -fill '\#00a000' -annotate +568+7 'recombiner' \
+	-fill '\#b000b0' -annotate +668+7 'sequencer, registers' -fill '\#4040ff' -annotate +840+7 'AHB, crossing'
 
 layout-doc-pictures:
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-unit-picture LAYOUT_STAGE=6_final
