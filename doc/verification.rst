@@ -333,6 +333,20 @@ lane 1's banks (D1, D3, R1 and R3) while they were read. In an idle time
 neither design changed a pin that the other held. That comparison is not kept
 either.
 
+The 1.6 GHz grade
+-----------------
+
+The grade's design description, ``design_1600.json``, is generated from
+``design.json`` by ``scripts/grade_design.py`` and checked against it by ``make
+test``. It runs the same twelve runs with ``+period_ns=0.625``, so the bench's
+core clock runs at 625 ps and sign-off's power of the grade counts the activity
+at that clock. The bench is the release's, unchanged. It bounds the data phase
+of an AHB-Lite access to a core-side register at 16 fabric cycles only when the
+core clock is within 1% of the nominal 680 ps, since the crossing's length
+follows the ratio of the clocks. In the grade's runs that bound is therefore
+not judged: a gap of the grade's runs, which the faster core clock can only
+shorten. Every other rule is judged as at 680 ps.
+
 Own checks
 ----------
 
