@@ -9,6 +9,8 @@ check also runs on an input that it must reject, and a check that cannot run
 
 The make targets are in ``tools/checks.mk``, which names the simulator and its
 options. Every run writes under ``build/checks`` and uses at most four threads.
+With ``GRADE=1600`` the same checks judge the 1.6 GHz grade's netlists, layout
+and sign-off parasitics, and write under ``build/grade_1600/checks``.
 
 Four-state reset
 ----------------
@@ -384,6 +386,15 @@ did not turn into a gate: ``u_core_regs.product_count`` (32 bits), the
 table address, select and write bits, and the AHB slave's ``write`` and
 ``ctrl_run``. They change at most once per product, transfer or table
 load. The check counts structure only and gives no power figure.
+
+Grade description
+-----------------
+
+The 1.6 GHz grade's design description, ``design_1600.json``, is generated from
+``design.json`` by ``scripts/grade_design.py`` (core clock 0.625 ns, and
+``+period_ns=0.625`` on every bench run). ``make grade-design-check``, which
+``make test`` runs first, fails when the committed file is not what the script
+gives, and must fail on a copy whose bench runs lack the grade's period.
 
 Running
 -------

@@ -56,3 +56,7 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 16_clean_signoff,2026-12-26 06:24,06:24 synthesis (clean checkout of 1e71e7a),sign-off,28.9,0,6.7,0,0,33296,make signoff from an empty build folder; SIGNOFF PASS with the outline and throughput goals; record written; every own check passes
 17_release,2026-12-26 07:36,07:36 synthesis (clean checkout of 9c32d1e),sign-off with the release bars,28.9,0,6.7,0,0,33296,make signoff with --release from an empty build folder: SIGNOFF PASS with record compared; make handoff built and checked every view
 18_release,2026-12-26 08:57,08:57 synthesis (clean checkout of f36a69d),sign-off with the release bars,28.9,0,6.7,0,0,33296,release repeated with the clock stop check: SIGNOFF PASS with record compared; mutant 95 caught (18 of 20 control); every own check and hand-off check passes
+19_grade_first_layout,2026-12-26 11:05,11:02 synthesis at 625 ps (a9be035),sign-off slack,12.0,,-5.2,0,0,,the 1.6 GHz grade on 1.0's flow: register paths closed; 15 key stream inputs miss hold at FF after routing
+20_grade_clock_tree,2026-12-26 11:25,11:02 synthesis at 625 ps (a9be035),sign-off slack,10.5,,-6.0,0,0,,SLVT clock buffers: mean insertion at SS 259.3 -> 220.8 ps; a 15 ps skew limit raised insertion 30 to 40 ps and SRAM hold buffers fourfold
+21_grade_hold_eco,2026-12-26 12:05,11:02 synthesis at 625 ps (a9be035),sign-off slack,7.6,,2.4,0,0,,hold ECO on the routed wires and 5 ps hold margin before routing: both placer draws close at 625 ps; second draw ends global routing with 5 edges over
+22_grade_clean_signoff,2026-12-26 12:10,12:11 synthesis at 625 ps (clean checkout of 8269713),sign-off,7.6,0,2.4,0,0,33144,make signoff GRADE=1600 from an empty build folder: SIGNOFF PASS at 625 ps; record written under ilex_epu_1600; every own check passes
