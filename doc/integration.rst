@@ -894,6 +894,117 @@ engine serves the chip's integration, throughput and power work. Results
 that bootstrapping can use need wider spectrum words, which is a change of
 the specification and not of the integration.
 
+The 1.6 GHz grade
+-----------------
+
+The grade is release 1.0's RTL, pins, outline and supplies with the core
+clock at 625 ps. ``make handoff GRADE=1600`` builds its views into
+``build/grade_1600/handoff/`` and checks them as it does 1.0's; the grade's
+views must not be mixed with 1.0's. The functional constraints take the
+period from ``CORE_PERIOD_PS`` (625 in the grade's hand-off SDCs), and with it
+the bounds that are one core period (``core_rst_n`` and the core-to-fabric
+crossing) and the half period of the scan pins. The port budgets in
+picoseconds are the same. Everything in the sections above holds for the grade
+but the figures below, which are from run 22, the grade's clean-checkout
+sign-off run (commit ``8269713``), beside 1.0's from run 16.
+
+.. list-table:: Clocks, power and drop of both grades
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 16)
+     - 1.6 GHz grade (run 22)
+   * - ``core_clk`` period
+     - 680 ps
+     - 625 ps
+   * - ``core_clk`` insertion, SS / TT / FF
+     - 282.4 / 208.2 / 166.8 ps
+     - 221.6 / 170.6 / 143.2 ps
+   * - ``core_clk`` skew at SS
+     - 24.8 ps
+     - 33.8 ps
+   * - port registers from the mean, SS
+     - 8.9 ps
+     - 15.8 ps
+   * - ``fab_clk`` insertion, SS / TT / FF
+     - 160.3 / 119.5 / 96.3 ps
+     - 129.8 / 98.2 / 81.0 ps
+   * - power at the workload (TT, 0.70 V)
+     - 170.7 mW
+     - 181.9 mW
+   * - of which the 14 SRAM macros
+     - 99.4 mW, estimate
+     - 104.2 mW, estimate
+   * - clock network
+     - 12.6 mW
+     - 14.0 mW
+   * - mean supply current
+     - 244 mA
+     - 260 mA
+   * - worst static drop, ``VDD``
+     - 1.14% (7.98 mV)
+     - 1.20% (8.37 mV), the twiddle table of lane 1
+   * - worst static drop, ``VSS``
+     - 1.26% (8.81 mV)
+     - 1.26% (8.84 mV), the twiddle table of lane 0
+
+The grade's tree is built of SLVT buffers, so its insertion is 61 ps shorter
+at SS; the top's tree must allow for the grade's own latency, which the
+grade's Liberty views carry in their arcs. For 32 copies the column draws
+about 5.8 W and 8.3 A at the typical corner under the workload, and with the
+chip's 3% the grid may drop at most 1.80% on ``VDD`` and 1.74% on ``VSS`` up
+to the M9 pins.
+
+.. list-table:: Worst port slacks by group, sign-off, ``func`` mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - 1.0 setup, SS
+     - 1.0 hold
+     - grade setup, SS
+     - grade hold
+   * - key stream inputs
+     - +28.9
+     - +14.7
+     - +7.6
+     - +2.4
+   * - ``key_ready``
+     - +80.2
+     - +59.0
+     - +27.3
+     - +54.1
+   * - ciphertext inputs and ``res_tready``
+     - +40.0
+     - +19.3
+     - +57.7
+     - +19.2
+   * - ``ct_tready`` and result outputs
+     - +96.3
+     - +47.2
+     - +53.3
+     - +55.4
+   * - AHB-Lite inputs
+     - +226.7
+     - +7.2
+     - +251.8
+     - +11.4
+   * - AHB-Lite outputs and ``irq``
+     - +363.7
+     - +62.6
+     - +307.1
+     - +50.5
+   * - scan inputs
+     - +63.4
+     - +6.7
+     - +87.5
+     - +16.3
+
+Hold is the worst over SS, TT and FF, in every row at FF. The figures come
+from sign-off's timing facts of run 22 and of run 18, which built run 16's
+layout again, summed up by ``scripts/port_timing.py``. The grade's key stream
+inputs keep the least on both sides: a key cache that closes its output
+timing with less than the budget's full 440 ps leaves the grade more room.
+
 Not checked
 -----------
 
@@ -912,3 +1023,5 @@ Not checked
   replace the placeholders.
 - The stopped data clocks of idle time are not checked, and no idle power
   has been measured.
+- The grade's views come from the same flow; nothing above was tried with
+  them at a top either, and no top mixing both grades was considered.

@@ -21,3 +21,10 @@ export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 4
 # The routed timing is read as sign-off reads it, so the ECO keeps only a small setup reserve.
 export ECO_SETUP_MARGIN = 2
+
+# PORT OUTPUT BUFFERS
+# Each output port's buffer, put back after the last repair at global route, is the SLVT twin of 1.0's BUFx6f.
+# With the LVT one the key_ready path met sign-off with 27.3 ps, but the hand-off timing model, which counts the
+# output budget from the reference register's early arrival and gives no credit for the common clock path, left
+# it 1.9 ps short at SS; the SLVT buffer gave it 4.3 ps back (run 23).
+export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL

@@ -15,7 +15,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # again here, after the last repair. Clock ports and unread inputs are left.
 # No repair follows, so an output gets a BUFx6f for the 10 fF load and the
 # pin's wire: with a BUFx4 the key_ready path kept 1 ps of setup after
-# routing, with a BUFx6f 16 ps.
+# routing, with a BUFx6f 16 ps. A grade may name another output buffer in
+# PORT_OUTPUT_BUFFER.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -39,7 +40,11 @@ foreach bterm [$block getBTerms] {
   if {!$logic || [llength [$net getITerms]] == 0} {
     continue
   }
-  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set output_buffer BUFx6f_ASAP7_75t_L
+  if {[info exists ::env(PORT_OUTPUT_BUFFER)] && $::env(PORT_OUTPUT_BUFFER) ne ""} {
+    set output_buffer $::env(PORT_OUTPUT_BUFFER)
+  }
+  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? $output_buffer : "BUFx4_ASAP7_75t_L"}]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
     -buffer_name port_buffer -net_name port_net
   utl::info FLW 941 "buffer put back on port [$bterm getName]"

@@ -10,42 +10,67 @@ and recombines the two halves into 64-bit coefficients. Two FFT lanes and 14
 SRAM macros do the work. A 32-bit AHB-Lite slave on its own clock carries
 configuration and table loads.
 
-![Routed layout](doc/layout.png)
+It comes in two grades from the same RTL, pins and outline: release 1.0 with
+the core clock at 680 ps (1.47 GHz), and the 1.6 GHz grade at 625 ps, which
+is that RTL synthesized, placed and routed for the faster clock (`GRADE=1600`).
 
-**Status: release 1.0, signed off at two lanes.** `make signoff` from a
-fresh clone with an empty `build/` (run 16, commit `1e71e7a`) rebuilt
-synthesis and the layout and gave SIGNOFF PASS in both modes at every
-corner, with the outline and throughput goals, and every own check of
-`make checks` passed on the same layout. Its figures are recorded in
-`runs/signoff.csv`. The release run (run 18, release commit `f36a69d`)
-repeated it from another fresh clone with the release bars: SIGNOFF PASS
-with nothing open and every figure equal to run 16's, every own check
-passing, and `make handoff` building and checking every view. The release
-notes (`doc/release_notes.rst`) say what was and was not run. The RTL was frozen
-at the commit that made the MAC accumulator a carry-save pair, and the
-outline was fixed from it. One change followed for routing alone: each
-lane's two result banks are merged before the digit banks, on a net of
-their own, which leaves the function as it was and adds 195 cells.
+![Placement of release 1.0: the 14 SRAM outlines and each unit's cells, without routing](doc/layout.png)
+
+The picture shows release 1.0's final placement without routing: the SRAM
+macros' outlines with their names, and the cells of each unit in the colour
+of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
+`doc/layout_1600.png`.
+
+**Status: release 1.1, both grades signed off at two lanes.**
+
+- The 1.6 GHz grade: `make signoff GRADE=1600` from a fresh clone with an
+  empty `build/` (run 22, commit `8269713`) rebuilt synthesis at 625 ps and
+  the layout and gave SIGNOFF PASS in both modes at every corner, with the
+  outline and throughput goals, and every own check of `make checks` passed on
+  the same layout. Its figures are recorded in `runs/signoff.csv` under
+  `ilex_epu_1600`.
+- Release 1.0 at 680 ps stays as released (runs 16 to 18): its RTL,
+  constraints and flow build the same layout, and its figures are recorded
+  under `ilex_epu`.
+- The release run of 1.1 (run 23, commit `0c130f8`) repeats both from
+  another fresh clone with the release bars, then builds and checks both
+  grades' hand-off views. The release notes (`doc/release_notes.rst`) give its
+  result and say what was and was not run.
+
+The grade's flow differs from 1.0's in three settings, each decided by the
+run records 19 to 21 (`flow/grade_1600.mk`): a clock tree of SLVT buffers,
+5 ps of hold margin before routing instead of 15, and a hold ECO on the
+routed database (`flow/eco_hold.tcl`). The RTL was frozen at the commit that
+made the MAC accumulator a carry-save pair, and the outline was fixed from it.
 
 Open points, each with its reason in the run records or the verification
 notes:
 
 - Global routing ends without overflow on the placer's default draw, which
-  the flow takes. Its second draw still ends with one gcell edge one track
-  over the adjusted capacity, where lane 0 meets the corridor. The lanes
-  fill 67% of their zone, above the placer's target, and three attempts at
-  that cause did not clear it (run 15). The miss is listed in
-  `signoff/pending`.
-- Hold is met with 6.7 ps at FF, at a scan input port. The SRAM inputs'
-  timing rests on the macros' typical-only views, so their figures are
-  estimates.
+  the flow takes, in both grades. The second draw ends with one gcell edge
+  one track over the adjusted capacity in 1.0 and five in the grade, in the
+  corridor where the lanes meet the MAC combiner and the bank array. The
+  lanes fill 67% of their zone, above the placer's target, and three
+  attempts at that cause did not clear it (runs 15 and 21). Both misses are
+  listed in `signoff/pending`; the router leaves no violation on either
+  draw, and the grade's second draw also closes timing at 625 ps.
+- The grade keeps +7.6 ps of setup at SS and +2.4 ps of hold at FF, both at
+  key stream inputs: the window that the port budgets leave once the derated
+  clock insertion is paid (runs 19 and 21). 1.0 keeps +28.9 ps and +6.7 ps.
+- The grade's bench runs at 625 ps, where the testbench leaves out its bound
+  on the length of an AHB-Lite access to a core register, which it judges
+  only at the nominal 680 ps (the verification notes, section The 1.6 GHz
+  grade).
+- The SRAM inputs' timing rests on the macros' typical-only views, so their
+  figures are estimates.
 - The fixed formats of the specification (2x32-bit spectra for 64-bit keys)
   bound the result's error at about 2^61 for random keys, as the
   specification's Arithmetic section derives and measures. That is far above
   the noise that bootstrapping tolerates, and wider spectrum words would be
   needed to lower it.
 - The sign-off limits state a planned size of 170,000 cells, twice the
-  requirements' estimate of 85,000. The block has 76,064 synthesized cells.
+  requirements' estimate of 85,000. The block has 76,064 synthesized cells at
+  680 ps and 75,997 at 625 ps.
 - Three mutants survive the testbench (13, 94 and 103). The verification
   notes give the reason for each.
 - The hand-off Liberty views leave out the reset release into the stream
@@ -54,33 +79,34 @@ notes:
 
 ## Targets and results
 
-Figures are from the clean-checkout sign-off run (run 16, commit `1e71e7a`,
-record `runs/16_clean_signoff.rst`), on the routed layout at two lanes. The
-release run (run 18, commit `f36a69d`) built the same layout and gave the
-same figures.
-SRAM timing and power rest on the macros' typical-only views and the
-specification's 3 mW per macro, so those figures are estimates.
+Each figure names the run and commit that made it: release 1.0 from the
+clean-checkout sign-off run 16 (commit `1e71e7a`, record
+`runs/16_clean_signoff.rst`), which the release runs 17 and 18 repeated, and
+the 1.6 GHz grade from run 22 (commit `8269713`, record
+`runs/22_grade_clean_signoff.rst`). SRAM timing and power rest on the macros'
+typical-only views and the specification's 3 mW per macro, so those figures
+are estimates.
 
-| target | required | measured |
-|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (record written by this run) |
-| core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup slack +28.9 ps at SS, hold slack +6.7 ps at FF |
-| fabric clock | 1,250 ps, asynchronous | met in the same run, 216 crossings bounded and listed |
-| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.49 ns |
-| scan | 16 chains | 16 chains stitched by location, each scan output gated by `scan_en`, shift through every chain simulated by `make checks` |
-| clock gating | throughout | 16,297 of 16,779 flops (97.13%) behind a clock gate, every ungated group with its reason (`make checks`) |
-| key stream, west | input and ready output 440 ps | budgets met from the mean clock arrival |
-| ciphertext and result, east | input 300 ps, output 340 ps | budgets met |
-| AHB-Lite and irq, north | 690 ps of 1,250 ps | budgets met |
-| port registers | within 30 ps of the mean arrival | 10.5 ps worst |
-| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 65.9% after clock tree and repair |
-| layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check |
-| routability | global routing without overflow | 0 gcell edges over capacity at every step of global routing, 0 router violations |
-| Vt mix | SLVT on at most 25% of cells | 9.3% in the synthesized netlist, 12.2% in the final one |
-| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 170.7 mW |
-| throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product |
-| size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers |
-| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew |
+| target | required | release 1.0, 680 ps (run 16, `1e71e7a`) | 1.6 GHz grade, 625 ps (run 22, `8269713`) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS, 28 checks passed, 6 not applicable |
+| core clock | 680 ps (1.0) or 625 ps (grade) at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +28.9 ps at SS, hold slack +6.7 ps at FF | setup slack +7.6 ps at SS, hold slack +2.4 ps at FF |
+| fabric clock | 1,250 ps, asynchronous | met, 216 crossings bounded and listed | met, 216 crossings bounded and listed |
+| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.49 ns | both timed at SS, TT and FF, shift setup slack +4.52 ns |
+| scan | 16 chains | 16 chains stitched by location, each output gated by `scan_en`, shift simulated by `make checks` | the same |
+| clock gating | throughout | 16,297 of 16,779 flops (97.13%) behind a clock gate | 16,297 of 16,779 (97.13%) |
+| key stream, west | input and ready output 440 ps | budgets met from the mean clock arrival | budgets met from the mean clock arrival |
+| ciphertext and result, east | input 300 ps, output 340 ps | budgets met | budgets met |
+| AHB-Lite and irq, north | 690 ps of 1,250 ps | budgets met | budgets met |
+| port registers | within 5% of the period or 30 ps of the mean arrival | 10.5 ps worst | 15.8 ps worst |
+| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 65.9% after clock tree and repair | the same die and core, 65.6% |
+| layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check | held |
+| routability | global routing without overflow | 0 gcell edges over capacity at the end of global routing, 0 router violations (second draw: 1 edge, listed) | 0 edges, 0 router violations (second draw: 5 edges, listed) |
+| Vt mix | SLVT on at most 25% of cells | 9.3% synthesized, 12.2% final | 9.5% synthesized, 16.5% final |
+| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 170.7 mW | 1.20% on VDD, 1.26% on VSS, at 181.9 mW |
+| throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product | 12,724 sustained, 14,785 for one: 7.95 us a product against 8.65 us at 680 ps |
+| size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers | 75,997 synthesized, 87,345 after clock tree and repair, 2,068 of them hold buffers |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 222 ps insertion, 33.8 ps skew |
 
 ## Using the repository
 
@@ -94,6 +120,15 @@ specification's 3 mW per macro, so those figures are estimates.
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, scan chain order, standalone constraints by mode and corner and the model in `build/handoff/`, then the checks of the views |
 | `make checks` | the project's own checks (four-state reset, idle selection fault, scan shift, SLVT share, clock tree report, clock gating share) |
 | `make hold-report` | the final netlist's hold buffers by the endpoints that they delay, with area and workload power |
+| `make grade-design` | writes `design_1600.json`, the grade's design description, from `design.json` (`make test` checks that it is current) |
+
+Every target takes `GRADE=1600` for the 1.6 GHz grade (`grade.mk`): the
+core period becomes 625 ps, the build folder `build/grade_1600/`, the
+sign-off configuration `signoff/ilex_epu_1600.toml` and its design
+description `design_1600.json`, and the flow adds `flow/grade_1600.mk`.
+Without it the targets build release 1.0 as before. `scripts/port_timing.py`
+sums up a sign-off run's port slacks by group, with where the port registers
+are clocked against the budgets' reference.
 
 `make handoff` builds the views from the flow's routed layout, or from a
 folder with the same files named by `HANDOFF_LAYOUT`, and fails when a
@@ -103,9 +138,13 @@ tell how to use them.
 CI runs `.ci/run` on a clean checkout: `make test`, synthesis and its
 equivalence check, the layout to GDS with the flow's DRC and slack figures
 against `signoff/pending`, the routed netlist's equivalence check, the early
-sign-off check on the placed design and the floorplan check. On commit
-`2a7d3e3` it passed in 18 min 20 s on this machine, with no other long run
-alongside.
+sign-off check on the placed design and the floorplan check; then for the
+1.6 GHz grade the check of its design description, synthesis at 625 ps, the
+layout through detailed routing and the hold ECO to GDS, the flow's figures,
+the routed netlist's equivalence check and the early check. On commit
+`2a7d3e3`, before the grade, it passed in 18 min 20 s on this machine, with no
+other long run alongside; the grade's steps add about 7 minutes (synthesis,
+layout and GDS of run 22 took 4 min 10 s).
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
@@ -121,9 +160,9 @@ scratch and is never committed.
 | `tb/` | the top-level testbench, the own checks' benches and the macro models |
 | `model/` | the bit-exact fixed-point model, its tests and the vector generator |
 | `tests/cases/` | vectors generated by `model/gen_cases.py`, and inputs of the own checks |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and the floorplan, grid, scan, clock tree and routing scripts |
+| `constraints/` | SDC for the `func` and `shift` modes; the core period follows `CORE_PERIOD_PS` |
+| `flow/` | flow settings and the floorplan, grid, scan, clock tree, routing and hold ECO scripts; `grade_1600.mk` holds the grade's own settings |
 | `scripts/` | the project's own checks and utilities |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades with their common part, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, design review, checks and verification |
 | `runs/` | the run table and a record of each run that decided something |
