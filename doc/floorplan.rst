@@ -432,3 +432,15 @@ stage. The flow writes each chain's order to ``scan_chains.txt`` among its
 results. Repair can later put buffers and inverter pairs on the chain nets,
 so the scan shift simulation reads the polarity from the final netlist.
 Timing repair builds the buffer tree of ``scan_en``.
+
+The 1.6 GHz grade
+-----------------
+
+The grade has the same floorplan: outline, columns, macros, keep-outs,
+pins, power grid, SRAM clocking and scan order are release 1.0's, and only
+the settings of ``flow/grade_1600.mk`` differ. Its tree is built of SLVT
+buffers, which took the mean insertion at SS from 259 ps to 221 ps on the
+same placement (run 20); its output port buffers are the SLVT twins of
+1.0's (run 23); and hold is repaired before routing with 5 ps in hand and
+after routing by the hold ECO (run 21). ``doc/layout_1600.png`` shows its
+placement in the same colours as ``doc/layout.png``.

@@ -1,6 +1,92 @@
 Ilex-EPU release notes
 ======================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.6 GHz grade: the hard macro ``ilex_epu`` at two lanes
+from release 1.0's RTL, pins, outline, supplies and neighbours, synthesized,
+placed and routed for a 625 ps core clock (``GRADE=1600``). Release 1.0 at
+680 ps stays as it was released: its RTL, constraints and flow give the same
+layout and figures.
+
+What changed for the grade (runs 19 to 23):
+
+- The functional constraints take the core period from ``CORE_PERIOD_PS``
+  (680 by default), with the bounds of one core period and the scan pins'
+  half period; the port budgets in picoseconds are the specification's.
+- A second sign-off configuration, ``signoff/ilex_epu_1600.toml``, includes
+  the grade's locked limits, its own design description
+  (``design_1600.json``, generated from ``design.json`` with every bench run at
+  625 ps) and its own build folder; both configurations share the project's
+  part (``signoff/include/project.toml``).
+- The grade's flow (``flow/grade_1600.mk``): a clock tree of SLVT buffers
+  (mean insertion at SS 259 to 222 ps), 5 ps of hold margin before routing
+  instead of 15, a hold ECO on the routed database with 4 ps
+  (``flow/eco_hold.tcl``), and SLVT output port buffers.
+- The documents' layout picture shows the macros' outlines and each unit's
+  cells, without routing (``scripts/unit_picture.tcl``), for both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (680 ps)
+     - 1.6 GHz grade (625 ps)
+   * - sign-off run
+     - run 16 (commit ``1e71e7a``)
+     - run 24 (commit ``@R24C@``)
+   * - release run
+     - run 25 (commit ``@RELC@``): @R25N@
+     - run 25: @R25G@
+   * - setup slack
+     - +28.9 ps at SS
+     - @GSETUP@
+   * - hold slack
+     - +6.7 ps at FF
+     - @GHOLD@
+   * - clock insertion and skew at SS
+     - 282 ps, 24.8 ps
+     - @GLAT@
+   * - power at the workload
+     - 170.7 mW
+     - @GPOWER@
+   * - static IR drop, VDD / VSS
+     - 1.14% / 1.26%
+     - @GIR@
+   * - SLVT share, cells, hold buffers
+     - 12.2%, 89,339, 4,454
+     - @GCELLS@
+   * - throughput
+     - 12,724 cycles per product
+     - 12,724 cycles per product
+
+What was run for 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+@RUNLIST@
+
+What was not run for 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's bench leaves out the testbench's bound on the length of an
+  AHB-Lite access to a core register, which it judges only at the nominal
+  680 ps (the verification notes, section The 1.6 GHz grade).
+- The second placer draw of the grade was taken through sign-off's timing
+  only, not through the whole sign-off.
+- No top with the grade's views, as for 1.0.
+
+Listed misses of 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+- The grade's second placer draw ends global routing with five gcell edges
+  one track over the adjusted capacity (``signoff/pending``, row
+  ``grt_overflow_grade_1600_second_draw``), as 1.0's second draw ends with one;
+  the default draw, which the flow takes, ends with none in both grades.
+- The grade keeps its least slack at the key stream inputs: the window that
+  the port budgets leave once the derated clock insertion is paid (run 19).
+- Every listed miss of 1.0 below stands for both grades.
+
 Release 1.0
 -----------
 

@@ -57,6 +57,10 @@ The grade's hook takes the SLVT twin, ``BUFx6f_ASAP7_75t_SL``, for every output 
      - 0
      - 0 (1 edge after the design-rule repair, as before)
 
+The placer's second draw, taken again from its clock tree stage of run 21 with the same setting, kept +4.2 ps
+of setup at SS and +7.0 ps of hold at FF by sign-off's timing (``--only slack``), and ended global routing with
+the same five edges over.
+
 Decided
 -------
 
