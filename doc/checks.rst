@@ -560,6 +560,14 @@ clears and which then loads ``mac_first[2]`` in every cycle, so
 run 14 every scan output passes an AND gate with ``scan_en``, and the check
 passes.
 
+``make checks GRADE=1600``, which ``make signoff GRADE=1600`` runs after
+sign-off, passed every check on the 1.6 GHz grade's layout in run 24, the
+grade's clean-checkout sign-off run: SLVT share 16.52% of 87,358 cells, the
+clock gating share 97.13%, scan shift through all 16 chains, and the clock
+tree report with 220.9 ps insertion and 33.3 ps skew for ``core_clk`` at SS
+and port registers within 14.5 ps of the mean, each check with its
+self-test.
+
 Hand-off views
 --------------
 
@@ -762,6 +770,15 @@ ps at TT and 3.5 ps at FF (``ct_tdata`` bits). The paths left out of the
 comparison bound two ports flat: ``ahb_hresetn`` setup at 262.6, 331.6 and
 367.7 ps against 301.1, 363.0 and 392.3 ps without them, and ``key_ready``
 hold at 63.4 ps against 68.1 ps at SS and 47.1 against 49.2 ps at TT.
+
+The converted budgets count an output's setup from the reference register's
+early arrival. Sign-off's timer, on the same layout and parasitics, counts it
+from the register's late arrival and credits no common clock path, which is
+lenient by the register's spread less the credit, about 30 ps at SS. On the
+1.6 GHz grade of run 22 that made the difference: sign-off gave ``key_ready``
++27.3 ps of setup at SS, and this check failed it with the model at -1.9 ps
+with the driver. The grade's SLVT output buffers (run 23) bring the model to
++2.4 ps, and every hand-off check of the grade then passes.
 
 .. list-table:: Hand-off SDC against the implementation SDC, run 16 (ps)
    :header-rows: 1

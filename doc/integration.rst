@@ -905,30 +905,30 @@ period from ``CORE_PERIOD_PS`` (625 in the grade's hand-off SDCs), and with it
 the bounds that are one core period (``core_rst_n`` and the core-to-fabric
 crossing) and the half period of the scan pins. The port budgets in
 picoseconds are the same. Everything in the sections above holds for the grade
-but the figures below, which are from run 22, the grade's clean-checkout
-sign-off run (commit ``8269713``), beside 1.0's from run 16.
+but the figures below, which are from run 24, the grade's clean-checkout
+sign-off run (commit ``1474d49``), beside 1.0's from run 16.
 
 .. list-table:: Clocks, power and drop of both grades
    :header-rows: 1
 
    * - figure
      - release 1.0 (run 16)
-     - 1.6 GHz grade (run 22)
+     - 1.6 GHz grade (run 24)
    * - ``core_clk`` period
      - 680 ps
      - 625 ps
    * - ``core_clk`` insertion, SS / TT / FF
      - 282.4 / 208.2 / 166.8 ps
-     - 221.6 / 170.6 / 143.2 ps
+     - 220.9 / 169.9 / 142.6 ps
    * - ``core_clk`` skew at SS
      - 24.8 ps
-     - 33.8 ps
+     - 33.3 ps
    * - port registers from the mean, SS
      - 8.9 ps
-     - 15.8 ps
+     - 16.3 ps
    * - ``fab_clk`` insertion, SS / TT / FF
      - 160.3 / 119.5 / 96.3 ps
-     - 129.8 / 98.2 / 81.0 ps
+     - 129.7 / 98.1 / 80.9 ps
    * - power at the workload (TT, 0.70 V)
      - 170.7 mW
      - 181.9 mW
@@ -948,7 +948,7 @@ sign-off run (commit ``8269713``), beside 1.0's from run 16.
      - 1.26% (8.81 mV)
      - 1.26% (8.84 mV), the twiddle table of lane 0
 
-The grade's tree is built of SLVT buffers, so its insertion is 61 ps shorter
+The grade's tree is built of SLVT buffers, so its insertion is 62 ps shorter
 at SS; the top's tree must allow for the grade's own latency, which the
 grade's Liberty views carry in their arcs. For 32 copies the column draws
 about 5.8 W and 8.3 A at the typical corner under the workload, and with the
@@ -966,44 +966,48 @@ to the M9 pins.
    * - key stream inputs
      - +28.9
      - +14.7
-     - +7.6
-     - +2.4
+     - +6.9
+     - +3.4
    * - ``key_ready``
      - +80.2
      - +59.0
-     - +27.3
-     - +54.1
+     - +32.2
+     - +53.1
    * - ciphertext inputs and ``res_tready``
      - +40.0
      - +19.3
-     - +57.7
-     - +19.2
+     - +58.4
+     - +22.1
    * - ``ct_tready`` and result outputs
      - +96.3
      - +47.2
-     - +53.3
-     - +55.4
+     - +56.5
+     - +55.1
    * - AHB-Lite inputs
      - +226.7
      - +7.2
-     - +251.8
-     - +11.4
+     - +252.1
+     - +11.9
    * - AHB-Lite outputs and ``irq``
      - +363.7
      - +62.6
-     - +307.1
-     - +50.5
+     - +310.0
+     - +50.3
    * - scan inputs
      - +63.4
      - +6.7
-     - +87.5
-     - +16.3
+     - +61.1
+     - +18.8
 
 Hold is the worst over SS, TT and FF, in every row at FF. The figures come
-from sign-off's timing facts of run 22 and of run 18, which built run 16's
+from sign-off's timing facts of run 24 and of run 18, which built run 16's
 layout again, summed up by ``scripts/port_timing.py``. The grade's key stream
 inputs keep the least on both sides: a key cache that closes its output
 timing with less than the budget's full 440 ps leaves the grade more room.
+The grade's output ports are driven by SLVT buffers; its Liberty views give
+``key_ready`` 2.4 ps of setup at SS against the budget, as the hand-off
+timing check counts it from the reference register's early arrival (the
+Ilex-EPU own checks, section Hand-off views), where sign-off gives 32.2 ps.
 
 Not checked
 -----------

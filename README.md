@@ -24,7 +24,7 @@ of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 **Status: release 1.1, both grades signed off at two lanes.**
 
 - The 1.6 GHz grade: `make signoff GRADE=1600` from a fresh clone with an
-  empty `build/` (run 22, commit `8269713`) rebuilt synthesis at 625 ps and
+  empty `build/` (run 24, commit `1474d49`) rebuilt synthesis at 625 ps and
   the layout and gave SIGNOFF PASS in both modes at every corner, with the
   outline and throughput goals, and every own check of `make checks` passed on
   the same layout. Its figures are recorded in `runs/signoff.csv` under
@@ -32,15 +32,15 @@ of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 - Release 1.0 at 680 ps stays as released (runs 16 to 18): its RTL,
   constraints and flow build the same layout, and its figures are recorded
   under `ilex_epu`.
-- The release run of 1.1 (run 23, commit `0c130f8`) repeats both from
-  another fresh clone with the release bars, then builds and checks both
+- The release run of 1.1 (run 25, release commit `f7e33f3`) repeats both
+  from another fresh clone with the release bars, then builds and checks both
   grades' hand-off views. The release notes (`doc/release_notes.rst`) give its
   result and say what was and was not run.
 
-The grade's flow differs from 1.0's in three settings, each decided by the
-run records 19 to 21 (`flow/grade_1600.mk`): a clock tree of SLVT buffers,
-5 ps of hold margin before routing instead of 15, and a hold ECO on the
-routed database (`flow/eco_hold.tcl`). The RTL was frozen at the commit that
+The grade's flow differs from 1.0's in four settings, each decided by the
+run records 19 to 23 (`flow/grade_1600.mk`): a clock tree of SLVT buffers,
+5 ps of hold margin before routing instead of 15, a hold ECO on the routed
+database (`flow/eco_hold.tcl`), and SLVT output port buffers. The RTL was frozen at the commit that
 made the MAC accumulator a carry-save pair, and the outline was fixed from it.
 
 Open points, each with its reason in the run records or the verification
@@ -54,7 +54,7 @@ notes:
   attempts at that cause did not clear it (runs 15 and 21). Both misses are
   listed in `signoff/pending`; the router leaves no violation on either
   draw, and the grade's second draw also closes timing at 625 ps.
-- The grade keeps +7.6 ps of setup at SS and +2.4 ps of hold at FF, both at
+- The grade keeps +6.9 ps of setup at SS and +3.4 ps of hold at FF, both at
   key stream inputs: the window that the port budgets leave once the derated
   clock insertion is paid (runs 19 and 21). 1.0 keeps +28.9 ps and +6.7 ps.
 - The grade's bench runs at 625 ps, where the testbench leaves out its bound
@@ -82,31 +82,31 @@ notes:
 Each figure names the run and commit that made it: release 1.0 from the
 clean-checkout sign-off run 16 (commit `1e71e7a`, record
 `runs/16_clean_signoff.rst`), which the release runs 17 and 18 repeated, and
-the 1.6 GHz grade from run 22 (commit `8269713`, record
-`runs/22_grade_clean_signoff.rst`). SRAM timing and power rest on the macros'
+the 1.6 GHz grade from run 24 (commit `1474d49`, record
+`runs/24_grade_record.rst`). SRAM timing and power rest on the macros'
 typical-only views and the specification's 3 mW per macro, so those figures
 are estimates.
 
-| target | required | release 1.0, 680 ps (run 16, `1e71e7a`) | 1.6 GHz grade, 625 ps (run 22, `8269713`) |
+| target | required | release 1.0, 680 ps (run 16, `1e71e7a`) | 1.6 GHz grade, 625 ps (run 24, `1474d49`) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS, 28 checks passed, 6 not applicable |
-| core clock | 680 ps (1.0) or 625 ps (grade) at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +28.9 ps at SS, hold slack +6.7 ps at FF | setup slack +7.6 ps at SS, hold slack +2.4 ps at FF |
+| core clock | 680 ps (1.0) or 625 ps (grade) at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +28.9 ps at SS, hold slack +6.7 ps at FF | setup slack +6.9 ps at SS, hold slack +3.4 ps at FF |
 | fabric clock | 1,250 ps, asynchronous | met, 216 crossings bounded and listed | met, 216 crossings bounded and listed |
-| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.49 ns | both timed at SS, TT and FF, shift setup slack +4.52 ns |
+| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.49 ns | both timed at SS, TT and FF, shift setup slack +4.54 ns |
 | scan | 16 chains | 16 chains stitched by location, each output gated by `scan_en`, shift simulated by `make checks` | the same |
 | clock gating | throughout | 16,297 of 16,779 flops (97.13%) behind a clock gate | 16,297 of 16,779 (97.13%) |
 | key stream, west | input and ready output 440 ps | budgets met from the mean clock arrival | budgets met from the mean clock arrival |
 | ciphertext and result, east | input 300 ps, output 340 ps | budgets met | budgets met |
 | AHB-Lite and irq, north | 690 ps of 1,250 ps | budgets met | budgets met |
-| port registers | within 5% of the period or 30 ps of the mean arrival | 10.5 ps worst | 15.8 ps worst |
+| port registers | within 5% of the period or 30 ps of the mean arrival | 10.5 ps worst | 16.3 ps worst |
 | outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 65.9% after clock tree and repair | the same die and core, 65.6% |
 | layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check | held |
 | routability | global routing without overflow | 0 gcell edges over capacity at the end of global routing, 0 router violations (second draw: 1 edge, listed) | 0 edges, 0 router violations (second draw: 5 edges, listed) |
 | Vt mix | SLVT on at most 25% of cells | 9.3% synthesized, 12.2% final | 9.5% synthesized, 16.5% final |
 | static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 170.7 mW | 1.20% on VDD, 1.26% on VSS, at 181.9 mW |
 | throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product | 12,724 sustained, 14,785 for one: 7.95 us a product against 8.65 us at 680 ps |
-| size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers | 75,997 synthesized, 87,345 after clock tree and repair, 2,068 of them hold buffers |
-| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 222 ps insertion, 33.8 ps skew |
+| size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers | 75,997 synthesized, 87,358 after clock tree and repair, 2,081 of them hold buffers |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 221 ps insertion, 33.3 ps skew |
 
 ## Using the repository
 
