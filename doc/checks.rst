@@ -3,7 +3,7 @@ Ilex-EPU own checks
 
 The macro must leave reset with every control output at a known level, use
 SLVT on at most 25% of its cells, shift all sixteen scan chains, and keep
-its flops behind clock gates. Sign-off measures none of these, so we check them with short scripts of our own. Each
+its flops behind clock gates. Sign-off measures none of these, so the project checks them with short scripts of its own. Each
 check also runs on an input that it must reject, and a check that cannot run
 (a missing file, tool or report line, a crash or a time-out) fails.
 
@@ -612,7 +612,7 @@ and logs go to ``build/handoff_work``.
 The models are written from the functional SDC with the tree built and
 ``views`` set, so there is no input driver and the input slew is an index of
 the model's tables. The arcs refer to the clock pins and include the tree.
-We checked what the model does with clock latency on the SS session: a
+What the model does with clock latency was tried on the SS session: a
 source latency of 100 ps on ``core_clk`` left the model unchanged, and a
 network latency of 50 ps replaced the tree in every arc. The clocks are
 therefore propagated and carry no latency. The setup and hold checks of the

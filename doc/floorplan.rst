@@ -40,7 +40,7 @@ RTL at two lanes (77,285 cells, 17,360 of them registers).
      - 32,048
      -
 
-At 63% the core needs 50,870 µm², which at 3:2 is 276.2 × 184.1 µm. We keep
+At 63% the core needs 50,870 µm², which at 3:2 is 276.2 × 184.1 µm. The floorplan keeps
 the plan's grid-aligned core of 275.4 × 183.6 µm (5,100 sites by 680 rows),
 which puts the same cells at 63.4%. The die adds 3.24 µm at the west and
 east edges and 2.16 µm at the north and south edges, so it is 281.88 ×
@@ -283,7 +283,7 @@ and both result banks' read words crossed the second digit bank. With the
 bank read multiplexers alone in the channels and the result banks merged
 in the result channel (runs 12 to 14), every column is within its budget.
 
-We cut the global router's reserve on M6 from the flow's 25% to 20%. M6
+The global router's reserve on M6 is cut from the flow's 25% to 20%. M6
 carries straight wires over the macros, which neither end nor change layer
 there. The placer aims at 90% of the routing capacity instead of all of
 it, because the clock tree, the hold buffers and timing repair add about
@@ -363,7 +363,7 @@ specification, 3% per rail at the typical corner with the workload's
 activity and 3 mW for each SRAM. The block is fed at its M9 pins, as the
 requirements place the supply pins on M9. Sign-off reads a worst drop of
 1.14% (8.0 mV) on VDD and 1.20% (8.4 mV) on VSS with these straps in run 14,
-which leaves more than half of the budget, so we keep the pitches. The SRAM power is an estimate, because the
+which leaves more than half of the budget, so the pitches stay. The SRAM power is an estimate, because the
 macros have a typical view only.
 
 The flow's own analysis in its final report, at the slow corner with its

@@ -402,7 +402,7 @@ Keep-out and routing over the macro
   gaps at their 10.8 µm pitch, but the LEF does not offer them.
 - The margin between the outline and the block's rows (3.24 µm at the west
   and east, 2.16 µm at the north and south) holds only the wires that leave
-  its pins. We ask for a placement halo of 2 µm round each copy, the same
+  its pins. The block needs a placement halo of 2 µm round each copy, the same
   that the block leaves round its SRAMs. The top's router then reaches the
   pins straight on M4 and M5, the preferred directions at those edges.
 - Stacked from north to south, the channel between two copies carries the
@@ -519,8 +519,8 @@ in flight (Ilex-EPU verification, section Rules checked in every run). A lane's
 stopped data clock is checked only where it shows at a macro pin: the
 scratch's write data must hold in the four cycles after a forward transform
 in which the lane's clock is stopped. Sign-off's mutant 95, which never
-gates lane 1's data clock, is caught there. We have not measured power in
-idle time, and the figures above are the workload's mean.
+gates lane 1's data clock, is caught there. Power in idle time has not been
+measured, and the figures above are the workload's mean.
 
 Clocks and timing
 -----------------
@@ -616,7 +616,7 @@ Timing models
   in one cycle. Sign-off's flat timing covers that path.
 - The models hold the ``func`` mode only. ``scan_en``, ``scan_mode`` and the
   scan outputs are constant there and have no arcs. Scan shift must be
-  timed flat at the top. We have not written models from the ``shift``
+  timed flat at the top. No model has been written from the ``shift``
   constraints.
 - ``ahb_hresetn`` also has setup and hold arcs against ``core_clk``, from
   its copy into the core, which the block bounds by one fabric period. The
@@ -628,7 +628,7 @@ Timing models
 - Timing by models leaves out the paths inside the block. For a flat check
   of the interface, read ``ilex_epu.v`` for each copy with the top's netlist
   and the SPEF once per copy (``read_spef -path`` with the copy's instance
-  name). We have not run such a check.
+  name). No such check has been run.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -803,8 +803,8 @@ AHB-Lite, then sets CTRL.RUN, in the order of the Ilex-EPU interface
 an ERROR response and changes nothing. A reload therefore waits for
 STATUS.IDLE. From the access times in the interface, a load takes about
 10,000 ``fab_clk`` cycles (12.5 µs) per copy when the master adds no idle
-cycles and writes only the staging registers that an entry uses. We derived
-that figure and have not measured it.
+cycles and writes only the staging registers that an entry uses. That figure
+is derived and has not been measured.
 
 Scan
 ----

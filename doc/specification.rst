@@ -326,7 +326,7 @@ Scaling
 Every scale is as fine as the word widths allow for any legal input, meaning
 digits in [-2048, 2047] and any 64-bit key. A component never
 exceeds the magnitude of its point, and a radix-2 stage at most doubles the
-largest magnitude, so we track magnitudes.
+largest magnitude, so magnitudes are tracked.
 
 - A folded digit point has magnitude at most ``2^11.5``. At a digit shift of 18,
   the pass-1 butterfly gives at most ``2 x 2^29.5 = 2^30.5``. That value feeds a
@@ -349,7 +349,7 @@ largest magnitude, so we track magnitudes.
   point is ``2^s`` times a sum of ``2^(9 - s)`` folded points with unit phases,
   because the bins that a stage has combined form a coset of the frequencies. At
   the result scale of 2^-32, every stage's output is therefore within
-  ``512 x 2^54.5 x 2^-32 = 2^31.5``. One shift of 1 is needed, and we take it in
+  ``512 x 2^54.5 x 2^-32 = 2^31.5``. One shift of 1 is needed, and it is taken in
   pass 1, which leaves every later stage within ``2^30.5``.
 - The inverse output holds each result half times ``2^-24``, so the recombiner
   shifts each half left by 24. The low 24 bits of every result are therefore 0.
@@ -369,7 +369,7 @@ decomposition's own rounding is part of TFHE and is not counted.
 Two roundings set the error, both at the inverse output's resolution of 2^24 per
 half. They are the write-back to 32 bits and the shift in the inverse's first
 pass. The high half's error is multiplied by 2^32 in the recombination, so it
-dominates. We measured the error of 40 products of uniformly random ciphertexts
+dominates. The error was measured on 40 products of uniformly random ciphertexts
 and keys (81,920 coefficients) with ``python3 model/measure_error.py --products
 40``:
 
@@ -390,7 +390,7 @@ and keys (81,920 coefficients) with ``python3 model/measure_error.py --products
 Every result coefficient of a random product must lie within ``3 x 2^60`` of the
 exact value. The model tests hold six products to this bound.
 
-We also ran two other placements of the inverse's scaling. A write-back shift of
+Two other placements of the inverse's scaling were also run. A write-back shift of
 17 with no inverse shift gave an rms error of 2^58.86. A shift in the last inverse
 pass instead of the first gave 2^57.99 but can overflow pass 1, so it is not
 legal.

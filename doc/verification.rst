@@ -85,7 +85,7 @@ On the netlists, ``signoff run signoff/ilex_epu.toml --only gatesim -j 4``
 passed all twelve runs with the SRAM rule, on the synthesized netlist and on
 the final layout in ``build/layout/final`` at that time, each from three random
 starts and from all ones. To see that the models judge a netlist's own macro
-pins, we also ran ``test=workload`` on the synthesized netlist with a copy of
+pins, ``test=workload`` also ran on the synthesized netlist with a copy of
 the bench that takes the engine as idle at every edge. It stopped at the
 first digit write, into D0 at 14,749 ns. That copy is not kept.
 
@@ -318,13 +318,13 @@ remove one.
        and the bank select use bit 0 alone.
 
 For each survivor of the run before the SRAM rule (13, 94, 95, 103 and 109)
-we also simulated the mutated design beside the unmutated one on the same
+the mutated design was also simulated beside the unmutated one on the same
 inputs, through the twelve runs and nine more runs of three overlapping
 products with random stalls on every stream, some with key pauses at bin
 pairs. No output differed in any cycle. That harness is built on sign-off's
 own mutated netlist and is not kept in the repository.
 
-For mutant 95 we also compared the pins of every 256x128 macro, in
+For mutant 95 the pins of every 256x128 macro were also compared, in
 ``test=workload``, ``test=core_reset`` and ``test=stalls`` ``seed=1`` on a
 copy of the RTL with the gate's enable tied high. Only write data pins
 differed: those of lane 1's scratch while it was not selected, in 19, 15 and
@@ -351,7 +351,7 @@ Own checks
 ----------
 
 The four-state reset simulation, the SLVT share and the scan shift through
-every chain are checks of our own, described in the Ilex-EPU own checks.
+every chain are the project's own checks, described in the Ilex-EPU own checks.
 
 Not verified
 ------------

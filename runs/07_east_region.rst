@@ -2,8 +2,8 @@ Decomposer and recombiner held east
 ===================================
 
 Run of 20:57. The decomposer and its ciphertext port registers are placed
-near x = 70 um, about 210 um from the ``ct_`` pins. We held the decomposer
-and the recombiner with the MAC combiner in the east corridor and the east
+near x = 70 um, about 210 um from the ``ct_`` pins. The decomposer
+and the recombiner were held with the MAC combiner in the east corridor and the east
 strip.
 
 .. list-table::

@@ -90,8 +90,8 @@ twist table T1 at x = 48 um, the twiddle table W0 at x = 80 um) and at the
 east end of the lane zone by the centre line (x = 160 um). Lowering the
 reserve in the pin strips by a region adjustment cut capacity further and
 raised the overflow from 0 to 36 in a trial global route, so it was not
-used. The detailed router finishes with no violation in each run. We have
-not found the cause. The hold buffers of the SRAM inputs, which sit at
+used. The detailed router finishes with no violation in each run. The cause
+was not found. The hold buffers of the SRAM inputs, which sit at
 those pin edges, are the first suspect.
 
 Sign-off

@@ -17,7 +17,7 @@ Cause
 -----
 
 Every edge over capacity lay on M6 over a macro, next to its pin edge, or
-in the lane zone. We listed the nets on each edge with their pins.
+in the lane zone. The nets on each edge were listed with their pins.
 
 - On the second digit bank (x = 200 um) all seven nets ran from a read
   register of a result bank to the read multiplexer in the digit channel.

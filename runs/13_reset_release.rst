@@ -189,7 +189,7 @@ stays so. Chain 8 ends on ``g_lane[1].u_lane.mac_restart[1]``. The stitch
 step takes it as a flop with a reset, because its data input reaches the
 core reset through gates, and the reset does clear it, but after the
 release it loads ``mac_first[2]`` in every cycle, and the check sees it
-unknown from then on. We did not trace where the unknown value enters
+unknown from then on. Where the unknown value enters was not traced into
 ``mac_first``. In runs 11 and 12 the chains ended on other flops and the
 check passed. Run 14 holds each ``scan_out`` low outside shift with an
 AND gate and ``scan_en`` at the end of the chain.

@@ -2,10 +2,10 @@ Hold buffers by cause, and the placer's default draw
 ====================================================
 
 Run 14 signed off with 7,645 hold buffers, 8.3% of its cells, and reached
-zero global-route overflow only on the placer's second draw. We sorted the
-hold buffers by the endpoints that they delay (``make hold-report``, which
+zero global-route overflow only on the placer's second draw. The hold
+buffers were sorted by the endpoints that they delay (``make hold-report``, which
 follows each buffer's fanout through gates to the first register, macro or
-port) and fixed the two large groups at their cause. The placer now takes
+port), and the two large groups were fixed at their cause. The placer now takes
 its default draw.
 
 Hold buffers of run 14
@@ -67,8 +67,8 @@ Causes
 ------
 
 - Scan shift. Chains were stitched in 2 µm bands by location, with no
-  regard for the clock gate behind each flop. We sorted every shift hop of
-  run 14 by where its two flops sit in the clock tree. A hop between flops
+  regard for the clock gate behind each flop. Every shift hop of
+  run 14 was sorted by where its two flops sit in the clock tree. A hop between flops
   behind different clock gates needed 0.89 hold buffers on average (4,148
   hops, 3,674 buffers), a hop between two leaves of one gate 0.36 (3,078
   hops, 1,104 buffers), and a hop on one leaf 0.06 (8,189 hops, 495
@@ -93,8 +93,8 @@ Fixes
   from 68 mm to 57 mm (flop to flop, final placement).
 - Each SRAM's clock buffer is fed from the net one level above the nearest
   leaf, so the macro is clocked one buffer delay ahead of the flops.
-- The flow's hold margin stays at 15 ps. We compared every endpoint's hold
-  slack at the fast corner in run 14, from the router's global-route
+- The flow's hold margin stays at 15 ps. Every endpoint's hold
+  slack was compared at the fast corner in run 14, from the router's global-route
   estimate and from sign-off's extracted parasitics. The change had a mean
   of -3.6 ps and a first percentile of -17.4 ps at SRAM inputs, -1.3 and
   -10.5 ps at flop data inputs, and -0.7 and -7.5 ps at scan inputs. Only

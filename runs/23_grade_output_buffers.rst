@@ -15,7 +15,7 @@ output's setup budget from the reference register's early arrival and credit the
 register shares with it, as the integration notes describe for the models; sign-off's timer, on the same
 parasitics, took the reference register's late arrival and credited nothing. The reference register is the
 same in both (the register at the mean arrival of 221.6 ps), so the difference is the early-to-late spread of
-its arrival, 35 ps at SS, less the shared-path credit. A top that times the grade with its Liberty sees the
+its arrival, 35 ps at SS, less the common-path credit. A top that times the grade with its Liberty sees the
 stricter figure, so the block must meet it.
 
 The ``key_ready`` path runs from ``u_key_ingress.ready_q`` through the reset gate (AOI21) and two inverters, all
