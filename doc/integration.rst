@@ -897,8 +897,13 @@ the specification and not of the integration.
 The 1.6 GHz grade
 -----------------
 
-The grade is release 1.0's RTL, pins, outline and supplies with the core
-clock at 625 ps. ``make handoff GRADE=1600`` builds its views into
+The grade is release 1.0's RTL, ports, outline and supplies with the core
+clock at 625 ps. Its pins are 1.0's pins on the same edges and layers, but
+503 of the 531 stand at other positions along their edges, because the pin
+placer follows the grade's own placement (run 25): the pin tables above are
+1.0's, and the grade's come from its own LEF (``scripts/pin_table.py`` on
+its final DEF gives them in the same form). The grade is no drop-in
+replacement for 1.0 at the pin level. ``make handoff GRADE=1600`` builds its views into
 ``build/grade_1600/handoff/`` and checks them as it does 1.0's; the grade's
 views must not be mixed with 1.0's. The functional constraints take the
 period from ``CORE_PERIOD_PS`` (625 in the grade's hand-off SDCs), and with it

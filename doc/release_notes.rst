@@ -5,7 +5,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds the 1.6 GHz grade: the hard macro ``ilex_epu`` at two lanes
-from release 1.0's RTL, pins, outline, supplies and neighbours, synthesized,
+from release 1.0's RTL, ports, outline, supplies and neighbours, synthesized,
 placed and routed for a 625 ps core clock (``GRADE=1600``). Release 1.0 at
 680 ps stays as it was released: its RTL, constraints and flow give the same
 layout and figures.
@@ -35,28 +35,32 @@ What changed for the grade (runs 19 to 23):
      - 1.6 GHz grade (625 ps)
    * - sign-off run
      - run 16 (commit ``1e71e7a``)
-     - run 24 (commit ``@R24C@``)
+     - run 24 (commit ``1474d49``)
    * - release run
-     - run 25 (commit ``@RELC@``): @R25N@
-     - run 25: @R25G@
+     - run 25 (commit ``f7e33f3``): SIGNOFF PASS with the release bars, 29
+       checks passed (``record`` compared with run 16), nothing open; every own
+       check and every hand-off check passed; the final DEF equals run 18's
+     - run 25: SIGNOFF PASS with the release bars, 29
+       checks passed (``record`` compared with run 24), nothing open; every
+       own check and every hand-off check passed
    * - setup slack
      - +28.9 ps at SS
-     - @GSETUP@
+     - +6.9 ps at SS (a key stream input)
    * - hold slack
      - +6.7 ps at FF
-     - @GHOLD@
+     - +3.4 ps at FF (a key stream input)
    * - clock insertion and skew at SS
      - 282 ps, 24.8 ps
-     - @GLAT@
+     - 221 ps, 33.3 ps
    * - power at the workload
      - 170.7 mW
-     - @GPOWER@
+     - 181.9 mW
    * - static IR drop, VDD / VSS
      - 1.14% / 1.26%
-     - @GIR@
+     - 1.20% / 1.26%
    * - SLVT share, cells, hold buffers
      - 12.2%, 89,339, 4,454
-     - @GCELLS@
+     - 16.5%, 87,358, 2,081
    * - throughput
      - 12,724 cycles per product
      - 12,724 cycles per product
@@ -64,7 +68,29 @@ What changed for the grade (runs 19 to 23):
 What was run for 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-@RUNLIST@
+- Runs 19 to 21 and 23 (records in ``runs/``): the grade on 1.0's flow, three
+  clock trees, the hold ECO and the hold margin, both placer draws, and the
+  output buffers, each routed and timed by sign-off's timing check; run 23
+  also built and checked the grade's hand-off views.
+- Run 22: the grade's first clean-checkout sign-off, before the output
+  buffers (superseded by run 24).
+- Run 24: ``make signoff GRADE=1600 SIGNOFF_FLAGS=--record`` from a fresh
+  clone of ``1474d49``: SIGNOFF PASS, 28 checks passed, figures recorded,
+  every own check passed (record ``runs/24_grade_record.rst``, with the
+  table against 1.0).
+- Run 25, the release run, in a fresh clone of the release commit
+  ``f7e33f3``: ``make signoff GRADE=1600 SIGNOFF_FLAGS=--release``, ``make
+  handoff GRADE=1600``, ``make signoff SIGNOFF_FLAGS=--release`` (1.0) and
+  ``make handoff``, in that order (record ``runs/25_release.rst``).
+- CI (``.ci/run``) on a clean checkout, see CI for 1.1 below.
+
+CI for 1.1
+~~~~~~~~~~
+
+``.ci/run`` on a clean checkout of ``823f5c1`` (the release commit with
+documents after it), with an empty ``HOME``, passed every step, 1.0's and
+the grade's, in 27 min 57 s, from 14:23:48 to 14:51:45, while run 25's
+sign-off of 1.0 ran alongside on eight cores.
 
 What was not run for 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,6 +105,11 @@ What was not run for 1.1
 Listed misses of 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
+- The grade's LEF pins are 1.0's pins on the same edges and layers, but 503
+  of 531 stand at other positions, because the pin placer follows each
+  grade's placement (``signoff/pending``, row ``grade_1600_pin_positions``).
+  The grade is no drop-in replacement for 1.0 at the pin level; a top takes
+  the pin table of the grade's own views.
 - The grade's second placer draw ends global routing with five gcell edges
   one track over the adjusted capacity (``signoff/pending``, row
   ``grt_overflow_grade_1600_second_draw``), as 1.0's second draw ends with one;

@@ -32,10 +32,13 @@ of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 - Release 1.0 at 680 ps stays as released (runs 16 to 18): its RTL,
   constraints and flow build the same layout, and its figures are recorded
   under `ilex_epu`.
-- The release run of 1.1 (run 25, release commit `f7e33f3`) repeats both
-  from another fresh clone with the release bars, then builds and checks both
-  grades' hand-off views. The release notes (`doc/release_notes.rst`) give its
-  result and say what was and was not run.
+- The release run of 1.1 (run 25, release commit `f7e33f3`, record
+  `runs/25_release.rst`) repeated both from another fresh clone with the
+  release bars: SIGNOFF PASS for the grade and for 1.0, each with 29 checks
+  passed, its record compared and nothing open, every own check passing on
+  both layouts, and `make handoff` building and checking both grades' views.
+  1.0's final layout is byte for byte that of its release run 18. The release
+  notes (`doc/release_notes.rst`) say what was and was not run.
 
 The grade's flow differs from 1.0's in four settings, each decided by the
 run records 19 to 23 (`flow/grade_1600.mk`): a clock tree of SLVT buffers,
@@ -57,6 +60,10 @@ notes:
 - The grade keeps +6.9 ps of setup at SS and +3.4 ps of hold at FF, both at
   key stream inputs: the window that the port budgets leave once the derated
   clock insertion is paid (runs 19 and 21). 1.0 keeps +28.9 ps and +6.7 ps.
+- The grade has 1.0's pins on the same edges and layers, but most of them at
+  other positions along their edges, since the pin placer follows each
+  grade's own placement; the grade is no drop-in replacement at the pin
+  level (run 25, listed in `signoff/pending`).
 - The grade's bench runs at 625 ps, where the testbench leaves out its bound
   on the length of an AHB-Lite access to a core register, which it judges
   only at the nominal 680 ps (the verification notes, section The 1.6 GHz
@@ -113,7 +120,7 @@ are estimates.
 | command | what it does |
 |---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutant checks, then the workload at one and three lanes |
-| `make synth` | synthesis of `ilex_epu` at `LANES = 2` into `build/synth/` |
+| `make synth` | synthesis of `ilex_epu` at `LANES = 2` into `build/synth/` (`build/grade_1600/synth/` with `GRADE=1600`, and alike below) |
 | `make layout` | floorplan, scan, placement, clock tree, routing and GDS into `build/layout/` |
 | `make early` | sign-off's early check of constraints and taps on the placed design |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
@@ -141,10 +148,11 @@ against `signoff/pending`, the routed netlist's equivalence check, the early
 sign-off check on the placed design and the floorplan check; then for the
 1.6 GHz grade the check of its design description, synthesis at 625 ps, the
 layout through detailed routing and the hold ECO to GDS, the flow's figures,
-the routed netlist's equivalence check and the early check. On commit
-`2a7d3e3`, before the grade, it passed in 18 min 20 s on this machine, with no
-other long run alongside; the grade's steps add about 7 minutes (synthesis,
-layout and GDS of run 22 took 4 min 10 s).
+the routed netlist's equivalence check and the early check. The grade's bench
+is not run in CI; its sign-off runs it. On commit `823f5c1`, with an empty
+`HOME`, it passed every step in 27 min 57 s on this machine, while the
+release run's sign-off of 1.0 ran alongside on eight cores for the whole
+time (before the grade, on `2a7d3e3` and alone, it took 18 min 20 s).
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
