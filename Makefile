@@ -53,6 +53,25 @@ grade-design-check:
 	then echo "grade description check passed a copy with the bench at the nominal clock"; exit 1; \
 	else echo "grade description check fails on a copy with the bench at the nominal clock, as it must"; fi
 
+# GRADE PINS
+# The grade's pins stand where release 1.0 has them. flow/pins_1470.tcl is written from 1.0's io placement,
+# which grade-pins builds first. grade-pins-check compares the committed file with 1.0's built layout, and
+# must fail on a copy with one pin moved.
+GRADE_PINS_SOURCE := build/layout/results/asap7/ilex_epu/base/3_2_place_iop.tcl
+.PHONY: grade-pins grade-pins-check
+grade-pins:
+	$(MAKE) --no-print-directory synth GRADE=1470
+	$(MAKE) --no-print-directory layout-place GRADE=1470
+	python3 scripts/fixed_pins.py $(GRADE_PINS_SOURCE) flow/pins_1470.tcl
+
+grade-pins-check:
+	python3 scripts/fixed_pins.py $(GRADE_PINS_SOURCE) flow/pins_1470.tcl --check
+	@mkdir -p build/grade_pins
+	sed '0,/-location {[0-9.]* /s/-location {\([0-9.]*\) /-location {1\1 /' flow/pins_1470.tcl > build/grade_pins/moved.tcl
+	@if python3 scripts/fixed_pins.py $(GRADE_PINS_SOURCE) build/grade_pins/moved.tcl --check; \
+	then echo "pin check passed a copy with one pin moved"; exit 1; \
+	else echo "pin check fails on a copy with one pin moved, as it must"; fi
+
 # TESTS
 test: grade-design-check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
