@@ -109,7 +109,9 @@ Listed misses of 1.1
   of 531 stand at other positions, because the pin placer follows each
   grade's placement (``signoff/pending``, row ``grade_1600_pin_positions``).
   The grade is no drop-in replacement for 1.0 at the pin level; a top takes
-  the pin table of the grade's own views.
+  the pin table of the grade's own views. One layout of the grade on 1.0's
+  pin placement missed setup by 5.1 ps and put 26.2% of its cells on SLVT
+  (run 26, after the release).
 - The grade's second placer draw ends global routing with five gcell edges
   one track over the adjusted capacity (``signoff/pending``, row
   ``grt_overflow_grade_1600_second_draw``), as 1.0's second draw ends with one;

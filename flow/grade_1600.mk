@@ -28,3 +28,8 @@ export ECO_SETUP_MARGIN = 2
 # output budget from the reference register's early arrival and gives no credit for the common clock path, left
 # it 1.9 ps short at SS; the SLVT buffer gave it 4.3 ps back (run 23).
 export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# PINS
+# The grade's pin placer places its own pins within 1.0's edge regions, so most of them stand elsewhere than
+# 1.0's. Taking 1.0's pin placement as the footprint (FOOTPRINT_TCL = flow/pins_1470.tcl) was tried in run 26
+# and left the grade over the SLVT cap and short of setup, so it is not set here.

@@ -62,8 +62,8 @@ The two grades' LEF views have the same 529 signal pins and two supplies, on the
 503 of the 531 pins stand at other positions along their edges: the flow's pin placer places each pin within
 its edge's region from the placement of its cells, and the grade's placement differs from 1.0's. A top that
 takes the grade in place of 1.0 must route to the grade's own pins; the grade is not a drop-in replacement at
-the pin level. Fixing the grade's pins to 1.0's positions was not tried (``signoff/pending``, row
-``grade_1600_pin_positions``).
+the pin level. One layout on 1.0's pin placement missed setup and went over the SLVT cap (run 26;
+``signoff/pending``, row ``grade_1600_pin_positions``).
 
 CI
 --

@@ -63,3 +63,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 23_grade_output_buffers,2026-12-26 12:54,12:11 synthesis at 625 ps (0c130f8),sign-off slack and hand-off checks,6.9,,3.4,0,0,,SLVT output port buffers for the grade: hand-off model key_ready setup at SS -1.9 -> +2.4 ps; every hand-off check passes
 24_grade_record,2026-12-26 13:01,13:02 synthesis at 625 ps (clean checkout of 1474d49),sign-off,6.9,0,3.4,0,0,33145,make signoff GRADE=1600 from an empty build folder with SLVT output buffers: SIGNOFF PASS at 625 ps; record renewed under ilex_epu_1600; every own check passes
 25_release,2026-12-26 13:45,13:46 synthesis (clean checkout of f7e33f3),sign-off with the release bars of both grades,6.9,0,3.4,0,0,33145,release 1.1: the grade and 1.0 each SIGNOFF PASS with the release bars and record compared; every own and hand-off check passes for both; the grade's pins differ in position from 1.0's
+26_grade_fixed_pins,2026-12-26 15:07,11:02 synthesis at 625 ps (8120927),sign-off slack,-5.1,,2.1,2,0,,the grade on 1.0's pin placement: 38 key stream inputs miss setup by up to 5.1 ps, SLVT 26.2% over the cap; not taken

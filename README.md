@@ -63,7 +63,8 @@ notes:
 - The grade has 1.0's pins on the same edges and layers, but most of them at
   other positions along their edges, since the pin placer follows each
   grade's own placement; the grade is no drop-in replacement at the pin
-  level (run 25, listed in `signoff/pending`).
+  level (run 25, listed in `signoff/pending`). One layout on 1.0's pins
+  missed setup by 5.1 ps and went over the SLVT cap (run 26).
 - The grade's bench runs at 625 ps, where the testbench leaves out its bound
   on the length of an AHB-Lite access to a core register, which it judges
   only at the nominal 680 ps (the verification notes, section The 1.6 GHz
