@@ -396,6 +396,12 @@ The 1.6 GHz grade's design description, ``design_1600.json``, is generated from
 ``make test`` runs first, fails when the committed file is not what the script
 gives, and must fail on a copy whose bench runs lack the grade's period.
 
+``make grade-pins-check`` compares ``flow/pins_1470.tcl``, release 1.0's pin
+placement written by ``scripts/fixed_pins.py``, with the pin placement of
+1.0's built layout, and must fail on a copy with one pin moved. It passed
+against run 25's 1.0 layout, and the copy failed as it must. It needs 1.0's
+layout, so ``make checks`` does not run it.
+
 Running
 -------
 

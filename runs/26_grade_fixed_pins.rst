@@ -8,8 +8,8 @@ placement. This run tried the grade with 1.0's pin placement as its footprint.
 ``scripts/fixed_pins.py`` keeps the ``place_pin`` commands that 1.0's io placement stage writes and checks
 that every pin is placed once; its output is ``flow/pins_1470.tcl`` (``make grade-pins`` writes it again,
 ``make grade-pins-check`` compares it with 1.0's built layout and fails on a copy with one pin moved). The
-grade's layout was built from synthesis with ``FOOTPRINT_TCL`` set to that file (commit ``8120927`` with the
-setting in ``flow/grade_1600.mk``). The io placement stage then found no pin left to place, and the final DEF's
+grade's layout was built from synthesis with ``FOOTPRINT_TCL`` set to that file (the working tree of commit
+``8120927`` with that line added to ``flow/grade_1600.mk``, which was not committed in that form). The io placement stage then found no pin left to place, and the final DEF's
 pins stand exactly at 1.0's positions.
 
 .. list-table::

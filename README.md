@@ -129,6 +129,7 @@ are estimates.
 | `make checks` | the project's own checks (four-state reset, idle selection fault, scan shift, SLVT share, clock tree report, clock gating share) |
 | `make hold-report` | the final netlist's hold buffers by the endpoints that they delay, with area and workload power |
 | `make grade-design` | writes `design_1600.json`, the grade's design description, from `design.json` (`make test` checks that it is current) |
+| `make grade-pins`, `make grade-pins-check` | write `flow/pins_1470.tcl`, release 1.0's pin placement, from 1.0's layout, or compare it with the built one (run 26 tried it as the grade's footprint) |
 
 Every target takes `GRADE=1600` for the 1.6 GHz grade (`grade.mk`): the
 core period becomes 625 ps, the build folder `build/grade_1600/`, the
