@@ -10,7 +10,7 @@ and recombines the two halves into 64-bit coefficients. Two FFT lanes and 14
 SRAM macros do the work. A 32-bit AHB-Lite slave on its own clock carries
 configuration and table loads.
 
-It comes in two grades from the same RTL, pins and outline: release 1.0 with
+It comes in two grades from the same RTL, ports and outline: release 1.0 with
 the core clock at 680 ps (1.47 GHz), and the 1.6 GHz grade at 625 ps, which
 is that RTL synthesized, placed and routed for the faster clock (`GRADE=1600`).
 
@@ -43,8 +43,9 @@ of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 The grade's flow differs from 1.0's in four settings, each decided by the
 run records 19 to 23 (`flow/grade_1600.mk`): a clock tree of SLVT buffers,
 5 ps of hold margin before routing instead of 15, a hold ECO on the routed
-database (`flow/eco_hold.tcl`), and SLVT output port buffers. The RTL was frozen at the commit that
-made the MAC accumulator a carry-save pair, and the outline was fixed from it.
+database (`flow/eco_hold.tcl`), and SLVT output port buffers. The RTL was
+frozen at the commit that made the MAC accumulator a carry-save pair, and
+the outline was fixed from it; both grades share them.
 
 Open points, each with its reason in the run records or the verification
 notes:
