@@ -118,6 +118,10 @@ Listed misses of 1.1
   the default draw, which the flow takes, ends with none in both grades.
 - The grade keeps its least slack at the key stream inputs: the window that
   the port budgets leave once the derated clock insertion is paid (run 19).
+- The grade's Liberty views give ``key_ready`` 2.4 ps of setup at SS against
+  its budget, counted from the reference register's early arrival, where
+  sign-off's timer gives 32.2 ps (run 23, and the own-check notes, section
+  Hand-off views).
 - Every listed miss of 1.0 below stands for both grades.
 
 Release 1.0
