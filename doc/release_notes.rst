@@ -90,7 +90,8 @@ CI for 1.1
 ``.ci/run`` on a clean checkout of ``823f5c1`` (the release commit with
 documents after it), with an empty ``HOME``, passed every step, 1.0's and
 the grade's, in 27 min 57 s, from 14:23:48 to 14:51:45, while run 25's
-sign-off of 1.0 ran alongside on eight cores.
+sign-off of 1.0 ran alongside on eight cores. On ``3f3f984``, after run 26's
+records, it passed again, alone, in 30 min 28 s, from 15:20:34 to 15:51:02.
 
 What was not run for 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

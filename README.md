@@ -152,10 +152,10 @@ sign-off check on the placed design and the floorplan check; then for the
 1.6 GHz grade the check of its design description, synthesis at 625 ps, the
 layout through detailed routing and the hold ECO to GDS, the flow's figures,
 the routed netlist's equivalence check and the early check. The grade's bench
-is not run in CI; its sign-off runs it. On commit `823f5c1`, with an empty
-`HOME`, it passed every step in 27 min 57 s on this machine, while the
-release run's sign-off of 1.0 ran alongside on eight cores for the whole
-time (before the grade, on `2a7d3e3` and alone, it took 18 min 20 s).
+is not run in CI; its sign-off runs it. On commit `3f3f984`, with an empty
+`HOME` and no other run alongside, it passed every step in 30 min 28 s on
+this machine; on `823f5c1`, beside the release run's sign-off of 1.0, in
+27 min 57 s. Before the grade, on `2a7d3e3`, it took 18 min 20 s.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
