@@ -72,6 +72,16 @@ grade-pins-check:
 	then echo "pin check passed a copy with one pin moved"; exit 1; \
 	else echo "pin check fails on a copy with one pin moved, as it must"; fi
 
+# GRADE FOOTPRINT
+# The grade keeps release 1.0's pins, supplies and outline. Sign-off's frozen check starts from 1.0's final
+# DEF, so the grade's make signoff builds 1.0's layout first, and the grade's hand-off views are compared
+# with 1.0's hand-off LEF.
+FOOTPRINT_START := $(if $(filter 1600,$(GRADE)),footprint-start)
+FOOTPRINT_LEF := build/handoff/ilex_epu.lef
+.PHONY: footprint-start
+footprint-start:
+	$(MAKE) --no-print-directory layout GRADE=1470
+
 # TESTS
 test: grade-design-check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
@@ -100,7 +110,7 @@ early: synth
 	fi
 
 # SIGNOFF_FLAGS takes --record or --release.
-signoff: layout
+signoff: $(FOOTPRINT_START) layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
@@ -201,6 +211,40 @@ handoff-selftest-pins:
 	@grep -q 'key_ready_n' $(HANDOFF_WORK)/pins_renamed.log && grep -q 'irq: LEF direction input' $(HANDOFF_WORK)/pins_turned.log \
 	  && grep -q 'LEF pin key_valid has no GDS label' $(HANDOFF_WORK)/pins_unlabelled.log \
 	  && echo "HANDOFF PINS SELFTEST all three copies fail as they must"
+
+# Footprint: the grade's LEF against release 1.0's, which make handoff GRADE=1470 writes. Copies of 1.0's LEF
+# with key_valid moved 0.96 um along its edge, the first VDD strap left out, and the die 0.054 um wider must
+# each fail.
+ifeq ($(GRADE),1600)
+HANDOFF_CHECKS += handoff-check-footprint handoff-selftest-footprint
+endif
+.PHONY: handoff-check-footprint handoff-selftest-footprint
+HANDOFF_FOOTPRINT = python3 scripts/check_handoff_footprint.py --reference $(FOOTPRINT_LEF)
+footprint_reference = @test -f $(FOOTPRINT_LEF) || { echo "HANDOFF FOOTPRINT FAIL release 1.0's LEF $(FOOTPRINT_LEF) \
+	is missing, and make handoff GRADE=1470 writes it"; exit 1; }
+
+handoff-check-footprint:
+	$(footprint_reference)
+	$(HANDOFF_FOOTPRINT) --lef $(HANDOFF_DIR)/ilex_epu.lef
+
+handoff-selftest-footprint:
+	$(footprint_reference)
+	@mkdir -p $(HANDOFF_WORK)
+	awk '/^  PIN key_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.96; $$5 += 0.96; pin = 0 } { print }' \
+	  $(FOOTPRINT_LEF) > $(HANDOFF_WORK)/footprint_moved.lef
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && $$1 == "RECT" { pin = 0; next } { print }' $(FOOTPRINT_LEF) > $(HANDOFF_WORK)/footprint_strap.lef
+	awk '/^  SIZE / { $$2 += 0.054 } { print }' $(FOOTPRINT_LEF) > $(HANDOFF_WORK)/footprint_size.lef
+	@for case in moved strap size; do \
+		if $(HANDOFF_FOOTPRINT) --lef $(HANDOFF_WORK)/footprint_$$case.lef > $(HANDOFF_WORK)/footprint_$$case.log 2>&1; \
+		then echo "footprint check passed the $$case copy"; exit 1; fi; \
+		grep -m1 '^HANDOFF FOOTPRINT FAIL' $(HANDOFF_WORK)/footprint_$$case.log; \
+	done
+	@if grep -q '^HANDOFF FOOTPRINT: 1 of [0-9]* reference pins differ' $(HANDOFF_WORK)/footprint_moved.log \
+	  && grep -q '^HANDOFF FOOTPRINT FAIL pin key_valid moved' $(HANDOFF_WORK)/footprint_moved.log \
+	  && grep -q '^HANDOFF FOOTPRINT FAIL pin VDD: [0-9]* shapes' $(HANDOFF_WORK)/footprint_strap.log \
+	  && grep -q '^HANDOFF FOOTPRINT FAIL macro SIZE' $(HANDOFF_WORK)/footprint_size.log; \
+	then echo "HANDOFF FOOTPRINT SELFTEST all three copies fail as they must"; \
+	else echo "footprint check failed a copy for another reason"; exit 1; fi
 
 # Timing: each corner's model against the flat layout. The flat session writes the budgets counted from the
 # clock pins, which the model session reads. core_rst_n is bounded by a maximum delay that ignores the clock

@@ -678,6 +678,62 @@ The self-test renames ``key_ready`` in a copy of the LEF, turns ``irq``
 into an input in another, and takes the label of ``key_valid`` out of a copy
 of the GDS, and all three must fail.
 
+Footprint
+~~~~~~~~~
+
+The 1.6 GHz grade must keep release 1.0's footprint, so with ``GRADE=1600``
+``handoff-check-footprint`` compares the grade's LEF with 1.0's hand-off LEF
+(``build/handoff/ilex_epu.lef``). ``scripts/check_handoff_footprint.py``
+reads the macro of both files statement by statement and compares the
+``SIZE``, ``FOREIGN`` and ``CLASS`` (and ``ORIGIN`` or ``SYMMETRY`` where
+given), the obstructions, and every pin by name with its direction, use,
+and the layer and coordinates of each shape in each port. Coordinates must
+be equal, with no tolerance. ``VDD`` and ``VSS`` are pins like the others,
+so every M9 strap is compared too. The check fails on any difference, on a
+statement that it does not understand, on a file that ends early and on a
+macro without a size. It counts the pins that differ by kind (moved,
+reshaped, on another layer, with other shape counts or other attributes)
+and names the first 20 with their shapes in both files. When 1.0's LEF is
+missing, the check fails and says that ``make handoff`` writes it.
+
+``handoff-selftest-footprint`` writes three copies of 1.0's LEF, each of
+which must fail against 1.0's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - required failure
+   * - ``footprint_moved.lef``
+     - ``key_valid`` moved 0.96 um along the west edge
+     - exactly one pin differs, ``key_valid`` moved
+   * - ``footprint_strap.lef``
+     - the first ``VDD`` strap left out
+     - ``VDD`` has 25 shapes against 26
+   * - ``footprint_size.lef``
+     - the die 0.054 um wider
+     - the macro ``SIZE`` differs
+
+Both targets are part of the grade's ``handoff-checks`` only. The
+comparison was run on the hand-off LEFs of run 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF against 1.0's
+     - result
+   * - 1.0's own
+     - pass, 531 pins with 581 shapes, die 281.88 x 187.92 um
+   * - the grade of release 1.1
+     - fail, 503 of 531 pins moved along their edges, none on another
+       layer, supplies, size and obstructions equal
+   * - the three self-test copies
+     - each fails as required
+
+No grade LEF on 1.0's pin placement has been written yet, so the check has
+not yet passed a grade.
+
 Timing models
 ~~~~~~~~~~~~~
 

@@ -913,6 +913,22 @@ picoseconds are the same. Everything in the sections above holds for the grade
 but the figures below, which are from run 24, the grade's clean-checkout
 sign-off run (commit ``1474d49``), beside 1.0's from run 16.
 
+Whether the grade can take 1.0's place at the top is decided by two
+comparisons with release 1.0, and a grade layout replaces 1.0 only once it
+passes both. Sign-off's frozen check (the ``[frozen]`` table of
+``signoff/ilex_epu_1600.toml``) compares the grade's final DEF with 1.0's,
+so ``make signoff GRADE=1600`` builds 1.0's layout first. It judges the 529
+signal pins by layer, shape and position, and the die and core outline. It
+does not read the supply pins: a copy of run 26's DEF with one ``VDD``
+strap moved by 0.096 um passed it. The supplies are therefore held by
+``handoff-check-footprint`` in ``make handoff GRADE=1600``, which compares
+the grade's LEF with 1.0's hand-off LEF pin by pin and rectangle by
+rectangle, with the size and the obstructions (the Ilex-EPU own checks,
+section Hand-off views). Both comparisons fail release 1.1's grade (run 25)
+on its 503 moved pins. The frozen check passed the layout of run 26, which
+stands on 1.0's pin placement but misses setup, and no hand-off LEF was
+written from that layout.
+
 .. list-table:: Clocks, power and drop of both grades
    :header-rows: 1
 

@@ -28,3 +28,11 @@ sdc = ["constraints/ilex_epu_shift.sdc"]
 workload = "test=workload,period_ns=0.625"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# FOOTPRINT
+# Release 1.0's final layout is the start, so make signoff builds it first for the grade. The check reads the
+# signal pins and the outline but not the supply pins, which the hand-off check compares in the LEF.
+[frozen]
+start = "build/layout/final/ilex_epu.def"
+keep = ["pins", "outline"]
+reason = "the grade must drop into a top built for release 1.0, so its pins keep 1.0's layers, shapes and positions, and its die and core keep 1.0's outline"
