@@ -18,16 +18,18 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-# A new netlist or SDC drops the flow's first database, so every stage runs again.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+# A netlist or SDC of new content drops the flow's first database, so every stage runs again. A newer file with
+# the same content, such as a fresh checkout's or a synthesis run again, only refreshes the date of the copy.
+define layout_input_copy
 	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	if cmp -s $< $@; then touch $@; else cp $< $@; rm -f $(LAYOUT_RESULTS)/1_synth.odb; fi
+endef
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	$(layout_input_copy)
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
-	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	$(layout_input_copy)
 
 LAYOUT_STAGES = floorplan place place_repair_timing cts grt route finish
 
