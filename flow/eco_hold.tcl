@@ -118,3 +118,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
 # TIMING AFTER THE ECO
 eco_hold_extract $::env(RESULTS_DIR)/5_2_route_after_eco.spef
 eco_hold_worst "routed, after the ECO"
+
+# SETUP RECOVERY
+# A grade that sets ECO_SETUP_TARGET gives back setup on port inputs that the hold buffers overshot.
+if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne ""} {
+  source [file join [file dirname [info script]] eco_setup.tcl]
+  eco_hold_worst "routed, after the setup recovery"
+}

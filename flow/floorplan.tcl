@@ -260,3 +260,39 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 907 "$count cells of the MAC combiner and sequencer held in the corridor"
 
+
+# KEY STREAM PORT REGISTERS
+# A grade that sets KEY_PORT_MARGIN holds the key stream's first registers, the key_ready register and the west
+# clock gate in the west strip beside the key stream pins, which its footprint fixes before this step, so that
+# they and their hold buffers stay out of the west corridor that the lanes' and the AHB traffic use. The region
+# spans the pins' rows and KEY_PORT_MARGIN um above and below them.
+if {[info exists ::env(KEY_PORT_MARGIN)] && $::env(KEY_PORT_MARGIN) ne ""} {
+  set pin_rows {}
+  foreach bterm [$block getBTerms] {
+    if {![string match key_* [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$box xMin] > [$geometry_core xMin]} {
+      utl::error FLW 908 "key stream pin [$bterm getName] is not placed on the west edge"
+    }
+    lappend pin_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set margin [expr {round($::env(KEY_PORT_MARGIN) * $dbu)}]
+  set region [odb::dbRegion_create $block key_ports]
+  odb::dbBox_create $region [$geometry_core xMin] [expr {[tcl::mathfunc::min {*}$pin_rows] - $margin}] \
+    [expr {round($column_scratch * $dbu)}] [expr {[tcl::mathfunc::max {*}$pin_rows] + $margin}]
+  set group [odb::dbGroup_create $region key_ports]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_key_ingress\.(in_data\[[0-9]+\]|in_valid|in_last|ready_q)\$|^u_key_ingress\.u_west_gate\.} $name]} {
+      if {[$inst getGroup] ne "NULL"} {
+        utl::error FLW 909 "$name is already held in [[$inst getGroup] getName]"
+      }
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 910 "$count key stream port registers and clock gate cells held beside the key stream pins"
+}

@@ -125,6 +125,12 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
+
+# KEY STREAM CLOCK
+# A grade that sets KEY_CLOCK_ADVANCE_PS clocks the key stream registers ahead of the mean.
+if {[info exists ::env(KEY_CLOCK_ADVANCE_PS)] && $::env(KEY_CLOCK_ADVANCE_PS) ne ""} {
+  source [file join [file dirname [info script]] key_clock.tcl]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
