@@ -65,9 +65,9 @@ ECO left it at 3.2 ps of hold by its timing because one more buffer would have t
 2 ps reserve. Its setup is 14.1 ps at SS.
 
 The second placer draw (``-random_seed 2`` in the placer's arguments) with the same settings ends global
-routing with 9 gcell edges one track over (listed in ``signoff/pending``), routes without violation, and the
-flow's routed timing reads +7.0 ps setup and +6.2 ps hold after the setup recovery. Its sign-off timing was
-not run.
+routing with 9 gcell edges one track over (listed in ``signoff/pending``) and routes without violation. The
+flow's routed timing reads +7.0 ps setup and +6.2 ps hold after the setup recovery, and sign-off's timing
+(``--only slack``) +6.1 ps setup at SS and +3.1 ps hold at FF.
 
 Decided
 -------
