@@ -21,17 +21,17 @@ ilex_epu_1600,bench_cycles_per_product,12724
 ilex_epu_1600,bench_latency_cycles,14785
 ilex_epu_1600,bench_steady_end_ns,47896
 ilex_epu_1600,bench_steady_start_ns,24000
-ilex_epu_1600,cell_area_um2,14622.3
+ilex_epu_1600,cell_area_um2,14730.6
 ilex_epu_1600,core_area_um2,50563.4
 ilex_epu_1600,die_area_um2,52970.9
 ilex_epu_1600,excepted_endpoints,1828
 ilex_epu_1600,exceptions,18
-ilex_epu_1600,hold_slack_ns,0.003412
+ilex_epu_1600,hold_slack_ns,0.002562
 ilex_epu_1600,max_delays_ns,11.875
 ilex_epu_1600,multicycles,3
 ilex_epu_1600,period_ns,0.625
-ilex_epu_1600,power_mw,181.856
-ilex_epu_1600,setup_slack_ns,0.006877
+ilex_epu_1600,power_mw,183.048
+ilex_epu_1600,setup_slack_ns,0.009205
 ilex_epu_1600,synth_cells,75997
 ilex_epu_1600,timed_endpoints,72397
-ilex_epu_1600,wire_length_um,791782
+ilex_epu_1600,wire_length_um,819664
