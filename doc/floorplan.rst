@@ -436,11 +436,37 @@ Timing repair builds the buffer tree of ``scan_en``.
 The 1.6 GHz grade
 -----------------
 
-The grade has the same floorplan: outline, columns, macros, keep-outs,
-pins, power grid, SRAM clocking and scan order are release 1.0's, and only
-the settings of ``flow/grade_1600.mk`` differ. Its tree is built of SLVT
-buffers, which took the mean insertion at SS from 259 ps to 221 ps on the
-same placement (run 20); its output port buffers are the SLVT twins of
-1.0's (run 23); and hold is repaired before routing with 5 ps in hand and
-after routing by the hold ECO (run 21). ``doc/layout_1600.png`` shows its
-placement in the same colours as ``doc/layout.png``.
+The grade has the same floorplan as release 1.0: outline, columns, macros,
+keep-outs, power grid, SRAM clocking and scan order. Its pins are 1.0's,
+taken from ``flow/pins_1470.tcl`` before placement, which
+``scripts/fixed_pins.py`` writes from 1.0's pin placement; sign-off's frozen
+comparison and the hand-off footprint check hold the grade's pins, supplies
+and outline to 1.0's. Only the settings of ``flow/grade_1600.mk`` differ:
+
+- The key stream's 131 pins stand on M4 between y 83.3 and 101.5 µm of the
+  west edge, at the west corridor. The first registers of the key stream
+  (``in_data``, ``in_valid``, ``in_last``), the ``key_ready`` register and
+  the west clock gate are held in the west strip beside them, from the core's
+  west edge to the scratch column and 11 µm above and below the pins, until
+  the clock tree step. Left free, they spread 12 to 69 µm along the west
+  corridor, where the lanes' and the AHB traffic run (run 26).
+- After the tree is built, the west clock gate's clock input is moved up the
+  tree and the gate and the buffer behind it are sized, so that the key
+  stream registers are clocked about 16 ps ahead of the mean at SS (about
+  7 ps at FF) by the placement estimate (``flow/key_clock.tcl``). Their input
+  paths need hold buffers at FF, which cost about twice their delay at SS,
+  so the hold that the advance buys is worth more setup than it takes. The
+  sign-off limit for registers on port paths is 31.25 ps from the mean; the
+  routed tree moved them 4 to 5 ps further ahead than the estimate (runs 27
+  and 28).
+- The tree is built of SLVT buffers, which took the mean insertion at SS from
+  259 ps to 221 ps on the same placement (run 20), and the output port
+  buffers are the SLVT twins of 1.0's (run 23).
+- The repairs keep 5 ps of setup in hand instead of 10 (run 28), and hold is
+  repaired before routing with 5 ps in hand and after routing by the hold ECO
+  with 6 ps (runs 21 and 29). After the ECO, port inputs that the hold buffers
+  left under 10 ps of setup take SLVT twins of those buffers, which need no
+  new routing (``flow/eco_setup.tcl``, run 29).
+
+``doc/layout_1600.png`` shows its placement in the same colours as
+``doc/layout.png``.
