@@ -64,3 +64,7 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 24_grade_record,2026-12-26 13:01,13:02 synthesis at 625 ps (clean checkout of 1474d49),sign-off,6.9,0,3.4,0,0,33145,make signoff GRADE=1600 from an empty build folder with SLVT output buffers: SIGNOFF PASS at 625 ps; record renewed under ilex_epu_1600; every own check passes
 25_release,2026-12-26 13:45,13:46 synthesis (clean checkout of f7e33f3),sign-off with the release bars of both grades,6.9,0,3.4,0,0,33145,release 1.1: the grade and 1.0 each SIGNOFF PASS with the release bars and record compared; every own and hand-off check passes for both; the grade's pins differ in position from 1.0's
 26_grade_fixed_pins,2026-12-26 15:07,11:02 synthesis at 625 ps (8120927),sign-off slack,-5.1,,2.1,2,0,,the grade on 1.0's pin placement: 38 key stream inputs miss setup by up to 5.1 ps, SLVT 26.2% over the cap; not taken
+27_grade_footprint,2026-12-26 17:41,11:02 synthesis at 625 ps (working tree of 5cc49df),sign-off slack,13.6,,1.2,0,0,,the grade on 1.0's pins with its key stream port registers held beside their pins and clocked 19 ps ahead of the mean: closes; SLVT 24.36% by repairs at the 10 ps margin
+28_grade_setup_margin,2026-12-26 18:00,11:02 synthesis at 625 ps (working tree of 5cc49df),sign-off slack,8.9,,1.3,0,0,,setup margin 5 ps for the grade's repairs: SLVT 21.9 to 22.8%; advance aim 16 ps; ECO hold read up to 2.8 ps better than sign-off
+29_grade_setup_recovery,2026-12-26 18:38,11:02 synthesis at 625 ps (working tree of 5cc49df),sign-off slack,9.2,,2.6,0,0,,ECO hold margin 6 ps; the committed settings from synthesis keep 1.5 ps of setup until port input buffers take SLVT twins after the ECO: +9.2 ps; second draw 9 edges over
+30_grade_footprint_record,2026-12-26 18:49,18:51 synthesis at 625 ps (clean checkout of ca926d1),sign-off,9.2,0,2.6,0,0,33253,make signoff GRADE=1600 from an empty build folder on 1.0's footprint: SIGNOFF PASS at 625 ps with the frozen check of pins and outline; record renewed under ilex_epu_1600; every own check passes
