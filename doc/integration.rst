@@ -897,84 +897,83 @@ the specification and not of the integration.
 The 1.6 GHz grade
 -----------------
 
-The grade is release 1.0's RTL, ports, outline and supplies with the core
-clock at 625 ps. Its pins are 1.0's pins on the same edges and layers, but
-503 of the 531 stand at other positions along their edges, because the pin
-placer follows the grade's own placement (run 25): the pin tables above are
-1.0's, and the grade's come from its own LEF (``scripts/pin_table.py`` on
-its final DEF gives them in the same form). The grade is no drop-in
-replacement for 1.0 at the pin level. ``make handoff GRADE=1600`` builds its views into
-``build/grade_1600/handoff/`` and checks them as it does 1.0's; the grade's
-views must not be mixed with 1.0's. The functional constraints take the
-period from ``CORE_PERIOD_PS`` (625 in the grade's hand-off SDCs), and with it
-the bounds that are one core period (``core_rst_n`` and the core-to-fabric
-crossing) and the half period of the scan pins. The port budgets in
-picoseconds are the same. Everything in the sections above holds for the grade
-but the figures below, which are from run 24, the grade's clean-checkout
-sign-off run (commit ``1474d49``), beside 1.0's from run 16.
+The grade is release 1.0's RTL, ports, outline, supplies and pins with the
+core clock at 625 ps, so it takes 1.0's place at the top without a new
+abstract or a new route to its pins: every pin has 1.0's layer, shape and
+position, and the pin tables above hold for both grades. ``make handoff
+GRADE=1600`` builds its views into ``build/grade_1600/handoff/`` and checks
+them as it does 1.0's. The grade's views must not be mixed with 1.0's,
+since its timing models, SPEF and GDS are its own. The functional
+constraints take the period from ``CORE_PERIOD_PS`` (625 in the grade's
+hand-off SDCs), and with it the bounds that are one core period
+(``core_rst_n`` and the core-to-fabric crossing) and the half period of the
+scan pins. The port budgets in picoseconds are the same. Everything in the
+sections above holds for the grade but the figures below, which are from
+run 30, the grade's clean-checkout sign-off run (commit ``ca926d1``),
+beside 1.0's from run 16.
 
-Whether the grade can take 1.0's place at the top is decided by two
-comparisons with release 1.0, and a grade layout replaces 1.0 only once it
-passes both. Sign-off's frozen check (the ``[frozen]`` table of
-``signoff/ilex_epu_1600.toml``) compares the grade's final DEF with 1.0's,
-so ``make signoff GRADE=1600`` builds 1.0's layout first. It judges the 529
-signal pins by layer, shape and position, and the die and core outline. It
-does not read the supply pins: a copy of run 26's DEF with one ``VDD``
-strap moved by 0.096 um passed it. The supplies are therefore held by
-``handoff-check-footprint`` in ``make handoff GRADE=1600``, which compares
-the grade's LEF with 1.0's hand-off LEF pin by pin and rectangle by
-rectangle, with the size and the obstructions (the Ilex-EPU own checks,
-section Hand-off views). Both comparisons fail release 1.1's grade (run 25)
-on its 503 moved pins. The frozen check passed the layout of run 26, which
-stands on 1.0's pin placement but misses setup, and no hand-off LEF was
-written from that layout.
+Two comparisons with release 1.0 hold the footprint. Sign-off's frozen check
+(the ``[frozen]`` table of ``signoff/ilex_epu_1600.toml``) compares the
+grade's final DEF with 1.0's, so ``make signoff GRADE=1600`` builds 1.0's
+layout first. It judges the 529 signal pins by layer, shape and position, and
+the die and core outline. It does not read the supply pins: a copy of run
+26's DEF with one ``VDD`` strap moved by 0.096 um passed it. The supplies are
+therefore held by ``handoff-check-footprint`` in ``make handoff GRADE=1600``,
+which compares the grade's LEF with 1.0's hand-off LEF pin by pin and
+rectangle by rectangle, with the size and the obstructions (the Ilex-EPU own
+checks, section Hand-off views). In run 30 both passed. Release 1.1's grade
+(run 25, commit ``f7e33f3``) had 503 of its 531 pins elsewhere along their
+edges and fails both; it is superseded and must not be used at a top built
+for 1.0's pins.
 
 .. list-table:: Clocks, power and drop of both grades
    :header-rows: 1
 
    * - figure
      - release 1.0 (run 16)
-     - 1.6 GHz grade (run 24)
+     - 1.6 GHz grade (run 30)
    * - ``core_clk`` period
      - 680 ps
      - 625 ps
    * - ``core_clk`` insertion, SS / TT / FF
      - 282.4 / 208.2 / 166.8 ps
-     - 220.9 / 169.9 / 142.6 ps
+     - 229.1 / 176.6 / 148.5 ps
    * - ``core_clk`` skew at SS
      - 24.8 ps
-     - 33.3 ps
+     - 35.7 ps
    * - port registers from the mean, SS
      - 8.9 ps
-     - 16.3 ps
+     - 19.7 ps, the key stream registers ahead of it
    * - ``fab_clk`` insertion, SS / TT / FF
      - 160.3 / 119.5 / 96.3 ps
-     - 129.7 / 98.1 / 80.9 ps
+     - 103.7 / 78.1 / 64.0 ps
    * - power at the workload (TT, 0.70 V)
      - 170.7 mW
-     - 181.9 mW
+     - 183.0 mW
    * - of which the 14 SRAM macros
      - 99.4 mW, estimate
      - 104.2 mW, estimate
    * - clock network
      - 12.6 mW
-     - 14.0 mW
+     - 13.8 mW
    * - mean supply current
      - 244 mA
-     - 260 mA
+     - 261 mA
    * - worst static drop, ``VDD``
      - 1.14% (7.98 mV)
-     - 1.20% (8.37 mV), the twiddle table of lane 1
+     - 1.22% (8.53 mV), a leaf buffer of lane 1's tree
    * - worst static drop, ``VSS``
      - 1.26% (8.81 mV)
-     - 1.26% (8.84 mV), the twiddle table of lane 0
+     - 1.34% (9.40 mV), a leaf buffer of lane 0's tree
 
-The grade's tree is built of SLVT buffers, so its insertion is 62 ps shorter
+The grade's tree is built of SLVT buffers, so its insertion is 53 ps shorter
 at SS; the top's tree must allow for the grade's own latency, which the
-grade's Liberty views carry in their arcs. For 32 copies the column draws
-about 5.8 W and 8.3 A at the typical corner under the workload, and with the
-chip's 3% the grid may drop at most 1.80% on ``VDD`` and 1.74% on ``VSS`` up
-to the M9 pins.
+grade's Liberty views carry in their arcs. The grade clocks its key stream
+registers up to 19.7 ps ahead of the mean at SS, 11.5 ps at FF, which its
+Liberty arcs carry as well. For 32 copies the column draws about 5.9 W and
+8.4 A at the typical corner under the workload, and with the chip's 3% the
+grid may drop at most 1.78% on ``VDD`` and 1.66% on ``VSS`` up to the M9
+pins.
 
 .. list-table:: Worst port slacks by group, sign-off, ``func`` mode (ps)
    :header-rows: 1
@@ -987,48 +986,45 @@ to the M9 pins.
    * - key stream inputs
      - +28.9
      - +14.7
-     - +6.9
-     - +3.4
+     - +9.2
+     - +2.6
    * - ``key_ready``
      - +80.2
      - +59.0
-     - +32.2
-     - +53.1
+     - +58.8
+     - +46.1
    * - ciphertext inputs and ``res_tready``
      - +40.0
      - +19.3
-     - +58.4
-     - +22.1
+     - +29.3
+     - +27.2
    * - ``ct_tready`` and result outputs
      - +96.3
      - +47.2
-     - +56.5
-     - +55.1
+     - +52.5
+     - +53.3
    * - AHB-Lite inputs
      - +226.7
      - +7.2
-     - +252.1
-     - +11.9
+     - +315.7
+     - +13.2
    * - AHB-Lite outputs and ``irq``
      - +363.7
      - +62.6
-     - +310.0
-     - +50.3
+     - +370.4
+     - +52.0
    * - scan inputs
      - +63.4
      - +6.7
-     - +61.1
-     - +18.8
+     - +39.0
+     - +14.6
 
 Hold is the worst over SS, TT and FF, in every row at FF. The figures come
-from sign-off's timing facts of run 24 and of run 18, which built run 16's
+from sign-off's timing facts of run 30 and of run 18, which built run 16's
 layout again, summed up by ``scripts/port_timing.py``. The grade's key stream
 inputs keep the least on both sides: a key cache that closes its output
 timing with less than the budget's full 440 ps leaves the grade more room.
-The grade's output ports are driven by SLVT buffers; its Liberty views give
-``key_ready`` 2.4 ps of setup at SS against the budget, as the hand-off
-timing check counts it from the reference register's early arrival (the
-Ilex-EPU own checks, section Hand-off views), where sign-off gives 32.2 ps.
+The grade's output ports are driven by SLVT buffers.
 
 Not checked
 -----------

@@ -1,6 +1,112 @@
 Ilex-EPU release notes
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 puts the 1.6 GHz grade on release 1.0's footprint: every pin's
+layer, shape and position, the supplies and the outline are 1.0's, so the
+grade drops in for 1.0 at the top level with 1.0's abstract and routing.
+Release 1.0 at 680 ps stays as it was released, and its final layout is the
+same byte for byte. Release 1.1's grade (commit ``f7e33f3``), whose pins
+stood elsewhere along their edges, is superseded.
+
+What changed for the grade (runs 27 to 29):
+
+- Its pin placement is 1.0's (``flow/pins_1470.tcl``, written by
+  ``scripts/fixed_pins.py`` from 1.0's layout).
+- The key stream's port registers, the ``key_ready`` register and the west
+  clock gate are held beside the key stream pins in the west strip during
+  placement.
+- After the tree, the west clock gate is fed from higher in the tree and
+  sized so that the key stream registers are clocked about 16 ps ahead of
+  the mean at SS (``flow/key_clock.tcl``).
+- The repairs keep 5 ps of setup instead of 10, the hold ECO keeps 6 ps
+  instead of 4, and after the ECO the port input buffers that hold left under
+  10 ps of setup take their SLVT twins (``flow/eco_setup.tcl``).
+- Sign-off's frozen check compares the grade's pins and outline with 1.0's
+  final DEF (``make signoff GRADE=1600`` builds 1.0's layout first), the
+  hand-off check compares the grade's LEF with 1.0's, supplies included, and
+  CI runs the frozen check on the grade's layout.
+- A layout's netlist and constraints are copied into the flow's results only
+  when their content changes, so a fresh checkout keeps the built stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (680 ps)
+     - 1.6 GHz grade (625 ps)
+   * - sign-off run
+     - run 16 (commit ``1e71e7a``)
+     - run 30 (commit ``ca926d1``): SIGNOFF PASS, 29 checks passed, the
+       frozen check among them
+   * - release run
+     - run 31 (commit ``49f427e``)
+     - run 31 (commit ``49f427e``)
+   * - setup slack
+     - +28.9 ps at SS
+     - +9.2 ps at SS (``key_data[93]``)
+   * - hold slack
+     - +6.7 ps at FF
+     - +2.6 ps at FF (``key_valid``)
+   * - clock insertion and skew at SS
+     - 282 ps, 24.8 ps
+     - 229 ps, 35.7 ps
+   * - power at the workload
+     - 170.7 mW
+     - 183.0 mW
+   * - static IR drop, VDD / VSS
+     - 1.14% / 1.26%
+     - 1.22% / 1.34%
+   * - SLVT share, cells, hold buffers
+     - 12.2%, 89,339, 4,454
+     - 22.1%, 87,667, 2,506
+   * - throughput
+     - 12,724 cycles per product
+     - 12,724 cycles per product
+
+What was run for 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+- Runs 27 to 29 (records in ``runs/``): the grade on 1.0's pins with the port
+  register region and the clock advance, the setup margin and the size of the
+  advance, the ECO's hold margin and the setup recovery, each routed and
+  timed by sign-off's timing check, and the second placer draw.
+- Run 30: ``make signoff GRADE=1600 SIGNOFF_FLAGS=--record`` from a fresh
+  clone of ``ca926d1``: SIGNOFF PASS, 29 checks passed, figures recorded,
+  every own check passed (record ``runs/30_grade_footprint_record.rst``, with
+  the table against runs 24 and 26). In the same clone ``make handoff`` and
+  ``make handoff GRADE=1600`` built and checked both grades' views.
+- Run 31, the release run, in a fresh clone of ``49f427e``: ``make signoff
+  GRADE=1600 SIGNOFF_FLAGS=--release`` and ``make signoff
+  SIGNOFF_FLAGS=--release`` (1.0), in that order (record
+  ``runs/31_release.rst``).
+- CI (``.ci/run``) on a clean checkout of ``3f11ef7``, with an empty ``HOME``
+  and run 30 alongside, passed every step in 28 min 6 s.
+
+What was not run for 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's second placer draw was taken through sign-off's timing only.
+- The grade's bench leaves out the testbench's AHB-Lite access bound, as in
+  1.1.
+- No top with either grade's views.
+
+Listed misses of 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+- The grade's second placer draw ends global routing with nine gcell edges
+  one track over the adjusted capacity (``signoff/pending``, row
+  ``grt_overflow_grade_1600_second_draw``); the default draw, which the flow
+  takes, ends with none.
+- The grade keeps its least setup at the key stream inputs and its least hold
+  at ``key_valid``, whose register is not behind the west clock gate and keeps
+  the tree's own arrival.
+- Sign-off's frozen check does not compare supply pins; the hand-off
+  footprint check does.
+- Every listed miss of 1.0 below stands for both grades.
+
 Release 1.1
 -----------
 

@@ -10,9 +10,11 @@ and recombines the two halves into 64-bit coefficients. Two FFT lanes and 14
 SRAM macros do the work. A 32-bit AHB-Lite slave on its own clock carries
 configuration and table loads.
 
-It comes in two grades from the same RTL, ports and outline: release 1.0 with
-the core clock at 680 ps (1.47 GHz), and the 1.6 GHz grade at 625 ps, which
-is that RTL synthesized, placed and routed for the faster clock (`GRADE=1600`).
+It comes in two grades with the same RTL and footprint (ports, pins,
+supplies and outline): release 1.0 with the core clock at 680 ps (1.47 GHz),
+and the 1.6 GHz grade at 625 ps, which is that RTL synthesized, placed and
+routed for the faster clock on 1.0's pin placement (`GRADE=1600`), so that it
+drops in for 1.0 at the top level.
 
 ![Placement of release 1.0: the 14 SRAM outlines and each unit's cells, without routing](doc/layout.png)
 
@@ -21,51 +23,56 @@ macros' outlines with their names, and the cells of each unit in the colour
 of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 `doc/layout_1600.png`.
 
-**Status: release 1.1, both grades signed off at two lanes.**
+**Status: release 1.2, both grades signed off at two lanes on one footprint.**
 
 - The 1.6 GHz grade: `make signoff GRADE=1600` from a fresh clone with an
-  empty `build/` (run 24, commit `1474d49`) rebuilt synthesis at 625 ps and
-  the layout and gave SIGNOFF PASS in both modes at every corner, with the
-  outline and throughput goals, and every own check of `make checks` passed on
-  the same layout. Its figures are recorded in `runs/signoff.csv` under
-  `ilex_epu_1600`.
+  empty `build/` (run 30, commit `ca926d1`) built release 1.0's layout, then
+  synthesis at 625 ps and the grade's layout, and gave SIGNOFF PASS in both
+  modes at every corner, with the outline and throughput goals. Sign-off's
+  frozen check found the grade's pins and outline unchanged from 1.0's final
+  layout, and every own check of `make checks` passed on the same layout. Its
+  figures are recorded in `runs/signoff.csv` under `ilex_epu_1600`.
 - Release 1.0 at 680 ps stays as released (runs 16 to 18): its RTL,
-  constraints and flow build the same layout, and its figures are recorded
-  under `ilex_epu`.
-- The release run of 1.1 (run 25, release commit `f7e33f3`, record
-  `runs/25_release.rst`) repeated both from another fresh clone with the
-  release bars: SIGNOFF PASS for the grade and for 1.0, each with 29 checks
-  passed, its record compared and nothing open, every own check passing on
-  both layouts, and `make handoff` building and checking both grades' views.
-  1.0's final layout is byte for byte that of its release run 18. The release
-  notes (`doc/release_notes.rst`) say what was and was not run.
+  constraints and flow build the same layout, byte for byte in run 30, and its
+  figures are recorded under `ilex_epu`.
+- The release run of 1.2 (run 31, record `runs/31_release.rst`) repeats both
+  from another fresh clone with the release bars. The release notes
+  (`doc/release_notes.rst`) say what was and was not run.
+- Release 1.1's grade (release commit `f7e33f3`, runs 24 and 25) had 503 of
+  its 531 pins elsewhere along their edges than 1.0's. It is superseded by
+  1.2's grade and is still built from that commit.
 
-The grade's flow differs from 1.0's in four settings, each decided by the
-run records 19 to 23 (`flow/grade_1600.mk`): a clock tree of SLVT buffers,
-5 ps of hold margin before routing instead of 15, a hold ECO on the routed
-database (`flow/eco_hold.tcl`), and SLVT output port buffers. The RTL was
-frozen at the commit that made the MAC accumulator a carry-save pair, and
-the outline was fixed from it; both grades share them.
+The grade's flow differs from 1.0's in the settings of `flow/grade_1600.mk`,
+each decided by the run records 19 to 29: 1.0's pin placement as its
+footprint, the key stream's port registers held beside their pins and
+clocked about 16 ps ahead of the mean (`flow/key_clock.tcl`), a clock tree of
+SLVT buffers, 5 ps of setup margin for the repairs instead of 10, 5 ps of
+hold margin before routing instead of 15, a hold ECO on the routed database
+with 6 ps (`flow/eco_hold.tcl`) followed by SLVT twins for port input buffers
+that hold left short of setup (`flow/eco_setup.tcl`), and SLVT output port
+buffers. The RTL was frozen at the commit that made the MAC accumulator a
+carry-save pair, and the outline was fixed from it; both grades share them.
 
 Open points, each with its reason in the run records or the verification
 notes:
 
 - Global routing ends without overflow on the placer's default draw, which
   the flow takes, in both grades. The second draw ends with one gcell edge
-  one track over the adjusted capacity in 1.0 and five in the grade, in the
-  corridor where the lanes meet the MAC combiner and the bank array. The
-  lanes fill 67% of their zone, above the placer's target, and three
-  attempts at that cause did not clear it (runs 15 and 21). Both misses are
-  listed in `signoff/pending`; the router leaves no violation on either
-  draw, and the grade's second draw also closes timing at 625 ps.
-- The grade keeps +6.9 ps of setup at SS and +3.4 ps of hold at FF, both at
-  key stream inputs: the window that the port budgets leave once the derated
-  clock insertion is paid (runs 19 and 21). 1.0 keeps +28.9 ps and +6.7 ps.
-- The grade has 1.0's pins on the same edges and layers, but most of them at
-  other positions along their edges, since the pin placer follows each
-  grade's own placement; the grade is no drop-in replacement at the pin
-  level (run 25, listed in `signoff/pending`). One layout on 1.0's pins
-  missed setup by 5.1 ps and went over the SLVT cap (run 26).
+  one track over the adjusted capacity in 1.0 and nine in the grade, most of
+  them in the corridor where the lanes meet the MAC combiner and the bank
+  array. The lanes fill 67% of their zone, above the placer's target, and
+  three attempts at that cause did not clear it (runs 15 and 21). Both misses
+  are listed in `signoff/pending`; the router leaves no violation on either
+  draw, and the grade's second draw also closes timing at 625 ps (run 29).
+- The grade keeps +9.2 ps of setup at SS at a key stream input and +2.6 ps
+  of hold at FF at `key_valid`, whose register is not behind the clock gate
+  that the flow advances: the window that the port budgets leave once the
+  derated clock insertion is paid (runs 19 and 27 to 29). 1.0 keeps +28.9 ps
+  and +6.7 ps.
+- Sign-off's frozen check compares the signal pins and the outline but not
+  the supply pins; the hand-off footprint check compares the grade's LEF with
+  1.0's, supplies included (the integration notes, section The 1.6 GHz
+  grade).
 - The grade's bench runs at 625 ps, where the testbench leaves out its bound
   on the length of an AHB-Lite access to a core register, which it judges
   only at the nominal 680 ps (the verification notes, section The 1.6 GHz
@@ -91,31 +98,31 @@ notes:
 Each figure names the run and commit that made it: release 1.0 from the
 clean-checkout sign-off run 16 (commit `1e71e7a`, record
 `runs/16_clean_signoff.rst`), which the release runs 17 and 18 repeated, and
-the 1.6 GHz grade from run 24 (commit `1474d49`, record
-`runs/24_grade_record.rst`). SRAM timing and power rest on the macros'
+the 1.6 GHz grade from run 30 (commit `ca926d1`, record
+`runs/30_grade_footprint_record.rst`). SRAM timing and power rest on the macros'
 typical-only views and the specification's 3 mW per macro, so those figures
 are estimates.
 
-| target | required | release 1.0, 680 ps (run 16, `1e71e7a`) | 1.6 GHz grade, 625 ps (run 24, `1474d49`) |
+| target | required | release 1.0, 680 ps (run 16, `1e71e7a`) | 1.6 GHz grade, 625 ps (run 30, `ca926d1`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS, 28 checks passed, 6 not applicable |
-| core clock | 680 ps (1.0) or 625 ps (grade) at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +28.9 ps at SS, hold slack +6.7 ps at FF | setup slack +6.9 ps at SS, hold slack +3.4 ps at FF |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS, 29 checks passed (the frozen comparison with 1.0's layout among them), 5 not applicable |
+| core clock | 680 ps (1.0) or 625 ps (grade) at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +28.9 ps at SS, hold slack +6.7 ps at FF | setup slack +9.2 ps at SS, hold slack +2.6 ps at FF |
 | fabric clock | 1,250 ps, asynchronous | met, 216 crossings bounded and listed | met, 216 crossings bounded and listed |
-| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.49 ns | both timed at SS, TT and FF, shift setup slack +4.54 ns |
+| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.49 ns | both timed at SS, TT and FF, shift setup slack +4.53 ns |
 | scan | 16 chains | 16 chains stitched by location, each output gated by `scan_en`, shift simulated by `make checks` | the same |
 | clock gating | throughout | 16,297 of 16,779 flops (97.13%) behind a clock gate | 16,297 of 16,779 (97.13%) |
 | key stream, west | input and ready output 440 ps | budgets met from the mean clock arrival | budgets met from the mean clock arrival |
 | ciphertext and result, east | input 300 ps, output 340 ps | budgets met | budgets met |
 | AHB-Lite and irq, north | 690 ps of 1,250 ps | budgets met | budgets met |
-| port registers | within 5% of the period or 30 ps of the mean arrival | 10.5 ps worst | 16.3 ps worst |
-| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 65.9% after clock tree and repair | the same die and core, 65.6% |
+| port registers | within 5% of the period or 30 ps of the mean arrival | 10.5 ps worst | 19.7 ps worst, key stream registers clocked ahead of the mean |
+| outline | 3:2, fixed at RTL freeze from 63% utilization | 281.88 x 187.92 um die (52,971 um²), core 275.4 x 183.6 um, 65.9% after clock tree and repair | the same die, core and pins, 65.8% |
 | layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check | held |
-| routability | global routing without overflow | 0 gcell edges over capacity at the end of global routing, 0 router violations (second draw: 1 edge, listed) | 0 edges, 0 router violations (second draw: 5 edges, listed) |
-| Vt mix | SLVT on at most 25% of cells | 9.3% synthesized, 12.2% final | 9.5% synthesized, 16.5% final |
-| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 170.7 mW | 1.20% on VDD, 1.26% on VSS, at 181.9 mW |
+| routability | global routing without overflow | 0 gcell edges over capacity at the end of global routing, 0 router violations (second draw: 1 edge, listed) | 0 edges, 0 router violations (second draw: 9 edges, listed) |
+| Vt mix | SLVT on at most 25% of cells | 9.3% synthesized, 12.2% final | 9.5% synthesized, 22.1% final |
+| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.14% on VDD, 1.26% on VSS, at 170.7 mW | 1.22% on VDD, 1.34% on VSS, at 183.0 mW |
 | throughput | 16,000 cycles per product or fewer | 12,724 sustained, 14,785 for a single product | 12,724 sustained, 14,785 for one: 7.95 us a product against 8.65 us at 680 ps |
-| size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers | 75,997 synthesized, 87,358 after clock tree and repair, 2,081 of them hold buffers |
-| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 221 ps insertion, 33.3 ps skew |
+| size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers | 75,997 synthesized, 87,667 after clock tree and repair, 2,506 of them hold buffers |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 229 ps insertion, 35.7 ps skew |
 
 ## Using the repository
 
@@ -130,7 +137,7 @@ are estimates.
 | `make checks` | the project's own checks (four-state reset, idle selection fault, scan shift, SLVT share, clock tree report, clock gating share) |
 | `make hold-report` | the final netlist's hold buffers by the endpoints that they delay, with area and workload power |
 | `make grade-design` | writes `design_1600.json`, the grade's design description, from `design.json` (`make test` checks that it is current) |
-| `make grade-pins`, `make grade-pins-check` | write `flow/pins_1470.tcl`, release 1.0's pin placement, from 1.0's layout, or compare it with the built one (run 26 tried it as the grade's footprint) |
+| `make grade-pins`, `make grade-pins-check` | write `flow/pins_1470.tcl`, release 1.0's pin placement and the grade's footprint, from 1.0's layout, or compare it with the built one |
 
 Every target takes `GRADE=1600` for the 1.6 GHz grade (`grade.mk`): the
 core period becomes 625 ps, the build folder `build/grade_1600/`, the
@@ -151,11 +158,12 @@ against `signoff/pending`, the routed netlist's equivalence check, the early
 sign-off check on the placed design and the floorplan check; then for the
 1.6 GHz grade the check of its design description, synthesis at 625 ps, the
 layout through detailed routing and the hold ECO to GDS, the flow's figures,
-the routed netlist's equivalence check and the early check. The grade's bench
-is not run in CI; its sign-off runs it. On commit `3f3f984`, with an empty
-`HOME` and no other run alongside, it passed every step in 30 min 28 s on
-this machine; on `823f5c1`, beside the release run's sign-off of 1.0, in
-27 min 57 s. Before the grade, on `2a7d3e3`, it took 18 min 20 s.
+the routed netlist's equivalence check, sign-off's frozen comparison of its
+pins and outline with 1.0's layout, and the early check. The grade's bench
+is not run in CI; its sign-off runs it. On commit `3f11ef7`, with an empty
+`HOME` and the sign-off run 30 alongside, it passed every step in 28 min 6 s
+on this machine. On `3f3f984`, before the frozen comparison and with no other
+run alongside, it took 30 min 28 s.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
