@@ -567,12 +567,13 @@ run 14 every scan output passes an AND gate with ``scan_en``, and the check
 passes.
 
 ``make checks GRADE=1600``, which ``make signoff GRADE=1600`` runs after
-sign-off, passed every check on the 1.6 GHz grade's layout in run 24, the
-grade's clean-checkout sign-off run: SLVT share 16.52% of 87,358 cells, the
-clock gating share 97.13%, scan shift through all 16 chains, and the clock
-tree report with 220.9 ps insertion and 33.3 ps skew for ``core_clk`` at SS
-and port registers within 14.5 ps of the mean, each check with its
-self-test.
+sign-off, passed every check on the 1.6 GHz grade's layout on 1.0's pins in
+run 30, the grade's clean-checkout sign-off run: SLVT share 22.06% of 87,667
+cells, the clock gating share 97.13%, scan shift through all 16 chains, and
+the clock tree report with 229.1 ps insertion and 35.8 ps skew for
+``core_clk`` at SS and port registers within 19.7 ps of the mean, each check
+with its self-test. Release 1.1's grade passed the same in run 24 (SLVT share
+16.52% of 87,358 cells, 220.9 ps and 33.3 ps).
 
 Hand-off views
 --------------
@@ -716,7 +717,7 @@ which must fail against 1.0's LEF:
      - the macro ``SIZE`` differs
 
 Both targets are part of the grade's ``handoff-checks`` only. The
-comparison was run on the hand-off LEFs of run 25:
+comparison was run on the hand-off LEFs of runs 25 and 30:
 
 .. list-table::
    :header-rows: 1
@@ -728,11 +729,10 @@ comparison was run on the hand-off LEFs of run 25:
    * - the grade of release 1.1
      - fail, 503 of 531 pins moved along their edges, none on another
        layer, supplies, size and obstructions equal
+   * - the grade of release 1.2 (run 30)
+     - pass, 0 of 531 pins differ, supplies, size and obstructions equal
    * - the three self-test copies
      - each fails as required
-
-No grade LEF on 1.0's pin placement has been written yet, so the check has
-not yet passed a grade.
 
 Timing models
 ~~~~~~~~~~~~~

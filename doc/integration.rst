@@ -1024,7 +1024,11 @@ from sign-off's timing facts of run 30 and of run 18, which built run 16's
 layout again, summed up by ``scripts/port_timing.py``. The grade's key stream
 inputs keep the least on both sides: a key cache that closes its output
 timing with less than the budget's full 440 ps leaves the grade more room.
-The grade's output ports are driven by SLVT buffers.
+The grade's output ports are driven by SLVT buffers. Its Liberty views give
+``key_ready`` 20.8 ps of setup at SS against the budget, as the hand-off
+timing check counts it from the reference register's early arrival (the
+Ilex-EPU own checks, section Hand-off views), where sign-off gives 58.8 ps;
+release 1.1's grade had 2.4 ps there.
 
 Not checked
 -----------

@@ -77,7 +77,10 @@ What was run for 1.2
   clone of ``ca926d1``: SIGNOFF PASS, 29 checks passed, figures recorded,
   every own check passed (record ``runs/30_grade_footprint_record.rst``, with
   the table against runs 24 and 26). In the same clone ``make handoff`` and
-  ``make handoff GRADE=1600`` built and checked both grades' views.
+  ``make handoff GRADE=1600`` built and checked both grades' views; the
+  grade's LEF equals 1.0's in all 531 pins, the outline and the
+  obstructions, and its Liberty views give ``key_ready`` 20.8 ps of setup at
+  SS against its budget (1.1: 2.4 ps).
 - Run 31, the release run, in a fresh clone of ``49f427e``: ``make signoff
   GRADE=1600 SIGNOFF_FLAGS=--release`` and ``make signoff
   SIGNOFF_FLAGS=--release`` (1.0), in that order (record
