@@ -37,6 +37,14 @@ it. Global routing ended without overflow (three edges after the first route and
 repair, none after the next routes). The hold ECO added or moved 548 cells and routed 1,066 nets again, and
 the setup recovery swapped 235 port input buffers to SLVT on 124 key stream ports.
 
+In the same clone ``make handoff`` and then ``make handoff GRADE=1600`` built and checked both grades' views,
+each in under three minutes. The grade's footprint check compared its LEF with 1.0's:
+
+.. code-block:: text
+
+   HANDOFF FOOTPRINT: 0 of 531 reference pins differ, 0 missing, 0 added (0 moved, 0 reshaped, 0 on another layer, 0 with other shape counts, 0 with other attributes)
+   HANDOFF FOOTPRINT PASS every pin and supply, the outline and the obstructions equal the reference
+
 Before and after
 ----------------
 
