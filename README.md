@@ -70,9 +70,9 @@ notes:
   derated clock insertion is paid (runs 19 and 27 to 29). 1.0 keeps +28.9 ps
   and +6.7 ps.
 - Sign-off's frozen check compares the signal pins and the outline but not
-  the supply pins; the hand-off footprint check compares the grade's LEF with
-  1.0's, supplies included (the integration notes, section The 1.6 GHz
-  grade).
+  the supply pins, a limit of the command listed in `signoff/pending`; the
+  hand-off footprint check stands in and compares the grade's LEF with 1.0's,
+  supplies included (the integration notes, section The 1.6 GHz grade).
 - The grade's bench runs at 625 ps, where the testbench leaves out its bound
   on the length of an AHB-Lite access to a core register, which it judges
   only at the nominal 680 ps (the verification notes, section The 1.6 GHz
