@@ -42,8 +42,12 @@ What changed for the grade (runs 27 to 29):
      - run 30 (commit ``ca926d1``): SIGNOFF PASS, 29 checks passed, the
        frozen check among them
    * - release run
-     - run 31 (commit ``49f427e``)
-     - run 31 (commit ``49f427e``)
+     - run 31 (commit ``49f427e``): SIGNOFF PASS with the release bars, 29
+       checks passed (``record`` compared with run 16), nothing open; every
+       own check passed; the final DEF equals release 1.1's
+     - run 31: SIGNOFF PASS with the release bars, 30 checks passed
+       (``frozen`` clean, ``record`` compared with run 30), nothing open;
+       every own check passed
    * - setup slack
      - +28.9 ps at SS
      - +9.2 ps at SS (``key_data[93]``)
@@ -83,8 +87,10 @@ What was run for 1.2
   SS against its budget (1.1: 2.4 ps).
 - Run 31, the release run, in a fresh clone of ``49f427e``: ``make signoff
   GRADE=1600 SIGNOFF_FLAGS=--release`` and ``make signoff
-  SIGNOFF_FLAGS=--release`` (1.0), in that order (record
-  ``runs/31_release.rst``).
+  SIGNOFF_FLAGS=--release`` (1.0), in that order, each SIGNOFF PASS with the
+  release bars and every own check passing (record ``runs/31_release.rst``).
+  The hand-off views were not built again in that clone; run 30 built and
+  checked them from the same layouts.
 - CI (``.ci/run``) on a clean checkout of ``3f11ef7``, with an empty ``HOME``
   and run 30 alongside, passed every step in 28 min 6 s.
 

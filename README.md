@@ -35,9 +35,13 @@ of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 - Release 1.0 at 680 ps stays as released (runs 16 to 18): its RTL,
   constraints and flow build the same layout, byte for byte in run 30, and its
   figures are recorded under `ilex_epu`.
-- The release run of 1.2 (run 31, record `runs/31_release.rst`) repeats both
-  from another fresh clone with the release bars. The release notes
-  (`doc/release_notes.rst`) say what was and was not run.
+- The release run of 1.2 (run 31, commit `49f427e`, record
+  `runs/31_release.rst`) repeated both from another fresh clone with the
+  release bars: SIGNOFF PASS for the grade with 30 checks passed and for 1.0
+  with 29, each with its record compared and nothing open, and every own
+  check passing on both layouts. Run 30 built and checked both grades' hand-off
+  views from the same layouts. The release notes (`doc/release_notes.rst`)
+  say what was and was not run.
 - Release 1.1's grade (release commit `f7e33f3`, runs 24 and 25) had 503 of
   its 531 pins elsewhere along their edges than 1.0's. It is superseded by
   1.2's grade and is still built from that commit.
