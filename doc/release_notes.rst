@@ -92,7 +92,8 @@ What was run for 1.2
   The hand-off views were not built again in that clone; run 30 built and
   checked them from the same layouts.
 - CI (``.ci/run``) on a clean checkout of ``3f11ef7``, with an empty ``HOME``
-  and run 30 alongside, passed every step in 28 min 6 s.
+  and run 30 alongside, passed every step in 28 min 6 s, and on ``ef0de53``,
+  alone, in 33 min 53 s.
 
 What was not run for 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

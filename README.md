@@ -164,10 +164,10 @@ sign-off check on the placed design and the floorplan check; then for the
 layout through detailed routing and the hold ECO to GDS, the flow's figures,
 the routed netlist's equivalence check, sign-off's frozen comparison of its
 pins and outline with 1.0's layout, and the early check. The grade's bench
-is not run in CI; its sign-off runs it. On commit `3f11ef7`, with an empty
-`HOME` and the sign-off run 30 alongside, it passed every step in 28 min 6 s
-on this machine. On `3f3f984`, before the frozen comparison and with no other
-run alongside, it took 30 min 28 s.
+is not run in CI; its sign-off runs it. On commit `ef0de53`, with an empty
+`HOME` and no other run alongside, it passed every step in 33 min 53 s on this
+machine; on `3f11ef7`, beside the sign-off run 30, in 28 min 6 s. On
+`3f3f984`, before the frozen comparison, it took 30 min 28 s.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
