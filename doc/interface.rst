@@ -13,6 +13,11 @@ The number formats, the rounding points and the exact definition of each
 result bit are given in the Ilex-EPU specification (section Arithmetic). This
 note covers what is seen at the ports and registers.
 
+Two revisions of the block exist, and ID tells them apart. Revision 0 is
+releases 1.0 to 1.2. Revision 1 is the same layout with ECO 1, which adds
+STATUS.STOPPED (release 1.3). Everything below holds for both revisions unless
+a field names one.
+
 Ports
 -----
 
@@ -266,7 +271,7 @@ and IDLE and BUSY transfers get a zero-wait OKAY.
      - ID
      - RO
      - fabric
-     - 0x4550_5500 + ``LANES`` (0x4550_5502 at two lanes)
+     - bits 31:8 0x4550_55, bits 7:4 REVISION, bits 3:0 ``LANES`` (0x4550_5502 in revision 0 and 0x4550_5512 in revision 1, at two lanes)
    * - 0x004
      - CTRL
      - RW
@@ -276,7 +281,7 @@ and IDLE and BUSY transfers get a zero-wait OKAY.
      - STATUS
      - RO, W1C
      - core
-     - bit 0 IDLE (RO), bit 1 CT_LAST_ERR, bit 2 KEY_LAST_ERR, bit 3 DONE (W1C)
+     - bit 0 IDLE (RO), bit 1 CT_LAST_ERR, bit 2 KEY_LAST_ERR, bit 3 DONE (W1C), bit 4 STOPPED (RO, revision 1; reads 0 in revision 0)
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -338,6 +343,9 @@ TABLE_DATA0 to TABLE_DATA3 keep 24 bits and read back sign-extended from bit 23.
    * - STATUS.IDLE
      - 1 once the engine is out of reset
      - ``core_rst_n``
+   * - STATUS.STOPPED
+     - 1 once the engine is out of reset, until RUN = 1 has crossed
+     - ``core_rst_n``
    * - PRODUCT_COUNT
      - 0
      - ``core_rst_n``
@@ -355,6 +363,27 @@ The fields in detail:
   STATUS.DONE is set when a product's last result beat is accepted. The three
   bits stay set until a write with a 1 in that bit position clears them. A 0
   leaves the bit as it is.
+- STATUS.STOPPED (revision 1) is 1 when the engine has stopped: no product is
+  in progress and none can start until RUN = 1 reaches the core. It is the AND
+  of six core-domain states, each taken from the register named in brackets:
+
+  - RUN as seen by the core is 0 (the RUN synchronizer's output);
+  - the sequencer does not enable the decomposer (its registered enable);
+  - the decomposer's copy of that enable is 0;
+  - ``ct_tready`` is 0, and so was the ``ct_tready`` that the east-edge
+    registers sampled in the last cycle, so no beat is taken in this cycle or
+    the next;
+  - no product start is pending (the decomposer's start pulse);
+  - STATUS.IDLE is 1.
+
+  While RUN stays 0 each of these holds its value, so STOPPED stays 1 until
+  RUN = 1 has crossed, and a ciphertext on offer meanwhile waits with
+  ``ct_tready`` low. STOPPED reads 0 while the core holds RUN = 1, while a
+  product is in progress, and for the four ``core_clk`` cycles after RUN falls
+  in the core, while the enables drain. A ciphertext whose first beat is taken
+  in those cycles starts a product, and STOPPED then stays 0 until that
+  product's last result beat has been taken. STOPPED is read only, raises no
+  interrupt, and a write to it is ignored.
 - PRODUCT_COUNT counts the products whose last result beat has been accepted.
 
 Access timing
@@ -432,14 +461,20 @@ repeated once IDLE is 1. The host loads tables in this
 order:
 
 1. Write CTRL with RUN = 0.
-2. Read STATUS until IDLE is 1.
+2. Read STATUS until STOPPED is 1 (revision 1) or IDLE is 1 (revision 0).
 3. Write the entries, each as TABLE_DATA0 to TABLE_DATA3 and TABLE_CMD.
 4. Write CTRL with RUN = 1.
 
-A ciphertext that arrives while the RUN clear is still crossing can start a
-product just after the host has read IDLE = 1. The following TABLE_CMD then
-ends in ERROR and changes nothing, so a host that repeats failed commands after
-waiting for IDLE needs no other precaution.
+In revision 1, once the host has written RUN = 0 and then read STOPPED = 1,
+every TABLE_CMD up to its next write of RUN = 1 ends with OKAY, whatever the
+ciphertext and key streams offer, unless a core reset meets it (section
+Resets). No command needs to be repeated.
+
+In revision 0 a ciphertext that arrives while the RUN clear is still crossing
+can start a product just after the host has read IDLE = 1. The following
+TABLE_CMD then ends in ERROR and changes nothing, so a host that repeats failed
+commands after waiting for IDLE needs no other precaution. The host reads ID to
+learn which order applies.
 
 Interrupt
 ---------
@@ -513,7 +548,7 @@ Core reset alone
 - The key cache and the rotation controller must be reset by the same
   ``core_rst_n``, so that both streams restart at a product boundary.
 - STATUS bits 3:1 and PRODUCT_COUNT are cleared, so ``irq`` falls within four
-  ``fab_clk`` cycles.
+  ``fab_clk`` cycles. STATUS.IDLE and STATUS.STOPPED are set.
 - The fabric registers, including CTRL.RUN and the tables, are unchanged. If
   RUN is 1, the engine accepts a new ciphertext as soon as it is out of reset.
 - A core-side access gets ERROR while the fabric domain sees the core in reset,
@@ -527,7 +562,8 @@ Fabric reset alone
 - The engine keeps running. Products in progress complete and their results
   leave. Because RUN is cleared, no new ciphertext is accepted until the host
   sets RUN again.
-- STATUS, PRODUCT_COUNT and the tables are unchanged.
+- STATUS, PRODUCT_COUNT and the tables are unchanged. STATUS.STOPPED rises
+  once the cleared RUN has crossed and the products in progress are complete.
 - While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is 1 from the first edge of
   the reset and no transfer is taken.
 
@@ -582,6 +618,15 @@ First access after a reset
   core-side access whose address phase is sampled at least two ``core_clk``
   cycles plus two ``fab_clk`` cycles after ``core_rst_n`` rises is carried out.
   An earlier one may end in ERROR.
+- In revision 1, the first STATUS read that is carried out after a core reset
+  returns STOPPED = 1 if CTRL.RUN has been 0 since the reset, and STOPPED = 0
+  if it has been 1. The request reaches the core through a two-flop
+  synchronizer that leaves reset with the RUN synchronizer, so RUN has crossed
+  by the time the read is answered.
+- A STATUS read in the first ``fab_clk`` cycle after ``ahb_hresetn`` rises is
+  carried out in the core as any other. The reset has cleared CTRL.RUN, so in
+  revision 1 STOPPED reads 1 once the clear has crossed and the products in
+  progress are complete, and 0 before.
 - ``ct_tready``, ``key_ready`` and ``res_tvalid`` stay low until the reset
   synchronizer has released the engine, two ``core_clk`` edges after
   ``core_rst_n`` rises, and through the cycle that follows, because the
@@ -626,6 +671,15 @@ or resource.
    * - CTRL.RUN cleared during a product
      - The product completes and its result leaves. No further ciphertext is
        accepted after it.
+   * - CTRL.RUN falls in the core within a cycle or two of a ciphertext's
+       first beat (revision 1)
+     - A first beat taken before the enables have drained starts a product.
+       STOPPED stays 0 until that product's last result beat has been taken,
+       and then rises. A beat offered later waits with ``ct_tready`` low.
+   * - CTRL.RUN written to 1 while the host polls STOPPED (revision 1)
+     - A read whose request reaches the core before RUN = 1 has crossed returns
+       STOPPED = 1, and a later one 0. A TABLE_CMD after the write of RUN = 1
+       may end in ERROR, as in revision 0.
    * - a STATUS write clears a bit in the same cycle in which the core sets it
      - The set wins and the bit stays 1, so no event is lost.
    * - two STATUS events of the same kind before the host clears the bit
