@@ -8,6 +8,10 @@ CHECKS_MACROS    = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 CHECKS_SYNTH    ?= $(CURDIR)/$(GRADE_BUILD)/synth/ilex_epu.v
 CHECKS_FINAL    ?= $(CURDIR)/$(GRADE_BUILD)/layout/results/asap7/ilex_epu/base/6_final.v
 CHECKS_SIM       = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
+# An ECO's checks name its patched copy, its final layout and its sign-off folder.
+CHECKS_COPY     ?= .
+CHECKS_DEF      ?= $(CURDIR)/$(GRADE_BUILD)/layout/final/ilex_epu.def
+CHECKS_SIGNOFF  ?= $(CURDIR)/build/signoff/$(GRADE_NAME)
 
 .PHONY: checks check-idle-fault check-clock-stop-fault check-xrtl check-xrtl-fault check-xnetlist check-xfinal check-vt check-vt-synth check-vt-selftest \
 	check-scan check-scan-selftest check-clock-tree check-clock-tree-selftest check-clock-gating check-clock-gating-selftest
@@ -38,7 +42,7 @@ XCHECK_fabric_first  = +order=fabric_first +free_cycles=20 +stall=200
 XCHECK_data_unknown  = +order=together +free_cycles=20 +data_unknown=1
 
 # $(1) run, $(2) simulator inputs, $(3) log folder
-xcheck_run = $(CHECKS_SIM) $(2) tb/ilex_epu_xcheck.sv --top ilex_epu_xcheck $(XCHECK_$(1)) \
+xcheck_run = $(CHECKS_SIM) $(2) $(CHECKS_COPY)/tb/ilex_epu_xcheck.sv --top ilex_epu_xcheck $(XCHECK_$(1)) \
 		> $(3)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(3)/$(1).log; then \
 		echo "four-state $(1): pass"; \
@@ -49,7 +53,7 @@ xcheck_run = $(CHECKS_SIM) $(2) tb/ilex_epu_xcheck.sv --top ilex_epu_xcheck $(XC
 
 check-xrtl:
 	@mkdir -p $(CHECKS_DIR)/xrtl
-	python3 scripts/rtl_files.py > $(CHECKS_DIR)/xrtl/rtl.f
+	python3 scripts/rtl_files.py --root $(CHECKS_COPY) > $(CHECKS_DIR)/xrtl/rtl.f
 	@failed=0; \
 	$(foreach run,$(XCHECK_RUNS),$(call xcheck_run,$(run),-f $(CHECKS_DIR)/xrtl/rtl.f tb/models/*.v,$(CHECKS_DIR)/xrtl)) \
 	echo "four-state RTL: $$failed of $(words $(XCHECK_RUNS)) runs failed"; test $$failed -eq 0
@@ -59,7 +63,7 @@ XCHECK_FAULT = tests/faults/decomposer_count_reset.patch
 check-xrtl-fault:
 	rm -rf $(CHECKS_DIR)/fault
 	mkdir -p $(CHECKS_DIR)/fault
-	cp -r rtl $(CHECKS_DIR)/fault/rtl
+	cp -r $(CHECKS_COPY)/rtl $(CHECKS_DIR)/fault/rtl
 	patch -p1 -d $(CHECKS_DIR)/fault < $(XCHECK_FAULT)
 	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/fault > $(CHECKS_DIR)/fault/rtl.f
 	@failed=0; \
@@ -77,11 +81,11 @@ IDLE_FAULT = tests/faults/bank_request_idle.patch
 check-idle-fault:
 	rm -rf $(CHECKS_DIR)/idle_fault
 	mkdir -p $(CHECKS_DIR)/idle_fault
-	cp -r rtl $(CHECKS_DIR)/idle_fault/rtl
+	cp -r $(CHECKS_COPY)/rtl $(CHECKS_DIR)/idle_fault/rtl
 	patch -p1 -d $(CHECKS_DIR)/idle_fault < $(IDLE_FAULT)
 	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/idle_fault > $(CHECKS_DIR)/idle_fault/rtl.f
 	@if $(CHECKS_SIM) -f $(CHECKS_DIR)/idle_fault/rtl.f tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-		tb/models/icg_model.v tb/ilex_epu_tb.sv --top ilex_epu_tb +test=workload +period_ns=0.68 \
+		tb/models/icg_model.v $(CHECKS_COPY)/tb/ilex_epu_tb.sv --top ilex_epu_tb +test=workload +period_ns=0.68 \
 		> $(CHECKS_DIR)/idle_fault/workload.log 2>&1; then \
 		echo "testbench passed $(IDLE_FAULT)"; exit 1; \
 	elif grep -q 'g_bank\[2\].u_sram.u_macro.*while the engine is idle' $(CHECKS_DIR)/idle_fault/workload.log; then \
@@ -98,11 +102,11 @@ CLOCK_STOP_FAULT = tests/faults/lane_clock_ungated.patch
 check-clock-stop-fault:
 	rm -rf $(CHECKS_DIR)/clock_stop_fault
 	mkdir -p $(CHECKS_DIR)/clock_stop_fault
-	cp -r rtl $(CHECKS_DIR)/clock_stop_fault/rtl
+	cp -r $(CHECKS_COPY)/rtl $(CHECKS_DIR)/clock_stop_fault/rtl
 	patch -p1 -d $(CHECKS_DIR)/clock_stop_fault < $(CLOCK_STOP_FAULT)
 	python3 scripts/rtl_files.py --root $(CHECKS_DIR)/clock_stop_fault > $(CHECKS_DIR)/clock_stop_fault/rtl.f
 	@if $(CHECKS_SIM) -f $(CHECKS_DIR)/clock_stop_fault/rtl.f tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-		tb/models/icg_model.v tb/ilex_epu_tb.sv --top ilex_epu_tb +test=workload +period_ns=0.68 \
+		tb/models/icg_model.v $(CHECKS_COPY)/tb/ilex_epu_tb.sv --top ilex_epu_tb +test=workload +period_ns=0.68 \
 		> $(CHECKS_DIR)/clock_stop_fault/workload.log 2>&1; then \
 		echo "testbench passed $(CLOCK_STOP_FAULT)"; exit 1; \
 	elif grep -q 'g_lane\[1\].u_lane.u_scratch.u_macro wd_in changed' $(CHECKS_DIR)/clock_stop_fault/workload.log; then \
@@ -159,7 +163,7 @@ check-scan:
 		--output $(SCAN_WORK)/chains.args
 	python3 scripts/cell_models.py $(SCAN_NETLIST) --kit $(CHECKS_KIT) --models $(CHECKS_MACROS) \
 		--output $(SCAN_WORK)/cells.v --list $(SCAN_WORK)/cells.f
-	$(CHECKS_SIM) -nospecify -f $(SCAN_WORK)/cells.f $(SCAN_NETLIST) tb/ilex_epu_scan_tb.sv \
+	$(CHECKS_SIM) -nospecify -f $(SCAN_WORK)/cells.f $(SCAN_NETLIST) $(CHECKS_COPY)/tb/ilex_epu_scan_tb.sv \
 		--top ilex_epu_scan_tb -f $(SCAN_WORK)/chains.args > $(SCAN_WORK)/shift.log 2>&1 \
 		|| { grep 'wrong [1-9]\|SCAN FAIL\|rror' $(SCAN_WORK)/shift.log | head -20; exit 1; }
 	@grep '^SCAN chain' $(SCAN_WORK)/shift.log
@@ -194,8 +198,8 @@ check-scan-selftest:
 # A session takes about ten seconds, so one that runs into the time-out has stalled, and fails.
 CLOCK_TREE_DIR     = $(CHECKS_DIR)/clock_tree
 CLOCK_TREE_TIMEOUT ?= 300
-CLOCK_TREE_RUN     = FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_DEF=$(CURDIR)/$(GRADE_BUILD)/layout/final/ilex_epu.def \
-	CLOCK_TREE_SIGNOFF=$(CURDIR)/build/signoff/$(GRADE_NAME) timeout -k 10 $(CLOCK_TREE_TIMEOUT) \
+CLOCK_TREE_RUN     = FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_DEF=$(CHECKS_DEF) \
+	CLOCK_TREE_SIGNOFF=$(CHECKS_SIGNOFF) timeout -k 10 $(CLOCK_TREE_TIMEOUT) \
 	laypnr -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree_report.tcl
 
 # $(1) log; sets status to the session's exit status
@@ -216,7 +220,7 @@ check-clock-tree:
 
 # A missing SPEF, a SPEF without the clock nets and a lowered skew aim must fail, and generous aims must
 # pass, so that the skew failure comes from the comparison itself.
-CLOCK_TREE_SPEF_SS = $(CURDIR)/build/signoff/$(GRADE_NAME)/parasitics/SS.spef
+CLOCK_TREE_SPEF_SS = $(CHECKS_SIGNOFF)/parasitics/SS.spef
 
 check-clock-tree-selftest:
 	@mkdir -p $(CLOCK_TREE_DIR)

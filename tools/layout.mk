@@ -112,3 +112,34 @@ layout-doc-pictures:
 	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/6_final_units.png -resize 1000x -background black -gravity south -splice 0x30 \
 	  -font DejaVu-Sans -pointsize 15 -gravity southwest $(UNIT_LEGEND) -colors 64 PNG8:doc/layout$(PICTURE_SUFFIX).png
 	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/5_1_grt_congestion.png -resize 1000x -colors 64 PNG8:runs/congestion_grt$(PICTURE_SUFFIX).png
+
+# ECO 1
+# The ECO script edits the released routed database into a flow variant of its own, whose final report and GDS
+# merge then write the final views as the released layout's were written. It runs again when the script or the
+# released layout changes content.
+ECO_VARIANT  := eco1
+ECO_RESULTS   = $(LAYOUT_WORK)/results/asap7/ilex_epu/$(ECO_VARIANT)
+ECO_FINAL     = $(CURDIR)/$(GRADE_BUILD)/layout/final_$(ECO_VARIANT)
+ECO_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) \
+	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL)/ilex_epu.def
+
+$(eval $(call content_stamp,$(LAYOUT_WORK)/$(ECO_VARIANT).sha,flow/eco1.tcl $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.sdc,))
+
+$(ECO_FINAL)/ilex_epu.def: $(LAYOUT_WORK)/$(ECO_VARIANT).sha
+	rm -rf $(ECO_RESULTS) $(LAYOUT_WORK)/logs/asap7/ilex_epu/$(ECO_VARIANT) \
+	       $(LAYOUT_WORK)/reports/asap7/ilex_epu/$(ECO_VARIANT) $(LAYOUT_WORK)/objects/asap7/ilex_epu/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_MAKE) ECO_START_VARIANT=$(LAYOUT_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ECO_MAKE) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/ilex_epu.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/ilex_epu.v
+	cp $(ECO_RESULTS)/6_final.def $@

@@ -62,6 +62,12 @@ LAYOUT_NETLIST_FINAL = $(LAYOUT_RESULTS)/6_final.v
 $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv,$(SYNTH_DIR)/ilex_epu.v,))
 $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv_layout,$(LAYOUT_NETLIST_FINAL),scan_out))
 
+# ECO 1: the ECO'd netlist against the patched RTL, which the calling make names in RTL_FILES, with the hints of the
+# synthesis that the released layout came from.
+.PHONY: eco-equiv-layout-run
+eco-equiv-layout-run: $(GRADE_BUILD)/eco1_equiv_layout/pass
+$(eval $(call equiv_rule,$(GRADE_BUILD)/eco1_equiv_layout,$(ECO_RESULTS)/6_final.v,scan_out))
+
 # HAND-OFF VIEWS
 # Timing views come from the routed database, one corner a session. The slow session also extracts the SPEF
 # and writes the abstract, which the other corners read.
