@@ -18,7 +18,7 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth equiv equiv-layout layout early signoff handoff handoff-views handoff-checks hold-report clean FORCE
+.PHONY: all test synth equiv equiv-layout eco-equiv-layout layout early signoff handoff handoff-views handoff-checks hold-report clean FORCE
 
 all: synth
 
@@ -109,10 +109,76 @@ early: synth
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/ilex_epu.v; \
 	fi
 
-# SIGNOFF_FLAGS takes --record or --release.
+# SIGNOFF_FLAGS takes --record or --release. The released layout is signed off first, then ECO 1 on it.
 signoff: $(FOOTPRINT_START) layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eco-signoff
+
+# ECO 1
+# STATUS.STOPPED and revision 1 in ID go onto the released layouts as a functional ECO, and the released RTL,
+# testbench, constraints and flow stay as they are. make applies eco/eco1.patch to a copy of rtl/ and tb/ under
+# build/eco1, synthesizes that copy once as the reference of both grades' ECO'd netlists, and runs flow/eco1.tcl
+# on the grade's routed database. Each grade's ECO has a sign-off configuration of its own.
+ECO_COPY := build/eco1
+ECO_PATCH := eco/eco1.patch
+ECO_DESIGN := eco/design_eco1.json
+ECO_DESIGN_GRADE := eco/design_1600_eco1.json
+ECO_CASES := +test=stopped +test=stop_race +test=stop_rerun +test=stop_resets
+ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_COPY)/synth
+ECO_SIGNOFF_CONFIG := signoff/$(GRADE_NAME)_eco1.toml
+ECO_SOURCES := $(ECO_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v))
+
+.PHONY: eco-source eco-design eco-design-check eco-synth eco-equiv eco-signoff eco-checks
+$(eval $(call content_stamp,$(ECO_COPY)/inputs.sha,$(ECO_SOURCES),))
+
+$(ECO_COPY)/patched: $(ECO_COPY)/inputs.sha
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	cp -r rtl tb $(ECO_COPY)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
+	touch $@
+
+eco-source: $(ECO_COPY)/patched
+
+# The ECO's design descriptions are generated from the released one. A copy without the ECO's own bench cases
+# must fail the comparison.
+ECO_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(ECO_DESIGN) --copy $(ECO_COPY) $(addprefix --case ,$(ECO_CASES))
+ECO_GRADE_WRITE = python3 scripts/grade_design.py $(ECO_DESIGN) $(ECO_DESIGN_GRADE) --period-ns 0.625
+
+eco-design:
+	$(ECO_DESIGN_WRITE)
+	$(ECO_GRADE_WRITE)
+
+eco-design-check:
+	$(ECO_DESIGN_WRITE) --check
+	$(ECO_GRADE_WRITE) --check
+	@mkdir -p $(ECO_COPY)
+	grep -v '"+test=stop' $(ECO_DESIGN) > $(ECO_COPY)/released_cases.json
+	@if python3 scripts/eco_design.py design.json $(ECO_COPY)/released_cases.json --copy $(ECO_COPY) \
+	  $(addprefix --case ,$(ECO_CASES)) --check; \
+	then echo "ECO description check passed a copy without the ECO's bench cases"; exit 1; \
+	else echo "ECO description check fails on a copy without the ECO's bench cases, as it must"; fi
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth GRADE=1470 SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The patched synthesis against the patched RTL, and the grade's ECO'd netlist against the patched RTL.
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory equiv GRADE=1470 SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-equiv-layout: eco-source eco-layout
+	$(MAKE) --no-print-directory eco-equiv-layout-run RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-signoff: eco-synth eco-layout
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-checks
+
+# The project's own checks on the ECO'd layout, with the patched copy's RTL and testbench.
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(CURDIR)/$(GRADE_BUILD)/checks_eco1 CHECKS_COPY=$(ECO_COPY) \
+	  CHECKS_SYNTH=$(CURDIR)/$(ECO_SYNTH_DIR)/ilex_epu.v CHECKS_FINAL=$(ECO_RESULTS)/6_final.v \
+	  CHECKS_DEF=$(ECO_FINAL)/ilex_epu.def CHECKS_SIGNOFF=$(CURDIR)/build/signoff/$(GRADE_NAME)_eco1
 
 # HAND-OFF
 # GDS, LEF, netlist, the fixed-point model, and SPEF, Liberty and both modes' constraints at three corners.
