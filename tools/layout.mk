@@ -137,6 +137,7 @@ $(ECO_FINAL)/ilex_epu.def: $(LAYOUT_WORK)/$(ECO_VARIANT).sha
 	mkdir -p $(ECO_RESULTS)
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_MAKE) ECO_START_VARIANT=$(LAYOUT_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ECO_MAKE) do-6_final.sdc do-6_report do-gds
 	mkdir -p $(ECO_FINAL)
