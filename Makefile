@@ -195,6 +195,15 @@ handoff: $(HANDOFF_FROM_FLOW)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-checks
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco-handoff
+
+# The ECO'd layout's views, from the ECO's variant of the flow, beside the released ones. Their LEF must equal
+# release 1.0's, so the footprint check runs for both grades.
+.PHONY: eco-handoff
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory handoff-views handoff-checks HANDOFF_LAYOUT=$(ECO_RESULTS) \
+	  HANDOFF_DIR=$(CURDIR)/$(GRADE_BUILD)/handoff_eco1 HANDOFF_FOOTPRINT_CHECK=1
+	ls -l $(GRADE_BUILD)/handoff_eco1
 
 .NOTPARALLEL: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
@@ -281,7 +290,8 @@ handoff-selftest-pins:
 # Footprint: the grade's LEF against release 1.0's, which make handoff GRADE=1470 writes. Copies of 1.0's LEF
 # with key_valid moved 0.96 um along its edge, the first VDD strap left out, and the die 0.054 um wider must
 # each fail.
-ifeq ($(GRADE),1600)
+HANDOFF_FOOTPRINT_CHECK ?= $(filter 1600,$(GRADE))
+ifneq ($(HANDOFF_FOOTPRINT_CHECK),)
 HANDOFF_CHECKS += handoff-check-footprint handoff-selftest-footprint
 endif
 .PHONY: handoff-check-footprint handoff-selftest-footprint
