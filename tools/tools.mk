@@ -68,6 +68,22 @@ $(eval $(call equiv_rule,$(SYNTH_DIR)/equiv_layout,$(LAYOUT_NETLIST_FINAL),scan_
 eco-equiv-layout-run: $(GRADE_BUILD)/eco1_equiv_layout/pass
 $(eval $(call equiv_rule,$(GRADE_BUILD)/eco1_equiv_layout,$(ECO_RESULTS)/6_final.v,scan_out))
 
+# ECO 1: the ECO'd netlist against the patched synthesis, both without their scan outputs, with the patched
+# synthesis's hints. The macros stay boxes, as the released netlist's proof lists them.
+ECO_EQUIV_SYNTH = $(GRADE_BUILD)/eco1_equiv_synth
+$(ECO_EQUIV_SYNTH)/pass: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/ilex_epu.v $(EQUIV_JOB) $(SYNTH_DIR)/equiv_layout/pass
+	rm -rf $(ECO_EQUIV_SYNTH)
+	mkdir -p $(ECO_EQUIV_SYNTH)/in
+	cp $(SYNTH_DIR)/equiv_layout/in/ref.v.boxes $(ECO_EQUIV_SYNTH)/in/ref.v.boxes
+	python3 tools/drop_outputs.py $(ECO_SYNTH_DIR)/ilex_epu.v $(ECO_EQUIV_SYNTH)/in/ref.v ilex_epu scan_out
+	python3 tools/drop_outputs.py $(ECO_RESULTS)/6_final.v $(ECO_EQUIV_SYNTH)/in/netlist.v ilex_epu scan_out
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints $(ECO_EQUIV_SYNTH)/in/
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|'in/stages', 'in/hints'|" $(EQUIV_JOB) > $(ECO_EQUIV_SYNTH)/job.yaml
+	cd "$$(realpath $(ECO_EQUIV_SYNTH))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 5 run.log; echo "equivalence check of $(ECO_RESULTS)/6_final.v with the patched synthesis failed"; exit 1; }
+	tail -n 1 $(ECO_EQUIV_SYNTH)/run.log
+	touch $@
+
 # HAND-OFF VIEWS
 # Timing views come from the routed database, one corner a session. The slow session also extracts the SPEF
 # and writes the abstract, which the other corners read.
