@@ -12,6 +12,9 @@ RTL_LIBRARY := $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.v,$(RTL_DIRS))
 SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := $(GRADE_BUILD)/synth
+# ECO 1's patched copy of the RTL and testbench, and its synthesis
+ECO_COPY := build/eco1
+ECO_SYNTH_DIR := $(ECO_COPY)/synth
 HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 # The routed layout that the views come from: the flow's own results unless a folder with the same files is named.
@@ -120,17 +123,15 @@ signoff: $(FOOTPRINT_START) layout
 # testbench, constraints and flow stay as they are. make applies eco/eco1.patch to a copy of rtl/ and tb/ under
 # build/eco1, synthesizes that copy once as the reference of both grades' ECO'd netlists, and runs flow/eco1.tcl
 # on the grade's routed database. Each grade's ECO has a sign-off configuration of its own.
-ECO_COPY := build/eco1
 ECO_PATCH := eco/eco1.patch
 ECO_DESIGN := eco/design_eco1.json
 ECO_DESIGN_GRADE := eco/design_1600_eco1.json
 ECO_CASES := +test=stopped +test=stop_race +test=stop_rerun +test=stop_resets
 ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(RTL_FILES))
-ECO_SYNTH_DIR := $(ECO_COPY)/synth
 ECO_SIGNOFF_CONFIG := signoff/$(GRADE_NAME)_eco1.toml
 ECO_SOURCES := $(ECO_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v))
 
-.PHONY: eco-source eco-design eco-design-check eco-synth eco-equiv eco-signoff eco-checks
+.PHONY: eco-source eco-design eco-design-check eco-synth eco-equiv eco-equiv-synth eco-signoff eco-checks
 $(eval $(call content_stamp,$(ECO_COPY)/inputs.sha,$(ECO_SOURCES),))
 
 $(ECO_COPY)/patched: $(ECO_COPY)/inputs.sha
@@ -169,6 +170,9 @@ eco-equiv: eco-synth
 
 eco-equiv-layout: eco-source eco-layout
 	$(MAKE) --no-print-directory eco-equiv-layout-run RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-equiv-synth: eco-synth eco-layout equiv-layout
+	$(MAKE) --no-print-directory $(GRADE_BUILD)/eco1_equiv_synth/pass
 
 eco-signoff: eco-synth eco-layout
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
