@@ -16,7 +16,9 @@ note covers what is seen at the ports and registers.
 Two revisions of the block exist, and ID tells them apart. Revision 0 is
 releases 1.0 to 1.2. Revision 1 is the same layout with ECO 1, which adds
 STATUS.STOPPED (release 1.3). Everything below holds for both revisions unless
-a field names one.
+a field names one. LANES is ID bits 3:0 in both revisions. Software that took
+LANES from ID bits 7:0, or as ID minus 0x4550_5500, reads 17 to 19 from a
+revision 1 block and must mask bits 3:0.
 
 Ports
 -----
@@ -356,25 +358,30 @@ The fields in detail:
   boundaries, so clearing it stops ``ct_tready`` after the ciphertext in
   progress and never cuts a product short. It reaches the sequencer through a
   two-flop synchronizer within three ``core_clk`` cycles after the write ends.
+  The enables behind it drain in three more edges, so a ciphertext whose first
+  beat is taken by the third ``core_clk`` edge after RUN falls in the core
+  still starts a product, and no later one does.
 - STATUS.IDLE is 1 when no product is in progress. A product is in progress
   from its first accepted ciphertext beat until its last result beat has been
-  accepted. IDLE follows both events two ``core_clk`` cycles later.
+  accepted. IDLE falls two ``core_clk`` cycles after the edge that takes the
+  first beat, and rises at the edge after the one that takes the last result
+  beat.
 - STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker.
   STATUS.DONE is set when a product's last result beat is accepted. The three
   bits stay set until a write with a 1 in that bit position clears them. A 0
   leaves the bit as it is.
 - STATUS.STOPPED (revision 1) is 1 when the engine has stopped: no product is
   in progress and none can start until RUN = 1 reaches the core. It is the AND
-  of six core-domain states, each taken from the register named in brackets:
+  of seven core-domain register states:
 
   - RUN as seen by the core is 0 (the RUN synchronizer's output);
   - the sequencer does not enable the decomposer (its registered enable);
-  - the decomposer's copy of that enable is 0;
-  - ``ct_tready`` is 0, and so was the ``ct_tready`` that the east-edge
-    registers sampled in the last cycle, so no beat is taken in this cycle or
-    the next;
-  - no product start is pending (the decomposer's start pulse);
-  - STATUS.IDLE is 1.
+  - the decomposer's registered copy of that enable is 0;
+  - ``ct_tready`` is 0 (its register), so no beat is taken at the next edge;
+  - the copy of ``ct_tready`` that the east-edge registers took at the last
+    edge is 0, so no beat taken at that edge is still to be counted;
+  - no product start is pending (the decomposer's start pulse register);
+  - STATUS.IDLE is 1 (its register).
 
   While RUN stays 0 each of these holds its value, so STOPPED stays 1 until
   RUN = 1 has crossed, and a ciphertext on offer meanwhile waits with
@@ -520,8 +527,8 @@ The engine is idle while no product is in progress. Counted in ``core_clk``
 edges, an idle time starts at the edge after the one that takes a product's
 last result beat, unless another product has started by then, or at the first
 edge after ``core_rst_n`` rises. It lasts up to and including the edge that
-takes the first beat of the next ciphertext. STATUS.IDLE shows the same state
-two cycles later.
+takes the first beat of the next ciphertext. STATUS.IDLE rises at the first
+edge of an idle time and falls two edges after its last.
 
 While the engine is idle, no SRAM macro is selected, except the factor tables
 by a table command (a write to TABLE_CMD). Each lane's datapath clock is
@@ -548,7 +555,9 @@ Core reset alone
 - The key cache and the rotation controller must be reset by the same
   ``core_rst_n``, so that both streams restart at a product boundary.
 - STATUS bits 3:1 and PRODUCT_COUNT are cleared, so ``irq`` falls within four
-  ``fab_clk`` cycles. STATUS.IDLE and STATUS.STOPPED are set.
+  ``fab_clk`` cycles. STATUS.IDLE and STATUS.STOPPED are set. If CTRL.RUN
+  is 1, STOPPED is cleared again when RUN has crossed, before any read can be
+  answered.
 - The fabric registers, including CTRL.RUN and the tables, are unchanged. If
   RUN is 1, the engine accepts a new ciphertext as soon as it is out of reset.
 - A core-side access gets ERROR while the fabric domain sees the core in reset,
@@ -560,10 +569,12 @@ Fabric reset alone
 - CTRL, IRQ_ENABLE and TABLE_DATA0 to TABLE_DATA3 are cleared and ``irq``
   falls at the first ``fab_clk`` edge of the reset.
 - The engine keeps running. Products in progress complete and their results
-  leave. Because RUN is cleared, no new ciphertext is accepted until the host
-  sets RUN again.
+  leave. A ciphertext whose first beat is taken by the third ``core_clk`` edge
+  after the cleared RUN reaches the core still starts a product, which
+  completes. No later ciphertext is accepted until the host sets RUN again.
 - STATUS, PRODUCT_COUNT and the tables are unchanged. STATUS.STOPPED rises
-  once the cleared RUN has crossed and the products in progress are complete.
+  once the cleared RUN has crossed and the last product in progress, including
+  one started in those three edges, has delivered its last result beat.
 - While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is 1 from the first edge of
   the reset and no transfer is taken.
 
@@ -669,17 +680,18 @@ or resource.
        reached the core, the command is still carried out there and its answer
        is discarded. The crossing is idle when ``ahb_hresetn`` rises.
    * - CTRL.RUN cleared during a product
-     - The product completes and its result leaves. No further ciphertext is
-       accepted after it.
-   * - CTRL.RUN falls in the core within a cycle or two of a ciphertext's
-       first beat (revision 1)
-     - A first beat taken before the enables have drained starts a product.
-       STOPPED stays 0 until that product's last result beat has been taken,
-       and then rises. A beat offered later waits with ``ct_tready`` low.
+     - The product completes and its result leaves. A waiting ciphertext whose
+       first beat is taken within three ``core_clk`` edges after RUN falls in
+       the core still starts a product. No later ciphertext is accepted.
+   * - CTRL.RUN falls in the core no more than three ``core_clk`` edges before
+       the edge that takes a ciphertext's first beat, or later (revision 1)
+     - The beat starts a product. STOPPED stays 0 until that product's last
+       result beat has been taken, and then rises. A beat offered later waits
+       with ``ct_tready`` low.
    * - CTRL.RUN written to 1 while the host polls STOPPED (revision 1)
-     - A read whose request reaches the core before RUN = 1 has crossed returns
-       STOPPED = 1, and a later one 0. A TABLE_CMD after the write of RUN = 1
-       may end in ERROR, as in revision 0.
+     - With one AHB-Lite master a poll cannot overlap the write. Every STATUS
+       read after the write returns STOPPED = 0 and every read before it 1. A
+       TABLE_CMD after the write of RUN = 1 may end in ERROR, as in revision 0.
    * - a STATUS write clears a bit in the same cycle in which the core sets it
      - The set wins and the bit stays 1, so no event is lost.
    * - two STATUS events of the same kind before the host clears the bit

@@ -11,6 +11,14 @@ the two half-products are recombined in the time domain with exact carries.
 
 Ports, streams and registers are specified in the Ilex-EPU interface.
 
+Two revisions share the arithmetic below. Revision 1 (ECO 1, release 1.3)
+adds STATUS.STOPPED, which tells the host that the engine has stopped and will
+start no product until RUN is set again, and gives the revision in ID bits
+7:4. The interface (section Registers) defines STOPPED from the engine's
+registers, with its reset value and the first reads after each reset. It is
+made as a functional ECO on the released layouts, from a patch of the RTL
+(``eco/eco1.patch``), so ``rtl/`` stays revision 0.
+
 Function
 --------
 
