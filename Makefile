@@ -126,7 +126,9 @@ signoff: $(FOOTPRINT_START) layout
 ECO_PATCH := eco/eco1.patch
 ECO_DESIGN := eco/design_eco1.json
 ECO_DESIGN_GRADE := eco/design_1600_eco1.json
-ECO_CASES := +test=stopped +test=stop_race +test=stop_rerun +test=stop_resets
+# The bench takes at most twelve runs, so each of the ECO's four tests follows a released run's own test.
+ECO_EXTEND := --extend "+test=monomial" "+then=stop_rerun" --extend "+test=extremes" "+then=stop_resets" \
+	--extend "+test=markers" "+then=stop_race" --extend "+test=ahb" "+then=stopped"
 ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/$(GRADE_NAME)_eco1.toml
 ECO_SOURCES := $(ECO_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v))
@@ -144,7 +146,7 @@ eco-source: $(ECO_COPY)/patched
 
 # The ECO's design descriptions are generated from the released one. A copy without the ECO's own bench cases
 # must fail the comparison.
-ECO_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(ECO_DESIGN) --copy $(ECO_COPY) $(addprefix --case ,$(ECO_CASES))
+ECO_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(ECO_DESIGN) --copy $(ECO_COPY) $(ECO_EXTEND)
 ECO_GRADE_WRITE = python3 scripts/grade_design.py $(ECO_DESIGN) $(ECO_DESIGN_GRADE) --period-ns 0.625
 
 eco-design:
@@ -155,9 +157,8 @@ eco-design-check:
 	$(ECO_DESIGN_WRITE) --check
 	$(ECO_GRADE_WRITE) --check
 	@mkdir -p $(ECO_COPY)
-	grep -v '"+test=stop' $(ECO_DESIGN) > $(ECO_COPY)/released_cases.json
-	@if python3 scripts/eco_design.py design.json $(ECO_COPY)/released_cases.json --copy $(ECO_COPY) \
-	  $(addprefix --case ,$(ECO_CASES)) --check; \
+	sed 's/ +then=[a-z_]*//' $(ECO_DESIGN) > $(ECO_COPY)/released_cases.json
+	@if python3 scripts/eco_design.py design.json $(ECO_COPY)/released_cases.json --copy $(ECO_COPY) $(ECO_EXTEND) --check; \
 	then echo "ECO description check passed a copy without the ECO's bench cases"; exit 1; \
 	else echo "ECO description check fails on a copy without the ECO's bench cases, as it must"; fi
 
@@ -174,7 +175,7 @@ eco-equiv-layout: eco-source eco-layout
 eco-equiv-synth: eco-synth eco-layout equiv-layout
 	$(MAKE) --no-print-directory $(GRADE_BUILD)/eco1_equiv_synth/pass
 
-eco-signoff: eco-synth eco-layout
+eco-signoff: eco-synth layout eco-layout
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-checks
 

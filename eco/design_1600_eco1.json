@@ -65,15 +65,15 @@
       "+test=workload +period_ns=0.625",
       "+test=stalls +seed=1 +period_ns=0.625",
       "+test=stalls +seed=2 +period_ns=0.625",
-      "+test=monomial +period_ns=0.625",
-      "+test=extremes +period_ns=0.625",
+      "+test=monomial +then=stop_rerun +period_ns=0.625",
+      "+test=extremes +then=stop_resets +period_ns=0.625",
       "+test=core_reset +period_ns=0.625",
       "+test=fabric_reset +period_ns=0.625",
       "+test=reset_sweep +period_ns=0.625",
       "+test=both_resets +seed=3 +period_ns=0.625",
       "+test=result_stall_reset +period_ns=0.625",
-      "+test=markers +period_ns=0.625",
-      "+test=ahb +period_ns=0.625"
+      "+test=markers +then=stop_race +period_ns=0.625",
+      "+test=ahb +then=stopped +period_ns=0.625"
     ]
   },
   "spec": "doc/specification.rst",

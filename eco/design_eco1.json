@@ -65,15 +65,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=monomial",
-      "+test=extremes",
+      "+test=monomial +then=stop_rerun",
+      "+test=extremes +then=stop_resets",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_sweep",
       "+test=both_resets +seed=3",
       "+test=result_stall_reset",
-      "+test=markers",
-      "+test=ahb"
+      "+test=markers +then=stop_race",
+      "+test=ahb +then=stopped"
     ]
   },
   "spec": "doc/specification.rst",
