@@ -184,3 +184,90 @@ Second review
        polynomials in the ciphertext stream.
      - Model tests that build keys from the table, and the bench's
        results against the model.
+
+ECO 1 review
+------------
+
+The definition of STATUS.STOPPED and of the revision field in ID (ECO 1) was
+reviewed before the patch was final, by a reviewer with no part in the change
+who had the requirements, the interface and the change. The reviewer worked
+RUN falling in each core cycle from six before to six after a ciphertext's
+first beat, RUN set again while the host polls, each reset alone and both
+together, scan and clock gating, and the 1.6 GHz grade, by hand and in a
+simulation of the patched RTL. No case broke the rule that a read of
+STOPPED = 1 after a write of RUN = 0 is followed only by table commands that
+end with OKAY. The findings below were faults of the interface text and of the
+ID encoding, and each is now fixed in the interface. The tests are runs of the
+ECO's bench, named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Revision 0 read LANES as ID bits 7:0. A revision-1 block at two
+       lanes reads 0x4550_5512, so such software takes 18 lanes; the
+       released bench's ID check and its workload test fail on it.
+     - medium
+     - The encoding stays. The interface states that LANES is ID bits 3:0
+       in both revisions and that revision-0 software must mask it.
+     - ``test=ahb,then=stopped`` (ID against 0x4550_5510 plus LANES from
+       bits 3:0) and ``test=workload`` (lanes from bits 3:0).
+   * - E2
+     - A fabric reset alone with RUN = 1 and the engine idle: first beats
+       taken at the second and third core edges after the cleared RUN
+       reached the core started products, although the interface said
+       that no new ciphertext is accepted.
+     - medium
+     - The interface says that a first beat taken by the third edge after
+       RUN falls in the core still starts a product, which completes, and
+       that STOPPED rises after its last result beat.
+     - ``test=extremes,then=stop_resets``: a sweep of the first beat from
+       two edges before to five after, with STOPPED judged against the
+       products still in progress and every table command after it.
+   * - E3
+     - The race window was given as a cycle or two. A first beat is taken
+       up to three edges after RUN falls in the core when the engine is
+       idle, and up to two when the ciphertext waits behind a product,
+       which also contradicted the row for RUN cleared during a product.
+     - low
+     - Both rows give the three-edge bound.
+     - ``test=markers,then=stop_race``: sweeps of the CTRL write against an
+       idle first beat and against a waiting one, each failing unless both
+       outcomes occur and the bound holds.
+   * - E4
+     - The definition named six states for seven registers and said that
+       no beat is taken in this cycle or the next, which inverts the two
+       ready registers' roles.
+     - low
+     - The seven registers are named, with what each of the two ready
+       registers rules out.
+     - Text only. The stop rule that the definition serves is checked in
+       every stop test.
+   * - E5
+     - The core reset section said that IDLE and STOPPED are set, but with
+       RUN = 1 STOPPED is cleared again before any read can be answered.
+     - low
+     - The section says so.
+     - ``test=extremes,then=stop_resets``: the first STATUS read after a
+       core reset with RUN = 0 and with RUN = 1.
+   * - E6
+     - IDLE rises one cycle after the last result beat, not two, as the
+       released text said.
+     - low
+     - The interface gives both edges of IDLE.
+     - No test checks the exact edge. The bench judges IDLE and STOPPED with
+       its settling margin.
+   * - E7
+     - The row for RUN written to 1 while the host polls implied a read
+       that could still return STOPPED = 1 after the write. With one
+       AHB-Lite master a poll cannot overlap the write.
+     - low
+     - The row says that every read after the write returns 0.
+     - ``test=monomial,then=stop_rerun`` and every race trial read STATUS
+       right after the write of RUN = 1.
