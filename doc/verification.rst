@@ -347,6 +347,77 @@ follows the ratio of the clocks. In the grade's runs that bound is therefore
 not judged: a gap of the grade's runs, which the faster core clock can only
 shorten. Every other rule is judged as at 680 ps.
 
+Revision 1 (ECO 1)
+------------------
+
+ECO 1's bench is the release's with the patch in ``eco/eco1.patch``, run on the
+patched RTL by ``eco/design_eco1.json`` and, at 625 ps,
+``eco/design_1600_eco1.json``, which ``scripts/eco_design.py`` and
+``scripts/grade_design.py`` generate from ``design.json`` (``make
+eco-design-check`` compares them, and fails on a copy without the ECO's
+tests). The bench checks ID against 0x4550_5510 plus LANES, takes LANES from
+ID bits 3:0, and judges STATUS.STOPPED on every STATUS read: STOPPED implies
+IDLE, it is 0 while a product is in progress or RUN = 1 has had time to cross,
+and it is 1 once RUN = 0 has crossed, the enables have drained and no product
+is in progress. After a read of STOPPED = 1 with RUN clear, and until the next
+write of RUN = 1, no ciphertext or key beat may be taken, every table command
+must end with OKAY unless a core reset meets it, and every STATUS read must
+show STOPPED = 1.
+
+Sign-off takes at most twelve runs, so the four stop tests follow the own test
+of four released runs: ``+then=NAME`` restarts the bench's bookkeeping and
+powers up again with both resets, as a fresh run does, and a failure in either
+part fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stop test
+   * - ``test=ahb,then=stopped``
+     - RUN cleared in mid-ciphertext, during the MAC with the next ciphertext
+       waiting, and during the result stream; table writes and reads and
+       STATUS reads while both streams offer beats
+   * - ``test=markers,then=stop_race``
+     - the CTRL write swept over 21 offsets around an idle ciphertext's first
+       beat, and over offsets around a waiting one; both outcomes must occur,
+       a first beat up to three edges after RUN falls in the core must start a
+       product and none later; a second pass with the core clock at 2 ns lets a
+       STATUS read meet the enables' drain
+   * - ``test=monomial,then=stop_rerun``
+     - RUN set again while the host polls STOPPED, with and without a
+       ciphertext on offer; a STATUS read right after the write must return 0
+   * - ``test=extremes,then=stop_resets``
+     - each reset alone in mid-traffic, the first STATUS read after a core
+       reset with RUN clear and set, and a fabric reset with RUN set and the
+       first beat swept from two edges before to five after the cleared RUN
+       reaches the core
+
+All twelve runs pass at 680 ps and at 625 ps, and the four stop tests alone at
+one and three lanes too. Faults planted in copies of the patched RTL were each
+caught: STOPPED without its IDLE term (all four stop runs), without the
+east-edge ready copy (``test=markers,then=stop_race``, through its 2 ns pass)
+and REVISION left at 0 (all four). Two other plantings survive and cannot be
+seen at the ports: without the start pulse term, because the same edge that
+sets the start pulse also sets ``ct_tready``, and without the sequencer's
+registered enable, which differs only in the cycle after a RUN = 1 that lasts
+one core cycle, which one AHB-Lite master cannot produce while a read is in
+flight.
+
+On 1.0's ECO (run 32's layout) sign-off's bench, coverage, gate simulations
+and mutants passed on the patched RTL and its netlists: lines 98.7% and
+branches 98.0%, mutants 29 of 30 and 18 of 20 in control logic. The draw is
+the release's, and the survivors are the release's 13, 94 and 103. One
+mutant of the draw lies in the ECO's own line (the STATUS answer with
+STOPPED), and it was caught.
+
+The race tests judge the interface's three-edge bound, not the exact edge,
+since the bench cannot see from the ports when RUN falls in the core. Every
+sweep found the boundary at the same edge (a product from offset 4, none from
+5). The second part of a ``+then`` run keeps the clocks' phase and the cycle
+count of the first. The ``+then`` forms were run at two lanes only, and no
+stop test runs on a netlist outside sign-off's gate simulations.
+
 Own checks
 ----------
 
