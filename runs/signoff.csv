@@ -35,3 +35,39 @@ ilex_epu_1600,setup_slack_ns,0.009205
 ilex_epu_1600,synth_cells,75997
 ilex_epu_1600,timed_endpoints,72397
 ilex_epu_1600,wire_length_um,819664
+ilex_epu_1600_eco1,bench_cycles_per_product,12724
+ilex_epu_1600_eco1,bench_latency_cycles,14785
+ilex_epu_1600_eco1,bench_steady_end_ns,47896
+ilex_epu_1600_eco1,bench_steady_start_ns,24000
+ilex_epu_1600_eco1,cell_area_um2,14732.1
+ilex_epu_1600_eco1,core_area_um2,50563.4
+ilex_epu_1600_eco1,die_area_um2,52970.9
+ilex_epu_1600_eco1,excepted_endpoints,1828
+ilex_epu_1600_eco1,exceptions,18
+ilex_epu_1600_eco1,hold_slack_ns,0.00252
+ilex_epu_1600_eco1,max_delays_ns,11.875
+ilex_epu_1600_eco1,multicycles,3
+ilex_epu_1600_eco1,period_ns,0.625
+ilex_epu_1600_eco1,power_mw,183.05
+ilex_epu_1600_eco1,setup_slack_ns,0.010859
+ilex_epu_1600_eco1,synth_cells,76290
+ilex_epu_1600_eco1,timed_endpoints,72397
+ilex_epu_1600_eco1,wire_length_um,820262
+ilex_epu_eco1,bench_cycles_per_product,12724
+ilex_epu_eco1,bench_latency_cycles,14785
+ilex_epu_eco1,bench_steady_end_ns,50757
+ilex_epu_eco1,bench_steady_start_ns,24800
+ilex_epu_eco1,cell_area_um2,14783.9
+ilex_epu_eco1,core_area_um2,50563.4
+ilex_epu_eco1,die_area_um2,52970.9
+ilex_epu_eco1,excepted_endpoints,1828
+ilex_epu_eco1,exceptions,18
+ilex_epu_eco1,hold_slack_ns,0.006607
+ilex_epu_eco1,max_delays_ns,11.93
+ilex_epu_eco1,multicycles,3
+ilex_epu_eco1,period_ns,0.68
+ilex_epu_eco1,power_mw,170.725
+ilex_epu_eco1,setup_slack_ns,0.026759
+ilex_epu_eco1,synth_cells,76290
+ilex_epu_eco1,timed_endpoints,72397
+ilex_epu_eco1,wire_length_um,788555
