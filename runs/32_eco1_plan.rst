@@ -57,7 +57,8 @@ left no violation. A second run of the 1.0 ECO gave the same final DEF, byte for
 
 The frozen check counts no filler, so the 18 fillers (22 in the grade) that the gates displaced do not show in
 ``cells_removed``. A comparison of the two DEFs found 35 nets with other wiring than before and 16 new ones,
-exactly the planned 51, and no clock net among them.
+exactly the planned 51, and no clock net among them. On the grade sign-off's frozen check counted 52 nets
+routed again, one over the plan; this record first missed it, and run 33 gives the cause.
 
 Equivalence was proved for both ECO'd netlists against the patched RTL (``make eco-equiv-layout``, 1 min 40 s
 and 1 min 32 s) and for 1.0's against the patched synthesis (``make eco-equiv-synth``, 1 min 35 s). As a check
