@@ -1036,6 +1036,65 @@ timing check counts it from the reference register's early arrival (the
 Ilex-EPU own checks, section Hand-off views), where sign-off gives 58.8 ps;
 release 1.1's grade had 2.4 ps there.
 
+Revision 1 (ECO 1)
+------------------
+
+Release 1.3 gives each grade a revision 1: its released layout with ECO 1,
+which adds STATUS.STOPPED and the revision in ID (the Ilex-EPU interface,
+section Registers). A driver reads ID bits 7:4 for the revision and bits 3:0
+for LANES, and loads tables in the order of the revision that it finds
+(section Table loads above). Revision 1 drops into the same place at the top
+as revision 0 of the same grade: ``make handoff`` builds its views into
+``build/handoff_eco1/`` (``build/grade_1600/handoff_eco1/``) beside the
+released ones, checks them as it checks those, and compares its LEF with
+release 1.0's pin by pin, supplies, size and obstructions included. In run 33
+both grades' ECO'd LEFs equal 1.0's in all 531 pins.
+
+The ECO added 16 gates in free sites beside the registers that they read (5
+for STOPPED in the core domain, 11 for ID in the fabric domain), removed,
+resized and moved no cell, left the clock tree and the scan chains as they
+were, and routed 51 nets again. One gate input joins the fabric reset's
+buffer tree. Revision 1's timing views, SPEF and GDS are its own, so they must
+not be mixed with revision 0's.
+
+.. list-table:: Revision 1 against revision 0 (run 33 against runs 16 and 30)
+   :header-rows: 1
+
+   * - figure
+     - 1.0, revision 0
+     - 1.0, revision 1
+     - grade, revision 0
+     - grade, revision 1
+   * - setup slack at SS
+     - +28.9 ps
+     - +26.8 ps
+     - +9.2 ps
+     - +10.9 ps
+   * - hold slack at FF
+     - +6.7 ps
+     - +6.6 ps
+     - +2.6 ps
+     - +2.5 ps
+   * - power at the workload, TT
+     - 170.7 mW
+     - 170.7 mW
+     - 183.0 mW
+     - 183.1 mW
+   * - static IR drop, VDD / VSS
+     - 1.14% / 1.26%
+     - 1.14% / 1.26%
+     - 1.22% / 1.34%
+     - 1.22% / 1.34%
+   * - cells
+     - 89,339
+     - 89,355
+     - 87,667
+     - 87,683
+
+The key stream's slack moved although the ECO changed no port path, because
+the budgets count from the register nearest to the port registers' mean clock
+arrival, and the new wires' coupling to two clock nets moved it (run 32).
+
 Not checked
 -----------
 
@@ -1056,3 +1115,5 @@ Not checked
   has been measured.
 - The grade's views come from the same flow; nothing above was tried with
   them at a top either, and no top mixing both grades was considered.
+- Revision 1's views were checked as revision 0's were, and likewise not
+  tried at a top.

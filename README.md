@@ -16,6 +16,16 @@ and the 1.6 GHz grade at 625 ps, which is that RTL synthesized, placed and
 routed for the faster clock on 1.0's pin placement (`GRADE=1600`), so that it
 drops in for 1.0 at the top level.
 
+Release 1.3 adds revision 1 of both grades: ECO 1 on their released layouts
+gives the host STATUS.STOPPED, a status bit that says that the engine has
+stopped and will start no product until RUN is set again, so a table load
+needs no retries, and puts the revision in ID bits 7:4 (the interface,
+sections Registers and Tables). The released RTL, testbench, constraints and
+flow are unchanged. The ECO is a patch of the RTL and testbench
+(`eco/eco1.patch`, applied by make to a copy under `build/eco1`) and a script
+on each grade's routed database (`flow/eco1.tcl`), which adds 16 gates beside
+the logic that they join, moves no cell and routes 51 nets again.
+
 ![Placement of release 1.0: the 14 SRAM outlines and each unit's cells, without routing](doc/layout.png)
 
 The picture shows release 1.0's final placement without routing: the SRAM
@@ -23,7 +33,23 @@ macros' outlines with their names, and the cells of each unit in the colour
 of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 `doc/layout_1600.png`.
 
-**Status: release 1.2, both grades signed off at two lanes on one footprint.**
+**Status: release 1.3 in progress. ECO 1 on release 1.0 is signed off; ECO 1
+on the 1.6 GHz grade is open on one of its own targets. Release 1.2, both
+grades signed off at two lanes on one footprint, stands as below.**
+
+- ECO 1: in run 33 (commit `7836622`, a fresh clone with an empty
+  `build/`) both released layouts were built again, equal byte for byte to
+  release 1.2's. `make eco-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF
+  PASS for `ilex_epu_eco1` (29 checks passed, the frozen comparison against
+  1.0's released layout and the ECO's targets among them: 16 cells added, none
+  removed, resized or moved, 51 nets routed again). `ilex_epu_1600_eco1`
+  passed 28 checks and missed one of the ECO's own targets: the router moved
+  one neighbouring net, so 52 nets were routed again against the plan's 51.
+  That miss is listed in `signoff/pending`, so the grade's ECO level is open,
+  not signed off. Every own check of `make eco-checks` passed on both, and
+  `make handoff` built and checked both grades' ECO'd views, whose LEFs equal
+  1.0's. The figures are recorded under `ilex_epu_eco1` and
+  `ilex_epu_1600_eco1` in `runs/signoff.csv`. Run 32 is the ECO's plan.
 
 - The 1.6 GHz grade: `make signoff GRADE=1600` from a fresh clone with an
   empty `build/` (run 30, commit `ca926d1`) built release 1.0's layout, then
@@ -59,6 +85,24 @@ carry-save pair, and the outline was fixed from it; both grades share them.
 
 Open points, each with its reason in the run records or the verification
 notes:
+
+- ECO 1 on the grade routed 52 nets again against the plan's 51: the router
+  moved one neighbouring net beside the new ID gates. Keeping the touched
+  nets' old wires met the count but cost 0.4 ps of hold at `key_valid`, and
+  padding the new gates made it 53 (run 33). The miss is listed in
+  `signoff/pending`, and the grade's ECO level is not signed off.
+- ECO 1 changed no port path, but sign-off counts the port budgets from the
+  register nearest to the port registers' mean clock arrival, and new wires
+  beside two clock nets moved it. 1.0's setup slack went from +28.9 to +26.8
+  ps and the grade's hold slack at `key_valid` from +2.56 to +2.52 ps (run
+  32). A variant that kept the touched nets' old wires did worse at
+  `key_valid`.
+- ECO 1's bench judges the interface's three-edge bound for the race between
+  a RUN clear and a first beat, not the exact edge, which the ports do not
+  show. Two faults planted in the patched RTL cannot be seen at the ports,
+  as the verification notes explain.
+- Software of revision 0 that read LANES from ID bits 7:0 misreads a revision
+  1 block and must mask bits 3:0 (the design review, finding E1).
 
 - Global routing ends without overflow on the placer's default draw, which
   the flow takes, in both grades. The second draw ends with one gcell edge
@@ -128,6 +172,23 @@ are estimates.
 | size | about 85,000 cells | 76,064 synthesized, 89,339 after clock tree and repair, 4,454 of them hold buffers | 75,997 synthesized, 87,667 after clock tree and repair, 2,506 of them hold buffers |
 | clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 229 ps insertion, 35.7 ps skew |
 
+Revision 1 of each grade is its released layout with ECO 1. The figures are
+those of run 33 (commit `7836622`, record `runs/33_eco1_record.rst`), against
+the same targets and locked limits; the released bases keep the figures above.
+
+| target | release 1.0 with ECO 1 (run 33) | 1.6 GHz grade with ECO 1 (run 33) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks passed (the frozen comparison with 1.0's layout and the ECO's targets among them), 5 not applicable | 28 checks passed; `goals` failed on `nets_rerouted`, listed in `signoff/pending` (SIGNOFF OPEN) |
+| ECO targets: cells added, removed, resized, moved; nets routed again | 16, 0, 0, 0; 51 (the plan's figures) | 16, 0, 0, 0; 52 (the router moved one neighbouring net) |
+| core clock | setup slack +26.8 ps at SS, hold slack +6.6 ps at FF | setup slack +10.9 ps at SS, hold slack +2.5 ps at FF (`key_valid`) |
+| clock tree | unchanged: 282 ps insertion, 24.8 ps skew | unchanged: 229 ps insertion, 35.7 ps skew |
+| routability | 0 router violations | 0 router violations |
+| Vt mix | 12.2% SLVT | 22.05% SLVT |
+| static IR drop | 1.14% on VDD, 1.26% on VSS, at 170.7 mW | 1.22% on VDD, 1.34% on VSS, at 183.1 mW |
+| size | 89,355 cells after the ECO | 87,683 cells after the ECO |
+| throughput | 12,724 cycles per product sustained | 12,724 |
+| bench and mutants | 12 runs, with the four stop tests; mutants 29 of 30 and 18 of 20 | the same runs at 625 ps; mutants 29 of 30 and 18 of 20 |
+
 ## Using the repository
 
 | command | what it does |
@@ -142,6 +203,9 @@ are estimates.
 | `make hold-report` | the final netlist's hold buffers by the endpoints that they delay, with area and workload power |
 | `make grade-design` | writes `design_1600.json`, the grade's design description, from `design.json` (`make test` checks that it is current) |
 | `make grade-pins`, `make grade-pins-check` | write `flow/pins_1470.tcl`, release 1.0's pin placement and the grade's footprint, from 1.0's layout, or compare it with the built one |
+| `make eco-layout`, `make eco-signoff`, `make eco-checks` | ECO 1 on the grade's released routed database into `build/layout/final_eco1/` (or the grade's folder), its sign-off with `signoff/ilex_epu_eco1.toml` (`signoff/ilex_epu_1600_eco1.toml`) and the own checks on it; `make signoff` runs them after the released level, and `make handoff` builds and checks the ECO'd views in `build/handoff_eco1/` |
+| `make eco-source`, `make eco-synth`, `make eco-design-check` | the patched copy of the RTL and testbench in `build/eco1/`, its synthesis, and the check of the ECO's generated design descriptions in `eco/` |
+| `make eco-equiv-layout`, `make eco-equiv-synth` | the ECO'd netlist proved equal to the patched RTL, and to the patched synthesis |
 
 Every target takes `GRADE=1600` for the 1.6 GHz grade (`grade.mk`): the
 core period becomes 625 ps, the build folder `build/grade_1600/`, the
@@ -159,15 +223,20 @@ tell how to use them.
 CI runs `.ci/run` on a clean checkout: `make test`, synthesis and its
 equivalence check, the layout to GDS with the flow's DRC and slack figures
 against `signoff/pending`, the routed netlist's equivalence check, the early
-sign-off check on the placed design and the floorplan check; then for the
-1.6 GHz grade the check of its design description, synthesis at 625 ps, the
-layout through detailed routing and the hold ECO to GDS, the flow's figures,
-the routed netlist's equivalence check, sign-off's frozen comparison of its
-pins and outline with 1.0's layout, and the early check. The grade's bench
-is not run in CI; its sign-off runs it. On commit `ef0de53`, with an empty
-`HOME` and no other run alongside, it passed every step in 33 min 53 s on this
-machine; on `3f11ef7`, beside the sign-off run 30, in 28 min 6 s. On
-`3f3f984`, before the frozen comparison, it took 30 min 28 s.
+sign-off check on the placed design and the floorplan check. ECO 1 follows:
+the check of the ECO's design descriptions, the patched copy, both ECO
+levels' lock, design and bench checks, the patched synthesis, the ECO on
+CI's own 1.0 layout, sign-off's frozen comparison of it with that layout,
+and the equivalence of the ECO'd netlist with the patched synthesis. The
+grade's ECO is left to `make signoff`, for time. The 1.6 GHz grade's steps
+run in the background beside 1.0's: synthesis at 625 ps, the layout through
+detailed routing and the hold ECO to GDS, the flow's figures, the routed
+netlist's equivalence check and the early check, and then sign-off's frozen
+comparison of its pins and outline with 1.0's layout. The grade's own bench
+is not run in CI; its sign-off runs it. A run of this script on commit
+`cb41c15`, before the ECO's bench was in the patch, took 26 min 10 s and
+passed every step but the three that needed that bench. Before ECO 1, on
+commit `ef0de53`, the script passed every step in 33 min 53 s.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
@@ -184,8 +253,9 @@ scratch and is never committed.
 | `model/` | the bit-exact fixed-point model, its tests and the vector generator |
 | `tests/cases/` | vectors generated by `model/gen_cases.py`, and inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes; the core period follows `CORE_PERIOD_PS` |
-| `flow/` | flow settings and the floorplan, grid, scan, clock tree, routing and hold ECO scripts; `grade_1600.mk` holds the grade's own settings |
+| `flow/` | flow settings and the floorplan, grid, scan, clock tree, routing and hold ECO scripts; `grade_1600.mk` holds the grade's own settings, and `eco1.tcl` is ECO 1's script |
+| `eco/` | ECO 1's patch of the RTL and testbench, and the generated design descriptions of its patched copy |
 | `scripts/` | the project's own checks and utilities |
-| `signoff/` | sign-off configurations of both grades with their common part, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades and of their ECO 1 levels with their common part, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, design review, checks and verification |
 | `runs/` | the run table and a record of each run that decided something |
