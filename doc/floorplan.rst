@@ -470,3 +470,17 @@ and outline to 1.0's. Only the settings of ``flow/grade_1600.mk`` differ:
 
 ``doc/layout_1600.png`` shows its placement in the same colours as
 ``doc/layout.png``.
+
+ECO 1
+-----
+
+ECO 1 keeps the floorplan, the pins, the grid and every placed cell of each
+released layout. Its 16 gates take free sites where the fill stood, each first
+placed at the centre of the pins that it joins and then legalized with every
+other cell held. The five gates of STOPPED sit beside the sequencer's
+registers (the idle and enable terms), the decomposer's east-edge registers,
+the crossing's captured select and the STATUS answer register; the eleven of
+the ID revision sit beside the AHB-Lite address, size and state registers in
+the north-west corner, near the pins that feed them. On 1.0's layout the
+farthest gate moved 8.7 um from its first place, and 18 fillers gave way (22
+on the grade's); the gaps beside the gates were filled again (run 32).
