@@ -480,7 +480,8 @@ placed at the centre of the pins that it joins and then legalized with every
 other cell held. The five gates of STOPPED sit beside the sequencer's
 registers (the idle and enable terms), the decomposer's east-edge registers,
 the crossing's captured select and the STATUS answer register; the eleven of
-the ID revision sit beside the AHB-Lite address, size and state registers in
-the north-west corner, near the pins that feed them. On 1.0's layout the
+the ID revision sit beside the AHB-Lite address and size registers in the
+north-west corner and, for the state term and the last two gates, between
+them and the slave's read data registers on the west side. On 1.0's layout the
 farthest gate moved 8.7 um from its first place, and 18 fillers gave way (22
 on the grade's); the gaps beside the gates were filled again (run 32).

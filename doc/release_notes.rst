@@ -1,6 +1,56 @@
 Ilex-EPU release notes
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 adds revision 1 of both grades, made by ECO 1 on their released
+layouts. STATUS bit 4, STOPPED, tells the driver that the engine has stopped:
+once the host has written RUN = 0 and read STOPPED = 1, every table command up
+to its next write of RUN = 1 ends with OKAY, whatever the streams offer. ID
+bits 7:4 give the revision (1) beside LANES in bits 3:0. Revision-0 software
+that took LANES from bits 7:0 must mask bits 3:0.
+
+- The released RTL, testbench, constraints, flow and configurations are
+  unchanged, and both released layouts build byte for byte as in release 1.2.
+- ``eco/eco1.patch`` changes the RTL (three modules and the top) and the
+  testbench (ID and STATUS checks and four stop tests); make applies it to a
+  copy in ``build/eco1``, which is synthesized once as the reference of both
+  ECO'd netlists.
+- ``flow/eco1.tcl`` adds 16 gates to each released routed database, moves no
+  cell and routes 51 nets again. Each ECO level has its own sign-off
+  configuration with the released grade's limits, a ``[frozen]`` table
+  against the released layout and the ECO's targets as goals.
+- The interface was corrected where the ECO's review found faults of the
+  released text (the design review, section ECO 1 review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 with ECO 1 (``ilex_epu_eco1``)
+     - 1.6 GHz grade with ECO 1 (``ilex_epu_1600_eco1``)
+   * - sign-off run
+     - run 33 (commit ``7836622``): SIGNOFF PASS, 29 checks passed, recorded
+     - run 33: 28 checks passed; ``goals`` failed on 52 nets routed again against 51, listed in ``signoff/pending``, so the level is open
+   * - release run
+     - RELEASE_1470
+     - not run: a level that is open cannot pass the release bars
+   * - frozen figures
+     - 16 cells added, 0 removed, 0 resized, 0 moved, 51 nets routed again
+     - 16 cells added, 0 removed, 0 resized, 0 moved, 52 nets routed again
+   * - setup and hold slack
+     - +26.8 ps at SS, +6.6 ps at FF
+     - +10.9 ps at SS, +2.5 ps at FF (``key_valid``)
+   * - power and drop
+     - 170.7 mW, 1.14% / 1.26%
+     - 183.1 mW, 1.22% / 1.34%
+   * - hand-off
+     - every check passed, LEF equal to 1.0's (run 33)
+     - every check passed, LEF equal to 1.0's (run 33)
+
+BASES_NOTE
+
 Release 1.2
 -----------
 
