@@ -34,7 +34,9 @@ that took LANES from bits 7:0 must mask bits 3:0.
      - run 33 (commit ``7836622``): SIGNOFF PASS, 29 checks passed, recorded
      - run 33: 28 checks passed; ``goals`` failed on 52 nets routed again against 51, listed in ``signoff/pending``, so the level is open
    * - release run
-     - RELEASE_1470
+     - run 34 (commit ``bdaef33``): SIGNOFF PASS with the release bars, 30
+       checks passed (``record`` compared with run 33), nothing open; every
+       own check passed
      - not run: a level that is open cannot pass the release bars
    * - frozen figures
      - 16 cells added, 0 removed, 0 resized, 0 moved, 51 nets routed again

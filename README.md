@@ -37,6 +37,9 @@ of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 on the 1.6 GHz grade is open on one of its own targets. Release 1.2, both
 grades signed off at two lanes on one footprint, stands as below.**
 
+- ECO 1 on 1.0 was run again with the release bars from another fresh clone
+  (run 34, commit `bdaef33`): SIGNOFF PASS with 30 checks passed, the record
+  compared and nothing open, every own check passing, and the same final DEF.
 - ECO 1: in run 33 (commit `7836622`, a fresh clone with an empty
   `build/`) both released layouts were built again, equal byte for byte to
   release 1.2's. `make eco-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF
@@ -233,10 +236,10 @@ run in the background beside 1.0's: synthesis at 625 ps, the layout through
 detailed routing and the hold ECO to GDS, the flow's figures, the routed
 netlist's equivalence check and the early check, and then sign-off's frozen
 comparison of its pins and outline with 1.0's layout. The grade's own bench
-is not run in CI; its sign-off runs it. A run of this script on commit
-`cb41c15`, before the ECO's bench was in the patch, took 26 min 10 s and
-passed every step but the three that needed that bench. Before ECO 1, on
-commit `ef0de53`, the script passed every step in 33 min 53 s.
+is not run in CI; its sign-off runs it. On commit `4c86b24`, in a clean clone
+with an empty `HOME` and no other run alongside, the script passed every step
+in 27 min 46 s on this machine. Before ECO 1, on commit `ef0de53`, it passed
+in 33 min 53 s with the grade's steps after 1.0's.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
