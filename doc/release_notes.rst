@@ -51,7 +51,13 @@ that took LANES from bits 7:0 must mask bits 3:0.
      - every check passed, LEF equal to 1.0's (run 33)
      - every check passed, LEF equal to 1.0's (run 33)
 
-BASES_NOTE
+Release 1.0's level was run again with the release bars in run 34 and gave
+SIGNOFF PASS (29 checks passed, record compared). The grade's released level
+was not run again with them for this release; its final DEF is run 31's byte
+for byte. Release 1.3 is therefore not complete: the grade's ECO level is open
+on one of its own targets (52 nets routed again against 51, listed in
+``signoff/pending``), and the grade's released level still needs its release
+run.
 
 Release 1.2
 -----------

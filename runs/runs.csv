@@ -71,3 +71,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 31_release,2026-12-26 19:33,19:37 synthesis (clean checkout of 49f427e),sign-off with the release bars of both grades,9.2,0,2.6,0,0,33253,release 1.2: the grade on 1.0's footprint and 1.0 each SIGNOFF PASS with the release bars and record compared; frozen check clean; every own check passes for both
 32_eco1_plan,2026-12-26 23:45,released netlists of runs 25 and 31 with ECO 1 (working tree of 766e10c),sign-off --only on both ECO levels,26.8 (1.0) / 10.9 (grade),0,6.6 (1.0) / 2.5 (grade),0,0,33307 (1.0) / 33255 (grade),16 gates and 51 nets routed again on each released layout; frozen check clean; equivalent to the patched RTL; key stream slack moved by the reference register
 33_eco1_record,2026-12-27 01:46,released netlists with ECO 1 (clean checkout of 7836622),sign-off --record of both ECO levels,26.8 (1.0) / 10.9 (grade),0,6.6 (1.0) / 2.5 (grade),0,0,33307 (1.0) / 33255 (grade),ilex_epu_eco1 SIGNOFF PASS recorded; ilex_epu_1600_eco1 every check but its goal of 51 nets routed again (52: the router moved a neighbouring net); every own check and both hand-offs pass
+34_eco1_release,2026-12-27 03:18,released netlists with ECO 1 (clean checkout of bdaef33),sign-off --release of ilex_epu_eco1 and ilex_epu,26.8 (ECO) / 28.9 (1.0),0,6.6 (ECO) / 6.7 (1.0),0,0,33307,ilex_epu_eco1 SIGNOFF PASS with the release bars and its record compared; release 1.0 SIGNOFF PASS with the release bars; every own check passes; the grade was not run

@@ -40,6 +40,8 @@ grades signed off at two lanes on one footprint, stands as below.**
 - ECO 1 on 1.0 was run again with the release bars from another fresh clone
   (run 34, commit `bdaef33`): SIGNOFF PASS with 30 checks passed, the record
   compared and nothing open, every own check passing, and the same final DEF.
+  Release 1.0's own level passed the release bars again in the same clone.
+  The grade's released level was not run again with them for release 1.3.
 - ECO 1: in run 33 (commit `7836622`, a fresh clone with an empty
   `build/`) both released layouts were built again, equal byte for byte to
   release 1.2's. `make eco-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF
