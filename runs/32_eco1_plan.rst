@@ -112,7 +112,7 @@ near the new wires changed by up to 0.1 fF. In the grade, ``clknet_3_0__f_core_c
 later. The reference register moved too, so hold at ``key_valid`` fell by 0.04 ps and setup at the key stream
 inputs rose by 1.7 ps.
 
-A variant that kept the old wires of the 35 nets and routed only their new branches (``check_wiring``: no
+A variant that kept the old wires of the 35 nets and routed only their new branches (the router's wiring check: no
 fault) was tried on the grade to disturb fewer wires. Sign-off read +10.5 ps setup and +2.10 ps hold, worse at
 ``key_valid``, so the script routes the touched nets anew.
 
