@@ -155,8 +155,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 974 "ECO: [llength $fillers] fillers taken out"
 
-global_route -start_incremental
-
 # NEW GATES
 # A gate is placed first at the centre of the cells that it joins, then legalized.
 set gate_points [dict create]
@@ -301,7 +299,129 @@ dict for {name pins} $nets_after {
   lappend rerouted $name
 }
 utl::info FLW 978 "ECO: [llength $rerouted] nets routed again: [join $rerouted { }]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# HELD WIRES
+# The router rips up and moves any net that stands in the way of the ones that it routes, which would reroute nets
+# that the change does not touch. While it runs, every other routed signal net is made a special net: its wire is
+# detached from it and each of the wire's shapes becomes a fixed special shape of the net, so that the router sees
+# it as an obstruction only. Afterwards the shapes go and the same wire is attached again, unchanged.
+proc eco_hold_nets {skip} {
+  set held {}
+  set shapes 0
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+          [expr {[$shape yMin] - [$via_box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  utl::info FLW 979 "ECO: [expr {[llength $held] / 2}] nets held, $shapes shapes"
+  return $held
+}
+
+# CLOCK CLEARANCE
+# Sign-off counts the port budgets from the mean clock arrival at the registers, and a new wire beside or across a
+# clock wire adds its coupling to the clock's delay, so the budgets and the captures of the port registers would
+# move although the change touches no port path. While the router runs, each clock wire segment from M3 up gets a
+# blockage over the next three tracks on each side on its own layer, and each from M5 up, where the trunks run,
+# one over its footprint on the layers next to it, so that new wires cross the trunks two layers away. M1 and M2
+# are left free, and the leaves' layers are not blocked across, since the clock pins stand next to the pins of the
+# registers that the change reads.
+proc eco_clock_clearance {held} {
+  set tech [[ord::get_db] getTech]
+  set blockages {}
+  foreach {net wire} $held {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set level [$layer getRoutingLevel]
+        if {$level < 3} {
+          continue
+        }
+        set blocks [list $layer [expr {3 * [$layer getPitch]}]]
+        if {$level >= 5} {
+          foreach next [list [expr {$level - 1}] [expr {$level + 1}]] {
+            set next_layer [$tech findRoutingLayer $next]
+            if {$next_layer ne "NULL"} {
+              lappend blocks $next_layer [$next_layer getPitch]
+            }
+          }
+        }
+        foreach {block_layer margin} $blocks {
+          lappend blockages [odb::dbObstruction_create $::block $block_layer [expr {[$box xMin] - $margin}] \
+            [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+  }
+  utl::info FLW 980 "ECO: [llength $blockages] blockages beside clock wires"
+  return $blockages
+}
+
+proc eco_release_nets {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+set skip [dict create]
+foreach name $rerouted {
+  dict set skip $name 1
+}
+set held_nets [eco_hold_nets $skip]
+set clearance [eco_clock_clearance $held_nets]
+global_route
+# The router's own count takes in the held wires that cross the clearance blockages, which are not faults of the
+# layout, so its report is kept apart, and the layout is checked again once the blockages are gone and the held
+# wires are back.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+foreach blockage $clearance {
+  odb::dbObstruction_destroy $blockage
+}
+eco_release_nets $held_nets
+
+# CHECK
+# The whole layout against the technology's rules; any violation stops the ECO.
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_eco_drc.rpt
+set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+if {$violations > 0} {
+  utl::error FLW 981 "ECO: $violations violations after routing, in $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
+utl::info FLW 982 "ECO: no violation after routing"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
