@@ -896,3 +896,19 @@ sign-off's SPEF in the same kind of session the SS setup slack was 31.1 ps
 instead of 26.1 ps. The GDS
 and the LEF were not run through DRC or LVS, and no top-level placement of
 the abstract was tried.
+
+ECO routing
+-----------
+
+``flow/eco1.tcl`` ends with a check of its own. The router's count of
+violations is no measure there, since it takes in the held wires that cross
+the blockages kept around the clock wires while it runs. Once those blockages
+are gone and every held wire is back, the script checks the whole layout
+against the technology's rules into ``6_eco_drc.rpt`` in the ECO variant's
+reports, counts the violations in it, and stops the stage with an error on any.
+This is not sign-off's routing check, which judges the final DEF in its own
+run.
+
+On both grades' layouts it found no violation (run 36). A copy of the script
+that checked before the blockages were removed stopped with 240,229
+violations on 1.0's layout, as it must (run 36).

@@ -485,3 +485,15 @@ north-west corner and, for the state term and the last two gates, between
 them and the slave's read data registers on the west side. On 1.0's layout the
 farthest gate moved 8.7 um from its first place, and 18 fillers gave way (22
 on the grade's); the gaps beside the gates were filled again (run 32).
+
+Only the nets whose pins change are routed: the 16 new nets, the 32 register
+outputs and the fabric reset net that each gain a gate input, and the two nets
+that drove the changed D pins before. While the router runs, every other
+routed net is held as fixed special shapes and its own wire is put back
+unchanged afterwards, so no untouched net moves. Blockages keep the new wires
+three tracks from each clock wire on its layer from M3 up, and off the layers
+next to the clock trunks from M5 up, so that no clock net gains 0.1 fF or more
+of coupling; the port budgets, which count from the register nearest to the
+mean clock arrival, still move where that choice changes. A check of the
+whole layout against the technology's rules follows, once the blockages are
+gone (run 36).

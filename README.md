@@ -91,17 +91,12 @@ carry-save pair, and the outline was fixed from it; both grades share them.
 Open points, each with its reason in the run records or the verification
 notes:
 
-- ECO 1 on the grade routed 52 nets again against the plan's 51: the router
-  moved one neighbouring net beside the new ID gates. Keeping the touched
-  nets' old wires met the count but cost 0.4 ps of hold at `key_valid`, and
-  padding the new gates made it 53 (run 33). The miss is listed in
-  `signoff/pending`, and the grade's ECO level is not signed off.
 - ECO 1 changed no port path, but sign-off counts the port budgets from the
-  register nearest to the port registers' mean clock arrival, and new wires
-  beside two clock nets moved it. 1.0's setup slack went from +28.9 to +26.8
-  ps and the grade's hold slack at `key_valid` from +2.56 to +2.52 ps (run
-  32). A variant that kept the touched nets' old wires did worse at
-  `key_valid`.
+  register nearest to the mean clock arrival. The ECO keeps its new wires off
+  the clock wires, so no clock net gained 0.1 fF or more (run 36), yet on 1.0
+  the mean moved by 0.012 ps and the chosen register by 0.4 ps: 1.0's setup
+  slack went from +28.9 to +28.2 ps and its hold slack from +6.7 to +6.3 ps.
+  The grade's rose from +9.2 to +10.2 ps and from +2.56 to +2.65 ps.
 - ECO 1's bench judges the interface's three-edge bound for the race between
   a RUN clear and a first beat, not the exact edge, which the ports do not
   show. Two faults planted in the patched RTL cannot be seen at the ports,
