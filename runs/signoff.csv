@@ -44,15 +44,15 @@ ilex_epu_1600_eco1,core_area_um2,50563.4
 ilex_epu_1600_eco1,die_area_um2,52970.9
 ilex_epu_1600_eco1,excepted_endpoints,1828
 ilex_epu_1600_eco1,exceptions,18
-ilex_epu_1600_eco1,hold_slack_ns,0.00252
+ilex_epu_1600_eco1,hold_slack_ns,0.002651
 ilex_epu_1600_eco1,max_delays_ns,11.875
 ilex_epu_1600_eco1,multicycles,3
 ilex_epu_1600_eco1,period_ns,0.625
-ilex_epu_1600_eco1,power_mw,183.05
-ilex_epu_1600_eco1,setup_slack_ns,0.010859
+ilex_epu_1600_eco1,power_mw,183.051
+ilex_epu_1600_eco1,setup_slack_ns,0.010208
 ilex_epu_1600_eco1,synth_cells,76290
 ilex_epu_1600_eco1,timed_endpoints,72397
-ilex_epu_1600_eco1,wire_length_um,820262
+ilex_epu_1600_eco1,wire_length_um,820267
 ilex_epu_eco1,bench_cycles_per_product,12724
 ilex_epu_eco1,bench_latency_cycles,14785
 ilex_epu_eco1,bench_steady_end_ns,50757
@@ -62,12 +62,12 @@ ilex_epu_eco1,core_area_um2,50563.4
 ilex_epu_eco1,die_area_um2,52970.9
 ilex_epu_eco1,excepted_endpoints,1828
 ilex_epu_eco1,exceptions,18
-ilex_epu_eco1,hold_slack_ns,0.006607
+ilex_epu_eco1,hold_slack_ns,0.006309
 ilex_epu_eco1,max_delays_ns,11.93
 ilex_epu_eco1,multicycles,3
 ilex_epu_eco1,period_ns,0.68
 ilex_epu_eco1,power_mw,170.725
-ilex_epu_eco1,setup_slack_ns,0.026759
+ilex_epu_eco1,setup_slack_ns,0.028215
 ilex_epu_eco1,synth_cells,76290
 ilex_epu_eco1,timed_endpoints,72397
-ilex_epu_eco1,wire_length_um,788555
+ilex_epu_eco1,wire_length_um,788571
