@@ -33,29 +33,29 @@ macros' outlines with their names, and the cells of each unit in the colour
 of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 `doc/layout_1600.png`.
 
-**Status: release 1.3 in progress. ECO 1 on release 1.0 is signed off; ECO 1
-on the 1.6 GHz grade is open on one of its own targets. Release 1.2, both
+**Status: release 1.3 in progress. ECO 1 is signed off on both grades and
+recorded; the release run of both ECO levels is under way. Release 1.2, both
 grades signed off at two lanes on one footprint, stands as below.**
 
-- ECO 1 on 1.0 was run again with the release bars from another fresh clone
-  (run 34, commit `bdaef33`): SIGNOFF PASS with 30 checks passed, the record
-  compared and nothing open, every own check passing, and the same final DEF.
-  Release 1.0's own level passed the release bars again in the same clone.
-  The grade's released level was not run again with them for release 1.3.
-- ECO 1: in run 33 (commit `7836622`, a fresh clone with an empty
-  `build/`) both released layouts were built again, equal byte for byte to
-  release 1.2's. `make eco-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF
-  PASS for `ilex_epu_eco1` (29 checks passed, the frozen comparison against
-  1.0's released layout and the ECO's targets among them: 16 cells added, none
-  removed, resized or moved, 51 nets routed again). `ilex_epu_1600_eco1`
-  passed 28 checks and missed one of the ECO's own targets: the router moved
-  one neighbouring net, so 52 nets were routed again against the plan's 51.
-  That miss is listed in `signoff/pending`, so the grade's ECO level is open,
-  not signed off. Every own check of `make eco-checks` passed on both, and
-  `make handoff` built and checked both grades' ECO'd views, whose LEFs equal
-  1.0's. The figures are recorded under `ilex_epu_eco1` and
-  `ilex_epu_1600_eco1` in `runs/signoff.csv`. Run 32 is the ECO's plan.
-
+- ECO 1: in run 37 (commit `7dafdb6`, a fresh clone with an empty `build/`)
+  both released layouts were built again, and `make eco-signoff
+  SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `ilex_epu_eco1` and for
+  `ilex_epu_1600_eco1`, 29 checks passed each, the frozen comparison against
+  the released layout and the ECO's targets among them: 16 cells added, none
+  removed, resized or moved, 51 nets routed again. Every own check of `make
+  eco-checks` passed on both, and `make handoff` built and checked both
+  grades' ECO'd views, whose LEFs equal 1.0's. The figures are recorded under
+  `ilex_epu_eco1` and `ilex_epu_1600_eco1` in `runs/signoff.csv`. Run 32 is
+  the ECO's plan, and run 36 changed its routing so that no untouched net
+  moves and the new wires keep off the clock wires.
+- The released levels passed the release bars again for release 1.3, with
+  their records compared: 1.0's in run 34 (commit `bdaef33`) and the grade's
+  in run 35 (commit `7fd45be`), each with every own check passing. Neither
+  level's RTL, constraints, flow, configuration or record changed since.
+- Run 33 (commit `7836622`) had recorded ECO 1 with an earlier script, under
+  which the router moved one untouched net on the grade (52 nets routed again
+  against 51); run 34 passed 1.0's ECO level of that script with the release
+  bars. Both are superseded by run 37.
 - The 1.6 GHz grade: `make signoff GRADE=1600` from a fresh clone with an
   empty `build/` (run 30, commit `ca926d1`) built release 1.0's layout, then
   synthesis at 625 ps and the grade's layout, and gave SIGNOFF PASS in both
@@ -173,14 +173,14 @@ are estimates.
 | clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 282 ps insertion, 24.8 ps skew | 229 ps insertion, 35.7 ps skew |
 
 Revision 1 of each grade is its released layout with ECO 1. The figures are
-those of run 33 (commit `7836622`, record `runs/33_eco1_record.rst`), against
+those of run 37 (commit `7dafdb6`, record `runs/37_eco1_record.rst`), against
 the same targets and locked limits; the released bases keep the figures above.
 
-| target | release 1.0 with ECO 1 (run 33) | 1.6 GHz grade with ECO 1 (run 33) |
+| target | release 1.0 with ECO 1 (run 37) | 1.6 GHz grade with ECO 1 (run 37) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks passed (the frozen comparison with 1.0's layout and the ECO's targets among them), 5 not applicable | 28 checks passed; `goals` failed on `nets_rerouted`, listed in `signoff/pending` (SIGNOFF OPEN) |
-| ECO targets: cells added, removed, resized, moved; nets routed again | 16, 0, 0, 0; 51 (the plan's figures) | 16, 0, 0, 0; 52 (the router moved one neighbouring net) |
-| core clock | setup slack +26.8 ps at SS, hold slack +6.6 ps at FF | setup slack +10.9 ps at SS, hold slack +2.5 ps at FF (`key_valid`) |
+| sign-off | SIGNOFF PASS, 29 checks passed (the frozen comparison with the released layout and the ECO's targets among them), 5 not applicable | SIGNOFF PASS, 29 checks passed, 5 not applicable |
+| ECO targets: cells added, removed, resized, moved; nets routed again | 16, 0, 0, 0; 51 (the plan's figures) | 16, 0, 0, 0; 51 |
+| core clock | setup slack +28.2 ps at SS (`key_data[45]`), hold slack +6.3 ps at FF (`scan_in[4]`) | setup slack +10.2 ps at SS (`key_data[93]`), hold slack +2.65 ps at FF (`key_valid`) |
 | clock tree | unchanged: 282 ps insertion, 24.8 ps skew | unchanged: 229 ps insertion, 35.7 ps skew |
 | routability | 0 router violations | 0 router violations |
 | Vt mix | 12.2% SLVT | 22.05% SLVT |
@@ -236,7 +236,10 @@ comparison of its pins and outline with 1.0's layout. The grade's own bench
 is not run in CI; its sign-off runs it. On commit `4c86b24`, in a clean clone
 with an empty `HOME` and no other run alongside, the script passed every step
 in 27 min 46 s on this machine. Before ECO 1, on commit `ef0de53`, it passed
-in 33 min 53 s with the grade's steps after 1.0's.
+in 33 min 53 s with the grade's steps after 1.0's. Since run 36 the ECO's
+layout step on 1.0 takes 3 min 18 s instead of about 35 s, since the router
+works longer around the blockages beside the clock wires, so the script
+should take some 30 minutes; it has not been timed again on a later commit.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
