@@ -18,9 +18,11 @@ that took LANES from bits 7:0 must mask bits 3:0.
   copy in ``build/eco1``, which is synthesized once as the reference of both
   ECO'd netlists.
 - ``flow/eco1.tcl`` adds 16 gates to each released routed database, moves no
-  cell and routes 51 nets again. Each ECO level has its own sign-off
-  configuration with the released grade's limits, a ``[frozen]`` table
-  against the released layout and the ECO's targets as goals.
+  cell and routes 51 nets again: only those whose pins change. Every other
+  net is held while the router runs, and blockages keep the new wires off the
+  clock wires (run 36). Each ECO level has its own sign-off configuration
+  with the released grade's limits, a ``[frozen]`` table against the
+  released layout and the ECO's targets as goals.
 - The interface was corrected where the ECO's review found faults of the
   released text (the design review, section ECO 1 review).
 
@@ -31,33 +33,31 @@ that took LANES from bits 7:0 must mask bits 3:0.
      - 1.0 with ECO 1 (``ilex_epu_eco1``)
      - 1.6 GHz grade with ECO 1 (``ilex_epu_1600_eco1``)
    * - sign-off run
-     - run 33 (commit ``7836622``): SIGNOFF PASS, 29 checks passed, recorded
-     - run 33: 28 checks passed; ``goals`` failed on 52 nets routed again against 51, listed in ``signoff/pending``, so the level is open
+     - run 37 (commit ``7dafdb6``): SIGNOFF PASS, 29 checks passed, recorded
+     - run 37: SIGNOFF PASS, 29 checks passed, recorded
    * - release run
-     - run 34 (commit ``bdaef33``): SIGNOFF PASS with the release bars, 30
-       checks passed (``record`` compared with run 33), nothing open; every
-       own check passed
-     - not run: a level that is open cannot pass the release bars
+     - run 38: under way
+     - run 38: under way
    * - frozen figures
      - 16 cells added, 0 removed, 0 resized, 0 moved, 51 nets routed again
-     - 16 cells added, 0 removed, 0 resized, 0 moved, 52 nets routed again
+     - 16 cells added, 0 removed, 0 resized, 0 moved, 51 nets routed again
    * - setup and hold slack
-     - +26.8 ps at SS, +6.6 ps at FF
-     - +10.9 ps at SS, +2.5 ps at FF (``key_valid``)
+     - +28.2 ps at SS, +6.3 ps at FF
+     - +10.2 ps at SS, +2.65 ps at FF (``key_valid``)
    * - power and drop
      - 170.7 mW, 1.14% / 1.26%
      - 183.1 mW, 1.22% / 1.34%
    * - hand-off
-     - every check passed, LEF equal to 1.0's (run 33)
-     - every check passed, LEF equal to 1.0's (run 33)
+     - every check passed, LEF equal to 1.0's (run 37)
+     - every check passed, LEF equal to 1.0's (run 37)
 
-Release 1.0's level was run again with the release bars in run 34 and gave
-SIGNOFF PASS (29 checks passed, record compared). The grade's released level
-was not run again with them for this release; its final DEF is run 31's byte
-for byte. Release 1.3 is therefore not complete: the grade's ECO level is open
-on one of its own targets (52 nets routed again against 51, listed in
-``signoff/pending``), and the grade's released level still needs its release
-run.
+Both released levels passed the release bars again for this release, with
+their records compared: 1.0's in run 34 (29 checks passed) and the grade's in
+run 35 (30 checks passed), each with every own check passing.
+
+Runs 33 and 34 had recorded and released 1.0's ECO level with an earlier
+script, under which the router moved one untouched net on the grade (52 nets
+routed again against the plan's 51); run 37 supersedes them.
 
 Release 1.2
 -----------
