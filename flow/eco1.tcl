@@ -414,10 +414,19 @@ foreach blockage $clearance {
 eco_release_nets $held_nets
 
 # CHECK
-# The whole layout against the technology's rules; any violation stops the ECO.
+# The whole layout against the technology's rules; any violation stops the ECO, and so does a report line that is
+# not part of a violation's entry.
 drt::check_drc -output_file $::env(REPORTS_DIR)/6_eco_drc.rpt
 set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
+set violations 0
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^violation type:} $line]} {
+    incr violations
+  } elseif {[string trim $line] ne "" && ![regexp {^\s+(srcs:|bbox = )} $line]} {
+    close $report
+    utl::error FLW 983 "ECO: unread line in $::env(REPORTS_DIR)/6_eco_drc.rpt: $line"
+  }
+}
 close $report
 if {$violations > 0} {
   utl::error FLW 981 "ECO: $violations violations after routing, in $::env(REPORTS_DIR)/6_eco_drc.rpt"
