@@ -905,10 +905,13 @@ violations is no measure there, since it takes in the held wires that cross
 the blockages kept around the clock wires while it runs. Once those blockages
 are gone and every held wire is back, the script checks the whole layout
 against the technology's rules into ``6_eco_drc.rpt`` in the ECO variant's
-reports, counts the violations in it, and stops the stage with an error on any.
-This is not sign-off's routing check, which judges the final DEF in its own
-run.
+reports, counts the violations in it, and stops the stage with an error on any,
+and on any line of the report that is not part of a violation's entry. This is
+not sign-off's routing check, which judges the final DEF in its own run.
 
 On both grades' layouts it found no violation (run 36). A copy of the script
 that checked before the blockages were removed stopped with 240,229
-violations on 1.0's layout, as it must (run 36).
+violations on 1.0's layout, as it must (run 36). The reading of the report was
+tried on three files: an empty report passes, the router's report from 1.0's
+ECO with its 228,340 entries stops with that count, and a one-entry report
+with an extra summary line stops on that line.
