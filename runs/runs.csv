@@ -75,3 +75,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 35_grade_release,2026-12-27 07:24,released grade netlist (clean checkout of 7fd45be),sign-off --release of ilex_epu_1600,9.2,0,2.6,0,0,33253,the grade's released level SIGNOFF PASS with the release bars and its record compared; every own check passes
 36_eco1_held_wires,2026-12-27 07:30,released netlists with ECO 1 (working tree of 7fd45be),sign-off --only slack of both ECO levels,28.2 (1.0) / 10.2 (grade),0,6.3 (1.0) / 2.65 (grade),0,0,,untouched nets held as fixed shapes while the router runs: 51 nets routed again on both; clock wires kept clear: no clock net gains 0.1 fF; the grade keeps +9.2 / +2.56 ps
 37_eco1_record,2026-12-27 08:25,released netlists with ECO 1 (clean checkout of 7dafdb6),sign-off --record of both ECO levels,28.2 (1.0) / 10.2 (grade),0,6.3 (1.0) / 2.65 (grade),0,0,33307 (1.0) / 33255 (grade),ilex_epu_eco1 and ilex_epu_1600_eco1 each SIGNOFF PASS recorded: 16 cells added and 51 nets routed again on each; every own check and both hand-offs pass
+38_eco1_release,2026-12-27 10:20,released netlists with ECO 1 (clean checkout of b36fcb4),sign-off --release of both ECO levels,28.2 (1.0) / 10.2 (grade),0,6.3 (1.0) / 2.65 (grade),0,0,33307 (1.0) / 33255 (grade),ilex_epu_eco1 and ilex_epu_1600_eco1 each SIGNOFF PASS with the release bars and run 37's record compared; every own check passes on both
