@@ -36,8 +36,11 @@ that took LANES from bits 7:0 must mask bits 3:0.
      - run 37 (commit ``7dafdb6``): SIGNOFF PASS, 29 checks passed, recorded
      - run 37: SIGNOFF PASS, 29 checks passed, recorded
    * - release run
-     - run 38: under way
-     - run 38: under way
+     - run 38 (commit ``b36fcb4``): SIGNOFF PASS with the release bars, 30
+       checks passed (``record`` compared with run 37), nothing open; every
+       own check passed
+     - run 38: the same, 30 checks passed, nothing open; every own check
+       passed
    * - frozen figures
      - 16 cells added, 0 removed, 0 resized, 0 moved, 51 nets routed again
      - 16 cells added, 0 removed, 0 resized, 0 moved, 51 nets routed again

@@ -33,10 +33,18 @@ macros' outlines with their names, and the cells of each unit in the colour
 of the legend (`scripts/unit_picture.tcl`). The grade's placement is in
 `doc/layout_1600.png`.
 
-**Status: release 1.3 in progress. ECO 1 is signed off on both grades and
-recorded; the release run of both ECO levels is under way. Release 1.2, both
+**Status: release 1.3. Revision 1 of both grades (ECO 1) is signed off with
+the release bars, and both released grades still pass them. Release 1.2, both
 grades signed off at two lanes on one footprint, stands as below.**
 
+- Release run of ECO 1 (run 38, commit `b36fcb4`, a fresh clone with an empty
+  `build/`, record `runs/38_eco1_release.rst`): `make eco-signoff
+  SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `ilex_epu_eco1` and for
+  `ilex_epu_1600_eco1`, 30 checks passed each, with run 37's record compared
+  and nothing open, and every own check of `make eco-checks` passing on both.
+  `flow/eco1.tcl` changed after that commit only in how its closing layout
+  check reads its report (`0277b42`); both ECO'd DEFs built with it are equal
+  byte for byte to the released ones.
 - ECO 1: in run 37 (commit `7dafdb6`, a fresh clone with an empty `build/`)
   both released layouts were built again, and `make eco-signoff
   SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `ilex_epu_eco1` and for
