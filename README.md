@@ -246,8 +246,10 @@ with an empty `HOME` and no other run alongside, the script passed every step
 in 27 min 46 s on this machine. Before ECO 1, on commit `ef0de53`, it passed
 in 33 min 53 s with the grade's steps after 1.0's. Since run 36 the ECO's
 layout step on 1.0 takes 3 min 18 s instead of about 35 s, since the router
-works longer around the blockages beside the clock wires, so the script
-should take some 30 minutes; it has not been timed again on a later commit.
+works longer around the blockages beside the clock wires. On commit
+`9296cef`, in a clean clone with an empty `HOME` and no other run alongside,
+the script passed every step in 36 min 48 s, above the aim of about 30
+minutes; that is open.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
