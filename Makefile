@@ -1,5 +1,3 @@
-LANES ?= 2
-
 include grade.mk
 
 SIGNOFF := signoff
@@ -7,6 +5,12 @@ SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_CORES := 4
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The three-lane derivative's RTL and testbench are a copy under its build folder, made below.
+LANES3_COPY := build/3lane
+ifeq ($(LANES),3)
+RTL_FILES := $(addprefix $(LANES3_COPY)/,$(RTL_FILES))
+LANES3_SOURCE := $(LANES3_COPY)/source
+endif
 RTL_DIRS := $(sort $(dir $(RTL_FILES)))
 RTL_LIBRARY := $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.v,$(RTL_DIRS)) $(addsuffix *.sv,$(RTL_DIRS))))
 SDC_FUNC := constraints/ilex_epu_func.sdc
@@ -37,6 +41,7 @@ endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(RTL_LIBRARY) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS)))
+$(SYNTH_DIR)/inputs.sha: $(LANES3_SOURCE)
 
 include tools/tools.mk
 
@@ -112,11 +117,19 @@ early: synth
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/ilex_epu.v; \
 	fi
 
-# SIGNOFF_FLAGS takes --record or --release. The released layout is signed off first, then ECO 1 on it.
+# SIGNOFF_FLAGS takes --record or --release. The released layout is signed off first, then ECO 1 on it, and
+# release 1.0's make signoff goes on to the three-lane derivative.
+ifeq ($(LANES),3)
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks CHECKS_COPY=$(LANES3_COPY)
+else
 signoff: $(FOOTPRINT_START) layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eco-signoff
+	$(if $(filter 1470,$(GRADE)),$(MAKE) --no-print-directory signoff LANES=3)
+endif
 
 # ECO 1
 # STATUS.STOPPED and revision 1 in ID go onto the released layouts as a functional ECO, and the released RTL,
@@ -184,6 +197,36 @@ eco-checks:
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(CURDIR)/$(GRADE_BUILD)/checks_eco1 CHECKS_COPY=$(ECO_COPY) \
 	  CHECKS_SYNTH=$(CURDIR)/$(ECO_SYNTH_DIR)/ilex_epu.v CHECKS_FINAL=$(ECO_RESULTS)/6_final.v \
 	  CHECKS_DEF=$(ECO_FINAL)/ilex_epu.def CHECKS_SIGNOFF=$(CURDIR)/build/signoff/$(GRADE_NAME)_eco1
+
+# THREE LANES
+# The derivative's RTL and testbench are ECO 1's patched copy with the top's LANES default set to 3, because
+# sign-off and the bench override no parameter. Its design description is written from the released one, with
+# the ECO's bench cases. A copy of the description without them must fail the comparison.
+LANES3_DESIGN := design_3lane.json
+LANES3_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(LANES3_DESIGN) --copy $(LANES3_COPY) $(ECO_EXTEND)
+
+.PHONY: lanes3-source lanes3-design lanes3-design-check
+$(LANES3_COPY)/source: $(ECO_COPY)/patched
+	rm -rf $(LANES3_COPY)/rtl $(LANES3_COPY)/tb
+	mkdir -p $(LANES3_COPY)
+	cp -r $(ECO_COPY)/rtl $(ECO_COPY)/tb $(LANES3_COPY)/
+	sed -i -E 's/^(  parameter LANES = )2$$/\13/' $(LANES3_COPY)/rtl/ilex_epu.v
+	@grep -q '^  parameter LANES = 3$$' $(LANES3_COPY)/rtl/ilex_epu.v \
+	  || { echo "no LANES default of 2 found in $(ECO_COPY)/rtl/ilex_epu.v"; exit 1; }
+	touch $@
+
+lanes3-source: $(LANES3_COPY)/source
+
+lanes3-design:
+	$(LANES3_DESIGN_WRITE)
+
+lanes3-design-check:
+	$(LANES3_DESIGN_WRITE) --check
+	@mkdir -p $(LANES3_COPY)
+	sed 's/ +then=[a-z_]*//' $(LANES3_DESIGN) > $(LANES3_COPY)/released_cases.json
+	@if python3 scripts/eco_design.py design.json $(LANES3_COPY)/released_cases.json --copy $(LANES3_COPY) $(ECO_EXTEND) --check; \
+	then echo "three-lane description check passed a copy without the ECO's bench cases"; exit 1; \
+	else echo "three-lane description check fails on a copy without the ECO's bench cases, as it must"; fi
 
 # HAND-OFF
 # GDS, LEF, netlist, the fixed-point model, and SPEF, Liberty and both modes' constraints at three corners.

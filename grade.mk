@@ -17,3 +17,18 @@ $(error GRADE is 1470 (release 1.0) or 1600 (the 1.6 GHz grade), not '$(GRADE)')
 endif
 export CORE_PERIOD_PS
 export GRADE
+
+# THREE LANES
+# LANES=3 builds the three-lane derivative ilex_epu_3lane: ECO 1's RTL with LANES = 3, release 1.0's clocks and
+# constraints, and a floorplan, build folder, sign-off configuration and design description of its own.
+LANES ?= 2
+ifeq ($(LANES),3)
+ifneq ($(GRADE),1470)
+$(error the three-lane derivative has the 680 ps core clock only, so LANES=3 takes no GRADE)
+endif
+GRADE_BUILD    := build/3lane
+GRADE_NAME     := ilex_epu_3lane
+else ifneq ($(LANES),2)
+$(error LANES is 2 (the released levels) or 3 (the derivative ilex_epu_3lane), not '$(LANES)')
+endif
+export LANES
