@@ -200,19 +200,22 @@ eco-checks:
 
 # THREE LANES
 # The derivative's RTL and testbench are ECO 1's patched copy with the top's LANES default set to 3, because
-# sign-off and the bench override no parameter. Its design description is written from the released one, with
-# the ECO's bench cases. A copy of the description without them must fail the comparison.
+# sign-off and the bench override no parameter, and with lanes3/lanes3.patch applied where it exists. Its design
+# description is written from the released one, with the ECO's bench cases. A copy of the description without
+# them must fail the comparison.
+LANES3_PATCH := $(wildcard lanes3/lanes3.patch)
 LANES3_DESIGN := design_3lane.json
 LANES3_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(LANES3_DESIGN) --copy $(LANES3_COPY) $(ECO_EXTEND)
 
 .PHONY: lanes3-source lanes3-design lanes3-design-check
-$(LANES3_COPY)/source: $(ECO_COPY)/patched
+$(LANES3_COPY)/source: $(ECO_COPY)/patched $(LANES3_PATCH)
 	rm -rf $(LANES3_COPY)/rtl $(LANES3_COPY)/tb
 	mkdir -p $(LANES3_COPY)
 	cp -r $(ECO_COPY)/rtl $(ECO_COPY)/tb $(LANES3_COPY)/
 	sed -i -E 's/^(  parameter LANES = )2$$/\13/' $(LANES3_COPY)/rtl/ilex_epu.v
 	@grep -q '^  parameter LANES = 3$$' $(LANES3_COPY)/rtl/ilex_epu.v \
 	  || { echo "no LANES default of 2 found in $(ECO_COPY)/rtl/ilex_epu.v"; exit 1; }
+	$(if $(LANES3_PATCH),patch -p1 --no-backup-if-mismatch -d $(LANES3_COPY) < $(LANES3_PATCH))
 	touch $@
 
 lanes3-source: $(LANES3_COPY)/source

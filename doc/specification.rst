@@ -557,6 +557,272 @@ read selects lane 0's. The margins at the ends of the idle time are these:
 - The decomposer's first digit write of a product is taken at the third edge
   after the edge that takes the second ciphertext beat.
 
+Three lanes
+-----------
+
+The three-lane derivative (level ``ilex_epu_3lane``) is revision 1 built with
+LANES = 3. Its arithmetic, streams and registers are those of two lanes, and it
+gives the same result bits. What changes is which lane reaches which bank, how
+the transforms share the lanes, and the number of lane macros. Everything below
+is read from the RTL at LANES = 3 and was checked with the bench in simulation.
+
+Bank reach
+~~~~~~~~~~
+
+Banks 0 to 3 are D0 to D3 and banks 4 to 7 are R0 to R3. At two lanes bank
+``b`` is wired only to lane ``b mod 2``. At three lanes every bank is wired to
+every lane, because a transform may run on any lane. Each bank's port is an
+AND-OR multiplexer of the lanes whose 3-bit bank select names it and of the
+bank's other users in the table below. There is no arbitration, since the
+sequencer lets only one user reach a bank at a time. A lane's read data returns
+through an eight-way select, set by the bank that the lane read two cycles
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - contents
+     - forward transform
+     - inverse transform
+     - MAC
+     - other users
+   * - D0
+     - level 1 digits of the mask
+     - lane 0, 1 or 2
+     -
+     - read by lane 0 (term 0)
+     - decomposer writes
+   * - D1
+     - level 2 digits of the mask
+     - lane 0, 1 or 2
+     -
+     - read by lane 1 (term 1)
+     - decomposer writes
+   * - D2
+     - level 1 digits of the body
+     - lane 0, 1 or 2
+     -
+     - read by lane 0 (term 2)
+     - decomposer writes
+   * - D3
+     - level 2 digits of the body
+     - lane 0, 1 or 2
+     -
+     - read by lane 1 (term 3)
+     - decomposer writes
+   * - R0
+     - output polynomial 0, low half
+     -
+     - lane 0, 1 or 2
+     - written by the combiner (group 0)
+     - recombiner reads
+   * - R1
+     - output polynomial 0, high half
+     -
+     - lane 0, 1 or 2
+     - written by the combiner (group 1)
+     - recombiner reads
+   * - R2
+     - output polynomial 1, low half
+     -
+     - lane 0, 1 or 2
+     - written by the combiner (group 2)
+     - recombiner reads
+   * - R3
+     - output polynomial 1, high half
+     -
+     - lane 0, 1 or 2
+     - written by the combiner (group 3)
+     - recombiner reads
+
+Transform schedule
+~~~~~~~~~~~~~~~~~~
+
+A waiting transform goes to the lowest-numbered free lane, one dispatch a
+cycle. The inverse transforms R0 to R3 of one product go first, in order, then
+the forward transforms D0 to D3 of the next. Forward transforms are dispatched
+only once the decomposer has written the last digit of the ciphertext, so free
+lanes stay idle until then, although D0 and D1 are complete after 512 beats.
+MAC starts when all four forward transforms have finished, the previous result
+has been recombined and lanes 0 and 1 are idle.
+
+In steady state each interval has three rounds of transforms and the MAC
+phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - lane 0
+     - lane 1
+     - lane 2
+     - cycles
+   * - 1
+     - R0
+     - R1
+     - R2
+     - 2,176
+   * - 2
+     - R3
+     - D0 of the next product
+     - D1 of the next product
+     - 2,176
+   * - 3
+     - idle
+     - D2
+     - D3
+     - 2,176
+   * - MAC
+     - word 0
+     - word 1
+     - idle
+     - 4,096
+
+The next ciphertext is decomposed during round 1, and the result is recombined
+during round 3. A forward transform is about 13 cycles shorter than an inverse
+one, so D0 and D1 end before R3, and D2 and D3 take lanes 1 and 2. The interval
+is ``3 x 2,176 + 4,096 = 10,624`` cycles, about 10,600. Decomposition ends about
+1,100 cycles before round 2, so the ciphertext may start that much later without
+lengthening the interval. If it starts later, R3 runs beside idle lanes and the
+interval grows by the delay.
+
+A single product has nothing to overlap. D0 to D2 run together and D3 alone,
+and R0 to R2 together and R3 alone, so a product still takes four rounds of
+transforms, as at two lanes, and about ``1,024 + 2 x 2,176 + 4,096 + 2 x 2,176
++ 1,024 = 14,848`` cycles. The third lane shortens the interval but not the
+latency. The specification's figure of about 11,500 cycles per product at three
+lanes is therefore the sustained interval, which the limits hold
+(``bench_cycles_per_product`` at most 11,500). The latency has no three-lane
+target and is recorded only.
+
+We measured both figures with the bench's workload test (``+test=workload``,
+four back-to-back products, ``core_clk`` at 0.68 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``FIGURE cycles_per_product``
+     - ``FIGURE latency_cycles``
+   * - revision 1 at three lanes, bench built from the copy that
+       ``make lanes3-source`` makes
+     - 10568
+     - 14783
+   * - revision 0 at three lanes, ``scripts/run_lanes.sh 3``
+     - 10568
+     - 14783
+   * - revision 0 at two lanes, ``scripts/run_lanes.sh 2``
+     - 12724
+     - 14785
+
+In the three-lane runs a forward transform took about 2,145 cycles and an
+inverse about 2,157 from its dispatch to the lane's next dispatch, and the MAC
+phase 4,118 cycles from its start to the last result write. Products 1 to 3
+followed each other at 10,568 cycles each.
+
+Lane 2 during MAC
+~~~~~~~~~~~~~~~~~
+
+The sequencer starts and stops MAC in lanes 0 and 1 only. Lane 2 has no
+transform job during MAC either, because every forward transform of the product
+has finished before MAC starts, and the previous product's inverse transforms
+before that. Its ``u_data_gate`` enable is therefore low for the whole MAC
+phase, and none of its three macros is selected. In the workload run lane 2's
+data clock was open in none of the 16,476 cycles of the four MAC phases.
+
+Lane 2 carries no MAC logic. The sequencer starts MAC in lanes 0 and 1 only,
+and the key ingress gives lane 2 no key words, so a lane numbered 2 or higher is
+built without the MAC tags, digit buffers, accumulator, digit prefetch and MAC
+phase. Its lead multiplier takes the joined form of the twiddle multiplier,
+because the per-product trees serve only the MAC, and the sequencer has MAC
+start and stop registers for lanes 0 and 1 alone. This logic is left out in the
+RTL, since synthesis keeps every register, including one that never leaves its
+reset value. Lane 2 then has 27,445 cells against about 32,400 for lanes 0 and
+1, and the same source at two lanes synthesizes to the same figures as before.
+
+Key stream and combiner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The key stream is distributed as at two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``key_data`` bits
+     - lane
+     - terms (beat ``t`` = 0, then ``t`` = 1)
+   * - 63:0 (word 0)
+     - 0
+     - 0, then 2
+   * - 127:64 (word 1)
+     - 1
+     - 1, then 3
+   * - none
+     - 2
+     - none
+
+``key_ready`` runs at full rate, one beat a cycle for the 4,096 beats of a
+product. The combiner still adds two partial sums, lane 0's and lane 1's, and
+has no input from lane 2. A key word takes the same path as at two lanes. It
+reaches its lane's accumulator at the sixth ``core_clk`` edge after the edge
+that accepts it, and the resolved partial sum at the seventh, within the key
+cache's bound of 8. Every key word took 6 in the twelve bench cases at three
+lanes.
+
+ID and software
+~~~~~~~~~~~~~~~
+
+ID reads 0x4550_5513 in revision 1 at three lanes (0x4550_5503 from revision 0
+built at three lanes). Nothing else that software sees changes:
+
+- STATUS, PRODUCT_COUNT and the interrupt are the same, and no bit names a lane.
+- The tables have the same offsets and indexes, with no address for lane 2. A
+  TABLE_CMD write puts the staged entry into the table of all three lanes at
+  once, so a table load takes as long as at two lanes. A read returns lane 0's
+  entry, so the copies in lanes 1 and 2 cannot be read back.
+- The host's order of table loads in the Ilex-EPU interface (section Tables)
+  applies unchanged.
+
+Memories
+~~~~~~~~
+
+Three lanes use 17 SRAM macros, 14 of them ``fakeram_256x128`` and 3
+``fakeram_256x64``. Each is found by its instance path in the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - size
+     - instance path
+   * - D0 to D3
+     - 256x128
+     - ``u_bank_array.g_bank[b].u_sram.u_macro``, ``b`` = 0 to 3
+   * - R0 to R3
+     - 256x128
+     - ``u_bank_array.g_bank[b].u_sram.u_macro``, ``b`` = 4 to 7
+   * - scratch of lane ``L`` (0 to 2)
+     - 256x128
+     - ``g_lane[L].u_lane.u_scratch.u_macro``
+   * - twist table of lane ``L``
+     - 256x128
+     - ``g_lane[L].u_lane.u_twist.u_macro``
+   * - twiddle table of lane ``L``
+     - 256x64
+     - ``g_lane[L].u_lane.u_twiddle.u_macro``
+
+Size
+~~~~
+
+The first synthesis at three lanes gave 106,637 cells, 21,557 of them
+registers, and with lane 2's MAC logic left out 106,639 cells, 21,439 of them
+registers. That is above the plan's trigger of 105,000 cells for hardening the
+lane as a partition, but below the 110,000 synthesized cells that sign-off fits
+in one level on this kit. The derivative therefore stays flat, like the
+two-lane block, and a later change that takes it past 110,000 cells reopens
+the question.
+
 Floorplan
 ---------
 
