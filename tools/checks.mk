@@ -274,3 +274,71 @@ check-clock-gating-selftest:
 		else echo "clock gating sample $$sample ($$reasons): failed for another reason, see $$log"; failed=1; fi; \
 	done < $(GATING_CASES)/expected.tsv; \
 	test $$samples -gt 1 && test $$failed -eq 0
+
+# THREE-LANE PROBE
+# The probe is bound into the engine and reads its internal signals, so it runs on RTL only. It watches the
+# workload run and both stall runs of the three-lane bench, and each run must end in BENCH PASS and PROBE PASS.
+PROBE_DIR      ?= $(CURDIR)/$(GRADE_BUILD)/checks_probe
+PROBE_TIMEOUT  ?= 300
+PROBE_RUNS      = workload stalls_1 stalls_2
+PROBE_workload  = +test=workload
+PROBE_stalls_1  = +test=stalls +seed=1
+PROBE_stalls_2  = +test=stalls +seed=2
+PROBE_MODELS    = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/icg_model.v
+
+.PHONY: check-lanes3-probe check-lanes3-probe-selftest
+
+# The two-lane levels keep their own list of checks.
+ifeq ($(LANES),3)
+CHECKS += check-lanes3-probe check-lanes3-probe-selftest
+endif
+
+# $(1) run, $(2) folder that holds rtl.f and gets the log; sets status
+probe_run = timeout -k 10 $(PROBE_TIMEOUT) $(CHECKS_SIM) -f $(2)/rtl.f $(PROBE_MODELS) $(CHECKS_COPY)/tb/ilex_epu_tb.sv \
+		lanes3/ilex_epu_probe.sv --top ilex_epu_tb $(PROBE_$(1)) +period_ns=0.68 > $(2)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "PROBE FAIL timed out after $(PROBE_TIMEOUT) s" >> $(2)/$(1).log; fi;
+
+# $(1) run, $(2) folder
+probe_good = $(call probe_run,$(1),$(2)) \
+	echo "probe $(1):"; grep '^PROBE ' $(2)/$(1).log | grep -v '^PROBE ERROR'; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(2)/$(1).log || ! grep -q '^PROBE PASS' $(2)/$(1).log; then \
+		echo "probe $(1): FAIL, exit status $$status, see $(2)/$(1).log"; \
+		grep '^PROBE ERROR\|^ERROR\|^BENCH FAIL\|rror:' $(2)/$(1).log | head -5; \
+		failed=$$((failed + 1)); \
+	fi;
+
+check-lanes3-probe:
+	rm -rf $(PROBE_DIR)/good
+	mkdir -p $(PROBE_DIR)/good
+	python3 scripts/rtl_files.py --root $(CHECKS_COPY) > $(PROBE_DIR)/good/rtl.f
+	@failed=0; \
+	$(foreach run,$(PROBE_RUNS),$(call probe_good,$(run),$(PROBE_DIR)/good)) \
+	echo "three-lane probe: $$failed of $(words $(PROBE_RUNS)) runs failed"; test $$failed -eq 0
+
+# Each patched copy must fail the workload run on its own property, with the figure that the patch gives, and
+# pass the other two, so that no property fails for another's cause.
+PROBE_FAULTS                    = key_word_late lane2_clock_open bank_select_shared
+PROBE_EXPECT_key_word_late      = ^PROBE key words FAIL: .* 9 to 9 edges
+PROBE_EXPECT_lane2_clock_open   = ^PROBE lane 2 clock FAIL: open in [1-9][0-9]* of
+PROBE_EXPECT_bank_select_shared = ^PROBE bank users FAIL: [1-9][0-9]* bank-cycles with two
+
+# $(1) fault, $(2) folder
+probe_fault = rm -rf $(2); mkdir -p $(2); cp -r $(CHECKS_COPY)/rtl $(2)/rtl; \
+	if ! patch -s -p1 -d $(2) < tests/faults/$(1).patch || ! python3 scripts/rtl_files.py --root $(2) > $(2)/rtl.f; then \
+		echo "probe fault $(1): cannot make the patched copy"; failed=$$((failed + 1)); \
+	else \
+		$(call probe_run,workload,$(2)) \
+		grep '^PROBE [a-z0-9 ]*\(pass\|FAIL\):' $(2)/workload.log; \
+		if grep -q '$(PROBE_EXPECT_$(1))' $(2)/workload.log && grep -q '^PROBE FAIL$$' $(2)/workload.log \
+			&& [ $$(grep -c '^PROBE [a-z0-9 ]* pass:' $(2)/workload.log) -eq 2 ]; then \
+			echo "probe fails on tests/faults/$(1).patch as it must"; \
+		else \
+			echo "probe missed tests/faults/$(1).patch or failed it for another reason, see $(2)/workload.log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	fi;
+
+check-lanes3-probe-selftest:
+	@failed=0; \
+	$(foreach fault,$(PROBE_FAULTS),$(call probe_fault,$(fault),$(PROBE_DIR)/$(fault))) \
+	echo "three-lane probe self-test: $$failed of $(words $(PROBE_FAULTS)) faults not seen"; test $$failed -eq 0
