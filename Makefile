@@ -200,22 +200,25 @@ eco-checks:
 
 # THREE LANES
 # The derivative's RTL and testbench are ECO 1's patched copy with the top's LANES default set to 3, because
-# sign-off and the bench override no parameter, and with lanes3/lanes3.patch applied where it exists. Its design
-# description is written from the released one, with the ECO's bench cases. A copy of the description without
-# them must fail the comparison.
-LANES3_PATCH := $(wildcard lanes3/lanes3.patch)
+# sign-off and the bench override no parameter, and with two patches of its own: lanes3.patch leaves lane 2's MAC
+# logic out and holds the bench's ID check to three lanes, and tb.patch adds a bench case that offers each
+# ciphertext late enough to send forward transforms to the lane-to-bank paths that the other runs leave unused.
+# Its design description is written from the released one, with the ECO's bench cases and that case. A copy of
+# the description without them must fail the comparison.
+LANES3_PATCHES := lanes3/lanes3.patch lanes3/tb.patch
+LANES3_EXTEND := $(ECO_EXTEND) --extend "+test=stalls +seed=2" "+then=delayed_ciphertext"
 LANES3_DESIGN := design_3lane.json
-LANES3_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(LANES3_DESIGN) --copy $(LANES3_COPY) $(ECO_EXTEND)
+LANES3_DESIGN_WRITE = python3 scripts/eco_design.py design.json $(LANES3_DESIGN) --copy $(LANES3_COPY) $(LANES3_EXTEND)
 
 .PHONY: lanes3-source lanes3-design lanes3-design-check
-$(LANES3_COPY)/source: $(ECO_COPY)/patched $(LANES3_PATCH)
+$(LANES3_COPY)/source: $(ECO_COPY)/patched $(LANES3_PATCHES)
 	rm -rf $(LANES3_COPY)/rtl $(LANES3_COPY)/tb
 	mkdir -p $(LANES3_COPY)
 	cp -r $(ECO_COPY)/rtl $(ECO_COPY)/tb $(LANES3_COPY)/
 	sed -i -E 's/^(  parameter LANES = )2$$/\13/' $(LANES3_COPY)/rtl/ilex_epu.v
 	@grep -q '^  parameter LANES = 3$$' $(LANES3_COPY)/rtl/ilex_epu.v \
 	  || { echo "no LANES default of 2 found in $(ECO_COPY)/rtl/ilex_epu.v"; exit 1; }
-	$(if $(LANES3_PATCH),patch -p1 --no-backup-if-mismatch -d $(LANES3_COPY) < $(LANES3_PATCH))
+	$(foreach patch,$(LANES3_PATCHES),patch -p1 --no-backup-if-mismatch -d $(LANES3_COPY) < $(patch);)
 	touch $@
 
 lanes3-source: $(LANES3_COPY)/source
@@ -227,9 +230,9 @@ lanes3-design-check:
 	$(LANES3_DESIGN_WRITE) --check
 	@mkdir -p $(LANES3_COPY)
 	sed 's/ +then=[a-z_]*//' $(LANES3_DESIGN) > $(LANES3_COPY)/released_cases.json
-	@if python3 scripts/eco_design.py design.json $(LANES3_COPY)/released_cases.json --copy $(LANES3_COPY) $(ECO_EXTEND) --check; \
-	then echo "three-lane description check passed a copy without the ECO's bench cases"; exit 1; \
-	else echo "three-lane description check fails on a copy without the ECO's bench cases, as it must"; fi
+	@if python3 scripts/eco_design.py design.json $(LANES3_COPY)/released_cases.json --copy $(LANES3_COPY) $(LANES3_EXTEND) --check; \
+	then echo "three-lane description check passed a copy without its added bench cases"; exit 1; \
+	else echo "three-lane description check fails on a copy without its added bench cases, as it must"; fi
 
 # HAND-OFF
 # GDS, LEF, netlist, the fixed-point model, and SPEF, Liberty and both modes' constraints at three corners.

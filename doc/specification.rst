@@ -636,6 +636,17 @@ before.
      - written by the combiner (group 3)
      - recombiner reads
 
+The dispatch rule below uses only some of these paths. After MAC all three
+lanes are free, so R0 and R3 always go to lane 0, R1 to lane 1 and R2 to lane
+2, and lane 2 never takes D0, because lane 1 always frees before it. Nine of the
+24 lane-to-bank paths (lane 0 with R1 and R2, lane 1 with R0, R2 and R3, and
+lane 2 with D0, R0, R1 and R3) are wired, as the plan asks, so that the bank
+array does not depend on the dispatch order, but this sequencer never selects
+them. Which lane takes D0 to D3 depends on when the ciphertext arrives. The
+bench case ``delayed_ciphertext`` offers each ciphertext late enough to send D2
+to lane 0, D3 to lane 1 and, in a one-cycle window, D1 to lane 0, which the other
+runs never do.
+
 Transform schedule
 ~~~~~~~~~~~~~~~~~~
 
