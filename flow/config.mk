@@ -87,3 +87,9 @@ export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_report.tcl
 ifeq ($(GRADE),1600)
 include $(HOOK_DIR)grade_1600.mk
 endif
+
+# THREE LANES
+# The three-lane derivative adds its own floorplan; LANES comes from the project's make files.
+ifeq ($(LANES),3)
+include $(HOOK_DIR)lanes3.mk
+endif

@@ -46,14 +46,26 @@ proc plain {name} {
 }
 
 # FLOW SETTINGS
-set settings [dict create]
-set config [open $project/flow/config.mk]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
+# The three-lane derivative's settings file comes after the release's and overrides it.
+set lanes [expr {[info exists ::env(LANES)] && $::env(LANES) ne "" ? $::env(LANES) : 2}]
+set settings_files [list $project/flow/config.mk]
+if {$lanes == 3} {
+  lappend settings_files $project/flow/lanes3.mk
 }
-close $config
+set settings [dict create]
+foreach file $settings_files {
+  if {![file exists $file]} {
+    result 0 "settings file $file exists"
+    finish
+  }
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
 
 foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 PLATFORM asap7} {
   result [expr {[dict exists $settings $name] && [dict get $settings $name] eq $value}] \
@@ -88,6 +100,7 @@ result [expr {$utilization >= 58.0 && $utilization <= 70.0}] \
 
 # MACROS
 # Path, master, column order, half and pin edge, as in the floorplan notes.
+set column_names {scratch twist twiddle D0 D2 R0 R2}
 set expected {
   g_lane[0].u_lane.u_scratch.u_macro    fakeram_256x128 0 north east
   g_lane[0].u_lane.u_twist.u_macro      fakeram_256x128 1 north west
@@ -104,15 +117,39 @@ set expected {
   u_bank_array.g_bank[5].u_sram.u_macro fakeram_256x128 5 south east
   u_bank_array.g_bank[7].u_sram.u_macro fakeram_256x128 6 south west
 }
+if {$lanes == 3} {
+  set column_names {scratch twiddle twist {lane 2 twiddle} {lane 2 scratch and twist} D0 D2 R0 R2}
+  set expected {
+    g_lane[0].u_lane.u_scratch.u_macro    fakeram_256x128 0 north east
+    g_lane[0].u_lane.u_twiddle.u_macro    fakeram_256x64  1 north east
+    g_lane[0].u_lane.u_twist.u_macro      fakeram_256x128 2 north west
+    g_lane[2].u_lane.u_twiddle.u_macro    fakeram_256x64  3 north east
+    g_lane[2].u_lane.u_scratch.u_macro    fakeram_256x128 4 north west
+    u_bank_array.g_bank[0].u_sram.u_macro fakeram_256x128 5 north east
+    u_bank_array.g_bank[2].u_sram.u_macro fakeram_256x128 6 north west
+    u_bank_array.g_bank[4].u_sram.u_macro fakeram_256x128 7 north east
+    u_bank_array.g_bank[6].u_sram.u_macro fakeram_256x128 8 north west
+    g_lane[1].u_lane.u_scratch.u_macro    fakeram_256x128 0 south east
+    g_lane[1].u_lane.u_twiddle.u_macro    fakeram_256x64  1 south east
+    g_lane[1].u_lane.u_twist.u_macro      fakeram_256x128 2 south west
+    g_lane[2].u_lane.u_twist.u_macro      fakeram_256x128 4 south west
+    u_bank_array.g_bank[1].u_sram.u_macro fakeram_256x128 5 south east
+    u_bank_array.g_bank[3].u_sram.u_macro fakeram_256x128 6 south west
+    u_bank_array.g_bank[5].u_sram.u_macro fakeram_256x128 7 south east
+    u_bank_array.g_bank[7].u_sram.u_macro fakeram_256x128 8 south west
+  }
+}
+set macro_count [expr {[llength $expected] / 5}]
 set orientations {north,east R180 north,west MX south,east MY south,west R0}
 
 set macros [dict create]
 foreach inst $macro_boxes {
   dict set macros [plain [$inst getName]] $inst
 }
-result [expr {[dict size $macros] == 14}] "14 macros ([dict size $macros] found)"
+result [expr {[dict size $macros] == $macro_count}] "$macro_count macros ([dict size $macros] found)"
 
 set column_left [dict create]
+set column_size [dict create]
 foreach {path master column half pins} $expected {
   if {![dict exists $macros $path]} {
     result 0 "macro $path exists"
@@ -131,14 +168,22 @@ foreach {path master column half pins} $expected {
   result $ok "macro $path is a fixed $master flush with the $half edge, pins $pins ([$inst getOrient])"
   dict lappend column_left $column [um [$box xMin]]
 }
+foreach {path master column half pins} $expected {
+  dict incr column_size $column
+}
 
 # Lane 1 mirrors lane 0 about the centre line, and the columns run in plan order.
 set previous -1.0
 set ordered 1
 set mirrored 1
-foreach column [lsort -integer [dict keys $column_left]] {
+foreach column [lsort -integer [dict keys $column_size]] {
+  if {![dict exists $column_left $column]} {
+    set mirrored 0
+    continue
+  }
   set lefts [dict get $column_left $column]
-  if {[llength $lefts] != 2 || abs([lindex $lefts 0] - [lindex $lefts 1]) > 0.01} {
+  if {[llength $lefts] != [dict get $column_size $column]
+      || [tcl::mathfunc::max {*}$lefts] - [tcl::mathfunc::min {*}$lefts] > 0.01} {
     set mirrored 0
   }
   if {[lindex $lefts 0] <= $previous} {
@@ -147,7 +192,7 @@ foreach column [lsort -integer [dict keys $column_left]] {
   set previous [lindex $lefts 0]
 }
 result $mirrored "north and south macros share their columns"
-result $ordered "macro columns run scratch, twist, twiddle, D0, D2, R0, R2 from west to east"
+result $ordered "macro columns run [join $column_names {, }] from west to east"
 
 # KEEP-OUTS
 # No standard cell comes within the row halo of a macro.
