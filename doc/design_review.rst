@@ -271,3 +271,100 @@ ECO's bench, named by their plusargs.
      - The row says that every read after the write returns 0.
      - ``test=monomial,then=stop_rerun`` and every race trial read STATUS
        right after the write of RUN = 1.
+
+Three-lane review
+-----------------
+
+The three-lane derivative (``ilex_epu_3lane``) was reviewed before its layout
+was final, by a reviewer with no part in the change who had the requirements,
+the plan, the specification's section Three lanes and the proposed floorplan.
+The reviewer worked the dispatch of each transform through two products, the
+bank users in every round, the key word's path, the port budgets over the
+wider outline, the pin and macro counts against the edges and the power grid
+with 17 macros, by hand, from the RTL at three lanes and from the kit's macro
+views. Dispatch, bank ownership, the key word's six cycles, the pins (529 on
+edges of 206 µm and more), the grid and the throughput were found sound. The
+rows D1 to D4 were found while the specification's section and the bench at
+three lanes were worked out, from the RTL and from simulations with a monitor
+bound into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - At three lanes every lane is wired to every bank, so about 1,060
+       wires (three lane ports of about 269 and two partial sums of about
+       108) must reach the digit channel past x = 190 µm, against about
+       270 at two lanes. The floorplan gave no track budget there, and
+       scaled by the ratio of routed to estimated crossings seen at two
+       lanes the corridor would run at 68 to 156% of its tracks.
+     - serious
+     - @T1_FIX@
+     - @T1_COVER@
+   * - T2
+     - The outline took the synthesized area less the macros' LEF area, but
+       synthesis counts the macros at their Liberty area (21,327 µm²
+       against 21,769 µm²). Standard cells were 442 µm² short, and the
+       proposed core of 309.42 × 206.28 µm came to 63.8%.
+     - minor
+     - The outline is derived again from the Liberty area of the cells: a
+       core of 311.04 × 207.36 µm (5,760 sites by 768 rows), 63.1%, and a
+       die of 317.52 × 211.68 µm.
+     - The floorplan notes' outline table, and the floorplan check in CI.
+   * - T3
+     - The first synthesis gave 106,637 cells, above the plan's trigger of
+       105,000 for hardening the lane as a partition.
+     - minor
+     - The derivative stays flat, because sign-off fits 110,000 synthesized
+       cells in one level. The specification states the decision and its
+       bound.
+     - Synthesis cell count in the README and the run records.
+   * - T4
+     - A single product takes 14,783 cycles at three lanes, against the
+       specification's figure of about 11,500 if that is read as latency,
+       as the plan reads the two-lane figure.
+     - minor
+     - Two rounds of transforms each way cannot be avoided with four
+       transforms on three lanes. The specification reads the figure as the
+       sustained interval, which the limits hold, and records the latency.
+     - ``test=workload`` (``FIGURE cycles_per_product`` and
+       ``FIGURE latency_cycles``).
+   * - D1
+     - Lane 2 never does MAC, but synthesis keeps every register, so 118
+       registers that never leave their reset value and the MAC operand
+       multiplexers behind them stood in lane 2.
+     - minor
+     - The derivative's patch builds a lane numbered 2 or higher without
+       MAC logic. The released sources are unchanged.
+     - Synthesis register count (21,557 to 21,439), the equivalence check
+       of the synthesized netlist, and every bench run at three lanes.
+   * - D2
+     - The bench took LANES from ID within 1 to 3 and its throughput limit
+       from that, so a three-lane block that reported two lanes passed.
+     - minor
+     - The derivative's bench requires ID 0x4550_5513.
+     - ``test=ahb,then=stopped`` and ``test=workload`` fail a copy that
+       reports two lanes.
+   * - D3
+     - No test held the key word's bound of 8 cycles, lane 2's gated clock
+       during MAC or one user a bank a cycle. A copy with every key word
+       three cycles later passed the bench.
+     - minor
+     - A probe of the derivative's RTL checks all three in the workload and
+       both stall runs, and fails on a fault of its own for each.
+     - The project's own check of the three-lane probe and its self-test.
+   * - D4
+     - Lowest-free-lane dispatch never selects nine of the 24 lane-to-bank
+       paths, and three more (lane 0 writing D1 and D2, lane 1 writing D3)
+       were used by no bench run, so faults planted in them passed.
+     - minor
+     - The nine stay wired, as the plan asks, and the specification lists
+       them. A bench case that offers each ciphertext late uses the other
+       three.
+     - ``test=stalls,seed=2,then=delayed_ciphertext``.
