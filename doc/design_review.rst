@@ -305,8 +305,14 @@ bound into it.
        scaled by the ratio of routed to estimated crossings seen at two
        lanes the corridor would run at 68 to 156% of its tracks.
      - serious
-     - @T1_FIX@
-     - @T1_COVER@
+     - Lane 2's zone leaves a band of free rows at the centre line, through
+       which lanes 0 and 1 reach the banks, and the read multiplexers that
+       merge the north and south banks stand in a digit corridor under the
+       first digit column and the digit channel. The floorplan notes give
+       the track budget.
+     - Global routing of the three-lane layout (runs 40 and 41), whose
+       overflow fell from 517 gcell edges on the first floorplan to 42 on
+       the first routed one.
    * - T2
      - The outline took the synthesized area less the macros' LEF area, but
        synthesis counts the macros at their Liberty area (21,327 µm²
