@@ -418,6 +418,53 @@ sweep found the boundary at the same edge (a product from offset 4, none from
 count of the first. The ``+then`` forms were run at two lanes only, and no
 stop test runs on a netlist outside sign-off's gate simulations.
 
+Three lanes
+-----------
+
+The three-lane derivative ``ilex_epu_3lane`` has its own copy of the bench,
+revision 1's with two changes of the derivative's patches. Its ID check
+requires 0x4550_5513 exactly, where the released bench accepts any lane count
+from 1 to 3 and then takes its throughput limit from what ID reports, so a
+three-lane block that reported two lanes would have passed. And
+``test=stalls`` with seed 2 goes on to ``delayed_ciphertext``, which offers
+each ciphertext 2,000 and then 3,294 to 3,300 cycles after the last key beat,
+so that forward transforms take lane 0's paths to D1 and D2 and lane 1's to
+D3. No other run uses those paths, and faults planted in each of them passed
+the other eleven runs and fail this one.
+
+Every released run and ECO 1's four stop tests apply at three lanes and pass.
+The figures of run 39 are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - three lanes
+   * - ``cycles_per_product``
+     - 10,568, against the bench's limit of 10,918
+   * - ``latency_cycles``
+     - 14,783
+   * - lines and branches covered
+     - 98.66% and 98.00%
+   * - mutants caught, all modules and control logic
+     - 29 of 30 and 19 of 20
+
+The two survivors are lane 2's scratch read-register clock gate stuck open
+and lane 0's prefetch valid bit without its reset. The first changes nothing
+that any user samples, because every user reads that register exactly two
+cycles after its read. The second clears itself within four cycles of a reset
+of the specified length.
+
+The bench cannot see three properties that the specification states at three
+lanes, because it reads nothing inside the engine. A copy with every key word
+three cycles later passed it. The project's three-lane probe binds into the
+RTL in the workload and both stall runs and holds each key word to its bound
+of 8 cycles from acceptance to its accumulator, lane 2's data clock to closed
+through every MAC phase, and every bank to one user a cycle. Each property
+has a fault of its own in ``tests/faults``, which the probe's self-test must
+see. Every key word took 6 cycles, lane 2's clock was open in none of the
+16,476 MAC cycles of the workload, and no bank had two users.
+
 Own checks
 ----------
 
@@ -427,8 +474,8 @@ every chain are the project's own checks, described in the Ilex-EPU own checks.
 Not verified
 ------------
 
-- The reset, stall, marker and AHB-Lite runs run at two lanes only. At one and
-  three lanes only the workload runs.
+- The reset, stall, marker and AHB-Lite runs run at two and three lanes only.
+  At one lane only the workload runs.
 - Simulation resolves every synchronizer in a fixed number of cycles. The
   extra cycle that a synchronizer can add is reached only by the moving
   ``fab_clk`` phase in ``test=reset_sweep``.
