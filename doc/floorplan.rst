@@ -497,3 +497,267 @@ of coupling; the port budgets, which count from the register nearest to the
 mean clock arrival, still move where that choice changes. A check of the
 whole layout against the technology's rules follows, once the blockages are
 gone (run 36).
+
+The three-lane derivative
+-------------------------
+
+The derivative ``ilex_epu_3lane`` carries 17 macros: eight banks, and a
+scratch, a twist and a twiddle table for each of three lanes. They stand in
+nine columns in two rows, flush with the north and south core edges. Lanes 0
+and 1 and their tables keep the release's arrangement, north and south of the
+centre line in the west zone. Lane 2 and its tables stand between the twist
+tables and the digit banks, over the full height. The settings are in
+``flow/lanes3.mk``, and ``flow/floorplan_3lane.tcl`` places the macros and
+forms the regions from the widths in ``flow/geometry_3lane.tcl``.
+
+Outline
+~~~~~~~
+
+The outline is sized the same way as the release's, from the synthesis of the
+three-lane RTL (106,639 cells, 21,439 of them registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (µm²)
+     - source
+   * - standard cells
+     - 17,016
+     - synthesized area of 38,343, less the macros' Liberty area of 21,327
+   * - scan flops
+     - 1,564
+     - 21,429 flops, 0.073 µm² more each as SDFH
+   * - taps and end caps
+     - 301
+     - 10,376 cells of 0.029 µm²
+   * - macros
+     - 21,769
+     - fourteen of 16.72 × 84.0 µm and three of 16.72 × 42.0 µm
+   * - total
+     - 40,650
+     -
+
+Synthesis counts each macro at its Liberty area (1,375.94 and 687.97 µm²),
+which is less than its LEF outline. The macros are therefore taken out at
+that area and put back at their LEF size. At 63% the core needs 64,524 µm²,
+which at 3:2 is 311.1 × 207.4 µm. The grid-aligned core is 311.04 × 207.36 µm
+(5,760 sites by 768 rows), which puts the same cells at 63.0%. The die adds
+the release's margins of 3.24 µm at the west and east edges and 2.16 µm at
+the north and south edges, so it is 317.52 × 211.68 µm (67,213 µm²), again
+exactly 3:2. Two rows of 84 µm macros leave a corridor of 39.36 µm.
+
+Columns
+~~~~~~~
+
+Positions are from the core's west edge. Lane 2's columns and the banks are
+placed from the east edge, so every width is fixed except that of the zone of
+lanes 0 and 1, which takes what the core leaves (311.04 − 245.22 = 65.82 µm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - from (µm)
+     - width (µm)
+     - contents
+   * - west strip
+     - 0
+     - 14.00
+     - key port registers and ingress, AHB slave, crossing and core registers
+   * - scratch S0, S1
+     - 14.00
+     - 16.72
+     - pins east, toward the lane zone
+   * - zone of lanes 0 and 1
+     - 30.72
+     - 65.82
+     - lane 0 north, lane 1 south
+   * - twiddle W0, W1
+     - 96.54
+     - 16.72
+     - 42 µm tall, pins east
+   * - twist channel
+     - 113.26
+     - 14.00
+     - read registers of W0, W1, T0 and T1
+   * - twist T0, T1
+     - 127.26
+     - 16.72
+     - pins west, T0 back to back with W2
+   * - lane 2 twiddle W2
+     - 143.98
+     - 16.72
+     - 42 µm tall at the north edge, pins east, lane 2's rows below it
+   * - lane 2 channel
+     - 160.70
+     - 24.74
+     - lane 2's rows, which W2 and S2 face
+   * - lane 2 scratch S2, twist T2
+     - 185.44
+     - 16.72
+     - S2 north and T2 south, pins west, back to back with D0 and D1
+   * - digit D0, D1
+     - 202.16
+     - 16.72
+     - pins east
+   * - digit channel
+     - 218.88
+     - 14.00
+     - bank port multiplexers, read registers, read multiplexers of each half
+   * - digit D2, D3
+     - 232.88
+     - 16.72
+     - pins west, back to back with R0 and R1
+   * - result R0, R1
+     - 249.60
+     - 16.72
+     - pins east
+   * - result channel
+     - 266.32
+     - 14.00
+     - bank port multiplexers, read registers, read multiplexers of each half
+   * - result R2, R3
+     - 280.32
+     - 16.72
+     - pins west
+   * - east strip
+     - 297.04
+     - 14.00
+     - ciphertext and result port registers, recombiner
+
+The pin channels are 14 µm wide, as in the release. Lane 2's channel is wider,
+because it holds the lane's rows between its twiddle table and its scratch.
+T2 faces those rows directly.
+
+Lane zones and corridors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lane 0 is held in the north half of its zone, from the scratch column to
+  the twist channel, and in the corridor rows under the twist channel. Lane 1
+  is its mirror in the south half. The rows below W0 and above W1 belong to
+  the lanes.
+- Lane 2 is held in its columns (x 143.98 to 185.44 µm) over the full height,
+  round W2, except for a band of 14 µm at the centre line. The bank buses and
+  MAC partial sums of lanes 0 and 1 cross lane 2's columns in that band on
+  their way to the corridor. With lane 2 over the full height, global routing
+  overflowed in the band, and a band of 18 µm cost setup and did not route
+  better.
+- The digit corridor runs under D0, D1 and the digit channel (x 202.16 to
+  232.88 µm, the corridor height). It holds the read multiplexers that merge
+  the north and south banks of the digit channel, so that each lane takes
+  one read word from the digit banks.
+- The result corridor runs from the second digit banks to the last result
+  banks (x 232.88 to 297.04 µm). It holds the read multiplexers that merge
+  the north and south result banks, the MAC combiner, the sequencer, the
+  decomposer and the ciphertext port buffers, next to the channels that they
+  write.
+- Lane 2's band, the corridor rows between T0 and T1 and those between S2
+  and T2 belong to no region and stay open for the lanes' bank buses.
+- At three lanes synthesis puts most of each lane's bank read multiplexer
+  into the lane. A gate that merges bank read data of one channel, up to
+  three gates deep, is therefore held with that channel, and one that merges
+  the two halves of a channel with its corridor.
+- The flow buffers the ports after the floorplan, so the ciphertext port
+  buffers join the result corridor after the first global placement, at the
+  centre of the decomposer registers that they drive
+  (``flow/place_3lane.tcl``). Left out of the region, they were placed at the
+  west end of the digit corridor, and each ciphertext bit crossed the lanes'
+  buses twice.
+
+M6 and corridor budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are the release's, so the budget over an 84 µm column is again 608
+of its 1,217 free M6 tracks. At the corridor all horizontal layers are free.
+Its 39.36 µm hold 820 M4 tracks and 571 M6 tracks besides the straps (M2 serves
+the cells' own pins), and at most half of the 1,391 (695) may carry crossings.
+Lane 2's macros are not mirrored, so both halves are counted.
+``scripts/column_crossings_3lane.tcl`` counts, on the DEF of global route, the
+nets with pins in one half's macro row on both sides of a column, which cross
+it on M6, and the other nets with pins on both sides, which pass at the
+corridor (or round the ends of the rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - over M6, north
+     - over M6, south
+     - at the corridor
+   * - S0, S1
+     - 160
+     - 106
+     - 117
+   * - W0, W1
+     - 170
+     - 193
+     - 716
+   * - T0 and W2, T1
+     - 42
+     - 128
+     - 650 north, 778 south
+   * - S2 and D0, T2 and D1
+     - 175
+     - 113
+     - 377
+   * - D2 and R0, D3 and R1
+     - 398
+     - 399
+     - 362
+   * - R2, R3
+     - 51
+     - 33
+     - 188
+
+The figures are from the final layout of the three-lane closing runs. Every
+column is within its M6 budget. The twiddle tables are only 42 µm tall, so
+the nets counted at them pass in the open rows beside them.
+Between the twist tables the corridor carries 778 nets, more than half of its
+tracks, and global routing has no overflow there. The first digit banks carry
+fewer than a third of their budget, because the lanes' buses reach the banks
+through the corridor and the read multiplexers in it.
+
+Layout runs
+~~~~~~~~~~~
+
+In the first three-lane layout runs the first floorplan overflowed global
+routing by 528 tracks on 517 gcell edges, at the digit channel's west edge,
+where every digit bank's read word went to all three lane zones. Holding the
+lanes' read multiplexer gates with their channel and the merges of the two
+halves in the corridors brought this to 142 edges, the decomposer in the
+result corridor to 108 and lane 2's centre band to 42. That layout routed with
+no router violations, and sign-off read +22.8 ps of setup and +9.7 ps of hold.
+It had a core 1.62 µm narrower and 1.08 µm lower, sized with the macros at
+their Liberty area.
+
+The three-lane closing runs started from the corrected outline, which alone
+gave 48 edges. About 70 of the 930 nets on the overflowing edges belonged to
+the ciphertext path: the bits ran from the east edge to their port buffers at
+the corridor mouth and back to the decomposer. With the buffers in the result
+corridor, 12 edges stay one track over the adjusted capacity, all with free
+tracks: at the gcells that straddle the east edge of D0 and D1, where only M6
+runs horizontally, in the digit channel and at the edges of lane 2's band.
+A band of 18 µm left 19 edges and missed setup by 32 ps at global route, a 15%
+M6 reserve left 14, and a digit channel of 16.16 µm left 23, again on the
+edge of D0 and D1, so none of them was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, final layout of the closing runs
+     - value
+   * - setup at SS after placement, before repair
+     - −415.8 ps
+   * - setup after the clock tree and repair
+     - +23.4 ps, 1,498 hold buffers
+   * - global route
+     - 12 edges one track over, +20.2 ps after repair, 1,586 hold buffers
+   * - detailed route
+     - 0 violations after six passes
+   * - after the hold ECO
+     - +12.6 ps setup, +10.1 ps hold, 703 hold buffers
+   * - cells and utilization
+     - 125,428 cells, 14.0% SLVT, 66% of the core
+   * - sign-off, slack and electrical
+     - pass, +13.9 ps setup (SS), +10.1 ps hold (FF)

@@ -3,13 +3,17 @@
 # derivative).
 
 # FLOORPLAN
-# Core 309.42 x 206.28 um (5,730 sites by 764 rows) for 63% utilization of the three-lane netlist, and a 3:2 outline
-# with release 1.0's margins round it.
-export CORE_AREA = 3.24 2.16 312.66 208.44
-export DIE_AREA  = 0 0 315.90 210.60
+# Core 311.04 x 207.36 um (5,760 sites by 768 rows) for 63% utilization of the three-lane netlist, with the macros
+# at their LEF size, and a 3:2 outline with release 1.0's margins round it.
+export CORE_AREA = 3.24 2.16 314.28 209.52
+export DIE_AREA  = 0 0 317.52 211.68
 
 # Seventeen macros in nine columns, with lane 2 between the twist tables and the digit banks.
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)floorplan_3lane.tcl
+
+# PLACEMENT
+# The ciphertext port buffers join the decomposer in the result corridor.
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)place_3lane.tcl
 
 # HOLD MARGIN AND ECO
 # Hold that the routed wires break is repaired on the routed database, as on the 1.6 GHz grade (flow/eco_hold.tcl,

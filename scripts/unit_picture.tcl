@@ -30,6 +30,14 @@ set units [list \
   6 [list u_sequencer. u_core_regs. u_reset_sync.] \
   7 [list u_ahb_slave. u_cdc.]]
 
+# The viewer has eight groups, so with three lanes lane 2 takes the last one
+# and the AHB slave and crossing share the group of the sequencer.
+if {[info exists ::env(LANES)] && $::env(LANES) == 3} {
+  set units [lreplace $units end-3 end \
+    6 [list u_sequencer. u_core_regs. u_reset_sync. u_ahb_slave. u_cdc.] \
+    7 [list "g_lane\[2\]."]]
+}
+
 proc draw {units} {
   set block [ord::get_db_block]
   set width [ord::dbu_to_microns [[$block getBBox] getDX]]
