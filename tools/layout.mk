@@ -106,6 +106,16 @@ UNIT_LEGEND = -fill '\#00ff00' -annotate +10+7 'lane 0' -fill '\#ffff00' -annota
 	-fill '\#ff0000' -annotate +450+7 'MAC combine' -fill '\#00a000' -annotate +568+7 'recombiner' \
 	-fill '\#b000b0' -annotate +668+7 'sequencer, registers' -fill '\#4040ff' -annotate +840+7 'AHB, crossing'
 
+# The three-lane derivative's pictures carry its name. Lane 2 takes the last colour, which the AHB slave and
+# crossing give up to share the sequencer's (scripts/unit_picture.tcl).
+ifeq ($(LANES),3)
+PICTURE_SUFFIX = _3lane
+UNIT_LEGEND = -fill '\#00ff00' -annotate +10+7 'lane 0' -fill '\#ffff00' -annotate +70+7 'lane 1' \
+	-fill '\#4040ff' -annotate +130+7 'lane 2' -fill '\#00a0a0' -annotate +190+7 'bank array' \
+	-fill '\#ff00ff' -annotate +283+7 'key ingress, decomposer' -fill '\#ff0000' -annotate +487+7 'MAC combine' \
+	-fill '\#00a000' -annotate +599+7 'recombiner' -fill '\#b000b0' -annotate +693+7 'sequencer, registers, AHB, crossing'
+endif
+
 layout-doc-pictures:
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-unit-picture LAYOUT_STAGE=6_final
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) layout-picture LAYOUT_STAGE=5_1_grt
