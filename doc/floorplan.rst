@@ -710,18 +710,19 @@ corridor (or round the ends of the rows).
      - 33
      - 188
 
-The figures are from the final layout of the three-lane closing runs. Every
+The figures are from the final layout of run 41. Every
 column is within its M6 budget. The twiddle tables are only 42 µm tall, so
 the nets counted at them pass in the open rows beside them.
-Between the twist tables the corridor carries 778 nets, more than half of its
-tracks, and global routing has no overflow there. The first digit banks carry
+At the corridor the twiddle and twist columns carry 716 and 778 nets, over the
+half of its tracks that the budget allows, although global routing has no
+overflow there. That is open. The first digit banks carry
 fewer than a third of their budget, because the lanes' buses reach the banks
 through the corridor and the read multiplexers in it.
 
 Layout runs
 ~~~~~~~~~~~
 
-In the first three-lane layout runs the first floorplan overflowed global
+In run 40 the first floorplan overflowed global
 routing by 528 tracks on 517 gcell edges, at the digit channel's west edge,
 where every digit bank's read word went to all three lane zones. Holding the
 lanes' read multiplexer gates with their channel and the merges of the two
@@ -731,7 +732,7 @@ no router violations, and sign-off read +22.8 ps of setup and +9.7 ps of hold.
 It had a core 1.62 µm narrower and 1.08 µm lower, sized with the macros at
 their Liberty area.
 
-The three-lane closing runs started from the corrected outline, which alone
+Run 41 started from the corrected outline, which alone
 gave 48 edges. About 70 of the 930 nets on the overflowing edges belonged to
 the ciphertext path: the bits ran from the east edge to their port buffers at
 the corridor mouth and back to the decomposer. With the buffers in the result
@@ -745,7 +746,7 @@ edge of D0 and D1, so none of them was kept.
 .. list-table::
    :header-rows: 1
 
-   * - figure, final layout of the closing runs
+   * - figure, final layout of run 41
      - value
    * - setup at SS after placement, before repair
      - −415.8 ps
