@@ -311,8 +311,10 @@ bound into it.
        first digit column and the digit channel. The floorplan notes give
        the track budget.
      - Global routing of the three-lane layout (runs 40 and 41), whose
-       overflow fell from 517 gcell edges on the first floorplan to 42 on
-       the first routed one.
+       overflow fell from 517 gcell edges on the first floorplan to 12, each
+       one track over, on the final layout, which routes without a router
+       violation. The 12 edges are open, and so are two corridor crossings
+       over half of its tracks (the floorplan notes' budget).
    * - T2
      - The outline took the synthesized area less the macros' LEF area, but
        synthesis counts the macros at their Liberty area (21,327 µm²
