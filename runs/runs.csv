@@ -79,3 +79,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 39_3lane_bench,2026-12-27 14:40,three-lane synthesis with and without lane 2's MAC logic (working tree),sign-off lock design bench coverage mutants of ilex_epu_3lane,,,,,,,106637 then 106639 synthesized cells; bench_cycles_per_product 10568; coverage 98.66% lines; mutants 29 of 30 and 19 of 20 caught; probe: key words 6 cycles
 40_3lane_first_layout,2026-12-27 15:16,three-lane synthesis (working tree of 38f6b92),detailed route and final report (F2),22.5,0,10.1,42,0,42228,first floorplan 517 gcell edges over; read multiplexers in a digit corridor and a free band in lane 2's zone brought it to 42; sign-off slack +22.8 / +9.7 ps
 41_3lane_closing,2026-12-27 16:05,three-lane synthesis (working tree of 9ff2713),final report and sign-off --only slack electrical,13.9,0,10.1,12,0,42323,corrected outline 317.52 x 211.68 um die; ciphertext port buffers beside the decomposer: 48 to 12 gcell edges one track over; 125428 cells 14.0% SLVT
+42_3lane_first_signoff,2026-12-27 17:44,three-lane synthesis (clean checkout of 9ff2713),make signoff LANES=3 (every check of ilex_epu_3lane),13.9,0,10.1,12,0,42323,first full pass: 27 checks passed and only the record check failed (no recorded row yet); own checks pass but the clock tree report (skew 50.2 ps at SS against the aim of 40); IR 1.19/1.47% at 203.4 mW

@@ -26,6 +26,10 @@ flow are unchanged. The ECO is a patch of the RTL and testbench
 on each grade's routed database (`flow/eco1.tcl`), which adds 16 gates beside
 the logic that they join, moves no cell and routes 51 nets again.
 
+The three-lane derivative `ilex_epu_3lane` is revision 1 at `LANES = 3` on a
+floorplan of its own, built with `LANES=3` (section Three-lane derivative
+below). It has been through its first full pass and is not signed off.
+
 ![Placement of release 1.0: the 14 SRAM outlines and each unit's cells, without routing](doc/layout.png)
 
 The picture shows release 1.0's final placement without routing: the SRAM
@@ -197,6 +201,80 @@ the same targets and locked limits; the released bases keep the figures above.
 | throughput | 12,724 cycles per product sustained | 12,724 |
 | bench and mutants | 12 runs, with the four stop tests; mutants 29 of 30 and 18 of 20 | the same runs at 625 ps; mutants 29 of 30 and 18 of 20 |
 
+## Three-lane derivative
+
+`ilex_epu_3lane` is revision 1 of the RTL (release 1.3's, with ECO 1's
+STATUS.STOPPED and the revision in ID) at `LANES = 3`, for the accelerator's
+faster product. It has the released block's clocks, modes, port names and
+edges, port budgets, scan, clock gating, layers and limits, and its own
+outline and floorplan with 17 SRAM macros: the eight banks, and a scratch, a
+twist table and a twiddle table for each lane. ID reads 0x4550_5513. The
+specification's section Three lanes gives what changes at three lanes, and
+the floorplan notes' section The three-lane derivative its outline and
+columns. The design review's section Three-lane review lists what the review
+of the change found.
+
+make builds it with `LANES=3` on any target, into `build/3lane/`: its RTL and
+testbench are ECO 1's patched copy with the top's `LANES` default set to 3
+and the two patches of `lanes3/` applied (lane 2 built without MAC logic, the
+bench's ID check held to three lanes, and a bench case that sends transforms
+to the lane-to-bank paths that the other runs leave unused). Its sign-off
+configuration is `signoff/ilex_epu_3lane.toml` with the locked limits
+`signoff/ilex_epu_3lane.limits.toml`, and its flow adds `flow/lanes3.mk`.
+Releases 1.0 to 1.3 are not changed by it: in a clean clone of `f1b4070` CI
+built 1.0's, its ECO's and the grade's final DEFs and netlists byte for byte
+as released, and so did the grade's ECO built there afterwards.
+
+![Placement of the three-lane derivative: the 17 SRAM outlines and each unit's cells](doc/layout_3lane.png)
+
+**Status: first full pass, not signed off.** In run 42 (commit `9ff2713`, a fresh clone with an empty
+`build/`, record `runs/42_3lane_first_signoff.rst`) `make signoff LANES=3`
+built the derivative from its RTL to GDS and ran every check of sign-off in
+both modes: 27 checks passed, and the only failure is the record check,
+which has no row of recorded figures for a new level yet. Of the project's
+own checks every one passed but the clock tree report, whose skew at SS is
+50.2 ps against the plan's aim of 40 ps. Global routing ends with 12 gcell
+edges one track over (run 41). These misses stand in `signoff/pending`. The
+outline has not joined the locked limits yet, so the derivative is not
+released.
+
+| target | required | three-lane derivative |
+|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone, 27 checks passed, 6 not applicable (run 42) |
+| core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +13.9 ps at SS (`key_data[10]`), hold slack +10.1 ps at FF (run 42) |
+| fabric clock | 1,250 ps, asynchronous | met, 216 crossings bounded and listed (run 42) |
+| modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.39 ns (run 42) |
+| scan | 16 chains | 16 chains stitched by location, 1,402 flops at most, shift simulated by `make checks LANES=3` (run 42) |
+| clock gating | throughout | 20,874 of 21,439 flops (97.36%) behind a clock gate (run 42) |
+| port budgets | as release 1.0 | met on every edge, port registers within 18.0 ps of the mean arrival against 34 (run 42) |
+| outline | 3:2 from 63% utilization | 317.52 x 211.68 um die (67,213 um²), core 311.04 x 207.36 um, 63.0% at synthesis and 65.6% placed (runs 41 and 42); not yet in the locked limits |
+| layers | M1 to M7 signals, M8 and M9 power | held by sign-off's routing check (run 42) |
+| routability | global routing without overflow | 12 gcell edges one track over at the end of global routing, listed; 0 router violations (run 41) |
+| Vt mix | SLVT on at most 25% of cells | 9.4% synthesized, 14.0% final (run 42) |
+| static IR drop | at most 3% per rail, each SRAM at 3 mW | 1.19% on VDD, 1.47% on VSS, at 203.4 mW (run 42) |
+| throughput | about 11,500 cycles per product | 10,568 sustained, 14,783 for a single product (runs 39 and 42) |
+| size | at most 220,000 cells in the limits | 106,639 synthesized (106,622 by sign-off's count), 125,428 placed and routed (runs 41 and 42) |
+| clock tree | plan's aim: under 300 ps insertion and 40 ps skew at SS | 291 ps mean insertion, 50.2 ps skew, listed (run 42) |
+| bench and mutants | the released runs and ECO 1's stop tests | 12 runs, with one added case; coverage 98.66% of lines; mutants 29 of 30 and 19 of 20 (runs 39 and 42) |
+
+Open points of the derivative:
+
+- The record check: a run of sign-off with `--record` writes the level's
+  figures to `runs/signoff.csv`, which later runs compare.
+- The clock tree's skew at SS, 50.2 ps against the plan's aim of 40 ps, with
+  the latest register 327 ps from the root.
+- 12 gcell edges one track over at the end of global routing, at the east edge
+  of the first digit banks, in the digit channel and at the edges of lane 2's
+  band; three attempts at them gave more (run 41).
+- At the corridor, the twiddle and twist columns of lanes 0 and 1 carry 716
+  and 778 crossing nets, over the half of its tracks that the floorplan notes'
+  budget allows.
+- Lowest-free-lane dispatch never selects nine of the 24 lane-to-bank paths,
+  which stay wired as the plan asks (the specification, section Three lanes).
+- Setup came out 9 ps lower on the final floorplan than on the first routed
+  one (runs 40 and 41), and was not chased.
+- The hand-off views are built for the released levels only.
+
 ## Using the repository
 
 | command | what it does |
@@ -214,12 +292,18 @@ the same targets and locked limits; the released bases keep the figures above.
 | `make eco-layout`, `make eco-signoff`, `make eco-checks` | ECO 1 on the grade's released routed database into `build/layout/final_eco1/` (or the grade's folder), its sign-off with `signoff/ilex_epu_eco1.toml` (`signoff/ilex_epu_1600_eco1.toml`) and the own checks on it; `make signoff` runs them after the released level, and `make handoff` builds and checks the ECO'd views in `build/handoff_eco1/` |
 | `make eco-source`, `make eco-synth`, `make eco-design-check` | the patched copy of the RTL and testbench in `build/eco1/`, its synthesis, and the check of the ECO's generated design descriptions in `eco/` |
 | `make eco-equiv-layout`, `make eco-equiv-synth` | the ECO'd netlist proved equal to the patched RTL, and to the patched synthesis |
+| `make lanes3-source`, `make lanes3-design`, `make lanes3-design-check` | the three-lane derivative's copy of the RTL and testbench in `build/3lane/`, and the writing and check of its generated design description `design_3lane.json` |
 
 Every target takes `GRADE=1600` for the 1.6 GHz grade (`grade.mk`): the
 core period becomes 625 ps, the build folder `build/grade_1600/`, the
 sign-off configuration `signoff/ilex_epu_1600.toml` and its design
 description `design_1600.json`, and the flow adds `flow/grade_1600.mk`.
-Without it the targets build release 1.0 as before. `scripts/port_timing.py`
+Without it the targets build release 1.0 as before. Every target takes
+`LANES=3` for the three-lane derivative in the same way: the build folder
+`build/3lane/`, the sign-off configuration `signoff/ilex_epu_3lane.toml`, the
+design description `design_3lane.json` and `flow/lanes3.mk`; `make checks
+LANES=3` adds the three-lane probe, and `make signoff` goes on to the
+derivative after ECO 1. `scripts/port_timing.py`
 sums up a sign-off run's port slacks by group, with where the port registers
 are clocked against the budgets' reference.
 
@@ -228,28 +312,28 @@ folder with the same files named by `HANDOFF_LAYOUT`, and fails when a
 check of the views fails. The integration notes (`doc/integration.rst`)
 tell how to use them.
 
-CI runs `.ci/run` on a clean checkout: `make test`, synthesis and its
-equivalence check, the layout to GDS with the flow's DRC and slack figures
-against `signoff/pending`, the routed netlist's equivalence check, the early
-sign-off check on the placed design and the floorplan check. ECO 1 follows:
-the check of the ECO's design descriptions, the patched copy, both ECO
-levels' lock, design and bench checks, the patched synthesis, the ECO on
-CI's own 1.0 layout, sign-off's frozen comparison of it with that layout,
-and the equivalence of the ECO'd netlist with the patched synthesis. The
-grade's ECO is left to `make signoff`, for time. The 1.6 GHz grade's steps
-run in the background beside 1.0's: synthesis at 625 ps, the layout through
-detailed routing and the hold ECO to GDS, the flow's figures, the routed
-netlist's equivalence check and the early check, and then sign-off's frozen
-comparison of its pins and outline with 1.0's layout. The grade's own bench
-is not run in CI; its sign-off runs it. On commit `4c86b24`, in a clean clone
-with an empty `HOME` and no other run alongside, the script passed every step
-in 27 min 46 s on this machine. Before ECO 1, on commit `ef0de53`, it passed
-in 33 min 53 s with the grade's steps after 1.0's. Since run 36 the ECO's
-layout step on 1.0 takes 3 min 18 s instead of about 35 s, since the router
-works longer around the blockages beside the clock wires. On commit
-`9296cef`, in a clean clone with an empty `HOME` and no other run alongside,
-the script passed every step in 36 min 48 s, above the aim of about 30
-minutes; that is open.
+CI runs `.ci/run` on a clean checkout. It first builds ECO 1's patched copy,
+the three-lane copy and the patched synthesis, which later steps read side by
+side. Three groups of steps then run at a time, each on four threads. The
+first is release 1.0: synthesis and its equivalence check, the layout through
+detailed routing with the flow's DRC and slack figures against
+`signoff/pending`, the routed netlist's equivalence check, the early sign-off
+check on the placed design and the floorplan check, then ECO 1 on CI's own
+1.0 layout with sign-off's frozen comparison. The second is the three-lane
+derivative with the same steps up to the floorplan check. The third is `make
+test`. The 1.6 GHz grade follows `make test`: synthesis at 625 ps, the layout
+through the hold ECO, the flow's figures, the routed netlist's equivalence
+check and the early check. The lock, design and bench checks of both ECO
+levels and of the derivative, with the checks of their design descriptions,
+follow release 1.0. Sign-off's comparison of the grade's pins and outline
+with 1.0's layout waits for both layouts, and the equivalence of the ECO'd
+netlist with the patched synthesis waits for 1.0 and the derivative, whose
+makes check the same content stamps. Each group's log is printed when it
+ends, and a failed step in any group fails CI. The grade's ECO is left to
+`make signoff`, for time. On commit `f1b4070`, in a clean clone with an empty
+`HOME`, the script passed every step in 17 min 52 s, beside one other layout
+run on the machine. The previous order, with only the grade in the
+background, passed in 36 min 48 s on commit `9296cef`.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
 and the step each one runs. The project also needs the machine's `signoff`
@@ -268,7 +352,8 @@ scratch and is never committed.
 | `constraints/` | SDC for the `func` and `shift` modes; the core period follows `CORE_PERIOD_PS` |
 | `flow/` | flow settings and the floorplan, grid, scan, clock tree, routing and hold ECO scripts; `grade_1600.mk` holds the grade's own settings, and `eco1.tcl` is ECO 1's script |
 | `eco/` | ECO 1's patch of the RTL and testbench, and the generated design descriptions of its patched copy |
+| `lanes3/` | the three-lane derivative's patches of its copy and its probe |
 | `scripts/` | the project's own checks and utilities |
-| `signoff/` | sign-off configurations of both grades and of their ECO 1 levels with their common part, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades, of their ECO 1 levels and of the three-lane derivative with their common part, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, design review, checks and verification |
 | `runs/` | the run table and a record of each run that decided something |
