@@ -20,6 +20,14 @@ ECO level's sign-off parasitics. It writes under ``build/checks_eco1`` (or
 ``build/grade_1600/checks_eco1``), and ``make signoff`` runs it after the ECO
 level's sign-off.
 
+``make checks LANES=3 CHECKS_COPY=build/3lane``, which ``make signoff LANES=3``
+runs, judges the three-lane derivative in the same way, with its patched copy
+of the RTL and testbench, its netlists, its layout and its sign-off
+parasitics, and writes under ``build/3lane/checks``. It adds the three-lane
+probe and its self-test (section Three-lane probe). The floorplan check reads
+``flow/lanes3.mk`` after ``flow/config.mk`` at ``LANES=3`` and expects 17
+macros in nine columns.
+
 Four-state reset
 ----------------
 
@@ -915,3 +923,33 @@ violations on 1.0's layout, as it must (run 36). The reading of the report was
 tried on three files: an empty report passes, the router's report from 1.0's
 ECO with its 228,340 entries stops with that count, and a one-entry report
 with an extra summary line stops on that line.
+
+Three-lane probe
+----------------
+
+The bench reads nothing inside the engine, because sign-off also runs it on
+netlists, so three properties that the specification states at three lanes
+are checked by a probe bound into the derivative's RTL (``lanes3/ilex_epu_probe.sv``).
+It watches the workload run and both stall runs, samples at the falling edge
+of ``core_clk``, and prints one line a property and ``PROBE PASS`` or ``PROBE
+FAIL``:
+
+- Every key word accepted at the ports reaches its lane's accumulator within
+  8 core cycles, with the bin, group and last-term tags of its beat. A word
+  that never arrives fails.
+- Lane 2's gated data clock has no edge while the sequencer is in MAC.
+- No bank has two users (the three lanes, the decomposer, the combiner and the
+  recombiner) in one cycle.
+
+A run that sees no key word, no MAC cycle, no edge of lane 2's clock or no bank
+access fails too, and each run has a time-out of 300 s. The self-test patches
+three copies of the RTL (``tests/faults/key_word_late.patch``,
+``lane2_clock_open.patch`` and ``bank_select_shared.patch``) and passes only
+when each fails the workload run on its own property with the figure that its
+patch gives and passes the other two. The probe follows a key word through
+the valid bit and tags that travel with it, so a delay on the word's data
+alone would not be seen; the bench's result check would then fail.
+
+In run 42 every key word took 6 cycles, lane 2's clock was open in none of the
+16,476 MAC cycles of the workload, and no bank had two users in any run.
+
