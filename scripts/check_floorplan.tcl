@@ -78,6 +78,12 @@ set core [$block getCoreArea]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($die_ratio - 1.5) < 0.01}] [format "outline is 3:2 (%.3f)" $die_ratio]
 
+# The derivative's die is the one that its floorplan notes derive from 63% utilization.
+if {$lanes == 3} {
+  result [expr {abs([um [$die dx]] - 317.52) < 0.001 && abs([um [$die dy]] - 211.68) < 0.001}] \
+    [format "die is 317.52 x 211.68 um, as the floorplan notes derive (%.3f x %.3f)" [um [$die dx]] [um [$die dy]]]
+}
+
 # UTILIZATION
 # Standard cells, taps and macros over the core area. The outline is sized
 # for 63% from the synthesized netlist, and placement repair may add some.
