@@ -630,6 +630,14 @@ The pin channels are 14 µm wide, as in the release. Lane 2's channel is wider,
 because it holds the lane's rows between its twiddle table and its scratch.
 T2 faces those rows directly.
 
+The west strip keeps the release's width and contents, so the key stream's
+input registers and ``key_ready``'s register stand beside their pins, and the
+third of a cycle that the key stream's budget leaves at the west edge is spent
+on the pin's wire and the register's setup only. That path is still the
+block's worst: in run 42 sign-off read +13.9 ps of setup at SS from
+``key_data[10]`` into its register. The ciphertext and result registers stand
+in the east strip in the same way.
+
 Lane zones and corridors
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
