@@ -221,9 +221,11 @@ bench's ID check held to three lanes, and a bench case that sends transforms
 to the lane-to-bank paths that the other runs leave unused). Its sign-off
 configuration is `signoff/ilex_epu_3lane.toml` with the locked limits
 `signoff/ilex_epu_3lane.limits.toml`, and its flow adds `flow/lanes3.mk`.
-Releases 1.0 to 1.3 are not changed by it: in a clean clone of `f1b4070` CI
-built 1.0's, its ECO's and the grade's final DEFs and netlists byte for byte
-as released, and so did the grade's ECO built there afterwards.
+Releases 1.0 to 1.3 are not changed by it: in clean clones of `f1b4070` and
+`6f7a1cc` CI built 1.0's, its ECO's and the grade's final DEFs and netlists
+byte for byte as released, and so did the grade's ECO built in the first
+afterwards. The derivative's own final DEF came out the same, byte for byte,
+in CI's clone, in run 42's and in the working tree.
 
 ![Placement of the three-lane derivative: the 17 SRAM outlines and each unit's cells](doc/layout_3lane.png)
 
@@ -330,9 +332,10 @@ with 1.0's layout waits for both layouts, and the equivalence of the ECO'd
 netlist with the patched synthesis waits for 1.0 and the derivative, whose
 makes check the same content stamps. Each group's log is printed when it
 ends, and a failed step in any group fails CI. The grade's ECO is left to
-`make signoff`, for time. On commit `f1b4070`, in a clean clone with an empty
-`HOME`, the script passed every step in 17 min 52 s, beside one other layout
-run on the machine. The previous order, with only the grade in the
+`make signoff`, for time. In clean clones with an empty `HOME` the script
+passed every step on commit `f1b4070` in 17 min 52 s, beside one other layout
+run on the machine, and on commit `6f7a1cc`, the derivative's final flow, in
+15 min 4 s, beside a sign-off run of four threads. The previous order, with only the grade in the
 background, passed in 36 min 48 s on commit `9296cef`.
 
 The tools are named only in `tools/`, whose `README.rst` gives their versions
