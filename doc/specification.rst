@@ -564,7 +564,8 @@ The three-lane derivative (level ``ilex_epu_3lane``) is revision 1 built with
 LANES = 3. Its arithmetic, streams and registers are those of two lanes, and it
 gives the same result bits. What changes is which lane reaches which bank, how
 the transforms share the lanes, and the number of lane macros. Everything below
-is read from the RTL at LANES = 3 and was checked with the bench in simulation.
+is read from the RTL at LANES = 3 and was checked in simulation, with the bench
+and with the project's three-lane probe.
 
 Bank reach
 ~~~~~~~~~~
@@ -778,8 +779,9 @@ product. The combiner still adds two partial sums, lane 0's and lane 1's, and
 has no input from lane 2. A key word takes the same path as at two lanes. It
 reaches its lane's accumulator at the sixth ``core_clk`` edge after the edge
 that accepts it, and the resolved partial sum at the seventh, within the key
-cache's bound of 8. Every key word took 6 in the twelve bench cases at three
-lanes.
+cache's bound of 8. Every key word took 6 in the twelve bench runs at three
+lanes, and the project's three-lane probe holds the bound in the workload and
+stall runs.
 
 ID and software
 ~~~~~~~~~~~~~~~
