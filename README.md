@@ -271,6 +271,9 @@ Open points of the derivative:
 - At the corridor, the twiddle and twist columns of lanes 0 and 1 carry 716
   and 778 crossing nets, over the half of its tracks that the floorplan notes'
   budget allows.
+- Two mutants survive at three lanes: lane 2's scratch read-register clock
+  gate stuck open, and lane 0's prefetch valid bit without its reset. Neither
+  shows at the ports (the verification notes, section Three lanes).
 - Lowest-free-lane dispatch never selects nine of the 24 lane-to-bank paths,
   which stay wired as the plan asks (the specification, section Three lanes).
 - Setup came out 9 ps lower on the final floorplan than on the first routed
