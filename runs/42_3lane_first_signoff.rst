@@ -79,7 +79,9 @@ The clock tree meets the plan's aim of 300 ps of insertion on average, but its s
 aim of 40, with the latest register 327 ps from the root. Sign-off's clock check passed, since its own bars are
 the port registers' offset and the slew. At TT and FF the skew is 31.5 and 24.1 ps, within the aim. The released
 block had 24.8 ps at SS on a core 36 µm narrower; the derivative's tree runs from the south edge's centre to both
-strips and to the far corners of nine macro columns. Not chased in this pass.
+strips and to the far corners of nine macro columns. The tree builder's own report at the tree stage gave
+latencies of 293.5 to 317.2 ps (23.8 ps of skew) by its wire estimate, so the spread appeared after that stage,
+with the routed and extracted wires and the later repairs. Not chased in this pass.
 
 What is open
 ------------
