@@ -83,14 +83,28 @@ strips and to the far corners of nine macro columns. The tree builder's own repo
 latencies of 293.5 to 317.2 ps (23.8 ps of skew) by its wire estimate, so the spread appeared after that stage,
 with the routed and extracted wires and the later repairs. Not chased in this pass.
 
+Recorded run
+------------
+
+In the same clone and on the same layout, ``signoff run signoff/ilex_epu_3lane.toml -j 4 --record`` then ran every
+check again and wrote the derivative's figures to ``runs/signoff.csv`` (76 minutes, beside a CI run for its first
+20):
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ilex_epu_3lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's: setup +13.9 ps, hold +10.1 ps, 203.4 mW, 106,622 synthesized cells, a wire
+length of 1.268 m and 10,568 cycles per product. The recorded rows are committed, so the next full run compares
+with them.
+
 What is open
 ------------
 
-- The record check: a run with ``--record`` writes the derivative's figures to ``runs/signoff.csv``, which the next
-  full run compares.
 - The clock tree's skew at SS, 50.2 ps against the plan's aim of 40.
 - Global routing ends with 12 gcell edges one track over (run 41), and the corridor carries crossings over half of
   its tracks at the twiddle and twist columns of lanes 0 and 1.
 - The outline has not joined the locked limits, so no outline goal is judged.
 
-Each is listed in ``signoff/pending``.
+The first two are listed in ``signoff/pending``.

@@ -80,3 +80,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 40_3lane_first_layout,2026-12-27 15:16,three-lane synthesis (working tree of 38f6b92),detailed route and final report (F2),22.5,0,10.1,42,0,42228,first floorplan 517 gcell edges over; read multiplexers in a digit corridor and a free band in lane 2's zone brought it to 42; sign-off slack +22.8 / +9.7 ps
 41_3lane_closing,2026-12-27 16:05,three-lane synthesis (working tree of 9ff2713),final report and sign-off --only slack electrical,13.9,0,10.1,12,0,42323,corrected outline 317.52 x 211.68 um die; ciphertext port buffers beside the decomposer: 48 to 12 gcell edges one track over; 125428 cells 14.0% SLVT
 42_3lane_first_signoff,2026-12-27 17:44,three-lane synthesis (clean checkout of 9ff2713),make signoff LANES=3 (every check of ilex_epu_3lane),13.9,0,10.1,12,0,42323,first full pass: 27 checks passed and only the record check failed (no recorded row yet); own checks pass but the clock tree report (skew 50.2 ps at SS against the aim of 40); IR 1.19/1.47% at 203.4 mW
+43_3lane_record,2026-12-27 19:05,three-lane synthesis (clean checkout of 9ff2713; run 42's layout),sign-off --record of ilex_epu_3lane,13.9,0,10.1,12,0,42323,SIGNOFF PASS recorded: 27 checks passed and 18 figures written to runs/signoff.csv; own checks as run 42 (clock tree skew 50.2 ps at SS over the plan's aim)

@@ -53,6 +53,24 @@ ilex_epu_1600_eco1,setup_slack_ns,0.010208
 ilex_epu_1600_eco1,synth_cells,76290
 ilex_epu_1600_eco1,timed_endpoints,72397
 ilex_epu_1600_eco1,wire_length_um,820267
+ilex_epu_3lane,bench_cycles_per_product,10568
+ilex_epu_3lane,bench_latency_cycles,14783
+ilex_epu_3lane,bench_steady_end_ns,46357
+ilex_epu_3lane,bench_steady_start_ns,24799
+ilex_epu_3lane,cell_area_um2,20252
+ilex_epu_3lane,core_area_um2,64497.3
+ilex_epu_3lane,die_area_um2,67212.6
+ilex_epu_3lane,excepted_endpoints,2004
+ilex_epu_3lane,exceptions,18
+ilex_epu_3lane,hold_slack_ns,0.010063
+ilex_epu_3lane,max_delays_ns,11.93
+ilex_epu_3lane,multicycles,3
+ilex_epu_3lane,period_ns,0.68
+ilex_epu_3lane,power_mw,203.392
+ilex_epu_3lane,setup_slack_ns,0.013877
+ilex_epu_3lane,synth_cells,106622
+ilex_epu_3lane,timed_endpoints,91775
+ilex_epu_3lane,wire_length_um,1.26808e+06
 ilex_epu_eco1,bench_cycles_per_product,12724
 ilex_epu_eco1,bench_latency_cycles,14785
 ilex_epu_eco1,bench_steady_end_ns,50757

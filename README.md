@@ -229,20 +229,22 @@ in CI's clone, in run 42's and in the working tree.
 
 ![Placement of the three-lane derivative: the 17 SRAM outlines and each unit's cells](doc/layout_3lane.png)
 
-**Status: first full pass, not signed off.** In run 42 (commit `9ff2713`, a fresh clone with an empty
-`build/`, record `runs/42_3lane_first_signoff.rst`) `make signoff LANES=3`
-built the derivative from its RTL to GDS and ran every check of sign-off in
-both modes: 27 checks passed, and the only failure is the record check,
-which has no row of recorded figures for a new level yet. Of the project's
-own checks every one passed but the clock tree report, whose skew at SS is
-50.2 ps against the plan's aim of 40 ps. Global routing ends with 12 gcell
-edges one track over (run 41). These misses stand in `signoff/pending`. The
-outline has not joined the locked limits yet, so the derivative is not
-released.
+**Status: first full pass, not signed off.** In run 42 (commit `9ff2713`, a
+fresh clone with an empty `build/`, record `runs/42_3lane_first_signoff.rst`)
+`make signoff LANES=3` built the derivative from its RTL to GDS and ran every
+check of sign-off in both modes: 27 checks passed, and the only failure was
+the record check, which had no recorded row for a new level. Run 43 then ran
+every check again on the same layout with `--record`, which gave SIGNOFF PASS
+with 27 checks passed and wrote the level's figures to `runs/signoff.csv`.
+Of the project's own checks every one passed but the clock tree report, whose
+skew at SS is 50.2 ps against the plan's aim of 40 ps, and global routing
+ends with 12 gcell edges one track over (run 41). These misses stand in
+`signoff/pending`, so the derivative is not signed off. Its outline has not
+joined the locked limits yet, and it is not released.
 
 | target | required | three-lane derivative |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone, 27 checks passed, 6 not applicable (run 42) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 27 checks passed, 7 not applicable (run 43); without a recorded row the record check failed alone (run 42) |
 | core clock | 680 ps at SS, 0.63 V, 100 C, 20 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the SRAMs) | setup slack +13.9 ps at SS (`key_data[10]`), hold slack +10.1 ps at FF (run 42) |
 | fabric clock | 1,250 ps, asynchronous | met, 216 crossings bounded and listed (run 42) |
 | modes | `func` and `shift` (100 MHz on both clocks) | both timed at SS, TT and FF, shift setup slack +4.39 ns (run 42) |
@@ -261,8 +263,8 @@ released.
 
 Open points of the derivative:
 
-- The record check: a run of sign-off with `--record` writes the level's
-  figures to `runs/signoff.csv`, which later runs compare.
+- The recorded figures (run 43) have not yet been compared by a later full
+  run.
 - The clock tree's skew at SS, 50.2 ps against the plan's aim of 40 ps, with
   the latest register 327 ps from the root.
 - 12 gcell edges one track over at the end of global routing, at the east edge
