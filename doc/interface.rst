@@ -491,8 +491,8 @@ status bits reach the fabric domain through two-flop synchronizers and ``irq``
 leaves a register. ``irq`` rises within four ``fab_clk`` cycles after the core
 sets an enabled bit. When a write clears the last enabled bit that is set,
 ``irq`` is already low in the cycle in which the write's response ends. After a
-write to IRQ_ENABLE, ``irq`` follows at the second ``fab_clk`` edge after the
-response ends.
+write to IRQ_ENABLE, ``irq`` follows at the first ``fab_clk`` edge after the
+edge that ends the response.
 
 Throughput
 ----------
