@@ -888,8 +888,9 @@ The fixed formats of the specification (2×32-bit spectra for 64-bit keys)
 bound the result's error at about 2^61 for random keys, as the Ilex-EPU
 specification derives and measures (section Arithmetic). The high half's
 rounding is multiplied by 2^32 in the recombination and dominates. For
-structured keys, such as a monomial times a monomial, one coefficient can be
-off by up to 2^63.
+structured keys, such as a monomial times a monomial, the specification bounds
+each half's error only at 2^32.5, which the high half turns into 2^64.5, so one
+coefficient can be anywhere modulo 2^64.
 
 For the accelerator this means that an external product is off by up to
 about an eighth of the 64-bit torus. A blind rotation adds the error of one

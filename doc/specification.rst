@@ -403,13 +403,45 @@ Two other placements of the inverse's scaling were also run. A write-back shift 
 pass instead of the first gave 2^57.99 but can overflow pass 1, so it is not
 legal.
 
-Note that the bound holds for random keys only. When every bin's product is the
-same up to sign, as for a monomial times a monomial, the write-back errors are
-equal in every bin and add up in one coefficient. That coefficient can then be off
-by up to 128 output LSBs, or 2^31, in each half, which the high half turns into
-up to 2^63. A result within a small fraction of 2^64 for every key would need
-wider spectrum words than the specification's 2x32. The monomial test therefore
-uses a key with a zero high half.
+Note that the bound holds for random keys only. For a monomial times a monomial
+the roundings need not average out, so we bound each half's error by adding the
+largest error of every rounding point, carried to one output coefficient by the
+inverse transform. An error of up to 0.5 in each component is up to 0.71 in any
+direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounding point
+     - reaches one coefficient as
+     - output LSBs
+   * - write-back
+     - 512 bins at 0.71, halved by the inverse's first pass
+     - 181
+   * - inverse pass 1
+     - 128 points at 0.71
+     - 91
+   * - inverse twiddle products, passes 2 to 7
+     - 64 + 32 + 16 + 8 + 4 + 2 = 126 products at 0.71
+     - 89
+   * - inverse pass 8, forward transform of the digits, key words, MAC products
+     - together
+     - less than 3
+   * - sum
+     -
+     - 364, or 2^32.5
+
+When the exponents sum to a multiple of 256 modulo 1,024, every bin's product is
+the same up to sign, and so is its write-back error. These errors then add up in
+the product's own coefficient, in one component at sums of 0 and 512 (up to 128
+LSBs) and in both components at sums of 256 and 768 (up to 181 LSBs). The model
+gives 113 LSBs for the monomial test's ``X^256`` times ``X^256`` and 174 LSBs
+(2^31.44) for the digit ``-624 X^541`` times the key half
+``-2,010,248,642 X^739``. The high half turns the bound into 2^64.5, so such a
+product can leave a coefficient anywhere modulo 2^64. A result within a small
+fraction of 2^64 for every key would need wider spectrum words than the
+specification's 2x32. The monomial test therefore uses a key with a zero high
+half.
 
 Verification
 ~~~~~~~~~~~~
