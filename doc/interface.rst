@@ -320,8 +320,9 @@ and IDLE and BUSY transfers get a zero-wait OKAY.
      - core
      - bits 7:0 INDEX, bit 8 TABLE (0 twiddle, 1 twist), bit 9 WRITE (1 write, 0 read)
 
-Unused bits read as 0 and writes to them are ignored. A write to ID or
-PRODUCT_COUNT is ignored and a read of TABLE_CMD returns 0, both with OKAY.
+Unused bits read as 0 and writes to them are ignored. A write to ID is ignored
+with OKAY. A write to PRODUCT_COUNT is ignored and a read of TABLE_CMD returns
+0, each as a core register access.
 TABLE_DATA0 to TABLE_DATA3 keep 24 bits and read back sign-extended from bit 23.
 
 .. list-table::
