@@ -367,7 +367,8 @@ The fields in detail:
   accepted. IDLE falls two ``core_clk`` cycles after the edge that takes the
   first beat, and rises at the edge after the one that takes the last result
   beat.
-- STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker.
+- STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker. The
+  bit is set at the second ``core_clk`` edge after the edge that takes the beat.
   STATUS.DONE is set when a product's last result beat is accepted. The three
   bits stay set until a write with a 1 in that bit position clears them. A 0
   leaves the bit as it is.
