@@ -361,7 +361,9 @@ The fields in detail:
   two-flop synchronizer within three ``core_clk`` cycles after the write ends.
   The enables behind it drain in three more edges, so a ciphertext whose first
   beat is taken by the third ``core_clk`` edge after RUN falls in the core
-  still starts a product, and no later one does.
+  still starts a product, and no later one does. An idle engine whose enables
+  have drained takes a ciphertext beat on offer at the sixth or seventh
+  ``core_clk`` edge after a write of RUN = 1 ends.
 - STATUS.IDLE is 1 when no product is in progress. A product is in progress
   from its first accepted ciphertext beat until its last result beat has been
   accepted. IDLE falls two ``core_clk`` cycles after the edge that takes the
