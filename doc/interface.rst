@@ -230,8 +230,10 @@ For each storage position ``m``, then output polynomial ``p`` (0, 1), then half
 
 ``key_last`` must be 1 on beat 4,095 and 0 on every other beat. ``key_ready``
 is high only while the engine multiplies, so the key of product ``P`` is taken
-only after the ciphertext of product ``P`` has been transformed. At one lane
-``key_ready`` is high every second cycle.
+only after the ciphertext of product ``P`` has been transformed. It does not
+wait for ``key_valid``, which reaches it only through the count of beats taken,
+so the key source may wait for ``key_ready`` before it raises ``key_valid``. At
+one lane ``key_ready`` is high every second cycle.
 
 Result
 ~~~~~~
