@@ -370,7 +370,7 @@ The fields in detail:
   from its first accepted ciphertext beat until its last result beat has been
   accepted. IDLE falls two ``core_clk`` cycles after the edge that takes the
   first beat, and rises at the edge after the one that takes the last result
-  beat.
+  beat, unless the next ciphertext's first beat was taken at an earlier edge.
 - STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker. The
   bit is set at the second ``core_clk`` edge after the edge that takes the beat.
   STATUS.DONE is set when a product's last result beat is accepted. The three
@@ -531,10 +531,12 @@ Idle
 
 The engine is idle while no product is in progress. Counted in ``core_clk``
 edges, an idle time starts at the edge after the one that takes a product's
-last result beat, unless another product has started by then, or at the first
-edge after ``core_rst_n`` rises. It lasts up to and including the edge that
-takes the first beat of the next ciphertext. STATUS.IDLE rises at the first
-edge of an idle time and falls two edges after its last.
+last result beat, unless the next ciphertext's first beat was taken at an
+earlier edge, or at the first edge after ``core_rst_n`` rises. It lasts up to
+and including the edge that takes the first beat of the next ciphertext, and is
+empty when that beat is taken at the same edge as the last result beat.
+STATUS.IDLE rises at the first edge of an idle time and falls two edges after
+its last, and for an empty one it is 1 for a single cycle.
 
 While the engine is idle, no SRAM macro is selected, except the factor tables
 by a table command (a write to TABLE_CMD). Each lane's datapath clock is
