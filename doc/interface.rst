@@ -418,7 +418,7 @@ write data are registered at the pins and the read data leaves a register.
      - 3
      - ERROR
    * - core register (STATUS, PRODUCT_COUNT, TABLE_CMD)
-     - 13 or 14 at the ``func`` clocks
+     - 13 or 14 at the ``func`` clocks, a table read command 14 or 15
      - OKAY or ERROR
    * - core register while the core is in reset
      - at most 8
@@ -429,10 +429,39 @@ transfer reads the new value. A core-side access passes the crossing, a
 four-phase request/acknowledge handshake with held data and two-flop
 synchronizers both ways, and ``ahb_hreadyout`` stays low until the handshake has
 returned to idle. Its effect in the core is complete when its response ends.
-The count of wait states depends on the phase of the two clocks, and each
-synchronizer can add a cycle when its input changes near a clock edge, so a
-testbench must not expect an exact count. With other clock periods the count
-scales with them (about 30 to 37 cycles with a 4 ns ``core_clk``).
+The data phase of a core-side access passes these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - cycles
+   * - decode, then issue of the request
+     - ``fab_clk``
+     - 2
+   * - request synchronizer, capture, answer and acknowledge
+     - ``core_clk``
+     - 4, and 6 for a table read command
+   * - acknowledge synchronizer, request falls
+     - ``fab_clk``
+     - 2
+   * - request synchronizer, acknowledge falls
+     - ``core_clk``
+     - 2
+   * - acknowledge synchronizer, done, ``ahb_hreadyout`` register, end of the
+       data phase
+     - ``fab_clk``
+     - 4
+
+Before each of the four synchronizers the change waits for the next edge of
+the receiving clock, up to one cycle of that clock. The data phase is therefore
+longer than 8 ``fab_clk`` cycles plus 6 ``core_clk`` cycles and at most 10
+``fab_clk`` cycles plus 8 ``core_clk`` cycles, which is 28 to 35 ``fab_clk``
+cycles with a 4 ns ``core_clk``. A table read command takes 2 ``core_clk``
+cycles more. The count within that range depends on the phase of the two
+clocks, and a synchronizer whose input changes just before an edge can take it
+a cycle later, so a testbench must not expect an exact count.
 
 Tables
 ------
