@@ -39,7 +39,7 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS := $(RTL_FILES) $(RTL_LIBRARY) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) $(RTL_LIBRARY) $(BUILD_SDC) tools/synth.tcl tools/tools.mk
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS)))
 $(SYNTH_DIR)/inputs.sha: $(LANES3_SOURCE)
 

@@ -19,7 +19,7 @@ export CORE_PERIOD_PS
 export GRADE
 
 # THREE LANES
-# LANES=3 builds the three-lane derivative ilex_epu_3lane: ECO 1's RTL with LANES = 3, release 1.0's clocks and
+# LANES=3 builds the three-lane derivative ilex_epu_3lane: revision 1's RTL with LANES = 3, release 1.0's clocks and
 # constraints, and a floorplan, build folder, sign-off configuration and design description of its own.
 LANES ?= 2
 ifeq ($(LANES),3)
@@ -32,3 +32,14 @@ else ifneq ($(LANES),2)
 $(error LANES is 2 (the released levels) or 3 (the derivative ilex_epu_3lane), not '$(LANES)')
 endif
 export LANES
+
+# CONSTRAINTS OF THE BUILD
+# Both grades' two-lane layouts are released, and revision 1 is ECOs on them, so synthesis and the flow rebuild them
+# from the constraints that they were laid out with. The derivative is built from the current ones, which sign-off
+# and the hand-off views read at every level.
+ifeq ($(LANES),3)
+BUILD_SDC := constraints/ilex_epu_func.sdc
+else
+BUILD_SDC := constraints/released/ilex_epu_func.sdc
+endif
+export BUILD_SDC

@@ -61,8 +61,13 @@ set_multicycle_path -hold 1 -from [get_cells u_reset_sync.stage2*] -to [get_port
 # CLOCK CROSSINGS
 # Core to fabric paths end in two-flop synchronizers or in registers whose payload the handshake holds stable, so one core period bounds them.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# Fabric to core paths end in synchronizers or held payload registers as well. One fabric period bounds them, which leaves ahb_hresetn room after its AHB input budget to reach its core-side synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# Fabric to core register paths end in synchronizers or held payload registers as well. The core takes a held payload
+# at the second core edge after its request reaches the first synchronizer flop, so one core period bounds them and
+# leaves the payload a core period of margin.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# ahb_hresetn also reaches the core half through a two-flop synchronizer. After its 690 ps AHB input budget it
+# cannot meet one core period there, so this port alone gets one fabric period.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The same holds in the other direction.

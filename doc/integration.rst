@@ -744,12 +744,16 @@ crossing with its reason, and sign-off's crossings check of run 16 found
      - asynchronous assertion, release on ``core_clk``
      - 2
 
-The block's constraints bound core-to-fabric paths by 680 ps and
-fabric-to-core paths by 1,250 ps, without clock latency and without a hold
-check. Sign-off checks their structure only, and the handshake itself is
-exercised by the testbench's register accesses and reset sweeps. The top
-has no crossing of the block to constrain, apart from declaring the clocks
-asynchronous.
+The block's constraints bound the paths between the clocks by one core period
+(680 ps, or 625 ps on the 1.6 GHz grade) in both directions, and the path from
+``ahb_hresetn`` into the core half's synchronizer by 1,250 ps, since that
+input's AHB budget leaves it less than a core period. None has a clock latency
+or a hold check. The core takes a held payload two core periods after its
+request reaches the first synchronizer flop, so the bound leaves it one core
+period of margin. Sign-off's crossings check reads their structure and its
+timing checks hold them to these bounds. The handshake itself is exercised by
+the testbench's register accesses and reset sweeps. The top has no crossing of
+the block to constrain, apart from declaring the clocks asynchronous.
 
 SRAM estimates
 ~~~~~~~~~~~~~~

@@ -5,7 +5,8 @@ PROJECT_DIR := $(abspath $(HOOK_DIR)..)
 export DESIGN_NAME     = ilex_epu
 export DESIGN_NICKNAME = ilex_epu
 export PLATFORM        = asap7
-export SDC_FILE        = $(PROJECT_DIR)/constraints/ilex_epu_func.sdc
+$(if $(BUILD_SDC),,$(error BUILD_SDC names the constraints of the build; the project's make sets it (grade.mk)))
+export SDC_FILE        = $(PROJECT_DIR)/$(BUILD_SDC)
 
 # LIBRARIES
 # LVT is the base library, SLVT is left to the repair steps for the few paths that need it.
