@@ -6,7 +6,7 @@ LAYOUT_THREADS ?= 8
 LAYOUT_WORK    ?= $(CURDIR)/$(GRADE_BUILD)/layout
 LAYOUT_VARIANT ?= base
 LAYOUT_NETLIST ?= $(CURDIR)/$(GRADE_BUILD)/synth/ilex_epu.v
-LAYOUT_SDC     ?= $(CURDIR)/constraints/ilex_epu_func.sdc
+LAYOUT_SDC     ?= $(CURDIR)/$(BUILD_SDC)
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/ilex_epu/$(LAYOUT_VARIANT)
 
 # The project's netlist stands in for the flow's own synthesis result, and

@@ -23,7 +23,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 $(SYNTH_DIR)/ilex_epu.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/reports
-	LIBERTY_SS="$(strip $(LIBERTY_SS))" $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(SDC_FUNC) $(RTL_FILES) \
+	LIBERTY_SS="$(strip $(LIBERTY_SS))" $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(BUILD_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|SLVT share' $(SYNTH_DIR)/synth.log
 
