@@ -16,7 +16,7 @@ RTL_LIBRARY := $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.v,$(RTL_DIRS))
 SDC_FUNC := constraints/ilex_epu_func.sdc
 SDC_SHIFT := constraints/ilex_epu_shift.sdc
 SYNTH_DIR := $(GRADE_BUILD)/synth
-# ECO 1's patched copy of the RTL and testbench, and its synthesis
+# Revision 1's patched copy of the RTL and testbench, and its synthesis
 ECO_COPY := build/eco1
 ECO_SYNTH_DIR := $(ECO_COPY)/synth
 HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
@@ -117,7 +117,7 @@ early: synth
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/ilex_epu.v; \
 	fi
 
-# SIGNOFF_FLAGS takes --record or --release. The released layout is signed off first, then ECO 1 on it, and
+# SIGNOFF_FLAGS takes --record or --release. The released layout is signed off first, then revision 1 on it, and
 # release 1.0's make signoff goes on to the three-lane derivative.
 ifeq ($(LANES),3)
 signoff: layout
@@ -131,20 +131,22 @@ signoff: $(FOOTPRINT_START) layout
 	$(if $(filter 1470,$(GRADE)),$(MAKE) --no-print-directory signoff LANES=3)
 endif
 
-# ECO 1
-# STATUS.STOPPED and revision 1 in ID go onto the released layouts as a functional ECO, and the released RTL,
-# testbench, constraints and flow stay as they are. make applies eco/eco1.patch to a copy of rtl/ and tb/ under
-# build/eco1, synthesizes that copy once as the reference of both grades' ECO'd netlists, and runs flow/eco1.tcl
-# on the grade's routed database. Each grade's ECO has a sign-off configuration of its own.
-ECO_PATCH := eco/eco1.patch
+# REVISION 1
+# Revision 1 is the released layout with two functional ECOs, and the released RTL, testbench and flow stay as they
+# are. ECO 1 gives STATUS.STOPPED and revision 1 in ID, and ECO 2 makes DONE and PRODUCT_COUNT take a product at the
+# edge at which IDLE rises. make applies eco/eco1.patch and eco/eco2.patch to a copy of rtl/ and tb/ under
+# build/eco1, synthesizes that copy once as the reference of both grades' ECO'd netlists, and runs flow/eco1.tcl and
+# then flow/eco2.tcl on the grade's routed database. Each grade's revision 1 has a sign-off configuration of its own.
+ECO_PATCHES := eco/eco1.patch eco/eco2.patch
 ECO_DESIGN := eco/design_eco1.json
 ECO_DESIGN_GRADE := eco/design_1600_eco1.json
-# The bench takes at most twelve runs, so each of the ECO's four tests follows a released run's own test.
+# The bench takes at most twelve runs, so each of the ECOs' five tests follows a released run's own test.
 ECO_EXTEND := --extend "+test=monomial" "+then=stop_rerun" --extend "+test=extremes" "+then=stop_resets" \
-	--extend "+test=markers" "+then=stop_race" --extend "+test=ahb" "+then=stopped"
+	--extend "+test=markers" "+then=stop_race" --extend "+test=ahb" "+then=stopped" \
+	--extend "+test=stalls +seed=1" "+then=done_edge"
 ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/$(GRADE_NAME)_eco1.toml
-ECO_SOURCES := $(ECO_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v))
+ECO_SOURCES := $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v))
 
 .PHONY: eco-source eco-design eco-design-check eco-synth eco-equiv eco-equiv-synth eco-signoff eco-checks
 $(eval $(call content_stamp,$(ECO_COPY)/inputs.sha,$(ECO_SOURCES),))
@@ -152,7 +154,7 @@ $(eval $(call content_stamp,$(ECO_COPY)/inputs.sha,$(ECO_SOURCES),))
 $(ECO_COPY)/patched: $(ECO_COPY)/inputs.sha
 	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
 	cp -r rtl tb $(ECO_COPY)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(patch);)
 	touch $@
 
 eco-source: $(ECO_COPY)/patched
@@ -199,7 +201,7 @@ eco-checks:
 	  CHECKS_DEF=$(ECO_FINAL)/ilex_epu.def CHECKS_SIGNOFF=$(CURDIR)/build/signoff/$(GRADE_NAME)_eco1
 
 # THREE LANES
-# The derivative's RTL and testbench are ECO 1's patched copy with the top's LANES default set to 3, because
+# The derivative's RTL and testbench are revision 1's patched copy with the top's LANES default set to 3, because
 # sign-off and the bench override no parameter, and with two patches of its own: lanes3.patch leaves lane 2's MAC
 # logic out and holds the bench's ID check to three lanes, and tb.patch adds a bench case that offers each
 # ciphertext late enough to send forward transforms to the lane-to-bank paths that the other runs leave unused.

@@ -498,6 +498,22 @@ mean clock arrival, still move where that choice changes. A check of the
 whole layout against the technology's rules follows, once the blockages are
 gone (run 36).
 
+ECO 2
+-----
+
+ECO 2 adds, removes and moves no cell. On each released layout the sequencer's
+copy of the recombiner's done register (``product_done_q``) drives the STATUS
+and PRODUCT_COUNT logic of ``u_core_regs`` through a repair buffer (an
+inverter on the grade), and the scan input of the next stage of its chain
+(through a hold buffer on 1.0). The repair buffer's input moves to the net of
+the done register's inverted value whose nearest load is closest to it. On 1.0
+that is the output of an inverter by the sequencer, about 6 um away; on the
+grade it is a buffer by the recombiner whose loads include the sequencer's,
+about 125 um of wire that the timing checks take in. The scan path stays, so
+the copy remains a scan stage that no logic reads. Only the two nets whose
+pins change are routed again, with every other net held and the clock wires
+kept clear as in ECO 1, and the whole layout is checked again (run 44).
+
 The three-lane derivative
 -------------------------
 

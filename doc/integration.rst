@@ -799,22 +799,25 @@ Resets
 Table loads
 -----------
 
-The twiddle and twist tables are SRAM contents. They are not initialized by
-reset and keep their contents through both resets. After power-up the host
-loads all 512 entries of each copy (256 twiddle and 256 twist) over
+The twiddle and twist tables are SRAM contents. They are not initialized
+by reset and keep their contents through both resets. After power-up the
+host loads all 512 entries of each copy (256 twiddle and 256 twist) over
 AHB-Lite, then sets CTRL.RUN, in the order of the Ilex-EPU interface
 (section Tables). A table access while a product is in progress ends with
 an ERROR response and changes nothing. A reload therefore clears RUN and
-waits. In revision 1 (ECO 1, release 1.3) the driver waits for
-STATUS.STOPPED, after which every table command ends with OKAY until it sets
-RUN again, whatever the streams offer. In revision 0 (releases 1.0 to 1.2)
-it waits for STATUS.IDLE and repeats a command that ends in ERROR, since a
-ciphertext can still start a product while the RUN clear crosses. The driver
-reads the revision from ID bits 7:4, and LANES from ID bits 3:0 in both
+waits. In revision 1 (from release 1.3) the driver waits for
+STATUS.STOPPED, after which every table command ends with OKAY until it
+sets RUN again, whatever the streams offer. In revision 0 (releases 1.0 to
+1.2) it waits for STATUS.IDLE and repeats a command that ends in ERROR,
+since a ciphertext can still start a product while the RUN clear crosses.
+In revision 0, and in revision 1 as release 1.3 delivered it, DONE is set
+one ``core_clk`` edge after IDLE rises, so a driver that finds IDLE or
+STOPPED set reads STATUS once more before it tests DONE. The driver reads
+the revision from ID bits 7:4, and LANES from ID bits 3:0 in both
 revisions. From the access times in the interface, a load takes about
 10,000 ``fab_clk`` cycles (12.5 µs) per copy when the master adds no idle
-cycles and writes only the staging registers that an entry uses. That figure
-is derived and has not been measured.
+cycles and writes only the staging registers that an entry uses. That
+figure is derived and has not been measured.
 
 Scan
 ----

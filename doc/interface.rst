@@ -15,10 +15,12 @@ note covers what is seen at the ports and registers.
 
 Two revisions of the block exist, and ID tells them apart. Revision 0 is
 releases 1.0 to 1.2. Revision 1 is the same layout with ECO 1, which adds
-STATUS.STOPPED (release 1.3). Everything below holds for both revisions unless
-a field names one. LANES is ID bits 3:0 in both revisions. Software that took
-LANES from ID bits 7:0, or as ID minus 0x4550_5500, reads 17 to 19 from a
-revision 1 block and must mask bits 3:0.
+STATUS.STOPPED, and ECO 2, which sets STATUS.DONE and counts the product one
+edge earlier (release 1.4). Release 1.3 delivered revision 1 without ECO 2,
+with the same ID, and it behaves as revision 0 in that respect. Everything
+below holds for both revisions unless a field names one. LANES is ID bits 3:0
+in both revisions. Software that took LANES from ID bits 7:0, or as ID minus
+0x4550_5500, reads 17 to 19 from a revision 1 block and must mask bits 3:0.
 
 Ports
 -----
@@ -373,9 +375,12 @@ The fields in detail:
   beat, unless the next ciphertext's first beat was taken at an earlier edge.
 - STATUS.CT_LAST_ERR and STATUS.KEY_LAST_ERR are set by a wrong marker. The
   bit is set at the second ``core_clk`` edge after the edge that takes the beat.
-  STATUS.DONE is set when a product's last result beat is accepted. The three
-  bits stay set until a write with a 1 in that bit position clears them. A 0
-  leaves the bit as it is.
+  STATUS.DONE is set, and PRODUCT_COUNT counts the product, at the edge after
+  the one that takes a product's last result beat, which is the edge at which
+  IDLE rises when no other product is in progress. In revision 0 both follow
+  one edge later, so a STATUS read whose core-side sample falls at that edge
+  shows IDLE = 1 with DONE = 0. The three bits stay set until a write with a 1
+  in that bit position clears them. A 0 leaves the bit as it is.
 - STATUS.STOPPED (revision 1) is 1 when the engine has stopped: no product is
   in progress and none can start until RUN = 1 reaches the core. It is the AND
   of seven core-domain register states:

@@ -11,13 +11,15 @@ the two half-products are recombined in the time domain with exact carries.
 
 Ports, streams and registers are specified in the Ilex-EPU interface.
 
-Two revisions share the arithmetic below. Revision 1 (ECO 1, release 1.3)
-adds STATUS.STOPPED, which tells the host that the engine has stopped and will
-start no product until RUN is set again, and gives the revision in ID bits
-7:4. The interface (section Registers) defines STOPPED from the engine's
-registers, with its reset value and the first reads after each reset. It is
-made as a functional ECO on the released layouts, from a patch of the RTL
-(``eco/eco1.patch``), so ``rtl/`` stays revision 0.
+Two revisions share the arithmetic below. Revision 1 adds STATUS.STOPPED,
+which tells the host that the engine has stopped and will start no product
+until RUN is set again, and gives the revision in ID bits 7:4 (ECO 1, release
+1.3). It also sets STATUS.DONE and counts PRODUCT_COUNT at the edge at which
+IDLE rises, one edge earlier than revision 0 (ECO 2, release 1.4). The
+interface (section Registers) defines STOPPED from the engine's registers,
+with its reset value and the first reads after each reset. Both are functional
+ECOs on the released layouts, from patches of the RTL (``eco/eco1.patch`` and
+``eco/eco2.patch``), so ``rtl/`` stays revision 0.
 
 Function
 --------

@@ -418,6 +418,44 @@ sweep found the boundary at the same edge (a product from offset 4, none from
 count of the first. The ``+then`` forms were run at two lanes only, and no
 stop test runs on a netlist outside sign-off's gate simulations.
 
+Revision 1, ECO 2
+-----------------
+
+ECO 2's patch (``eco/eco2.patch``) adds to ECO 1's bench a check of every
+STATUS read and a test of its own. The check fails a read that shows IDLE or
+STOPPED with DONE = 0 when the read was addressed at least five core cycles
+after the latest first ciphertext beat, and neither a write that clears DONE
+nor a core reset came after that beat. Every STATUS read of every run is
+judged so.
+
+The test ``done_edge`` follows ``+test=stalls +seed=1``. It clears DONE, sends
+one product at a time and holds ``res_tready`` low while the last result beat
+is on offer, then lets that beat be taken at a chosen ``core_clk`` edge after
+the address phase of a STATUS read. The bench shifts ``fab_clk`` so that the
+first core edge after the address phase comes 0.125, 0.375, 0.625 or 0.875 of
+a core period after it. The ports do not show which edge a read samples, so
+for each phase the test steps the chosen edge until a read that shows IDLE
+has a neighbour, one edge later, that does not. The first read met IDLE as it
+rose, and the check above must find DONE set in it. RUN stays set at the first
+two phases and is cleared while the beat is held at the other two, so that
+STOPPED rises with IDLE there. Every placed STATUS read is followed by a
+PRODUCT_COUNT read that must count the product, and at two phases a
+PRODUCT_COUNT read placed at the found edge must count it too. The test takes
+ten products and adds about 2 s to the run.
+
+On revision 1 without ECO 2's RTL change, the test failed at 680 ps and at
+625 ps with six errors each: at every phase a read showed 0x01 or 0x11 (IDLE,
+or IDLE and STOPPED, without DONE), and both placed PRODUCT_COUNT reads were
+one short (run 44). With ECO 2 all twelve runs pass at 680 ps and 625 ps, from
+three random start states and from all ones, and at three lanes.
+
+The test has weak points. A PRODUCT_COUNT read right after a STATUS read samples
+about 25 core edges after the beat, so only the two placed reads catch a
+count that lags by one edge, and they take it that a PRODUCT_COUNT read samples
+at the same edge as a STATUS read with the same placement, which holds for the
+crossing but is not stated in the interface. The edge search assumes that IDLE
+changes once as the edge steps. ``done_edge`` runs only after another test.
+
 Three lanes
 -----------
 

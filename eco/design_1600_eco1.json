@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=0.625",
-      "+test=stalls +seed=1 +period_ns=0.625",
+      "+test=stalls +seed=1 +then=done_edge +period_ns=0.625",
       "+test=stalls +seed=2 +period_ns=0.625",
       "+test=monomial +then=stop_rerun +period_ns=0.625",
       "+test=extremes +then=stop_resets +period_ns=0.625",

@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +then=done_edge",
       "+test=stalls +seed=2",
       "+test=monomial +then=stop_rerun",
       "+test=extremes +then=stop_resets",

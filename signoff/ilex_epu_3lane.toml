@@ -1,4 +1,4 @@
-# The three-lane derivative: ECO 1's RTL at LANES = 3 on a floorplan of its own.
+# The three-lane derivative: revision 1's RTL at LANES = 3 on a floorplan of its own.
 include = ["signoff/ilex_epu_3lane.limits.toml", "signoff/include/project.toml"]
 design = "design_3lane.json"
 patience = 3

@@ -1,12 +1,13 @@
-# ECO 1 on release 1.0: STATUS.STOPPED and revision 1 in ID, made on 1.0's routed database.
+# Revision 1 of release 1.0: ECO 1 (STATUS.STOPPED and revision 1 in ID) and ECO 2 (DONE and PRODUCT_COUNT at the
+# edge at which IDLE rises), made on 1.0's routed database.
 include = ["signoff/ilex_epu_eco1.limits.toml", "signoff/include/project.toml"]
 design = "eco/design_eco1.json"
 patience = 3
 
 [files]
 synth = "build/eco1/synth/ilex_epu.v"
-def = "build/layout/final_eco1/ilex_epu.def"
-gds = "build/layout/final_eco1/ilex_epu.gds"
+def = "build/layout/final_eco2/ilex_epu.def"
+gds = "build/layout/final_eco2/ilex_epu.gds"
 
 # MODES
 [[mode]]
@@ -28,12 +29,13 @@ to_ns = "steady_end_ns"
 [frozen]
 start = "build/layout/final/ilex_epu.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 adds gates to release 1.0's routed layout and moves no cell"
+reason = "the ECOs add gates to release 1.0's routed layout and rewire its nets, and move no cell"
 
 # ECO TARGETS
-# From the ECO plan: 16 gates, 5 for STOPPED and 11 for the ID revision; no start cell removed, resized or moved;
-# the 16 new nets and the 35 nets that gain a gate input routed again (32 register outputs, the two old next-state
-# nets and one net of the fabric reset tree).
+# From the ECO plans. ECO 1: 16 gates, 5 for STOPPED and 11 for the ID revision; the 16 new nets and the 35 nets that
+# gain a gate input routed again (32 register outputs, the two old next-state nets and one net of the fabric reset
+# tree). ECO 2: no cell; the product_done_q copy's output net and the net of the recombiner's done register that
+# takes over its functional load routed again. No start cell removed, resized or moved.
 [[goal]]
 figure = "cells_added"
 max = 16
@@ -52,4 +54,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 53
