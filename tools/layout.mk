@@ -123,34 +123,45 @@ layout-doc-pictures:
 	  -font DejaVu-Sans -pointsize 15 -gravity southwest $(UNIT_LEGEND) -colors 64 PNG8:doc/layout$(PICTURE_SUFFIX).png
 	convert $(LAYOUT_WORK)/$(LAYOUT_VARIANT)/5_1_grt_congestion.png -resize 1000x -colors 64 PNG8:runs/congestion_grt$(PICTURE_SUFFIX).png
 
-# ECO 1
-# The ECO script edits the released routed database into a flow variant of its own, whose final report and GDS
-# merge then write the final views as the released layout's were written. It runs again when the script or the
-# released layout changes content.
-ECO_VARIANT  := eco1
+# ECOS
+# Each ECO script edits the routed database of the variant before it into a flow variant of its own, whose final
+# report and GDS merge then write the final views as the released layout's were written. ECO 1 starts from the
+# released layout and ECO 2 from ECO 1's, and the final views of ECO 2 are revision 1's. A variant runs again when
+# its script or its start layout changes content.
+ECO_VARIANT  := eco2
 ECO_RESULTS   = $(LAYOUT_WORK)/results/asap7/ilex_epu/$(ECO_VARIANT)
 ECO_FINAL     = $(CURDIR)/$(GRADE_BUILD)/layout/final_$(ECO_VARIANT)
-ECO_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
-	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) \
-	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST)
 
-.PHONY: eco-layout
+# variant, script, start variant
+define eco_variant
+ECO_START_$(1) = $(LAYOUT_WORK)/results/asap7/ilex_epu/$(3)
+$(eval $(call content_stamp,$(LAYOUT_WORK)/$(1).sha,$(2) flow/eco_common.tcl $$(ECO_START_$(1))/6_final.def $$(ECO_START_$(1))/6_final.sdc,))
+
+$(CURDIR)/$(GRADE_BUILD)/layout/final_$(1)/ilex_epu.def: $(LAYOUT_WORK)/$(1).sha
+	rm -rf $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1) $(LAYOUT_WORK)/logs/asap7/ilex_epu/$(1) \
+	       $(LAYOUT_WORK)/reports/asap7/ilex_epu/$(1) $(LAYOUT_WORK)/objects/asap7/ilex_epu/$(1)
+	mkdir -p $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)
+	cp $(LAYOUT_WORK)/results/asap7/ilex_epu/$(3)/6_final.sdc $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)/5_route.sdc
+	cp $(LAYOUT_WORK)/results/asap7/ilex_epu/$(3)/6_final.sdc $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)/6_1_fill.sdc
+	cp $(LAYOUT_WORK)/results/asap7/ilex_epu/$(3)/scan_chains.txt $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)/scan_chains.txt
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(1) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) \
+	  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) ECO_START_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=6_eco run
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(1) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) \
+	  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(CURDIR)/$(GRADE_BUILD)/layout/final_$(1)
+	cp $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)/6_final.gds $(CURDIR)/$(GRADE_BUILD)/layout/final_$(1)/ilex_epu.gds
+	cp $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)/6_final.v $(CURDIR)/$(GRADE_BUILD)/layout/final_$(1)/ilex_epu.v
+	cp $(LAYOUT_WORK)/results/asap7/ilex_epu/$(1)/6_final.def $$@
+endef
+
+$(eval $(call eco_variant,eco1,flow/eco1.tcl,$(LAYOUT_VARIANT)))
+$(eval $(call eco_variant,eco2,flow/eco2.tcl,eco1))
+
+# ECO 2's start layout is written by ECO 1's rule, so its stamp waits for that.
+$(LAYOUT_WORK)/eco2.sha: $(CURDIR)/$(GRADE_BUILD)/layout/final_eco1/ilex_epu.def
+
+.PHONY: eco-layout eco1-layout
 eco-layout: $(ECO_FINAL)/ilex_epu.def
-
-$(eval $(call content_stamp,$(LAYOUT_WORK)/$(ECO_VARIANT).sha,flow/eco1.tcl $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.sdc,))
-
-$(ECO_FINAL)/ilex_epu.def: $(LAYOUT_WORK)/$(ECO_VARIANT).sha
-	rm -rf $(ECO_RESULTS) $(LAYOUT_WORK)/logs/asap7/ilex_epu/$(ECO_VARIANT) \
-	       $(LAYOUT_WORK)/reports/asap7/ilex_epu/$(ECO_VARIANT) $(LAYOUT_WORK)/objects/asap7/ilex_epu/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	$(ECO_MAKE) ECO_START_VARIANT=$(LAYOUT_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(ECO_MAKE) do-6_final.sdc do-6_report do-gds
-	mkdir -p $(ECO_FINAL)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/ilex_epu.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/ilex_epu.v
-	cp $(ECO_RESULTS)/6_final.def $@
+eco1-layout: $(CURDIR)/$(GRADE_BUILD)/layout/final_eco1/ilex_epu.def
