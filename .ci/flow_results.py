@@ -2,7 +2,7 @@ import json
 import os
 import sys
 
-# key in signoff/pending, metrics file, metric, test, what it measures
+# key in signoff/pending (KEY_LEVEL lists a miss of one level alone), metrics file, metric, test, what it measures
 RESULTS = [
     ("flow_drc", "5_2_route.json", "detailedroute__route__drc_errors", lambda value: value == 0, "router DRC violations"),
     ("flow_setup", "6_report.json", "finish__timing__setup__ws", lambda value: value >= 0, "setup slack (ps)"),
@@ -21,10 +21,12 @@ def pending_keys(path):
     return keys
 
 
-def main(log_dir, pending_path):
+def main(log_dir, pending_path, level=None):
     listed = pending_keys(pending_path)
     failed = 0
     for key, file_name, metric, test, text in RESULTS:
+        if level and f"{key}_{level}" in listed:
+            key = f"{key}_{level}"
         path = os.path.join(log_dir, file_name)
         try:
             with open(path) as handle:
@@ -44,6 +46,6 @@ def main(log_dir, pending_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: flow_results.py LOG_DIR PENDING")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: flow_results.py LOG_DIR PENDING [LEVEL]")
+    sys.exit(main(*sys.argv[1:]))
