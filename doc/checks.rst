@@ -12,13 +12,13 @@ options. Every run writes under ``build/checks`` and uses at most four threads.
 With ``GRADE=1600`` the same checks judge the 1.6 GHz grade's netlists, layout
 and sign-off parasitics, and write under ``build/grade_1600/checks``.
 
-``make eco-checks`` runs the same checks on ECO 1's layout of the grade: the
-four-state, idle selection and clock stop runs take the patched RTL and
-testbench from ``build/eco1``, the netlist checks take the patched synthesis
-and the ECO'd netlist, and the clock tree report takes the ECO'd DEF and the
-ECO level's sign-off parasitics. It writes under ``build/checks_eco1`` (or
-``build/grade_1600/checks_eco1``), and ``make signoff`` runs it after the ECO
-level's sign-off.
+``make eco-checks`` runs the same checks on revision 1's layout of the grade
+(ECO 1 and ECO 2): the four-state, idle selection and clock stop runs take the
+patched RTL and testbench from ``build/eco1``, the netlist checks take the
+patched synthesis and the ECO'd netlist, and the clock tree report takes the
+ECO'd DEF and the level's sign-off parasitics. It writes under
+``build/checks_eco1`` (or ``build/grade_1600/checks_eco1``), and ``make
+signoff`` runs it after the level's sign-off.
 
 ``make checks LANES=3 CHECKS_COPY=build/3lane``, which ``make signoff LANES=3``
 runs, judges the three-lane derivative in the same way, with its patched copy
