@@ -91,4 +91,23 @@ random start states and from all ones in Verilator (48 of 48). In sign-off's ben
 rise at the sixth edge after the address phase at phases 0.125 to 0.625 and at the fifth at 0.875, and read
 0x09 and 0x19 there.
 
+Equivalence
+-----------
+
+``make eco-equiv-layout`` proved 1.0's revision 1 netlist equal to the patched RTL (``Verdict: EQUIVALENT``), and
+sign-off's equiv check (``--only equiv``) proved it equal to the patched synthesis in 67 s, 6 of 6 items.
+``make eco-equiv-synth``, the own proof of the same pair, ended inconclusive:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (none found): golden u_decomposer.round_beat[1]$_DFFE_PP_, ... and 191 more
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
+
+The patched synthesis of ECO 1 alone was nearly the released netlist, but with ECO 2's register gone the
+synthesis tool built another netlist (75,592 cells against 76,078) whose clock gates hold other groups of
+registers. A trial with the resets named (mode reset, ``ahb_hresetn`` and ``core_rst_n`` low for four cycles)
+left only the kept ``product_done_q`` unpaired but 236 points undecided, most at the decomposer's clock gates,
+when its search ran out after 1,752 s. The miss is listed in signoff/pending under ``eco_equiv_synth``, and CI
+reports the step as open while it is listed and runs ``make eco-equiv-layout`` beside it.
+
 Not run here: the hand-off views and the own checks, which the sign-off runs that follow take in.
