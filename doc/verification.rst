@@ -470,8 +470,9 @@ so that forward transforms take lane 0's paths to D1 and D2 and lane 1's to
 D3. No other run uses those paths, and faults planted in each of them passed
 the other eleven runs and fail this one.
 
-Every released run and ECO 1's four stop tests apply at three lanes and pass.
-The figures of run 39 are these:
+Every released run, ECO 1's four stop tests and ECO 2's ``done_edge`` apply at
+three lanes and pass (run 39 without ``done_edge``, run 48 with it). The figures
+of run 39 are these:
 
 .. list-table::
    :header-rows: 1

@@ -83,3 +83,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 43_3lane_record,2026-12-27 19:05,three-lane synthesis (clean checkout of 9ff2713; run 42's layout),sign-off --record of ilex_epu_3lane,13.9,0,10.1,12,0,42323,SIGNOFF PASS recorded: 27 checks passed and 18 figures written to runs/signoff.csv; own checks as run 42 (clock tree skew 50.2 ps at SS over the plan's aim)
 44_eco2_done_edge,2026-12-28 03:35,released netlists with ECO 1 and ECO 2 (working tree of 9e30411 to 4c69f8e),ECO 2 and sign-off --only frozen slack electrical of both revision 1 levels,29.1 (1.0) / 10.2 (grade),0,6.3 (1.0) / 2.65 (grade),0,0,,released DEFs and netlists byte for byte from constraints/released; ECO 2 moves one load and routes 2 nets on each grade: 16 cells added and 53 nets routed again against the released layout; done_edge fails without the RTL change (6 errors at 680 and 625 ps)
 45_3lane_eco2_layout,2026-12-28 03:20,three-lane synthesis with ECO 2 and the current constraints (working tree of 4c69f8e),final report and sign-off --only slack electrical clocks,27.6,0,8.6,78,0,42218,flow's final report -1.87 ps at key_ready from a reference chosen before the routed parasitics; 78 gcell edges one track over (run 41: 12); clock skew 42.6 ps at SS; 106846 synthesized cells
+48_3lane_eco2_record,2026-12-28 05:45,three-lane synthesis with ECO 2 (working tree of 931919c; run 45's layout),sign-off --record of ilex_epu_3lane and make checks LANES=3,27.6,0,8.6,78,0,42218,SIGNOFF PASS recorded: 28 checks passed; own checks pass but the clock tree report (skew 42.7 ps at SS) and the clock gating report (165 AHB slave flops ungated; 96.65% gated); IR 1.19/1.28% at 204.0 mW
