@@ -310,11 +310,12 @@ bound into it.
        merge the north and south banks stand in a digit corridor under the
        first digit column and the digit channel. The floorplan notes give
        the track budget.
-     - Global routing of the three-lane layout (runs 40 and 41), whose
+     - Global routing of the three-lane layout (runs 40, 41 and 45), whose
        overflow fell from 517 gcell edges on the first floorplan to 12, each
-       one track over, on the final layout, which routes without a router
-       violation. The 12 edges are open, and so are two corridor crossings
-       over half of its tracks (the floorplan notes' budget).
+       one track over, in run 41, and came to 78 on run 45's netlist; both
+       route without a router violation. The edges are open, and so is one
+       corridor crossing over half of its tracks (the floorplan notes'
+       budget).
    * - T2
      - The outline took the synthesized area less the macros' LEF area, but
        synthesis counts the macros at their Liberty area (21,327 µm²

@@ -649,10 +649,10 @@ T2 faces those rows directly.
 The west strip keeps the release's width and contents, so the key stream's
 input registers and ``key_ready``'s register stand beside their pins, and the
 third of a cycle that the key stream's budget leaves at the west edge is spent
-on the pin's wire and the register's setup only. That path is still the
-block's worst: in run 42 sign-off read +13.9 ps of setup at SS from
-``key_data[10]`` into its register. The ciphertext and result registers stand
-in the east strip in the same way.
+on the pin's wire and the register's setup only. In run 48 the key stream's
+inputs kept +29.3 ps of setup at SS (``key_data[8]``), next to the block's
+worst, +27.6 ps inside lane 2. The ciphertext and result registers stand in
+the east strip in the same way.
 
 Lane zones and corridors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,36 +710,36 @@ corridor (or round the ends of the rows).
      - over M6, south
      - at the corridor
    * - S0, S1
-     - 160
-     - 106
-     - 117
+     - 178
+     - 61
+     - 76
    * - W0, W1
-     - 170
-     - 193
-     - 716
+     - 223
+     - 206
+     - 598
    * - T0 and W2, T1
-     - 42
-     - 128
-     - 650 north, 778 south
+     - 73
+     - 133
+     - 554 north, 724 south
    * - S2 and D0, T2 and D1
-     - 175
-     - 113
-     - 377
+     - 180
+     - 158
+     - 471
    * - D2 and R0, D3 and R1
-     - 398
-     - 399
-     - 362
+     - 410
+     - 408
+     - 502
    * - R2, R3
-     - 51
-     - 33
-     - 188
+     - 37
+     - 30
+     - 242
 
-The figures are from the final layout of run 41. Every
+The figures are from the global route of run 45, the current layout. Every
 column is within its M6 budget. The twiddle tables are only 42 µm tall, so
 the nets counted at them pass in the open rows beside them.
-At the corridor the twiddle and twist columns carry 716 and 778 nets, over the
-half of its tracks that the budget allows, although global routing has no
-overflow there. That is open. The first digit banks carry
+At the corridor lane 1's twist column carries 724 nets, over the half of its
+tracks that the budget allows, although global routing has no overflow there.
+That is open. The first digit banks carry
 fewer than a third of their budget, because the lanes' buses reach the banks
 through the corridor and the read multiplexers in it.
 
@@ -767,10 +767,16 @@ A band of 18 µm left 19 edges and missed setup by 32 ps at global route, a 15%
 M6 reserve left 14, and a digit channel of 16.16 µm left 23, again on the
 edge of D0 and D1, so none of them was kept.
 
+Run 45 laid the same floorplan out again from the netlist with ECO 2's change
+and the current constraints, 207 cells larger. Global routing ended with 78
+edges one track over, most at the same edge of D0 and D1 and 16 by the result
+corridor, the router left no violation, and sign-off read +27.6 ps of setup
+and +8.6 ps of hold (run 48). No attempt was made at those edges.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure, final layout of run 41
+   * - figure, layout of run 41
      - value
    * - setup at SS after placement, before repair
      - −415.8 ps
