@@ -950,6 +950,7 @@ patch gives and passes the other two. The probe follows a key word through
 the valid bit and tags that travel with it, so a delay on the word's data
 alone would not be seen; the bench's result check would then fail.
 
-In run 42 every key word took 6 cycles, lane 2's clock was open in none of the
-16,476 MAC cycles of the workload, and no bank had two users in any run.
+In run 48, on ECO 2's RTL, every key word took 6 cycles, lane 2's clock was
+open in none of the 16,476 MAC cycles of the workload, and no bank had two
+users in any run.
 
