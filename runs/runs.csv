@@ -84,3 +84,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 44_eco2_done_edge,2026-12-28 03:35,released netlists with ECO 1 and ECO 2 (working tree of 9e30411 to 4c69f8e),ECO 2 and sign-off --only frozen slack electrical of both revision 1 levels,29.1 (1.0) / 10.2 (grade),0,6.3 (1.0) / 2.65 (grade),0,0,,released DEFs and netlists byte for byte from constraints/released; ECO 2 moves one load and routes 2 nets on each grade: 16 cells added and 53 nets routed again against the released layout; done_edge fails without the RTL change (6 errors at 680 and 625 ps)
 45_3lane_eco2_layout,2026-12-28 03:20,three-lane synthesis with ECO 2 and the current constraints (working tree of 4c69f8e),final report and sign-off --only slack electrical clocks,27.6,0,8.6,78,0,42218,flow's final report -1.87 ps at key_ready from a reference chosen before the routed parasitics; 78 gcell edges one track over (run 41: 12); clock skew 42.6 ps at SS; 106846 synthesized cells
 48_3lane_eco2_record,2026-12-28 05:45,three-lane synthesis with ECO 2 (working tree of 931919c; run 45's layout),sign-off --record of ilex_epu_3lane and make checks LANES=3,27.6,0,8.6,78,0,42218,SIGNOFF PASS recorded: 28 checks passed; own checks pass but the clock tree report (skew 42.7 ps at SS) and the clock gating report (165 AHB slave flops ungated; 96.65% gated); IR 1.19/1.28% at 204.0 mW
+46_eco2_1470_release,2026-12-28 06:30,released netlist with ECO 1 and ECO 2 (working tree of 931919c),sign-off --release of ilex_epu_eco1; make eco-checks; make handoff,29.1,0,6.3,0,0,33307,SIGNOFF PASS with the release bars: 30 checks passed and the record compared; 16 cells added and 53 nets routed again; every own check passes (15 of 15); hand-off LEF equal to 1.0's
