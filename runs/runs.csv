@@ -85,3 +85,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 45_3lane_eco2_layout,2026-12-28 03:20,three-lane synthesis with ECO 2 and the current constraints (working tree of 4c69f8e),final report and sign-off --only slack electrical clocks,27.6,0,8.6,78,0,42218,flow's final report -1.87 ps at key_ready from a reference chosen before the routed parasitics; 78 gcell edges one track over (run 41: 12); clock skew 42.6 ps at SS; 106846 synthesized cells
 48_3lane_eco2_record,2026-12-28 05:45,three-lane synthesis with ECO 2 (working tree of 931919c; run 45's layout),sign-off --record of ilex_epu_3lane and make checks LANES=3,27.6,0,8.6,78,0,42218,SIGNOFF PASS recorded: 28 checks passed; own checks pass but the clock tree report (skew 42.7 ps at SS) and the clock gating report (165 AHB slave flops ungated; 96.65% gated); IR 1.19/1.28% at 204.0 mW
 46_eco2_1470_release,2026-12-28 06:30,released netlist with ECO 1 and ECO 2 (working tree of 931919c),sign-off --release of ilex_epu_eco1; make eco-checks; make handoff,29.1,0,6.3,0,0,33307,SIGNOFF PASS with the release bars: 30 checks passed and the record compared; 16 cells added and 53 nets routed again; every own check passes (15 of 15); hand-off LEF equal to 1.0's
+47_eco2_1600_release,2026-12-28 07:05,the grade's released netlist with ECO 1 and ECO 2 (working tree of 931919c),sign-off --release of ilex_epu_1600_eco1; make eco-checks GRADE=1600; make handoff GRADE=1600,10.2,0,2.65,0,0,33255,SIGNOFF PASS with the release bars: 30 checks passed and the record compared; 16 cells added and 53 nets routed again; every own check passes (15 of 15); hand-off LEF equal to 1.0's
