@@ -1044,28 +1044,32 @@ timing check counts it from the reference register's early arrival (the
 Ilex-EPU own checks, section Hand-off views), where sign-off gives 58.8 ps;
 release 1.1's grade had 2.4 ps there.
 
-Revision 1 (ECO 1)
-------------------
+Revision 1
+----------
 
-Release 1.3 gives each grade a revision 1: its released layout with ECO 1,
-which adds STATUS.STOPPED and the revision in ID (the Ilex-EPU interface,
-section Registers). A driver reads ID bits 7:4 for the revision and bits 3:0
-for LANES, and loads tables in the order of the revision that it finds
-(section Table loads above). Revision 1 drops into the same place at the top
-as revision 0 of the same grade: ``make handoff`` builds its views into
-``build/handoff_eco1/`` (``build/grade_1600/handoff_eco1/``) beside the
-released ones, checks them as it checks those, and compares its LEF with
-release 1.0's pin by pin, supplies, size and obstructions included. In run 33
-both grades' ECO'd LEFs equal 1.0's in all 531 pins.
+Release 1.4 gives each grade a revision 1: its released layout with ECO 1,
+which adds STATUS.STOPPED and the revision in ID, and ECO 2, which sets
+STATUS.DONE and counts PRODUCT_COUNT at the edge at which IDLE rises (the
+Ilex-EPU interface, section Registers). A driver reads ID bits 7:4 for the
+revision and bits 3:0 for LANES, and loads tables in the order of the
+revision that it finds (section Table loads above). Revision 1 drops into the
+same place at the top as revision 0 of the same grade: ``make handoff`` builds
+its views into ``build/handoff_eco1/`` (``build/grade_1600/handoff_eco1/``)
+beside the released ones, checks them as it checks those, and compares its
+LEF with release 1.0's pin by pin, supplies, size and obstructions included.
+In run 46 both grades' revision 1 LEFs equal 1.0's in all 531 pins.
 
-The ECO added 16 gates in free sites beside the registers that they read (5
-for STOPPED in the core domain, 11 for ID in the fabric domain), removed,
-resized and moved no cell, left the clock tree and the scan chains as they
-were, and routed 51 nets again. One gate input joins the fabric reset's
-buffer tree. Revision 1's timing views, SPEF and GDS are its own, so they must
-not be mixed with revision 0's.
+The ECOs added 16 gates in free sites beside the registers that they read (5
+for STOPPED in the core domain, 11 for ID in the fabric domain), moved one
+buffer input of the STATUS logic onto the recombiner's done register's
+buffer tree, removed, resized and moved no cell, left the clock tree and the
+scan chains as they were, and routed 53 nets again. One gate input joins the
+fabric reset's buffer tree. Revision 1's timing views, SPEF and GDS are its
+own, so they must not be mixed with revision 0's, nor with those of release
+1.3's revision 1 (ECO 1 alone, commit ``b36fcb4``), whose DONE lags IDLE as
+revision 0's does.
 
-.. list-table:: Revision 1 against revision 0 (run 33 against runs 16 and 30)
+.. list-table:: Revision 1 against revision 0 (runs 46 and 47 against runs 16 and 30)
    :header-rows: 1
 
    * - figure
@@ -1075,14 +1079,14 @@ not be mixed with revision 0's.
      - grade, revision 1
    * - setup slack at SS
      - +28.9 ps
-     - +26.8 ps
+     - +29.1 ps
      - +9.2 ps
-     - +10.9 ps
+     - +10.2 ps
    * - hold slack at FF
      - +6.7 ps
-     - +6.6 ps
+     - +6.3 ps
      - +2.6 ps
-     - +2.5 ps
+     - +2.65 ps
    * - power at the workload, TT
      - 170.7 mW
      - 170.7 mW
@@ -1099,9 +1103,12 @@ not be mixed with revision 0's.
      - 87,667
      - 87,683
 
-The key stream's slack moved although the ECO changed no port path, because
+The key stream's slack moved although the ECOs changed no port path, because
 the budgets count from the register nearest to the port registers' mean clock
-arrival, and the new wires' coupling to two clock nets moved it (run 32).
+arrival, and the new wires' coupling to clock nets moved it (runs 32 and 44).
+Revision 0 was timed with 1,250 ps on every path from ``fab_clk`` to
+``core_clk``; revision 1 is timed with the narrower bounds of section Clock
+crossings.
 
 Not checked
 -----------

@@ -1,6 +1,87 @@
 Ilex-EPU release notes
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 delivers revision 1 of both grades with ECO 2 on top of ECO 1.
+STATUS.DONE is now set, and PRODUCT_COUNT counts a product, at the edge after
+the one that takes the product's last result beat, the edge at which IDLE
+rises, where before both followed one edge later. A STATUS read whose
+core-side sample fell at that edge showed IDLE = 1 (and STOPPED = 1) with
+DONE = 0, so a driver that waited for IDLE or STOPPED and tested DONE in the
+same value missed a finished product. The constraints now bound the paths
+from ``fab_clk`` to ``core_clk`` by one core period and keep 1,250 ps for the
+path from ``ahb_hresetn`` alone, and sign-off times every level with them.
+
+- ``eco/eco2.patch`` drives the sequencer's ``product_done`` from the
+  recombiner's done pulse without its register, and adds to the testbench a
+  check of every STATUS read and the test ``done_edge``, which follows the
+  stalls run of seed 1. Both failed on revision 1 without the RTL change
+  (run 44).
+- ``flow/eco2.tcl`` moves the copy register's one functional load onto the
+  done register's own buffer tree, adds, removes and moves no cell, and
+  routes 2 nets again on each grade, with every other net held (run 44).
+- Revision 0's layouts, the base of both ECOs, are built from the
+  constraints that they were released with (``constraints/released/``) and
+  came out byte for byte as released.
+- The three-lane derivative, built from revision 1's RTL, carries the change
+  too. It was laid out again and is not released (the README).
+
+Revision 0 of both grades (``ilex_epu``, ``ilex_epu_1600``, releases 1.0 to
+1.2) and revision 1 as release 1.3 delivered it (commit ``b36fcb4``) still set
+DONE one edge after IDLE rises. Release 1.4 does not deliver them. A driver
+of those levels reads STATUS once more after it finds IDLE or STOPPED set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0, revision 1 (``ilex_epu_eco1``)
+     - 1.6 GHz grade, revision 1 (``ilex_epu_1600_eco1``)
+   * - sign-off run
+     - run 46 (working tree of ``931919c``): SIGNOFF PASS with the release
+       bars, 30 checks passed, ``record`` compared, nothing open
+     - run 47 (the same tree): SIGNOFF PASS with the release bars, 30 checks passed,
+       ``record`` compared, nothing open
+   * - frozen figures against the released layout
+     - 16 cells added, 0 removed, 0 resized, 0 moved, 53 nets routed again
+     - 16 cells added, 0 removed, 0 resized, 0 moved, 53 nets routed again
+   * - setup and hold slack
+     - +29.1 ps at SS (``key_data[45]``), +6.3 ps at FF
+     - +10.2 ps at SS, +2.65 ps at FF (``key_valid``)
+   * - power and drop
+     - 170.7 mW, 1.14% / 1.26%
+     - 183.1 mW, 1.22% / 1.34%
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - own checks
+     - every one passed (``make eco-checks``, 15 of 15)
+     - every one passed (``make eco-checks GRADE=1600``, 15 of 15)
+   * - hand-off
+     - every check passed, LEF equal to 1.0's
+     - every check passed, LEF equal to 1.0's
+
+What was run for 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+- Runs 44 to 48 were made on one machine from an empty ``build/``, on the
+  working tree of the commits that they name. No fresh clone ran a sign-off
+  for this release; CI's script passed in a clean clone of ``627a25c``.
+- The release bars were applied to revision 1 of both grades (runs 46 and
+  47). Their record check compared every figure with run 37's but those that
+  the narrower bound and ECO 2's synthesis moved (exceptions, excepted
+  endpoints, synthesized cells and 1.0's setup slack), which a run of those
+  checks alone recorded first (run 44).
+- Revision 0 of both grades was not signed off again under the narrower
+  bound; only its layouts were rebuilt, byte for byte.
+- Runs 46 and 47 overlapped for 36 minutes, and run 46 with the end of the
+  derivative's run 48, so that all three ended within the session.
+- ``make eco-equiv-synth`` ends inconclusive and is listed in
+  ``signoff/pending``; sign-off's equiv check and ``make eco-equiv-layout``
+  prove the netlist.
+
 Release 1.3
 -----------
 
