@@ -75,7 +75,8 @@ What was run for 1.4
   endpoints, synthesized cells and 1.0's setup slack), which a run of those
   checks alone recorded first (run 44).
 - Revision 0 of both grades was not signed off again under the narrower
-  bound; only its layouts were rebuilt, byte for byte.
+  bound: its layouts were rebuilt byte for byte, and only sign-off's slack
+  check ran on them (run 49: 42 of 42 items on each grade).
 - Runs 46 and 47 overlapped for 36 minutes, and run 46 with the end of the
   derivative's run 48, so that all three ended within the session.
 - ``make eco-equiv-synth`` ends inconclusive and is listed in

@@ -86,3 +86,4 @@ run,date,netlist,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 48_3lane_eco2_record,2026-12-28 05:45,three-lane synthesis with ECO 2 (working tree of 931919c; run 45's layout),sign-off --record of ilex_epu_3lane and make checks LANES=3,27.6,0,8.6,78,0,42218,SIGNOFF PASS recorded: 28 checks passed; own checks pass but the clock tree report (skew 42.7 ps at SS) and the clock gating report (165 AHB slave flops ungated; 96.65% gated); IR 1.19/1.28% at 204.0 mW
 46_eco2_1470_release,2026-12-28 06:30,released netlist with ECO 1 and ECO 2 (working tree of 931919c),sign-off --release of ilex_epu_eco1; make eco-checks; make handoff,29.1,0,6.3,0,0,33307,SIGNOFF PASS with the release bars: 30 checks passed and the record compared; 16 cells added and 53 nets routed again; every own check passes (15 of 15); hand-off LEF equal to 1.0's
 47_eco2_1600_release,2026-12-28 07:05,the grade's released netlist with ECO 1 and ECO 2 (working tree of 931919c),sign-off --release of ilex_epu_1600_eco1; make eco-checks GRADE=1600; make handoff GRADE=1600,10.2,0,2.65,0,0,33255,SIGNOFF PASS with the release bars: 30 checks passed and the record compared; 16 cells added and 53 nets routed again; every own check passes (15 of 15); hand-off LEF equal to 1.0's
+49_rev0_narrow_bound,2026-12-28 07:20,released netlists of both grades (working tree of c4d3393),sign-off --only slack of ilex_epu and ilex_epu_1600 under the current constraints,28.9 (1.0) / 9.2 (grade),0,6.7 (1.0) / 2.56 (grade),0,0,,revision 0 timed under the narrower fabric-to-core bound: 42 of 42 slack items on each grade; no whole sign-off run

@@ -51,8 +51,8 @@ DONE fault; release 1.4 does not deliver them.**
 | `ilex_epu_eco1` | revision 1 of release 1.0: the released layout with ECO 1 and ECO 2 | yes | 680 ps, `ahb_hresetn` 1,250 ps | SIGNOFF PASS with the release bars, 30 checks passed, record compared (run 46, tree of `931919c`); every own check and the hand-off checks pass |
 | `ilex_epu_1600_eco1` | revision 1 of the 1.6 GHz grade: its released layout with ECO 1 and ECO 2 | yes | 625 ps, `ahb_hresetn` 1,250 ps | SIGNOFF PASS with the release bars, 30 checks passed, record compared (run 47, tree of `931919c`); every own check and the hand-off checks pass |
 | `ilex_epu_3lane` | the three-lane derivative, revision 1's RTL laid out again (run 45) | yes | 680 ps, `ahb_hresetn` 1,250 ps | SIGNOFF PASS with `--record` (run 48, tree of `931919c`); not signed off, for own checks listed below |
-| `ilex_epu` | revision 0 of release 1.0 (releases 1.0 to 1.2) | **no, one edge late** | 1,250 ps on every path | SIGNOFF PASS with the release bars under the old bound (run 34); not run again |
-| `ilex_epu_1600` | revision 0 of the grade (release 1.2) | **no, one edge late** | 1,250 ps on every path | SIGNOFF PASS with the release bars under the old bound (run 35); not run again |
+| `ilex_epu` | revision 0 of release 1.0 (releases 1.0 to 1.2) | **no, one edge late** | 1,250 ps on every path | SIGNOFF PASS with the release bars under the old bound (run 34); under the narrower bound only sign-off's slack check was run: 42 of 42, +28.9 / +6.7 ps (run 49) |
+| `ilex_epu_1600` | revision 0 of the grade (release 1.2) | **no, one edge late** | 1,250 ps on every path | SIGNOFF PASS with the release bars under the old bound (run 35); under the narrower bound only sign-off's slack check was run: 42 of 42, +9.2 / +2.56 ps (run 49) |
 | revision 1 of release 1.3 | ECO 1 alone, built from commit `b36fcb4` | **no, one edge late** | 1,250 ps on every path | run 38; superseded by release 1.4 |
 
 - "One edge late" means that DONE and PRODUCT_COUNT change one `core_clk`
@@ -64,9 +64,9 @@ DONE fault; release 1.4 does not deliver them.**
   build them from the constraints that they were released with
   (`constraints/released/`, named by `BUILD_SDC` in `grade.mk`), and their
   final DEFs and netlists came out byte for byte as released (run 44).
-  Sign-off reads the current constraints at every level, so a sign-off of
-  revision 0 now would time it under the narrower bound; that has not been
-  run.
+  Sign-off reads the current constraints at every level. Under them only
+  sign-off's slack check was run on revision 0 (run 49, passed); no whole
+  sign-off of revision 0 was run again.
 - ECO 2 (run 44) moves the one functional load of the sequencer's copy of the
   recombiner's done register onto that register's own tree and routes 2 nets
   again on each grade. The copy stays as a scan stage that no logic reads.
